@@ -1,0 +1,994 @@
+========================
+Bosham-PPU specification
+========================
+
+Bosham-PPU computes the perturbation polynomial F(X) of one folding step. It reads
+the rows of an instance, evaluates the gate residue of each row, folds the residues
+into a binary tree weighted by the challenges, and returns the coefficients of F(X).
+The chip carries sixteen units, each placed between a witness streamer on its west
+side and a transcript hash engine on its east side. The block is hardened flat in
+ASAP7 with a core clock of 943 ps (1.06 GHz). The top module and the sign-off level
+are both named ``bosham_ppu``.
+
+What you see at the ports and registers, and each outcome that a testbench checks,
+is given in the Bosham-PPU interface guide (``doc/interface.rst``).
+
+
+Function
+========
+
+All values are elements of the BabyBear field, with p = 15 * 2^27 + 1 = 2013265921
+(0x78000001). An instance has N = 2^n rows, where n is set in LOG_ROWS from 8 to 24.
+Row i holds eight columns (a, b, c, qM, qL, qR, qO, qC), and its gate residue is::
+
+    f_i = qM*a*b + qL*a + qR*b + qO*c + qC
+
+With one challenge pair (beta_t, delta_t) for each t from 0 to n-1, the unit returns::
+
+    F(X)     = sum over i of  f_i * pow_i(X)
+    pow_i(X) = product over the set bits t of i of  (beta_t + X*delta_t)
+
+F(X) has degree n, so the result is n+1 coefficients, lowest first. Row 5, for
+example, has bits 0 and 2 set, and pow_5(X) = (beta_0 + X*delta_0)(beta_2 + X*delta_2).
+
+The unit builds F(X) as a binary tree over the rows in index order. The residues are
+the leaves at level 0. A node at level t combines its left child L and its right
+child R, each with t coefficients, using the challenge pair (beta_(t-1), delta_(t-1))::
+
+    node  = L + (beta_(t-1) + X*delta_(t-1)) * R
+    out_k = L_k + beta*R_k + delta*R_(k-1)      for k = 0 .. t,  with L_t = R_t = R_(-1) = 0
+
+A level-t node therefore has t+1 coefficients, and the single node at level n is F(X).
+The result is exact for any 31-bit column or challenge, because each lane operation
+reduces modulo p in full. The reference model (``model/ppu_model.py``) gives F(X) bit
+for bit from the same inputs.
+
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 56
+
+   * - Unit
+     - Module
+     - Contents
+   * - Row ingress
+     - ``ppu_row_ingress``
+     - Two-entry skid buffer on the row stream, column range check, bank write
+       control, accepted-row count and row_ready
+   * - Row buffer
+     - ``ppu_row_buffer``
+     - Eight ``ppu_sram_256x64`` in banks A and B, read mux, row read register
+   * - Gate evaluator
+     - ``ppu_gate_eval``
+     - Fixed gate issue of each row, delay lines for a, b, qR and u, leaf registers
+   * - Scheduler and lanes
+     - ``ppu_scheduler``, ``ppu_mac_lane``
+     - Four lanes computing (a*b + c) mod p, operand selection of each lane, the
+       level-1 operations, the lane diagnostic
+   * - Tree
+     - ``ppu_tree``
+     - Node selection, slot states, child fetch, first-wave operations, R delay
+       line, result pairing, egress sequencer
+   * - Coefficient store
+     - ``ppu_coef_store``
+     - Two ``ppu_sram_256x64`` (C0 for even levels, C1 for odd levels), one write
+       queue for each, port arbitration
+   * - Challenge file
+     - ``ppu_challenges``
+     - 24 beta and 24 delta registers, three registered 24-to-1 selections
+   * - Result egress
+     - ``ppu_res_egress``
+     - Result output register with res_last
+   * - Control and status
+     - ``ppu_regs``
+     - Register map, instance sequencing, interrupt sources, clk side of the APB
+       crossing
+   * - APB bridge
+     - ``ppu_apb_bridge``
+     - APB slave on pclk, pclk side of the crossing, irq register
+   * - Wrappers
+     - ``ppu_sram_256x64``, ``ppu_clock_gate``, ``ppu_sync``, ``ppu_reset_sync``
+     - Macro with registered inputs and pin-edge capture, ICG, two-flop
+       synchronizer, reset synchronizer
+
+The unit has four multiply-add lanes. LANES is a parameter of the RTL, but any value
+other than 4 stops elaboration, because the static lane map below is defined for four
+lanes. The row period is ceil(10/4) = 3 cycles.
+
+
+Lanes
+=====
+
+A lane computes (a*b + c) mod p for any a, b and c below 2^31 and always returns a
+canonical result. A non-canonical operand therefore still gives the right residue.
+The largest sum is (2^31 - 1)^2 + (2^31 - 1) = 2^62 - 2^31, which fits the 62-bit
+final adder.
+
+An operation is issued in cycle c when its operands are selected. Its s1 register
+loads at the end of c, and the result is in s10 during cycle c+10, so the lane
+latency L is 10 cycles in all four lanes. An operation issued in cycle c can take the s10
+value of any lane in cycle c as an operand. This is how results chain from one
+operation to the next without extra registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - Stage
+     - Register
+     - Work
+   * - 1
+     - ``s1_``
+     - Operand selection from the row read register, the delay lines, the s10
+       results, the leaf registers and the challenge registers
+   * - 2
+     - ``s2_``
+     - Booth recoding of b and the partial products of a, with c added as an extra
+       row
+   * - 3
+     - ``s3_``
+     - Compression to two rows
+   * - 4
+     - ``s4_``
+     - 62-bit final adder
+   * - 5 to 9
+     - ``s5_`` to ``s9_``
+     - Reduction modulo p and correction into [0, p)
+   * - 10
+     - ``s10_``
+     - Result register, routed to its consumers
+
+Each stage register is named by its stage, because the per-stage slack table and the
+register cloning find the registers by name. The reduction method belongs to the
+lane's design. Two forms suit p = 15 * 2^27 + 1. One is the shift-add reduction for
+primes of the form k * 2^m + 1 (Exact-KRED, in the overview of the thesis on NTT and
+INTT hardware for CRYSTALS-Kyber on Intel Cyclone V, section Theoretical basis and
+research method). The other is a Barrett quotient whose constant is a short
+shift-add (the thesis "Design of NTT accelerator hardware for the post-quantum
+algorithm CRYSTALS-Kyber", in Vietnamese, sections 3 and 5). Stage balance has to be
+reached inside the ten stages, since no extra pipeline stage is available.
+
+
+Schedule
+========
+
+Row issue and the static lane map
+---------------------------------
+
+A free-running phase counter steps through 0, 1 and 2 from reset, and a row issues
+only at phase 0. Each lane has a fixed use in each phase.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - Lane
+     - Phase 0
+     - Phase 1
+     - Phase 2
+   * - 0
+     - u of the row issuing now
+     - w of the row issued 10 cycles ago
+     - f of the row issued 20 cycles ago
+   * - 1
+     - v of the row issuing now
+     - Level-1 out_0 of the odd row issued 31 cycles ago
+     - Level-1 out_1 of the odd row issued 32 cycles ago
+   * - 2
+     - Tree first wave
+     - Tree first wave
+     - Tree first wave
+   * - 3
+     - Tree second wave
+     - Tree second wave
+     - Tree second wave
+
+The four gate operations of a row issued in cycle c0 are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 14 54
+
+   * - Operation
+     - Lane
+     - Issue
+     - Operands
+   * - u = qM*b + qL
+     - 0
+     - c0
+     - Row read register
+   * - v = qO*c + qC
+     - 1
+     - c0
+     - Row read register
+   * - w = qR*b + v
+     - 0
+     - c0+10
+     - qR and b delayed 10 cycles, v from the s10 of lane 1
+   * - f = a*u + w
+     - 0
+     - c0+20
+     - a delayed 20 cycles, u delayed 10 cycles after its capture from the s10 of
+       lane 0 at c0+10, w from the s10 of lane 0
+
+The delay lines shift every cycle and hold 31 bits a stage. The line for a has 20
+stages, and those for b, qR and u have 10 each. The residue f_i is in the s10 of
+lane 0 at c0+30 and is captured in the even or the odd leaf register, chosen by the
+row index. Rows issue only at phase 0, and the offsets on a lane differ by 10 or 20
+on lane 0 and by 1, 31 or 32 on lane 1, which are not multiples of 3. The operations
+of two rows therefore never meet on one lane in one cycle, even when rows skip
+phase-0 slots.
+
+Level 1
+-------
+
+Lane 1 builds the level-1 nodes in its free phases. For each odd row i, node i>>1
+issues out_0 = beta_0*f_i + f_(i-1) at c0+31 and out_1 = delta_0*f_i at c0+32, with
+beta_0 and delta_0 taken straight from the challenge registers. The even leaf is
+still valid at c0+31, because the next even residue arrives no earlier than c0+33.
+The results return at c0+41 and c0+42 and are written to C1 as one word (out_0 low,
+out_1 high) in slot (i>>1) mod 16 of level 1. An even row issues only when that slot
+is FREE, and its issue reserves the slot.
+
+Tree engine
+-----------
+
+Levels 2 to n run on lanes 2 and 3. For a level-t node with children L and R and the
+challenge pair (beta, delta) of level t, the first wave on lane 2 issues t+1
+operations in order, at most one a cycle:
+
+- op 0: out_0 = beta*R_0 + L_0
+- op k, for k from 1 to t-1: T_k = delta*R_(k-1) + L_k, while R_k enters the
+  10-stage R delay line together with the level of the node
+- op t: out_t = delta*R_(t-1) + 0
+
+The second wave on lane 3 finishes the middle coefficients. For each op k from 1 to
+t-1 issued in cycle c_k, out_k = beta*R_k + T_k issues in cycle c_k+10. It takes R_k
+from the end of the R delay line and T_k from the s10 of lane 2 in that cycle. The
+first-wave cycles are distinct, so lane 3 is used at most once a cycle and needs no
+arbitration. A stall between first-wave operations only spaces the second wave out.
+A level-t node costs 2t lane operations, t+1 on lane 2 and t-1 on lane 3.
+
+Challenge registers
+-------------------
+
+Three registered 24-to-1 selections feed the tree lanes. Each loads one cycle ahead
+of its use.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Register
+     - Feeds
+     - Selected by
+   * - ``pair_beta``
+     - Lane 2, op 0
+     - Level of the next first-wave operation
+   * - ``pair_delta``
+     - Lane 2, ops 1 to t
+     - Level of the next first-wave operation
+   * - ``second_beta``
+     - Lane 3
+     - Level at stage 9 of the R delay line
+
+In one cycle the first wave of one node and the second wave of another node, at a
+different level, can both issue. Each lane therefore reads its own register, and
+each register fans out to one lane only. Level 1 uses beta_0 and delta_0 directly.
+While the unit is idle, APB reads of BETA and DELTA go through ``pair_beta`` and
+``pair_delta``, which is why those registers are closed to the APB while an instance
+runs.
+
+Node selection and fetch
+------------------------
+
+The tree keeps a counter of the next node for each level from 2 to n. Node j of
+level t is ready when j < 2^(n-t), both children (t-1, 2j) and (t-1, 2j+1) are
+VALID, and its own slot (j mod S_t) is FREE. The engine starts the highest ready
+level first and takes one node at a time through fetch and first wave, but it may
+fetch the next node while the current first wave issues. Taking the highest level
+first means that a node never waits behind a younger node of a lower level, which
+avoids deadlock.
+
+A parent reads both children from C((t-1) mod 2) in the order Lw0, Rw0, Lw1, Rw1 and
+so on, one word a cycle while the macro has no pending write. Read data is usable
+three cycles after the request. The top coefficients L_(t-1) and R_(t-1) sit in word
+0 of each child, so they arrive with the first two reads. A child slot is released
+when the read of its last word has issued.
+
+When the root (node 0 of level n) is VALID, the egress sequencer reads it and sends
+c_0 to c_n on the result stream.
+
+Throughput
+----------
+
+A row needs eight lane operations: u, w and f on lane 0, v on lane 1, and four tree
+operations on average, since there are N/2^t nodes at level t and each costs 2t::
+
+    tree operations per row = sum over t >= 1 of 2t / 2^t = 4
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 20 25
+
+   * - Lane
+     - Operations per row
+     - Per 3 cycles
+     - Use
+   * - 0
+     - u, w, f
+     - 3
+     - 100%
+   * - 1
+     - v, and 2 level-1 operations every 2 rows
+     - 2
+     - 67%
+   * - 2
+     - sum over t >= 2 of (t+1)/2^t
+     - 2.0
+     - 67%
+   * - 3
+     - sum over t >= 2 of (t-1)/2^t
+     - 1.0
+     - 33%
+
+Eight of the twelve lane slots of a row period are used. Whether the tree keeps this
+pace under its dependencies and slot counts is settled by the cycle-level schedule
+model, which runs before the RTL.
+
+*Measured:* the schedule model run record will give the row interval, the lane use
+and the peak slot use of every level.
+
+
+Memories
+========
+
+The ten macros are ``fakeram_256x64`` (256 words of 64 bits, 16.72 x 42.0 um), each
+behind ``ppu_sram_256x64``. All macro inputs are driven from registers in the
+wrapper, and the outputs are captured in a register at the macro's pin edge. A
+request presented in cycle r-1 loads the input registers at the end of r-1, the macro
+samples it at the end of r, and the capture register loads at the end of r+1 only if
+the request was a read. The data is usable in r+2, three cycles after the request,
+and holds until the next read is captured. The chip enable is the registered enable
+while scan_en is low, and is held low while scan_en is high.
+
+The kit's Verilog view of the macro ORs a write into the old word and drives X while
+the chip enable is low. All simulations use the project's overwrite model
+(``tb/models/fakeram_256x64.v``), built from the pins of the kit's LEF and Liberty
+views, in which a write replaces the word and the output holds while the chip enable
+is low.
+
+Row buffer
+----------
+
+Bank A holds macros 0 to 3 and bank B macros 4 to 7. Macro j of a bank holds columns
+2j (bits 30:0) and 2j+1 (bits 62:32) of row i at address i mod 256, so one row is one
+write to the four macros of a bank. Ingress fills one bank at up to one row a cycle
+while the gate evaluator reads the other at one row every 3 cycles. A bank is handed
+over when full and refilled once drained. N is a power of two of at least 256, so
+each fill is 256 rows.
+
+The row read register (eight columns of 31 bits) feeds lanes 0 and 1 and the delay
+lines. A read takes three cycles to the capture register and one more to the row read
+register. To issue a row at every phase 0, the row buffer must therefore read the
+next row before the current row issues, and hold it in the capture registers.
+
+Coefficient store
+-----------------
+
+Level t lives in C(t mod 2), so a parent reads its children from one macro and writes
+itself to the other. A level-t node fills W_t = ceil((t+1)/2) words of its slot::
+
+    word 0   c_0 in bits 30:0,  c_t in bits 62:32
+    word i   c_(2i-1) in bits 30:0,  c_(2i) in bits 62:32,  for i = 1 .. ceil((t-1)/2)
+             (c_(2i) is a zero pad when 2i = t)
+
+Bits 31 and 63 are zero. Coefficient 0 is the low half of word 0 and coefficient t
+the high half. Any other coefficient k is in word (k+1)>>1, in the low half for odd k
+and the high half for even k. A level-1 node is the single word (c_0, c_1). Word 0
+takes both values from lane 2 (ops 0 and t) and the middle words take theirs from
+lane 3, so no word has two writers. Each word is written whole, because the macro has
+no write mask.
+
+Node j of level t uses slot j mod S_t. The slots are packed in level order from word
+0 of each macro, with C1 holding levels 1, 3, 5 and so on, and C0 levels 2, 4, 6 and
+so on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 20 18 26
+
+   * - Level t
+     - Slots S_t
+     - Words W_t
+     - Words used
+     - Macro
+   * - 1
+     - 16
+     - 1
+     - 16
+     - C1
+   * - 2
+     - 8
+     - 2
+     - 16
+     - C0
+   * - 3
+     - 4
+     - 2
+     - 8
+     - C1
+   * - 4
+     - 4
+     - 3
+     - 12
+     - C0
+   * - 5, 7 .. 23
+     - 2
+     - 3 to 12
+     - 2 x 75 = 150
+     - C1
+   * - 6, 8 .. 24
+     - 2
+     - 4 to 13
+     - 2 x 85 = 170
+     - C0
+   * - Total
+     -
+     -
+     - 174 in C1, 198 in C0
+     - of 256 each
+
+The slot counts follow from how long a left child must stay. It is released only
+after its right sibling is complete and the parent has read it. At the full row rate
+the nodes of level t start I_t = 3 * 2^t cycles apart. From its first-wave start a
+node is complete after about t + 21 cycles (its last T_k issues t-1 cycles after the
+start, the second-wave operation 10 cycles later, the result 10 cycles after that,
+and the write takes about 2 more). The parent then
+reads the left child's last word after about t+1 more reads. A left slot is
+therefore held for about I_t + 2t + 22 cycles, and S_t slots cover S_t * I_t cycles.
+Level 1 differs because its slot is reserved at the even row's issue and released
+when the level-2 node reads it, about 54 cycles later (the right sibling's odd row
+issues 9 cycles after, its word returns 42 cycles later and is written about 2
+cycles after that).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 24 18 10 26
+
+   * - t
+     - I_t
+     - Held for (estimate)
+     - Slots needed
+     - S_t
+     - Slack with S_t (estimate)
+   * - 1
+     - 6
+     - 54
+     - 9
+     - 16
+     - 42 cycles
+   * - 2
+     - 12
+     - 38
+     - 4
+     - 8
+     - 58 cycles
+   * - 3
+     - 24
+     - 52
+     - 3
+     - 4
+     - 44 cycles
+   * - 4
+     - 48
+     - 78
+     - 2
+     - 4
+     - 114 cycles
+   * - 5
+     - 96
+     - 128
+     - 2
+     - 2
+     - 64 cycles
+
+From level 5 up the nodes start at least 96 cycles apart, and two slots leave at
+least 64 cycles of slack. The slack absorbs the cycles in which the engine is busy
+with another node. Level 4 keeps four slots because two would leave only 18 cycles.
+
+*Measured:* the schedule model run record will give the peak slot use of each
+level, which confirms or replaces these estimates.
+
+Slot states
+-----------
+
+Each slot cycles through three states:
+
+- FREE to RESERVED when its node starts its first wave (for level 1, when the even
+  row issues)
+- RESERVED to VALID when word 0 and the last middle word of the node are written
+- VALID to FREE when the parent's read of the last word has issued
+
+The tree stalls rather than reserve a slot that is not FREE.
+
+Write queues and port load
+--------------------------
+
+Each macro of the coefficient store has a write queue of depth 8, which takes up to
+three pushes a cycle (the word-0 writer, the middle-word writer and, for C1, the
+level-1 writer) and pops one a cycle. A pending write has priority over any read of
+the same macro. Word 0 is pushed when op t returns (c_t + 10), with out_0 held in a
+register since op 0 returned. The middle words are pushed as lane 3 returns each
+pair, and the last one alone with its zero pad when t is even.
+
+A level-t parent reads 2 * ceil(t/2) words and writes W_t words, and level 1 writes
+one word every two rows. Per row, with three cycles and so three accesses available
+on each macro:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Macro
+     - Writes per row
+     - Reads per row
+     - Accesses per row
+     - Use of the port
+   * - C1 (odd levels)
+     - 0.89
+     - 0.89
+     - 1.78
+     - 59%
+   * - C0 (even levels)
+     - 0.78
+     - 0.78
+     - 1.56
+     - 52%
+
+Over the first wave of one node a queue receives fewer pushes than there are
+cycles. A level-2 node gives 2 pushes in 3 cycles, higher levels give less, and level
+1 adds one push every 6 cycles to C1. With one pop every cycle the backlog stays at a
+few words (estimate), well inside the depth of 8. An assertion in the RTL simulation stops on an overflow.
+
+*Measured:* the schedule model run record will give the peak depth of each write
+queue.
+
+
+Clocks, resets and test
+=======================
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 42
+
+   * - Port
+     - Function mode
+     - Scan shift
+     - Domain
+   * - ``clk``
+     - 943 ps
+     - 10 ns
+     - Everything but the APB slave
+   * - ``pclk``
+     - 5.0 ns, asynchronous to clk
+     - 10 ns
+     - Slave side of ``ppu_apb_bridge`` only
+
+All registers that the core reads are in the clk domain. The APB bridge reaches it
+over a four-phase request/acknowledge handshake. The address, the write data and the
+read data are held stable while the request or the acknowledge is high, so only
+single levels cross, each through a ``ppu_sync``. These are the request into clk, and
+the acknowledge, the core-in-reset level and the interrupt into pclk. Nothing else
+crosses. The synchronizers carry no reset, so each side sees the current level of
+the other as soon as its own reset ends.
+
+Resets
+------
+
+Each domain has its own active-low reset pin, rst_n for clk and prst_n for pclk, and
+its own ``ppu_reset_sync``. The synchronizer is three flops in series on the
+destination clock with no asynchronous clear. The inverse of the third flop
+(``port_rst``) resets the port registers of the domain, and one more flop delays it
+into ``rst`` for the rest of the logic, so no transfer completes while the logic
+behind a port is in reset. Assertion and release are both synchronous, so no flop
+ever sees its reset change inside its setup window. Counting clock edges after the
+pin changes, the port registers take the reset at the 4th edge after the fall and the
+rest of the logic at the 5th. On release the port registers resume at the 4th edge
+after the rise and the rest at the 5th. A first flop that resolves late adds one edge
+to every count. Both clocks must run during any reset.
+
+The logic flops take their reset synchronously, because ASAP7 has no scan flop with
+an asynchronous reset. Each ``ppu_clock_gate`` enable is ORed with the reset of its
+domain, so the reset reaches the flops behind a closed gate at the first gated edge.
+The read-data crossing register and its error bit are not reset. They change only
+when a new request is served, so a core reset cannot change a read that the bridge
+is completing. The SRAM contents are not cleared either, and are never read before
+they are rewritten.
+
+A core reset alone aborts any instance and returns the core registers to their reset
+values. The APB side keeps working and refuses accesses to core registers while it
+sees the core in reset. An APB reset alone clears the bridge and the irq output, and
+an instance in progress keeps running. Both together clear both domains, in any order
+of release, because the side that leaves reset first sees the current level of the
+other through the synchronizers. The interface guide, section Resets, lists what each
+case clears and which ports refuse transfers in which cycles.
+
+The minimum lengths are derived from what each reset must clear.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Reset
+     - What it must cover
+     - Minimum low time
+   * - rst_n
+     - 5 clk edges until the core logic takes the reset (6 if late), one more for
+       the core-in-reset level, and a level that the bridge's two-flop synchronizer
+       catches for certain, which takes more than one pclk period. Together about
+       6 clk + 2 pclk = 15.7 ns. The minimum is set well above this, and also covers
+       the 32 cycles from a row's issue to its level-1 out_1, the deepest issue
+       pipeline.
+     - 32 clk cycles and 5 pclk cycles
+   * - prst_n
+     - 4 pclk edges until the request drops (5 if late), then 3 clk edges for the
+       core to see it low and 1 to drop its acknowledge, so that no stale
+       acknowledge can meet a new request. That is 4 x 5 + 4 x 0.943 = 23.8 ns at the
+       function clocks, and 4 x 10 + 4 x 10 = 80 ns in scan shift.
+     - 5 pclk cycles and 8 clk cycles
+
+Both figures on a line apply, so the rule holds at any ratio of the clocks. In
+function mode 32 clk cycles (30.2 ns) govern rst_n and 5 pclk cycles (25 ns) govern
+prst_n. In scan shift, with both clocks at 10 ns, 32 clk cycles (320 ns) and 8 clk
+cycles (80 ns) govern.
+
+Scan
+----
+
+Scan is full, in eight chains of equal length (``scan_in[7:0]``, ``scan_out[7:0]``)
+that the flow stitches by placement after global placement. In the RTL, scan_out is
+tied low. A chain that passes from a clk flop to a pclk flop, or back, does so through
+a lockup latch. In scan shift both clocks run at 100 MHz with scan_en and test_mode
+high. test_mode has no load in the RTL and is held by case analysis. The ICG test
+enable is scan_en, and the SRAM chip enables are held low while scan_en is high.
+
+With about 11,800 flops (estimate, section Cells and area) a chain holds about 1,480
+flops, and one load takes about 15 us at 100 MHz.
+
+*Measured:* the scan shift simulation will give the length of each chain.
+
+Clock gating
+------------
+
+Clock gating is explicit in the RTL through ``ppu_clock_gate``, which instantiates
+``ICGx1_ASAP7_75t_SL`` (pins CLK, ENA, SE and GCLK). There are twelve gates: one for
+each lane, one for each row bank (its write and capture registers), one for each
+challenge group (the beta registers and the delta registers), one for each
+coefficient write queue, one for the egress output stage and one for the register
+block.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is sized from about 7,000 um2 of standard cells (estimate, section Cells
+and area) and 10 x 16.72 x 42.0 = 7,022 um2 of macros at a starting utilization of
+53%, with cells and macros counted over the core::
+
+    core area = (7,000 + 7,022) / 0.53 = 26,457 um2
+    width     = sqrt(1.5 x 26,457) = 199.2 um
+    height    = 199.2 / 1.5 = 132.8 um
+
+The core is 199 x 133 um (26,467 um2, 53.0%), wide in X at 1.5:1. It is fixed at RTL
+freeze. The scan swap after global placement replaces each flop by a larger scan
+flop (0.3645 against 0.2916 um2 in the kit's LEF), which adds about 860 um2 and
+raises the utilization to about 56% (estimate).
+
+*Measured:* the first synthesis run will give the cell area that confirms the outline
+before RTL freeze.
+
+Regions
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Region
+     - Place
+   * - Row bank A
+     - Four macros along the south edge in the west half, in two pairs placed back
+       to back so that the pin edges of a pair face each other across a 10 um
+       channel
+   * - Row bank B
+     - The same along the north edge, mirrored
+   * - Row datapath
+     - The band between the two banks, beside the row_data pins: ingress registers,
+       write data, read mux, row read register
+   * - Lanes
+     - The centre, two by two, with the scheduler and the operand delay lines
+       between them
+   * - Tree and coefficient store
+     - East of the lanes, with C0 in the south-east and C1 in the north-east, pins
+       facing west
+   * - Result egress
+     - East centre, between C0 and C1, beside the ``res_*`` pins
+   * - APB bridge, registers, challenge file
+     - North centre, under the APB pins
+
+The macro pins lie on one 42 um edge. A pair across its channel is 16.72 + 10 + 16.72
+= 43.4 um wide, so a bank of two pairs takes 86.9 um of the 99.5 um west half and
+leaves 12.6 um for the gap between the pairs and the keep-out at the edge. Banks A and
+B are 42 um tall at the south and north edges, which leaves a band of 133 - 2 x 42 =
+49 um for the row datapath. The macro clock pin is at one corner of the pin edge, and
+the orientations turn it toward the centre of the core.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Edge
+     - Pins
+     - Use
+   * - West
+     - 258
+     - Row stream, in the 49 um band between the banks. That is 0.19 um a pin, or
+       four M4 tracks at the 48 nm pitch.
+   * - East
+     - 35
+     - Result stream
+   * - North
+     - 83
+     - APB, irq and prst_n
+   * - South, centred
+     - 21
+     - clk, pclk, rst_n, scan_en, test_mode, scan_in and scan_out
+
+Clock tree
+----------
+
+The clock enters at the south centre. A trunk on M5 and M6 takes it to the middle of
+the core, and the tree fans out from there. The SRAMs hang on the register tree
+rather than on a tree of their own. The farthest sinks, in the outer channels of the
+corner banks, lie about 216 um of route from the clock pin. The tree is built from
+SLVT buffers and clock gates, counted in the SLVT share, and aims at an insertion
+delay of 300 ps against the specification's limit of 350 ps (section Insertion
+delay).
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, M5 and M6 straps that also reach the M4 supply bars of
+each macro, M7 straps that join M6 to M8, and an M8 and M9 mesh whose M9 straps are
+the supply pins of the block. M7 is shared with signals, which route on M1 to M7. M8
+and M9 carry power only.
+
+
+Budgets
+=======
+
+The figures in this section are estimates made before synthesis. Each names the run
+that will give its measured value.
+
+Stage timing
+------------
+
+Setup is checked at SS (0.63 V, 100 C) with 5% OCV. The register figures are for a
+scan flop such as ``SDFHx1_ASAP7_75t_L``, which each register becomes, at SS with 40 ps
+slews and a 2.9 fF load, from the kit's Liberty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - Clock period
+     - 943
+   * - Setup uncertainty
+     - -30
+   * - Clock skew between the registers of a lane (planned)
+     - -25
+   * - OCV on the clock paths that launch and capture do not share (5% of about
+       100 ps on each side)
+     - -10
+   * - Setup of the capturing flop
+     - -30
+   * - Left for clock-to-Q, logic and wire, before the 5% data derate
+     - 848
+   * - The same after the derate (848 / 1.05)
+     - 808
+   * - Clock-to-Q
+     - -77
+   * - Logic and wire of one stage
+     - 731
+
+The stage allotment of section Lanes plans each stage at 720 ps, which keeps 11 ps in
+hand. The multiply has three such stages and the reduction five.
+
+*Measured:* the per-stage slack table of one lane, taken from the final routed
+database, will give the slack of each stage.
+
+Ports
+-----
+
+The outside delays are the specification's (interface guide, section Ports). The
+streamer and the hash engine are built to the same clock insertion delay, so the
+inside of the block has the period less the outside delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Port
+     - Inside budget
+     - Design
+   * - row_valid, row_data in
+     - (943 - 425 - 30 - 30) / 1.05 = 436 ps
+     - Skid-buffer registers at the west edge. row_valid also feeds the next state
+       of row_ready through a few gates.
+   * - row_ready out
+     - (943 - 425 - 30) / 1.05 - 77 = 388 ps of wire
+     - Register at the west edge
+   * - res_ready in
+     - (943 - 470 - 30 - 30) / 1.05 = 393 ps
+     - One gate and its buffers to the load enable of the egress output register
+   * - res_valid, res_data, res_last out
+     - (943 - 470 - 30) / 1.05 - 77 = 345 ps of wire
+     - Registers at the east edge
+   * - APB in and out
+     - About 2.9 ns of the 5 ns period
+     - Bridge registers under the north pins
+
+SRAM paths
+----------
+
+The macro's Liberty view is typical-only (0.7 V, 25 C), so its figures are
+estimates. Sign-off derates the read to 218 x 1.1 = 240 ps. Read data is captured at
+the pin edge with 943 - 30 - 25 - 240 - 30 = 618 ps left for the wire. Each macro
+input has a setup of 50 ps, which leaves (943 - 30 - 25 - 50) / 1.05 - 77 = 721 ps
+from the wrapper's input register.
+
+The macro inputs also need 50 ps of hold. At FF the input register's clock-to-Q is
+about 38 ps, so each input needs about 50 + 10 + 10 - 38 = 32 ps more, counting the
+10 ps hold uncertainty and 10 ps of skew. That is two to four small buffers for each
+of the 740 macro inputs (8 address bits, write enable, chip enable and 64 data bits
+on each of ten macros), which the cell estimate counts as 3,000.
+
+Insertion delay
+---------------
+
+The specification's limit is 350 ps at SS to every register and macro clock pin,
+and the tree aims at 300 ps. The tree drives about 11,800 flops, 10 macros and 12
+clock gates. With about 16 sinks on each leaf buffer there are about 740 leaf
+buffers, and four more levels of branching above them. Add about four repeaters along
+the 216 um path and one clock gate, and the deepest path has about ten stages. An
+SLVT ``BUFx12f`` at SS takes 20 to 36 ps into 6 to 46 fF, so ten stages of about
+30 ps give 300 ps (estimate). The 50 ps left below the limit is about one more gate
+level.
+
+*Measured:* the project's insertion-delay script on the routed database at SS will
+give the insertion delay and the skew.
+
+IR drop
+-------
+
+The specification's limit is 3% of 0.63 V, or 18.9 mV, on each rail at SS. This is
+the block's own share, and the chip grid's drop up to the M9 pins comes on top. The
+ten macros draw 10 x 2.0 mW = 20 mW, which is 3.2 mA each. The logic is estimated at
+about 20 mW. Of that, the clock network switches about 12 pF every cycle, which is
+12 pF x 0.63^2 x 1.06 GHz = 5 mW, and flop internal power and data switching make up
+the rest. About 40 mW in total is 63 mA on each rail, so the grid needs an effective
+resistance below 18.9 mV / 63 mA = 0.30 ohm from the M9 pins to the worst cell.
+
+*Measured:* the sign-off power and drop checks, with the activity of the workload
+run (``+test=workload``), will give the power and the worst drop on each rail.
+
+Vt mix
+------
+
+Flops are LVT. The clock tree and the critical paths use SLVT, which the
+specification limits to 28% of cells, or about 14,400 of the 51,500 estimated. The
+clock tree takes about 900 of them (740 leaf buffers, the levels above and the
+repeaters), which leaves about 13,500 for the data paths, mainly in the lanes.
+
+*Measured:* the project's Vt script on the final netlist will give the SLVT share.
+
+Cells and area
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 48
+
+   * - Unit
+     - Cells
+     - Flops
+     - Basis
+   * - Lanes
+     - 28,000
+     - 3,500
+     - 7,000 a lane: a 31 x 31 Booth multiplier with the c row, a 62-bit adder,
+       five reduction stages and about 870 stage flops
+   * - Tree, scheduler, coefficient store
+     - 6,500
+     - 2,800
+     - Two write queues of 8 x 72 bits, R delay line of 10 x 37 bits, slot states,
+       node counters, two macro wrappers
+   * - Gate evaluator
+     - 2,000
+     - 1,650
+     - Delay lines of 50 stages x 31 bits, leaf registers
+   * - Row path
+     - 3,000
+     - 1,900
+     - Skid buffer, eight macro wrappers, row read register
+   * - Challenge file
+     - 3,500
+     - 1,600
+     - 48 x 31 challenge flops, three 31-bit 24-to-1 selections
+   * - Control, APB bridge, egress
+     - 1,500
+     - 350
+     - Registers, crossing, output register
+   * - Repair buffers
+     - 4,000
+     -
+     - Placement and timing repair
+   * - Hold buffers
+     - 3,000
+     -
+     - At the 740 macro inputs (section SRAM paths)
+   * - Total
+     - 51,500
+     - 11,800
+     -
+
+Scan swaps flops in place and adds no cells. All figures are estimates. The area
+follows from the kit's LEF: 11,800 flops at 0.2916 um2 are 3,440 um2, and the other
+39,700 cells at an average of about 0.09 um2 (between a ``NAND2xp5`` at 0.058 um2 and
+an ``AO22x1`` at 0.131 um2) are about 3,570 um2, which gives the 7,000 um2 used for the
+outline.
+
+*Measured:* the first synthesis run will give the cell count of each unit, and its
+run record in ``runs/`` will replace this table.
+
+Instance time
+-------------
+
+With rows offered every cycle, the first row issues once bank A holds 256 rows, and
+the rows then issue every 3 cycles. After the last row the remaining node of each
+level waits for its child, which takes about t + 25 cycles at level t, and the root is
+then streamed. An instance therefore takes about 256 + 3N cycles plus a drain of
+about 270 cycles at n = 8 and 970 cycles at n = 24 (estimate). At n = 24 that is
+about 50.3 million cycles, or 47 ms.
+
+*Measured:* the schedule model run record will give the drain time at n = 8, 12
+and 24.
+
+
+Verification figures
+====================
+
+The workload run of the testbench (``+test=workload``) sends at least 4096 rows and
+prints ``FIGURE row_interval`` (cycles per accepted row in steady state),
+``FIGURE lane_latency_min`` and ``FIGURE lane_latency_max``. The lane latencies come
+from the lane diagnostic on each lane. The locked limits hold the row interval at
+3.0 or less and both latencies at 10 or less and equal. Utilization, insertion delay,
+Vt mix, the scan chains and the per-stage lane slack are measured by the project's
+own scripts.
+
+*Measured:* the workload run will give the row interval and the two latencies.
