@@ -1,0 +1,132 @@
+// Row stream ingress
+
+module ppu_row_ingress (
+    input  wire         clk,
+    input  wire         rst,
+    input  wire         port_rst,
+    input  wire         start,
+    input  wire [4:0]   log_rows,
+    input  wire         row_valid,
+    output wire         row_ready,
+    input  wire [255:0] row_data,
+    output wire         write_valid,
+    output wire [247:0] write_columns,
+    input  wire         write_ready,
+    output wire [24:0]  rows_accepted,
+    output wire         range_error
+);
+
+    localparam [30:0] MODULUS = 31'h78000001;
+
+    reg          ready;
+    reg  [247:0] entry0;
+    reg  [247:0] entry1;
+    reg          write_pointer;
+    reg          read_pointer;
+    reg  [1:0]   count;
+    reg          accepting;
+    reg  [24:0]  accepted;
+    reg          range_flag;
+    wire         push;
+    wire         pop;
+    wire [1:0]   count_next;
+    wire [24:0]  last_row;
+    wire         last_push;
+    wire         accepting_next;
+    wire [247:0] columns_in;
+    wire [7:0]   column_over;
+
+    genvar j;
+
+    // Drop bit 31 of every column
+    generate
+        for (j = 0; j < 8; j = j + 1) begin : g_pack
+            assign columns_in[31*j+30:31*j] = row_data[32*j+30:32*j];
+        end
+    endgenerate
+
+    assign push = row_valid & ready;
+    assign pop = write_valid & write_ready;
+
+    // Load the free entry whenever ready is high so that row_valid steers only the pointers
+    always @(posedge clk) begin
+        if (ready & ~write_pointer) begin
+            entry0 <= columns_in;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (ready & write_pointer) begin
+            entry1 <= columns_in;
+        end
+    end
+
+    // Track occupancy
+    assign count_next = count + {1'b0, push} - {1'b0, pop};
+
+    always @(posedge clk) begin
+        if (rst) begin
+            write_pointer <= 1'b0;
+            read_pointer <= 1'b0;
+            count <= 2'd0;
+        end else begin
+            if (push) begin
+                write_pointer <= ~write_pointer;
+            end
+            if (pop) begin
+                read_pointer <= ~read_pointer;
+            end
+            count <= count_next;
+        end
+    end
+
+    // Count accepted rows and close the window at row N
+    assign last_row = (25'd1 << log_rows) - 25'd1;
+    assign last_push = push & (accepted == last_row);
+    assign accepting_next = start | (accepting & ~last_push);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            accepting <= 1'b0;
+            accepted <= 25'd0;
+        end else begin
+            accepting <= accepting_next;
+            if (start) begin
+                accepted <= 25'd0;
+            end else if (push) begin
+                accepted <= accepted + 25'd1;
+            end
+        end
+    end
+
+    // Register row_ready from the next occupancy and window
+    always @(posedge clk) begin
+        if (port_rst) begin
+            ready <= 1'b0;
+        end else begin
+            ready <= accepting_next & (count_next != 2'd2);
+        end
+    end
+
+    // Check every column of the row being written
+    generate
+        for (j = 0; j < 8; j = j + 1) begin : g_range
+            assign column_over[j] = write_columns[31*j+30:31*j] >= MODULUS;
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (rst) begin
+            range_flag <= 1'b0;
+        end else begin
+            range_flag <= pop & (|column_over);
+        end
+    end
+
+    assign write_valid = count != 2'd0;
+    assign write_columns = read_pointer ? entry1 : entry0;
+    assign row_ready = ready;
+    assign rows_accepted = accepted;
+    assign range_error = range_flag;
+
+endmodule
