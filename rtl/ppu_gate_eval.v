@@ -83,7 +83,9 @@ module ppu_gate_eval (
   // Shift the row lines at phase 0 while a row is in them
   // A row issued in cycle c0 enters stage 0 at the end of c0 and moves one stage a period, so stage k
   // holds it from c0+3k+1 to c0+3k+3. w reads b and qR at c0+10 (stage 3) and f reads a at c0+20
-  // (stage 6). Every issue restarts the count, because the newest row needs the most shifts.
+  // (stage 6). The count keeps the lines shifting through gaps between rows, because a row left short
+  // of its stage would give w or f another row's operand. Each issue restarts it, since the newest row
+  // needs the most shifts.
   assign row_shift = phase[0] & (row_take | (row_shifts_left != 3'd0));
 
   ppu_clock_gate row_line_gate (

@@ -5,7 +5,12 @@ cd "$(dirname "$0")/../.."
 
 work="${SCHEDULER_BUILD:-build/tests/scheduler}"
 mkdir -p "$work"
-seed="${1:-1}"
+
+# Seeds from the command line, three by default
+seeds=("$@")
+if [ ${#seeds[@]} -eq 0 ]; then
+    seeds=(1 2 3)
+fi
 
 # Find the lane and clock gate by module name in rtl/
 # EXTRA_LIBRARY, when set, is searched last, so that a model outside the repository only fills a gap.
@@ -20,6 +25,7 @@ fi
 
 # Compile
 echo "scheduler: compiling"
+rm -f "$work/scheduler_tb.vvp"
 iverilog -g2012 -Wall -Wno-timescale -o "$work/scheduler_tb.vvp" -s scheduler_tb \
     "${library[@]}" -Y .v \
     rtl/ppu_scheduler.v rtl/ppu_gate_eval.v rtl/ppu_challenges.v "${models[@]}" \
@@ -29,12 +35,22 @@ if [ ! -s "$work/scheduler_tb.vvp" ]; then
     exit 1
 fi
 
-# Run and judge by the last line
-echo "scheduler: running with seed $seed"
-vvp -n "$work/scheduler_tb.vvp" "+seed=$seed" | tee "$work/run.log"
-verdict="$(grep -v '\$finish called' "$work/run.log" | tail -n 1)"
-if [ "$verdict" != "SCHEDULER BENCH PASS" ] || grep -q "FAIL" "$work/run.log"; then
-    echo "scheduler: FAIL"
+# Run each seed and judge it by its last line
+failed=0
+for seed in "${seeds[@]}"; do
+    echo "scheduler: running with seed $seed"
+    log="$work/run_$seed.log"
+    vvp -n "$work/scheduler_tb.vvp" "+seed=$seed" | tee "$log"
+    verdict="$(grep -v '\$finish called' "$log" | tail -n 1)"
+    if [ "$verdict" != "SCHEDULER BENCH PASS" ] || grep -q "FAIL" "$log"; then
+        echo "scheduler: seed $seed FAIL"
+        failed=$((failed + 1))
+    else
+        echo "scheduler: seed $seed PASS"
+    fi
+done
+if [ "$failed" -ne 0 ]; then
+    echo "scheduler: FAIL ($failed of ${#seeds[@]} seeds)"
     exit 1
 fi
-echo "scheduler: PASS"
+echo "scheduler: PASS (${#seeds[@]} seeds)"
