@@ -281,8 +281,8 @@ cycle with PSEL and PENABLE high, at the function clocks (943 ps and 5.0 ns).
      - Event
      - When
    * - 1
-     - The bridge registers PSEL and PENABLE, sees the access phase, latches PADDR,
-       PWRITE and PWDATA and raises its request.
+     - The bridge registers PSEL, PENABLE, PADDR, PWRITE and PWDATA at the end of
+       cycle 1, sees the access phase and raises its request.
      - End of cycle 2
    * - 2
      - The core's synchronizer shows the request after 2 clk edges (3 if its first
@@ -307,9 +307,13 @@ An access to a core register therefore completes in cycle 6 or 7 of its access p
 (five or six wait states), whatever the register and whether it is refused or not.
 The core drops its acknowledge within 2.8 ns (3.8 ns if late) of the request falling,
 and the bridge sees it low before it looks at the next transfer, so back-to-back
-accesses see the same latency. An access whose access phase starts while the bridge
-sees the core in reset completes in cycle 3 with PSLVERR, without crossing (section
+accesses see the same latency. If the bridge sees the core in reset in cycle 2 of an
+access, it completes the access in cycle 3 with PSLVERR, without crossing (section
 Resets).
+
+The bridge keeps the address, direction and write data that it registered with the
+access phase until its request falls, so the core always performs an access with the
+values of its own access phase.
 
 The core serves a request only after it has seen the request low since its own reset
 ended. The synchronizers of the crossing carry no reset, so this view is current from
@@ -596,7 +600,9 @@ meet, because the bridge has one access in flight at a time. A dash means no.
    * - Access in flight when an APB reset takes effect
      -
      -
-     - Never completes. The core may or may not have performed it.
+     - Never completes. The core performs it once or not at all (section Resets),
+       and never performs another access in its place, even if the master leaves
+       the bus before the bridge takes the reset.
 
 RANGE_ERROR does not refuse anything. Results use any non-canonical value modulo
 p, so they match the reference model given the same inputs.
@@ -638,15 +644,23 @@ Core reset alone
        A waiting word is withdrawn without a transfer. A word transferred up to that
        edge counts as delivered.
    * - APB
-     - The bridge sees the core in reset within 5 pclk edges after rst_n falls, and
-       sees it out of reset within 5 pclk edges after rst_n rises. In between, each
-       access completes in cycle 3 with PSLVERR and PRDATA zero and has no effect. An
-       access that starts in the first pclk cycle after rst_n rises is always
-       refused. One that starts after the 5th pclk edge after rst_n rises is
-       performed.
+     - The bridge sees the core in reset from the 2nd pclk edge after the core logic
+       takes the reset, and out of reset from the 2nd pclk edge after the core logic
+       resumes. At the function clocks these are the 2nd or 3rd pclk edge after
+       rst_n falls or rises. If the bridge sees the core in reset in cycle 2 of an
+       access, the access completes in cycle 3 with PSLVERR and PRDATA zero, and has
+       no effect.
+   * - First access
+     - After rst_n rises, an access whose setup cycle ends before the core logic
+       resumes, at the 5th clk edge after the rise, is still refused in this way.
+       One whose setup cycle ends later is performed exactly once. At the function
+       clocks that clk edge comes 3.8 to 4.7 ns after the rise. An access whose
+       setup cycle ends at the first pclk edge after the rise is therefore either
+       refused with PSLVERR or performed, depending on the phase of the two clocks.
+       One whose setup cycle ends at a later pclk edge is performed.
    * - irq
-     - Falls within 5 pclk cycles after the core takes the reset, because STATUS and
-       IRQ_ENABLE clear.
+     - Falls at the 3rd pclk edge after the core logic takes the reset, because
+       STATUS and IRQ_ENABLE clear.
 
 APB reset alone
 ---------------
@@ -663,14 +677,18 @@ APB reset alone
    * - Row and result streams
      - Not affected.
    * - APB
-     - No access completes from the 4th pclk edge after prst_n falls up to the 4th
-       pclk edge after prst_n rises. An access in progress when the reset takes effect
-       is abandoned, so the APB master must be reset together with the bridge. An
-       access phase that is under way at the 4th edge after prst_n rises, or starts
-       later, is handled normally.
+     - PREADY is low from the 4th pclk edge after prst_n falls until at least the
+       5th pclk edge after prst_n rises, so no access completes in between. An
+       access in progress when the reset takes effect is abandoned, so the APB
+       master must be reset together with the bridge. The bridge raises its request
+       at the end of cycle 2 of an access if the access phase was still on the bus
+       at the end of cycle 1. The core performs an abandoned access once if this
+       happened by the 3rd pclk edge after prst_n falls, and otherwise not at all.
+       An access phase that is under way at the 4th edge after prst_n rises, or
+       starts later, is handled normally.
    * - irq
      - Low from the 4th pclk edge after prst_n falls. It shows the pending enabled
-       STATUS bits again within 3 pclk cycles after the bridge leaves reset.
+       STATUS bits again from the 4th pclk edge after prst_n rises.
 
 Both resets
 -----------
@@ -685,8 +703,10 @@ Minimum lengths
 ---------------
 
 Each reset must stay low for both counts on its line, with both clocks running. The
-lengths are derived in the Bosham-PPU specification, section Resets. A shorter reset
-can leave an APB access waiting for an acknowledge that never comes.
+lengths are derived in the Bosham-PPU specification, section Resets. A shorter core
+reset can leave an APB access waiting for an acknowledge that never comes, and a
+shorter APB reset can let the acknowledge of an abandoned access complete the next
+one.
 
 .. list-table::
    :header-rows: 1

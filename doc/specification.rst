@@ -589,6 +589,11 @@ the acknowledge, the core-in-reset level and the interrupt into pclk. Nothing el
 crosses. The synchronizers carry no reset, so each side sees the current level of
 the other as soon as its own reset ends.
 
+The bridge registers PADDR, PWRITE and PWDATA in the same pclk edge as PSEL and
+PENABLE, and holds them from there until the request falls. A request therefore
+carries the values of the access phase that raised it, even when an APB master in
+reset leaves the bus while the bridge is still running.
+
 Resets
 ------
 
@@ -630,24 +635,28 @@ The minimum lengths are derived from what each reset must clear.
      - What it must cover
      - Minimum low time
    * - rst_n
-     - 5 clk edges until the core logic takes the reset (6 if late), one more for
-       the core-in-reset level, and a level that the bridge's two-flop synchronizer
-       catches for certain, which takes more than one pclk period. Together about
-       6 clk + 2 pclk = 15.7 ns. The minimum is set well above this, and also covers
-       the 32 cycles from a row's issue to its level-1 out_1, the deepest issue
-       pipeline.
+     - The core-in-reset level falls and rises with the core logic, at the 5th clk
+       edge after each change of the pin, so it is low for as long as the pin to
+       within one clk cycle. The bridge's two-flop synchronizer must catch it,
+       because the core does not serve a request that was already high when its
+       reset ended, and only the bridge can then release it. A level longer than
+       one pclk period is caught for certain, which needs 1 pclk + 1 clk = 5.9 ns.
+       The minimum is set well above this, and also covers the 32 cycles from a
+       row's issue to its level-1 out_1, the deepest issue pipeline.
      - 32 clk cycles and 5 pclk cycles
    * - prst_n
-     - 4 pclk edges until the request drops (5 if late), then 3 clk edges for the
-       core to see it low and 1 to drop its acknowledge, so that no stale
-       acknowledge can meet a new request. That is 4 x 5 + 4 x 0.943 = 23.8 ns at the
-       function clocks, and 4 x 10 + 4 x 10 = 80 ns in scan shift.
+     - The bridge takes the reset at the 4th pclk edge, so the last request it can
+       raise rises at the 3rd edge. The core acknowledges that request at the 6th
+       clk edge after it rises (7th if late). The bridge samples the acknowledge for
+       its next request at the 3rd pclk edge after the release. A sample taken
+       before the acknowledge rises would let it complete the next access with the
+       old response, so the pin must stay low for 7 clk + 1 pclk. That is 11.6 ns
+       at the function clocks and 80 ns in scan shift.
      - 5 pclk cycles and 8 clk cycles
 
-Both figures on a line apply, so the rule holds at any ratio of the clocks. In
-function mode 32 clk cycles (30.2 ns) govern rst_n and 5 pclk cycles (25 ns) govern
-prst_n. In scan shift, with both clocks at 10 ns, 32 clk cycles (320 ns) and 8 clk
-cycles (80 ns) govern.
+Both figures on a line apply. In function mode 32 clk cycles (30.2 ns) govern rst_n
+and 5 pclk cycles (25 ns) govern prst_n. In scan shift, with both clocks at 10 ns, 32
+clk cycles (320 ns) and 8 clk cycles (80 ns) govern.
 
 Scan
 ----

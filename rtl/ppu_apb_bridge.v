@@ -78,10 +78,11 @@ module ppu_apb_bridge (
     assign access = select & enable & ~ready & ~ready_delayed;
     assign open_request = access & ~pending & active_sync & ~ack_sync;
 
-    // Hold the address and data while the request is high
-    // These registers are not reset, so they stay put while the clk side may still sample them.
+    // Sample the address and data with the transfer phase
+    // Load them in the same edge as select and enable and hold them until the request falls, so a request keeps its own access when a master in reset leaves the bus early.
+    // They carry no reset, so they stay put for a cycle after prst drops the request, while the clk side may still be taking them.
     always @(posedge pclk) begin
-        if (open_request) begin
+        if (~pending & ~open_request) begin
             held_write <= apb_pwrite;
             held_address <= apb_paddr[11:2];
             held_wdata <= apb_pwdata;

@@ -10,6 +10,7 @@ module apb_tb;
     localparam real CORE_RESET_NS = 32 * 0.943;
     localparam real APB_RESET_NS = 5 * 5.0;
     localparam real ACCESS_LEAD_NS = 40.0;
+    localparam [31:0] PARKED_MARKER = 32'h2A5A5A5A;
 
     reg         clk;
     reg         pclk;
@@ -157,6 +158,15 @@ module apb_tb;
     integer lost_transfers;
     integer post_release;
     integer hung_transfers;
+    integer perform_count;
+    integer parked_completed;
+    integer parked_performed;
+    integer parked_dropped;
+    integer variant;
+    integer phase;
+    integer first_refused;
+    integer first_performed;
+    integer second_performed;
     real    clk_offset;
     real    pclk_offset;
     real    offset;
@@ -164,6 +174,8 @@ module apb_tb;
     real    access_time;
     real    release_time;
     real    request_time;
+    real    active_time;
+    real    setup_end;
     reg         first_completed;
     reg         first_error;
     reg         prst_seen;
@@ -180,6 +192,13 @@ module apb_tb;
     reg  [31:0] expected;
     reg  [31:0] expected_old;
     reg         set_on_perform;
+    reg         parked_write;
+    reg  [11:0] parked_address;
+    reg  [31:0] parked_wdata;
+    reg         watch_performs;
+    reg         watch_write;
+    reg  [11:0] watch_address;
+    reg  [31:0] watch_wdata;
     integer k;
 
     // Run both clocks from random phases
@@ -262,6 +281,24 @@ module apb_tb;
         row_range_error = set_on_perform & u_regs.perform & (u_regs.access_word == 10'h002);
     end
 
+    // Compare every access that the core performs with the transfer under watch
+    always @(posedge clk) begin
+        if (watch_performs & u_regs.perform) begin
+            perform_count = perform_count + 1;
+            if ((u_regs.access_write !== watch_write) | (u_regs.access_word !== watch_address[11:2]) | (watch_write & (u_regs.access_wdata !== watch_wdata))) begin
+                $display("FAIL: core performed a %0s of %h at %h, but the master made a %0s of %h at %h (sweep %0d)",
+                         u_regs.access_write ? "write" : "read", u_regs.access_wdata, {u_regs.access_word, 2'b00},
+                         watch_write ? "write" : "read", watch_wdata, watch_address, sweep);
+                errors = errors + 1;
+            end
+        end
+    end
+
+    // Note when the core tells the bridge that it has left reset
+    always @(posedge u_regs.active) begin
+        active_time = $realtime;
+    end
+
     // Note when the bridge raises a request
     always @(posedge request) begin
         request_time = $realtime;
@@ -305,7 +342,7 @@ module apb_tb;
             waited = 0;
             while (!done & !abort) begin
                 @(posedge pclk);
-                if (pready) begin
+                if (pready & psel & penable) begin
                     done = 1'b1;
                     rdata = prdata;
                     error = pslverr;
@@ -319,7 +356,9 @@ module apb_tb;
             end
             psel <= 1'b0;
             penable <= 1'b0;
-            pwrite <= 1'b0;
+            pwrite <= parked_write;
+            paddr <= parked_address;
+            pwdata <= parked_wdata;
             apb_idle = 1'b1;
         end
     endtask
@@ -708,6 +747,197 @@ module apb_tb;
         end
     endtask
 
+    // Release the core reset so that the setup cycle of a write ends at the first or second pclk edge after the release
+    // The write is refused when that edge comes before the core logic resumes, and performed exactly once otherwise.
+    task first_access_after_core_release;
+        input real    rise_delay;
+        input integer setup_edge;
+        begin
+            index = (sweep * 13) % 24;
+            expected = 32'd11000 + sweep;
+            rst_n = 1'b0;
+            #(CORE_RESET_NS + hold_ns);
+
+            // Start the setup cycle at a pclk edge and release the reset after it
+            @(posedge pclk);
+            setup_end = $realtime + setup_edge * PCLK_PERIOD;
+            active_time = 1.0e9;
+            write_count = 0;
+            perform_count = 0;
+            watch_write = 1'b1;
+            watch_address = 12'h100 + 4 * index;
+            watch_wdata = expected;
+            watch_performs = 1'b1;
+            fork
+                begin
+                    if (setup_edge == 2) begin
+                        @(posedge pclk);
+                    end
+                    apb_access(1'b1, watch_address, expected, read_data, read_error, completed);
+                end
+                begin
+                    #(rise_delay);
+                    rst_n = 1'b1;
+                end
+            join
+            wait_clk(12);
+            watch_performs = 1'b0;
+
+            // Compare the outcome with the edge at which the core resumed
+            checks = checks + 1;
+            if (!completed) begin
+                $display("FAIL: first write after rst_n did not complete");
+                errors = errors + 1;
+            end else if ((active_time > setup_end - 0.01) & (active_time < setup_end + 0.01)) begin
+                $display("apb: core resumed at the setup edge, outcome not compared");
+            end else if (active_time < setup_end) begin
+                first_performed = first_performed + (setup_edge == 1);
+                second_performed = second_performed + (setup_edge == 2);
+                if (read_error | (perform_count != 1) | (write_count != 1)) begin
+                    $display("FAIL: write with its setup cycle ending %f ns after the core resumed gave PSLVERR %b and %0d performs", setup_end - active_time, read_error, perform_count);
+                    errors = errors + 1;
+                end
+            end else begin
+                first_refused = first_refused + 1;
+                if (!read_error | (read_data != 32'd0) | (perform_count != 0) | (write_count != 0)) begin
+                    $display("FAIL: write with its setup cycle ending %f ns before the core resumed gave PSLVERR %b and %0d performs", active_time - setup_end, read_error, perform_count);
+                    errors = errors + 1;
+                end
+            end
+            if ((setup_edge == 2) & (active_time > setup_end)) begin
+                $display("FAIL: core resumed after the second pclk edge after rst_n rose");
+                errors = errors + 1;
+            end
+            apb_read(watch_address, (read_error | !completed) ? 32'd0 : expected, 1'b0);
+        end
+    endtask
+
+    // Reset the APB side at a pclk offset from a transfer, with another access parked on the idle bus
+    // The master is reset with the bridge and leaves the bus at once or at the next edge, while the bridge runs on until its reset takes effect.
+    task apb_reset_parked;
+        input real    cycles;
+        input integer access_variant;
+        input         drop_now;
+        begin
+            index = (sweep * 5) % 24;
+            expected_old = 32'd6000 + sweep;
+            expected = 32'd8000 + sweep;
+            apb_write(12'h100 + 4 * index, expected_old, 1'b0);
+            apb_write(12'h020, 32'd0, 1'b0);
+
+            // Choose the transfer and the access parked around it
+            watch_write = (access_variant % 2) == 0;
+            watch_address = 12'h100 + 4 * index;
+            watch_wdata = watch_write ? expected : 32'd0;
+            case ((access_variant / 2) % 4)
+                0: begin
+                    parked_write = 1'b1;
+                    parked_address = watch_address;
+                    parked_wdata = PARKED_MARKER;
+                end
+                1: begin
+                    parked_write = 1'b1;
+                    parked_address = 12'h020;
+                    parked_wdata = PARKED_MARKER;
+                end
+                2: begin
+                    parked_write = 1'b1;
+                    parked_address = 12'h030;
+                    parked_wdata = 32'd1;
+                end
+                default: begin
+                    parked_write = ~watch_write;
+                    parked_address = 12'h180 + 4 * index;
+                    parked_wdata = PARKED_MARKER;
+                end
+            endcase
+            @(posedge pclk);
+            pwrite <= parked_write;
+            paddr <= parked_address;
+            pwdata <= parked_wdata;
+
+            // Run the transfer and the reset from one pclk edge
+            write_count = 0;
+            go_count = 0;
+            perform_count = 0;
+            abort = 1'b0;
+            completed = 1'b0;
+            read_error = 1'b0;
+            request_time = 0.0;
+            watch_performs = 1'b1;
+            fork
+                begin
+                    repeat (3) @(posedge pclk);
+                    if (!abort) begin
+                        apb_access(watch_write, watch_address, watch_wdata, read_data, read_error, completed);
+                    end
+                end
+                begin
+                    @(posedge pclk);
+                    #((cycles + 2.0) * PCLK_PERIOD);
+                    prst_n = 1'b0;
+                    abort = 1'b1;
+                    if (drop_now) begin
+                        psel = 1'b0;
+                        penable = 1'b0;
+                        pwrite = parked_write;
+                        paddr = parked_address;
+                        pwdata = parked_wdata;
+                    end
+                    #(APB_RESET_NS + hold_ns);
+                    prst_n = 1'b1;
+                end
+            join
+            first_completed = completed;
+            first_error = read_error;
+            abort = 1'b0;
+            repeat (6) @(posedge pclk);
+            watch_performs = 1'b0;
+
+            // Check the outcome of the transfer
+            checks = checks + 1;
+            if (first_completed) begin
+                parked_completed = parked_completed + 1;
+            end else if (perform_count != 0) begin
+                parked_performed = parked_performed + 1;
+            end else begin
+                parked_dropped = parked_dropped + 1;
+            end
+            if (perform_count > 1) begin
+                $display("FAIL: transfer performed %0d times, reset %0.1f cycles after the setup cycle began", perform_count, cycles);
+                errors = errors + 1;
+            end
+            if (first_completed & (first_error | (perform_count != 1))) begin
+                $display("FAIL: completed transfer gave PSLVERR %b after %0d performs, reset %0.1f cycles after the setup cycle began", first_error, perform_count, cycles);
+                errors = errors + 1;
+            end
+            if (first_completed & !watch_write & (read_data != expected_old)) begin
+                $display("FAIL: completed read gave %h, expected %h, reset %0.1f cycles after the setup cycle began", read_data, expected_old, cycles);
+                errors = errors + 1;
+            end
+            if (write_count != (watch_write ? perform_count : 0)) begin
+                $display("FAIL: %0d challenge writes for %0d performs of a %0s, reset %0.1f cycles after the setup cycle began", write_count, perform_count, watch_write ? "write" : "read", cycles);
+                errors = errors + 1;
+            end
+            if (go_count != 0) begin
+                $display("FAIL: the parked TEST_GO write issued a diagnostic, reset %0.1f cycles after the setup cycle began", cycles);
+                errors = errors + 1;
+            end
+            if ((request_time != 0.0) != (perform_count == 1)) begin
+                $display("FAIL: request %0s but %0d performs, reset %0.1f cycles after the setup cycle began", (request_time != 0.0) ? "raised" : "not raised", perform_count, cycles);
+                errors = errors + 1;
+            end
+
+            // Read back what the core holds
+            apb_read(watch_address, (watch_write & (perform_count == 1)) ? expected : expected_old, 1'b0);
+            apb_read(12'h020, 32'd0, 1'b0);
+            check_status(32'd0);
+
+            // Clear the sticky bits, so that one fault does not repeat in every later check
+            apb_write(12'h008, 32'h3C, 1'b0);
+        end
+    endtask
+
     // Reset the core for two cycles only, below its minimum, and recover a hung transfer with an APB reset
     // A reset this short can pass unseen by the pclk side, so only the rule against a second perform is checked.
     task short_core_reset_during;
@@ -768,6 +998,22 @@ module apb_tb;
         lost_transfers = 0;
         post_release = 0;
         hung_transfers = 0;
+        perform_count = 0;
+        first_refused = 0;
+        first_performed = 0;
+        second_performed = 0;
+        active_time = 0.0;
+        setup_end = 0.0;
+        parked_completed = 0;
+        parked_performed = 0;
+        parked_dropped = 0;
+        parked_write = 1'b0;
+        parked_address = 12'd0;
+        parked_wdata = 32'd0;
+        watch_performs = 1'b0;
+        watch_write = 1'b0;
+        watch_address = 12'd0;
+        watch_wdata = 32'd0;
         prst_seen = 1'b0;
         after_release = 1'b0;
         release_time = 0.0;
@@ -810,6 +1056,18 @@ module apb_tb;
             errors = errors + 1;
         end
 
+        // First access after a core reset, at every release phase
+        $display("apb: first write after a core reset, setup cycle ending at the first or second pclk edge");
+        for (sweep = 0; sweep < 100; sweep = sweep + 1) begin
+            hold_ns = (($random(seed) & 32'hffff) % 1000) / 1000.0;
+            first_access_after_core_release(0.05 + (sweep % 50) * 0.099, 1 + sweep / 50);
+        end
+        $display("apb: %0d refused and %0d performed at the first edge, %0d of 50 performed at the second", first_refused, first_performed, second_performed);
+        if ((first_refused == 0) | (first_performed == 0) | (second_performed != 50)) begin
+            $display("FAIL: the release sweep did not give both outcomes at the first edge and performs at the second");
+            errors = errors + 1;
+        end
+
         // Core reset shorter than its minimum, for the rule against a second perform
         $display("apb: two-cycle core resets swept across a transfer");
         for (sweep = 0; sweep < 80; sweep = sweep + 1) begin
@@ -827,6 +1085,27 @@ module apb_tb;
         end
         $display("apb: %0d of 120 transfers abandoned by APB resets", lost_transfers);
         check_status(32'd0);
+
+        // APB reset at every pclk offset of a transfer, another access parked on the idle bus
+        $display("apb: APB reset at every pclk offset of a transfer, with another access parked on the idle bus");
+        sweep = 0;
+        for (offset = -2.0; offset < 13.0; offset = offset + 1.0) begin
+            for (phase = 0; phase < 4; phase = phase + 1) begin
+                for (variant = 0; variant < 8; variant = variant + 1) begin
+                    hold_ns = (($random(seed) & 32'hffff) % 1000) / 1000.0;
+                    apb_reset_parked(offset + 0.1 + 0.2 * phase, variant, phase % 2);
+                    sweep = sweep + 1;
+                end
+            end
+        end
+        parked_address = 12'd0;
+        parked_write = 1'b0;
+        parked_wdata = 32'd0;
+        $display("apb: %0d transfers completed, %0d performed but abandoned, %0d dropped across APB resets", parked_completed, parked_performed, parked_dropped);
+        if ((parked_completed == 0) | (parked_performed == 0) | (parked_dropped == 0)) begin
+            $display("FAIL: the parked sweep did not reach every outcome");
+            errors = errors + 1;
+        end
 
         // Keep an instance running through APB resets
         $display("apb: instance across APB resets");
