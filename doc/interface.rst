@@ -289,19 +289,36 @@ cycle with PSEL and PENABLE high, at the function clocks (943 ps and 5.0 ns).
        flop resolves late).
      - Within 1.9 ns (2.8 ns if late)
    * - 3
-     - The core takes the request and performs the access three cycles later, which
-       gives the registered challenge selection time for a BETA or DELTA read. It
-       loads the read data and the error bit and raises its acknowledge.
-     - 6th clk edge after step 1, 4.7 to 5.7 ns (6.6 ns if late)
+     - The core captures the request with its address, direction and write data.
+       For a BETA or DELTA access it also samples BUSY here.
+     - 3rd clk edge after step 1 (4th if late), 1.9 to 2.8 ns (3.8 ns if late)
    * - 4
+     - The core performs the access three cycles later, which gives the registered
+       challenge selection time for a BETA or DELTA read. It loads the read data and
+       the error bit and raises its acknowledge.
+     - 6th clk edge after step 1 (7th if late), 4.7 to 5.7 ns (6.6 ns if late)
+   * - 5
      - The acknowledge reaches the bridge through two flops.
      - Ends of cycles 3 and 4, or of cycles 4 and 5, by the phase of the clocks
-   * - 5
+   * - 6
      - The bridge loads PREADY, PRDATA and PSLVERR and drops its request.
      - End of cycle 5 or 6
-   * - 6
+   * - 7
      - PREADY is high and the transfer completes.
      - Cycle 6 or 7
+
+The clk edges of steps 3 and 4 are counted from the first clk edge after the request
+rises at step 1, which is the 1st. The first synchronizer flop can resolve late only
+when the request rises just before a clk edge, so the phase of the two clocks decides
+between the 3rd and the 4th edge for the capture. The perform edge is always three
+edges after the capture edge. A register's value at an edge means the value that it
+holds just before that edge, which is the one that the previous edge left. A write
+takes effect at the perform edge. A read returns the values at the perform edge, and
+whether an access is refused is decided by the values at that edge, so a change that
+the core makes at the perform edge itself is not seen by the access. For example, a
+STATUS read performed at the 6th edge returns DONE set only if DONE was set at the
+5th edge or earlier. The one exception is the BUSY check of a BETA or DELTA access,
+which also takes BUSY at the capture edge (section Outcomes).
 
 An access to a core register therefore completes in cycle 6 or 7 of its access phase
 (five or six wait states), whatever the register and whether it is refused or not.
@@ -502,8 +519,10 @@ Outcomes
 ========
 
 The table gives the outcome of each refused or unusual request, and of each case in
-which two requests meet on one register in one clk cycle. Two register accesses never
-meet, because the bridge has one access in flight at a time. A dash means no.
+which two requests meet on one register at one clk edge. Two register accesses never
+meet, because the bridge has one access in flight at a time. The perform edge and the
+capture edge are those of steps 4 and 3 in section APB access, and BUSY and TEST_BUSY
+are taken at an edge as that section describes. A dash means no.
 
 .. list-table::
    :header-rows: 1
@@ -513,12 +532,14 @@ meet, because the bridge has one access in flight at a time. A dash means no.
      - PSLVERR
      - Sets COMMAND_ERROR
      - Effect
-   * - START while BUSY and TEST_BUSY are low
+   * - START while BUSY and TEST_BUSY are low at the perform edge
      - \-
      - \-
      - Instance starts
-   * - START while BUSY or TEST_BUSY is high, including the cycle in which the
-       res_last word is transferred
+   * - START while BUSY or TEST_BUSY is high at the perform edge. BUSY clears, and
+       DONE sets, at the clk edge after the one that transfers the res_last word. A
+       START is therefore refused if the res_last word is transferred at the 5th clk
+       edge after step 1 or later (6th if late).
      - yes
      - yes
      - None
@@ -526,28 +547,36 @@ meet, because the bridge has one access in flight at a time. A dash means no.
      - \-
      - \-
      - None
-   * - LOG_ROWS write of 8 to 24 while BUSY is low
+   * - LOG_ROWS write of 8 to 24 while BUSY is low at the perform edge
      - \-
      - \-
      - Stored
-   * - LOG_ROWS write while BUSY is high, or of a value outside 8 to 24
+   * - LOG_ROWS write while BUSY is high at the perform edge, or of a value outside
+       8 to 24
      - yes
      - yes
      - LOG_ROWS unchanged
-   * - BETA or DELTA write while BUSY is low, bits 30:0 below p
+   * - BETA or DELTA write while BUSY is low at the capture and the perform edge,
+       bits 30:0 below p
      - \-
      - \-
      - Stored
-   * - BETA or DELTA write while BUSY is low, bits 30:0 at or above p
+   * - BETA or DELTA write while BUSY is low at the capture and the perform edge,
+       bits 30:0 at or above p
      - \-
      - \-
      - Stored as written, used modulo p, RANGE_ERROR set
-   * - BETA or DELTA read or write while BUSY is high
+   * - BETA or DELTA read or write while BUSY is high at the capture or the perform
+       edge. BUSY cannot rise in between, so BUSY at the capture edge decides. An
+       access whose window overlaps the end of an instance is refused if the
+       res_last word is transferred at the 2nd clk edge after step 1 or later (3rd
+       if late), three edges earlier than for a START.
      - yes
      - yes
      - Register unchanged, PRDATA zero
    * - TEST_A, TEST_B, TEST_C or TEST_LANE write, or TEST_GO write with bit 0 set,
-       while BUSY or TEST_BUSY is high, including the cycle in which TEST_BUSY clears
+       while BUSY or TEST_BUSY is high at the perform edge, which includes a write
+       performed at the edge at which TEST_BUSY clears
      - yes
      - yes
      - None
@@ -579,16 +608,16 @@ meet, because the bridge has one access in flight at a time. A dash means no.
      -
      -
      - Word held. Nothing is lost or repeated, and BUSY stays high.
-   * - W1C clear in the cycle in which the bit sets
+   * - W1C clear performed at the clk edge at which the bit sets
      -
      -
      - The bit stays set
-   * - Read in the cycle in which the register changes (STATUS, ROW_COUNT,
-       TEST_RESULT, TEST_LATENCY)
+   * - Read performed at the clk edge at which the register changes (STATUS,
+       ROW_COUNT, TEST_RESULT, TEST_LATENCY)
      -
      -
      - Returns the value held before the change
-   * - IRQ_ENABLE write in the cycle in which a STATUS bit sets
+   * - IRQ_ENABLE write performed at the clk edge at which a STATUS bit sets
      -
      -
      - The bit is set, and irq follows the new enable

@@ -189,8 +189,10 @@ module ppu_regs #(
         end
     end
 
+    // Judge commands at the perform edge, but refuse a challenge access that overlapped BUSY
+    // anywhere in its window, because its read shares the lanes' pair selection
     assign busy_view = busy | busy_at_capture;
-    assign engaged = busy_view | test_busy;
+    assign engaged = busy | test_busy;
 
     // Decode the word offset
     assign is_id = access_word == WORD_ID;
@@ -213,13 +215,13 @@ module ppu_regs #(
 
     // Decide the outcome of the access
     assign log_rows_legal = (access_wdata >= 32'd8) & (access_wdata <= 32'd24);
-    assign refuse_command = is_challenge & busy_view | access_write & (is_control & access_wdata[0] & engaged | is_log_rows & (busy_view | ~log_rows_legal) | is_test_setting & engaged | is_test_go & access_wdata[0] & engaged);
+    assign refuse_command = is_challenge & busy_view | access_write & (is_control & access_wdata[0] & engaged | is_log_rows & (busy | ~log_rows_legal) | is_test_setting & engaged | is_test_go & access_wdata[0] & engaged);
     assign refuse_read_only = ~mapped | access_write & is_read_only;
     assign do_start = perform & access_write & is_control & access_wdata[0] & ~engaged;
     assign do_go = perform & access_write & is_test_go & access_wdata[0] & ~engaged;
     assign do_challenge = perform & access_write & is_challenge & ~busy_view;
     assign write_irq_enable = perform & access_write & is_irq_enable;
-    assign write_log_rows = perform & access_write & is_log_rows & ~busy_view & log_rows_legal;
+    assign write_log_rows = perform & access_write & is_log_rows & ~busy & log_rows_legal;
     assign write_test_setting = perform & access_write & is_test_setting & ~engaged;
     assign clear_status = perform & access_write & is_status;
 
