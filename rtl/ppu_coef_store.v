@@ -27,9 +27,9 @@ module ppu_coef_store (
     output wire [63:0] read_data
 );
 
-    localparam QUEUE_DEPTH = 8;
-    localparam POINTER_BITS = 3;
-    localparam COUNT_BITS = 4;
+    localparam QUEUE_DEPTH = 4;
+    localparam POINTER_BITS = 2;
+    localparam COUNT_BITS = 3;
 
     wire [1:0]  queue_busy;
     wire [63:0] macro_read_data [0:1];
@@ -55,12 +55,12 @@ module ppu_coef_store (
             wire push_middle = middle_push & (middle_macro == macro);
             wire push_child = child_push & (child_macro == macro);
             wire [POINTER_BITS-1:0] place_word0 = write_pointer;
-            wire [POINTER_BITS-1:0] place_middle = write_pointer + {2'b00, push_word0};
-            wire [POINTER_BITS-1:0] place_child = place_middle + {2'b00, push_middle};
+            wire [POINTER_BITS-1:0] place_middle = write_pointer + {1'b0, push_word0};
+            wire [POINTER_BITS-1:0] place_child = place_middle + {1'b0, push_middle};
             wire [1:0] push_total = {1'b0, push_word0} + {1'b0, push_middle} + {1'b0, push_child};
             wire pop = busy;
             wire read_here = read_grant & (read_macro == macro);
-            wire [COUNT_BITS-1:0] count_next = count + {2'b00, push_total} - {3'b000, pop};
+            wire [COUNT_BITS-1:0] count_next = count + {1'b0, push_total} - {2'b00, pop};
 
             assign queue_busy[macro] = busy;
 
@@ -97,8 +97,8 @@ module ppu_coef_store (
                     count <= {COUNT_BITS{1'b0}};
                     busy <= 1'b0;
                 end else begin
-                    write_pointer <= write_pointer + {1'b0, push_total};
-                    read_pointer <= read_pointer + {2'b00, pop};
+                    write_pointer <= write_pointer + push_total;
+                    read_pointer <= read_pointer + {1'b0, pop};
                     count <= count_next;
                     busy <= (count_next != {COUNT_BITS{1'b0}});
                 end
@@ -107,7 +107,7 @@ module ppu_coef_store (
             // Check for overflow and padding
             always @(posedge clk) begin
                 if (!rst)
-                    assert ({1'b0, count} + {3'b000, push_total} <= QUEUE_DEPTH + {4'b0000, pop});
+                    assert ({1'b0, count} + {2'b00, push_total} <= QUEUE_DEPTH + {3'b000, pop});
                 if (!rst && push_word0)
                     assert (word0_data[63] == 1'b0 && word0_data[31] == 1'b0);
                 if (!rst && push_middle)

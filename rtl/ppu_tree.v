@@ -64,7 +64,7 @@ module ppu_tree #(
         input integer level;
         begin
             if (level == 1)
-                slot_count = 16;
+                slot_count = 32;
             else if (level == 2)
                 slot_count = 8;
             else if (level <= 4)
@@ -135,11 +135,9 @@ module ppu_tree #(
     localparam integer CHILD_LAST_SLOT_VALUE = CHILD_SLOTS - 1;
     localparam [CHILD_SLOT_BITS-1:0] CHILD_LAST_SLOT = CHILD_LAST_SLOT_VALUE[CHILD_SLOT_BITS-1:0];
     localparam PAIR_DEPTH = 4;
-    localparam BUFFER_DEPTH = PAIR_DEPTH - 1;
-    localparam integer BUFFER_LAST_VALUE = BUFFER_DEPTH - 1;
-    localparam [1:0] BUFFER_LAST = BUFFER_LAST_VALUE[1:0];
+    localparam BUFFER_DEPTH = 2;
     localparam CHILD_MACRO = CHILD_LEVEL % 2;
-    localparam CANDIDATE_BITS = 5 + 3 * ID_BITS + 16;
+    localparam CANDIDATE_BITS = 5 + 2 * ID_BITS + 16;
 
     localparam OP_PAIR = 2'd0;
     localparam OP_HIGH = 2'd1;
@@ -172,14 +170,11 @@ module ppu_tree #(
 
     // Slot state
     reg  [SLOTS-1:0] slot_reserved;
-    reg  [SLOTS-1:0] slot_word0;
-    reg  [SLOTS-1:0] slot_middle;
-    wire [SLOTS-1:0] slot_valid = slot_word0 & slot_middle;
+    reg  [SLOTS-1:0] slot_valid;
     wire [SLOTS-1:0] reserve_hit;
     wire [SLOTS-1:0] release_hit;
     wire [SLOTS-1:0] claim_hit;
-    wire [SLOTS-1:0] word0_hit;
-    wire [SLOTS-1:0] middle_hit;
+    wire [SLOTS-1:0] valid_hit;
 
     // Node selection
     wire [LEVELS-1:0] level_ready;
@@ -195,7 +190,6 @@ module ppu_tree #(
     reg  [ID_BITS-1:0]   sel_parent_id;
     reg  [7:0]           sel_parent_base;
     reg  [ID_BITS-1:0]   sel_left_id;
-    reg  [ID_BITS-1:0]   sel_right_id;
     reg  [7:0]           sel_left_base;
 
     // Fetch sequencer
@@ -209,7 +203,6 @@ module ppu_tree #(
     reg  [ID_BITS-1:0]  fetch_parent_id;
     reg  [7:0]          fetch_parent_base;
     reg  [ID_BITS-1:0]  fetch_left_id;
-    reg  [ID_BITS-1:0]  fetch_right_id;
     reg  [2:0]          credits_used;
     reg                 credits_full;
 
@@ -243,8 +236,8 @@ module ppu_tree #(
     reg  [4:0]          buffer_level [0:BUFFER_DEPTH-1];
     reg  [ID_BITS-1:0]  buffer_parent_id [0:BUFFER_DEPTH-1];
     reg  [7:0]          buffer_parent_base [0:BUFFER_DEPTH-1];
-    reg  [1:0]          buffer_write;
-    reg  [1:0]          buffer_read;
+    reg                 buffer_write;
+    reg                 buffer_read;
     reg  [1:0]          buffer_count;
 
     // Op generator
@@ -285,8 +278,6 @@ module ppu_tree #(
     reg  [2:0]          egress_state;
     reg  [3:0]          egress_word;
     reg  [7:0]          egress_address;
-    reg  [30:0]         egress_low;
-    reg  [30:0]         egress_high;
     reg  [30:0]         egress_top;
     reg                 root_ready;
 
@@ -302,7 +293,6 @@ module ppu_tree #(
     // Engine levels
     genvar level_gen;
     genvar slot_gen;
-    genvar bit_gen;
     generate
         for (level_gen = FIRST_LEVEL; level_gen <= TOP_LEVEL; level_gen = level_gen + 1) begin : gen_level
             localparam POSITION = level_gen - FIRST_LEVEL;
@@ -310,7 +300,7 @@ module ppu_tree #(
             localparam BELOW_SLOTS = slot_count(level_gen - 1);
             localparam OWN_BITS = index_width(OWN_SLOTS);
             localparam BELOW_BITS = index_width(BELOW_SLOTS);
-            localparam INDEX_BITS = (TOP_LEVEL - level_gen > 0) ? TOP_LEVEL - level_gen : 1;
+            localparam INDEX_BITS = (OWN_BITS > BELOW_BITS - 1) ? OWN_BITS : BELOW_BITS - 1;
             localparam integer OWN_OFFSET_VALUE = slot_offset(level_gen);
             localparam integer BELOW_OFFSET_VALUE = slot_offset(level_gen - 1);
             localparam integer OWN_BASE_VALUE = slot_base(level_gen, 0);
@@ -331,9 +321,7 @@ module ppu_tree #(
             localparam [INDEX_BITS-1:0] INDEX_ONE = 1;
 
             reg  [INDEX_BITS-1:0] node_index;
-            reg                   level_open;
             reg                   ready;
-            wire [INDEX_BITS-1:0] index_mask;
             wire [OWN_BITS-1:0]   own_slot = node_index[OWN_BITS-1:0];
             wire [BELOW_BITS-1:0]   left_slot;
             wire [BELOW_BITS-1:0]   right_slot = left_slot | BELOW_ONE;
@@ -343,24 +331,15 @@ module ppu_tree #(
             wire [7:0]            left_slot_wide = {{(8-BELOW_BITS){1'b0}}, left_slot};
             wire [ID_BITS-1:0]    own_id = OWN_OFFSET + own_slot_wide[ID_BITS-1:0];
             wire [ID_BITS-1:0]    left_id = BELOW_OFFSET + left_slot_wide[ID_BITS-1:0];
-            wire [ID_BITS-1:0]    right_id = left_id + {{(ID_BITS-1){1'b0}}, 1'b1};
             wire [7:0]            own_base = OWN_BASE + own_slot_wide * OWN_WORDS;
             wire [7:0]            left_base = BELOW_BASE + left_slot_wide * BELOW_WORDS;
-            wire                  last_node = &(node_index | ~index_mask);
-            wire                  ready_next = level_open & below_valid[left_slot] & below_valid[right_slot] & ~own_reserved[own_slot];
+            wire                  ready_next = below_valid[left_slot] & below_valid[right_slot] & ~own_reserved[own_slot];
 
             // Place the children in an even and odd slot pair
             if (BELOW_BITS == 1) begin : gen_below_pair
                 assign left_slot = 1'b0;
             end else begin : gen_below_slots
                 assign left_slot = {node_index[BELOW_BITS-2:0], 1'b0};
-            end
-
-            // Mark node indexes inside this instance
-            for (bit_gen = 0; bit_gen < INDEX_BITS; bit_gen = bit_gen + 1) begin : gen_mask
-                localparam integer DEPTH_VALUE = level_gen + bit_gen;
-                localparam [5:0] DEPTH = DEPTH_VALUE[5:0];
-                assign index_mask[bit_gen] = ({1'b0, instance_levels} > DEPTH);
             end
 
             // Reserve the own slot at selection
@@ -375,18 +354,15 @@ module ppu_tree #(
                 assign claim_hit[BELOW_OFFSET + slot_gen] = select_level[POSITION] & ((left_slot == SLOT) | (right_slot == SLOT));
             end
 
-            // Count selected nodes
+            // Count selected nodes modulo the slot counts
+            // Neither the count nor the level is bounded by the instance size. Level t-1 completes exactly
+            // 2^(n-t+1) nodes, so no pair of valid children appears after the last node of level t, and none at
+            // all above level n.
             always @(posedge clk) begin
-                if (rst) begin
+                if (rst | start)
                     node_index <= {INDEX_BITS{1'b0}};
-                    level_open <= 1'b0;
-                end else if (start) begin
-                    node_index <= {INDEX_BITS{1'b0}};
-                    level_open <= (log_rows >= LEVEL);
-                end else if (select_level[POSITION]) begin
+                else if (select_level[POSITION])
                     node_index <= node_index + INDEX_ONE;
-                    level_open <= ~last_node;
-                end
             end
 
             // Register readiness
@@ -398,7 +374,7 @@ module ppu_tree #(
             end
 
             assign level_ready[POSITION] = ready;
-            assign candidates[POSITION*CANDIDATE_BITS +: CANDIDATE_BITS] = {LEVEL, own_id, left_id, right_id, own_base, left_base};
+            assign candidates[POSITION*CANDIDATE_BITS +: CANDIDATE_BITS] = {LEVEL, own_id, left_id, own_base, left_base};
             assign root_candidates[POSITION*(ID_BITS+12) +: ID_BITS+12] = {OWN_OFFSET, OWN_BASE, LAST_WORD};
             assign root_match[POSITION] = (log_rows == LEVEL);
 
@@ -444,9 +420,8 @@ module ppu_tree #(
     always @(posedge clk) begin
         if (|select_level) begin
             sel_level <= selected[CANDIDATE_BITS-1 -: 5];
-            sel_parent_id <= selected[3*ID_BITS+15 -: ID_BITS];
-            sel_left_id <= selected[2*ID_BITS+15 -: ID_BITS];
-            sel_right_id <= selected[ID_BITS+15 -: ID_BITS];
+            sel_parent_id <= selected[2*ID_BITS+15 -: ID_BITS];
+            sel_left_id <= selected[ID_BITS+15 -: ID_BITS];
             sel_parent_base <= selected[15:8];
             sel_left_base <= selected[7:0];
         end
@@ -459,8 +434,12 @@ module ppu_tree #(
     assign fetch_final = (fetch_pair == fetch_last_pair);
     wire pair_pop;
 
+    // Keep the root macro selected for the whole egress, so that the store's capture register holds each
+    // word until both its halves have left. No fetch runs once the root is valid.
+    wire egress_active = (egress_state != EGRESS_IDLE);
+
     assign read_request = fetch_wants | egress_reading;
-    assign read_macro = egress_reading ? instance_levels[0] : ~fetch_level[0];
+    assign read_macro = egress_active ? instance_levels[0] : ~fetch_level[0];
     assign read_address = egress_reading ? egress_address : fetch_address;
 
     always @(posedge clk) begin
@@ -486,7 +465,6 @@ module ppu_tree #(
             fetch_parent_id <= sel_parent_id;
             fetch_parent_base <= sel_parent_base;
             fetch_left_id <= sel_left_id;
-            fetch_right_id <= sel_right_id;
         end else if (fetch_granted) begin
             if (fetch_side) begin
                 fetch_pair <= fetch_pair + 4'd1;
@@ -558,12 +536,13 @@ module ppu_tree #(
     end
 
     // Write every arriving pair into the buffer, so that its write enables never wait for the op generator
+    // The queue holds three pairs although four credits are issued. The head pops every pair within four
+    // cycles, and a pair arrives at least five cycles after the left read that took its credit, so the oldest
+    // of four credited pairs has left before the newest arrives.
     wire buffer_empty = (buffer_count == 2'd0);
     wire head_free = ~head_valid | pair_pop;
     wire take_arriving = pair_push & buffer_empty & head_free;
     wire take_buffered = head_free & ~buffer_empty;
-    wire [1:0] buffer_write_next = (buffer_write == BUFFER_LAST) ? 2'd0 : buffer_write + 2'd1;
-    wire [1:0] buffer_read_next = (buffer_read == BUFFER_LAST) ? 2'd0 : buffer_read + 2'd1;
 
     always @(posedge clk) begin
         if (pair_push) begin
@@ -580,14 +559,14 @@ module ppu_tree #(
 
     always @(posedge clk) begin
         if (rst) begin
-            buffer_write <= 2'd0;
-            buffer_read <= 2'd0;
+            buffer_write <= 1'b0;
+            buffer_read <= 1'b0;
             buffer_count <= 2'd0;
         end else begin
             if (pair_push & ~take_arriving)
-                buffer_write <= buffer_write_next;
+                buffer_write <= ~buffer_write;
             if (take_buffered)
-                buffer_read <= buffer_read_next;
+                buffer_read <= ~buffer_read;
             buffer_count <= buffer_count + {1'b0, pair_push & ~take_arriving} - {1'b0, take_buffered};
         end
     end
@@ -858,30 +837,32 @@ module ppu_tree #(
     endgenerate
 
     // Decode slot events
-    // A node completes when its last words enter the write queue. Pending writes go to the macro before any
-    // read of it, so a parent never reads a word that is still queued.
-    wire word0_event = word0_push;
+    // A node completes when its last middle word enters the write queue. Op t issues in the cycle after op t-1,
+    // so word 0 is pushed nine cycles earlier. Pending writes go to the macro before any read of it, so a
+    // parent never reads a word that is still queued.
     wire middle_event = wave_valid[20] & wave_last[20];
+
+    // Take the right child from the slot above the left one
+    wire [SLOTS-1:0] left_match;
+    wire [SLOTS-1:0] right_match = {left_match[SLOTS-2:0], 1'b0};
 
     genvar id_gen;
     generate
         for (id_gen = 0; id_gen < SLOTS; id_gen = id_gen + 1) begin : gen_slot
             localparam [ID_BITS-1:0] ID = id_gen;
-            assign release_hit[id_gen] = (release_left & (fetch_left_id == ID)) | (release_right & (fetch_right_id == ID)) | (root_release & (root_id == ID));
-            assign word0_hit[id_gen] = (word0_event & (line_parent_id[10] == ID)) | (child_done & (child_write_id == ID));
-            assign middle_hit[id_gen] = (middle_event & (wave_parent_id[20] == ID)) | (child_done & (child_write_id == ID));
+            assign left_match[id_gen] = (fetch_left_id == ID);
+            assign release_hit[id_gen] = (release_left & left_match[id_gen]) | (release_right & right_match[id_gen]) | (root_release & (root_id == ID));
+            assign valid_hit[id_gen] = (middle_event & (wave_parent_id[20] == ID)) | (child_done & (child_write_id == ID));
         end
     endgenerate
 
     always @(posedge clk) begin
         if (rst | start) begin
             slot_reserved <= {SLOTS{1'b0}};
-            slot_word0 <= {SLOTS{1'b0}};
-            slot_middle <= {SLOTS{1'b0}};
+            slot_valid <= {SLOTS{1'b0}};
         end else begin
             slot_reserved <= (slot_reserved & ~release_hit) | reserve_hit;
-            slot_word0 <= (slot_word0 & ~release_hit & ~claim_hit) | word0_hit;
-            slot_middle <= (slot_middle & ~release_hit & ~claim_hit) | middle_hit;
+            slot_valid <= (slot_valid & ~release_hit & ~claim_hit) | valid_hit;
         end
     end
 
@@ -976,10 +957,6 @@ module ppu_tree #(
     end
 
     always @(posedge clk) begin
-        if (egress_return) begin
-            egress_low <= read_data[30:0];
-            egress_high <= read_data[62:32];
-        end
         if (egress_return && egress_word == 4'd0)
             egress_top <= read_data[62:32];
     end
@@ -999,9 +976,9 @@ module ppu_tree #(
 
     always @(posedge clk) begin
         if (coef_load && egress_state == EGRESS_LOW)
-            coef_data <= egress_low;
+            coef_data <= read_data[30:0];
         else if (coef_load && egress_state == EGRESS_HIGH)
-            coef_data <= egress_high;
+            coef_data <= read_data[62:32];
         else if (coef_load && egress_state == EGRESS_TOP)
             coef_data <= egress_top;
     end
@@ -1010,9 +987,11 @@ module ppu_tree #(
     always @(posedge clk) begin
         if (!rst) begin
             if (word0_push)
-                assert (slot_reserved[line_parent_id[10]] && !slot_word0[line_parent_id[10]]);
+                assert (slot_reserved[line_parent_id[10]] && !slot_valid[line_parent_id[10]]);
+            if (word0_push)
+                assert (wave_valid[11] && wave_last[11] && wave_parent_id[11] == line_parent_id[10]);
             if (wave_valid[20])
-                assert (slot_reserved[wave_parent_id[20]] && !slot_middle[wave_parent_id[20]]);
+                assert (slot_reserved[wave_parent_id[20]] && !slot_valid[wave_parent_id[20]]);
             if (child_write)
                 assert (child_reserved[child_write_slot] && !slot_valid[child_write_id]);
             if (child_reserve)
@@ -1020,8 +999,11 @@ module ppu_tree #(
             assert (lane2_valid == (line_first[10] | line_middle[10] | line_end[10]));
             assert (lane3_valid == wave_valid[20]);
             assert (credits_used <= PAIR_DEPTH);
+            assert ({1'b0, buffer_count} + {2'd0, pair_push & ~take_arriving} <= BUFFER_DEPTH + {2'd0, take_buffered});
             if (tag_valid[3])
                 assert (read_data[63] == 1'b0 && read_data[31] == 1'b0);
+            if (egress_active)
+                assert (!fetch_active && (!tag_valid[3] || tag_egress[3]));
         end
     end
 

@@ -56,7 +56,7 @@ run() {
     local begin=$SECONDS
     "$build/obj_$first/tree_tb" "$@" > "$log" 2>&1
     local status=$?
-    grep -E "^(instance|layout|FIGURE|rows:|lane 2|fed 32768|TREE)|Assertion failed" "$log" | sed 's/^/  /'
+    grep -E "^(instance|layout|FIGURE|rows:|lane 2|slots|fed 32768|TREE)|Assertion failed" "$log" | sed 's/^/  /'
     local verdict="TREE FAIL"
     if [ $status -eq 0 ] && [ "$(tail -n 5 "$log" | grep -c '^TREE PASS$')" -eq 1 ] && ! grep -q "Assertion failed\|%Error" "$log"; then
         verdict="TREE PASS"
@@ -73,6 +73,7 @@ run direct_n9 "TREE PASS" 9 +levels=9 +seed=3 +ready=30 +gap=50
 run rows_n12 "TREE PASS" 2 +levels=12 +seed=4
 run rows_n16 "TREE PASS" 2 +levels=16 +seed=5 +ready=100
 run rows_n8 "TREE PASS" 2 +levels=8 +seed=6 +instances=3
+run rows_n24 "TREE PASS" 2 +levels=24 +seed=10 +ready=100
 run corrupt_direct_n12 "TREE FAIL" 9 +levels=12 +seed=7 +corrupt=1
 run corrupt_rows_n10 "TREE FAIL" 2 +levels=10 +seed=8 +corrupt=1
 run unreserved_write_n10 "TREE FAIL" 9 +levels=10 +seed=9 +unreserved=1

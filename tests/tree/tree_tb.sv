@@ -237,10 +237,23 @@ module tree_tb;
         pending_valid[level] = 1'b1;
     endtask
 
+    // Slot use per level
+    localparam int MAX_SLOTS = 128;
+    int              slot_total;
+    int              slot_level [0:MAX_SLOTS-1];
+    longint          slot_since [0:MAX_SLOTS-1];
+    int              peak_slots [0:24];
+    longint          longest_hold [0:24];
+    longint          own_slot_waits [0:24];
+    longint          nodes_started [0:24];
+    reg  [MAX_SLOTS-1:0] reserved_before = '0;
+    wire [MAX_SLOTS-1:0] reserved_now = MAX_SLOTS'(u_tree.slot_reserved);
+    wire [24:0]      own_slot_wait;
+
     // Check the slot layout of every level
     function automatic int slot_count(int level);
         if (level == 1)
-            return 16;
+            return 32;
         if (level == 2)
             return 8;
         if (level <= 4)
@@ -284,11 +297,27 @@ module tree_tb;
                 end
             end
         end
-        if (total[1] != 174 || total[0] != 198) begin
-            $display("TREE ERROR slot words C0 %0d C1 %0d, expected 198 and 174", total[0], total[1]);
+        if (total[1] != 190 || total[0] != 198) begin
+            $display("TREE ERROR slot words C0 %0d C1 %0d, expected 198 and 190", total[0], total[1]);
             errors++;
         end
-        $display("layout: levels 1 to 24 checked, C0 uses %0d words, C1 uses %0d words", total[0], total[1]);
+
+        // Number the slot states from the child level up
+        slot_total = 0;
+        for (int t = CHILD_LEVEL; t <= 24; t++) begin
+            if (u_tree.slot_offset(t) != slot_total) begin
+                $display("TREE ERROR slot states of level %0d start at %0d, layout gives %0d", t, u_tree.slot_offset(t), slot_total);
+                errors++;
+            end
+            for (int j = 0; j < slot_count(t); j++)
+                slot_level[slot_total + j] = t;
+            slot_total += slot_count(t);
+        end
+        if ($bits(u_tree.slot_reserved) != slot_total || slot_total > MAX_SLOTS) begin
+            $display("TREE ERROR %0d slot states, layout gives %0d", $bits(u_tree.slot_reserved), slot_total);
+            errors++;
+        end
+        $display("layout: levels 1 to 24 checked, C0 uses %0d words, C1 uses %0d words, %0d slot states", total[0], total[1], slot_total);
     endtask
 
     // Feed child nodes straight into the child port
@@ -449,6 +478,62 @@ module tree_tb;
             lane3_ops <= lane3_ops + 1;
     end
 
+    // Find levels whose next node waits only for its own slot
+    for (genvar t = 0; t <= 24; t++) begin : gen_wait
+        if (t >= FIRST_LEVEL) begin : gen_engine
+            assign own_slot_wait[t] = u_tree.gen_level[t].below_valid[u_tree.gen_level[t].left_slot] & u_tree.gen_level[t].below_valid[u_tree.gen_level[t].right_slot] & u_tree.gen_level[t].own_reserved[u_tree.gen_level[t].own_slot];
+        end else begin : gen_below
+            assign own_slot_wait[t] = 1'b0;
+        end
+    end
+
+    // Count occupied slots, hold times, waits and started nodes
+    always @(posedge clk) begin
+        int occupied [0:24];
+        if (reserved_now != reserved_before) begin
+            for (int t = 0; t <= 24; t++)
+                occupied[t] = 0;
+            for (int id = 0; id < slot_total; id++) begin
+                if (reserved_now[id] && !reserved_before[id])
+                    slot_since[id] = cycle;
+                if (!reserved_now[id] && reserved_before[id] && cycle - slot_since[id] > longest_hold[slot_level[id]])
+                    longest_hold[slot_level[id]] = cycle - slot_since[id];
+                if (reserved_now[id])
+                    occupied[slot_level[id]]++;
+            end
+            for (int t = 0; t <= 24; t++)
+                if (occupied[t] > peak_slots[t])
+                    peak_slots[t] = occupied[t];
+        end
+        reserved_before <= reserved_now;
+        if (|own_slot_wait)
+            for (int t = 0; t <= 24; t++)
+                if (own_slot_wait[t])
+                    own_slot_waits[t]++;
+        if (|u_tree.select_level)
+            for (int t = FIRST_LEVEL; t <= 24; t++)
+                if (u_tree.select_level[t - FIRST_LEVEL])
+                    nodes_started[t]++;
+    end
+
+    // Report slot use and check the node count of every level
+    task automatic report_slots();
+        longint expected;
+        for (int t = CHILD_LEVEL; t <= levels; t++) begin
+            if (ROW_MODE)
+                $display("slots level %0d: peak %0d of %0d, longest hold %0d of %0d cycles, own-slot waits %0d", t, peak_slots[t], slot_count(t), longest_hold[t], 64'd3 * slot_count(t) << t, own_slot_waits[t]);
+            else
+                $display("slots level %0d: peak %0d of %0d, longest hold %0d cycles, own-slot waits %0d", t, peak_slots[t], slot_count(t), longest_hold[t], own_slot_waits[t]);
+        end
+        for (int t = FIRST_LEVEL; t <= 24; t++) begin
+            expected = (t <= levels) ? 64'd1 << (levels - t) : 0;
+            if (nodes_started[t] != expected) begin
+                $display("TREE ERROR level %0d started %0d nodes, expected %0d", t, nodes_started[t], expected);
+                errors++;
+            end
+        end
+    endtask
+
     // Run one instance
     task automatic run_instance(int instance_number);
         longint begin_cycle;
@@ -481,6 +566,12 @@ module tree_tb;
         peak_queue[0] <= 0;
         peak_queue[1] <= 0;
         peak_pairs <= 0;
+        for (int t = 0; t <= 24; t++) begin
+            peak_slots[t] = 0;
+            longest_hold[t] = 0;
+            own_slot_waits[t] = 0;
+            nodes_started[t] = 0;
+        end
         lane2_ops <= 0;
         lane3_ops <= 0;
         log_rows <= 5'(levels);
@@ -510,7 +601,12 @@ module tree_tb;
         $display("FIGURE tree_cycles_n%0d %0d", levels, cycle - begin_cycle);
         if (ROW_MODE)
             $display("rows: %0d issued, interval %.3f cycles, %0d stalled phase-0 slots", rows_issued, real'(last_row_cycle - first_row_cycle) / real'(rows_total - 1), row_stalls);
+        if (ROW_MODE && row_stalls != 0) begin
+            $display("TREE ERROR rows waited %0d times for a level-1 slot", row_stalls);
+            errors++;
+        end
         $display("lane 2 ops %0d, lane 3 ops %0d, peak write queue C0 %0d C1 %0d, peak pair queue %0d", lane2_ops, lane3_ops, peak_queue[0], peak_queue[1], peak_pairs);
+        report_slots();
     endtask
 
     // Main sequence
