@@ -1,0 +1,55 @@
+# Bosham-PPU build and test
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := help
+
+SIGNOFF_CONFIG := signoff/bosham_ppu.toml
+SIGNOFF_JOBS ?= 8
+
+include flow/flow.mk
+
+.PHONY: help ci bench unit model lane-test scheduler-test periphery-test tree-test signoff-ci early signoff
+
+help:
+	@echo "make ci          the test command that CI runs (sign-off function checks, unit tests, flow to global placement)"
+	@echo "make bench       the top-level testbench, every run"
+	@echo "make unit        model self-test and the unit benches of the lane, scheduler, periphery and tree"
+	@echo "make flow-place  synthesis, floorplan, scan swap, power grid and global placement"
+	@echo "make flow-timing placed timing in both modes at SS and FF"
+	@echo "make early       sign-off's early check on the placed database"
+	@echo "make signoff     the whole sign-off run"
+
+# Top-level testbench
+bench:
+	tb/run_bench.sh
+
+# Reference model and unit benches
+model:
+	python3 model/ppu_model.py
+	python3 model/gen_cases.py --check
+
+lane-test:
+	tests/lane/run.sh
+
+scheduler-test:
+	tests/scheduler/run.sh
+
+periphery-test:
+	tests/periphery/run.sh
+
+tree-test:
+	tests/tree/run.sh
+
+unit: model lane-test scheduler-test periphery-test tree-test
+
+# Sign-off function and lock checks
+signoff-ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci
+
+# Constraints and taps on the placed database
+early: $(FLOW_RUN_DIR)/3_1_global_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RUN_DIR)/3_1_global_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
+
+# Continuous integration
+ci: signoff-ci unit flow-place early
