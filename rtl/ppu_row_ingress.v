@@ -26,11 +26,14 @@ module ppu_row_ingress (
     reg  [1:0]   count;
     reg          accepting;
     reg  [24:0]  accepted;
+    reg  [24:0]  remaining;
+    reg          pushed;
     reg          range_flag;
+    wire         one_left;
     wire         push;
     wire         pop;
     wire [1:0]   count_next;
-    wire [24:0]  last_row;
+    wire [24:0]  row_total;
     wire         last_push;
     wire         accepting_next;
     wire [247:0] columns_in;
@@ -81,20 +84,28 @@ module ppu_row_ingress (
     end
 
     // Count accepted rows and close the window at row N
-    assign last_row = (25'd1 << log_rows) - 25'd1;
-    assign last_push = push & (accepted == last_row);
+    // The counters take the registered push, so row_valid reaches row_ready through a few gates only.
+    // The rows still to come are remaining - pushed, which one_left decodes without an adder.
+    assign row_total = 25'd1 << log_rows;
+    assign one_left = pushed ? (remaining == 25'd2) : (remaining == 25'd1);
+    assign last_push = push & one_left;
     assign accepting_next = start | (accepting & ~last_push);
 
     always @(posedge clk) begin
         if (rst) begin
             accepting <= 1'b0;
+            pushed <= 1'b0;
             accepted <= 25'd0;
+            remaining <= 25'd0;
         end else begin
             accepting <= accepting_next;
+            pushed <= push & ~start;
             if (start) begin
                 accepted <= 25'd0;
-            end else if (push) begin
+                remaining <= row_total;
+            end else if (pushed) begin
                 accepted <= accepted + 25'd1;
+                remaining <= remaining - 25'd1;
             end
         end
     end
