@@ -4,9 +4,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/synth/1_synth.v"
-odb = "build/flow/final/6_final.odb"
-gds = "build/flow/final/6_final.gds"
+synth = "build/flow/main/1_synth.v"
+odb = "build/flow/main/6_final.odb"
+gds = "build/flow/main/6_final.gds"
 
 # Functional mode
 [[mode]]
