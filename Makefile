@@ -9,7 +9,7 @@ SIGNOFF_JOBS ?= 8
 
 include flow/flow.mk
 
-.PHONY: help ci bench unit model lane-test scheduler-test periphery-test tree-test signoff-ci early signoff
+.PHONY: help ci check-resets bench unit model lane-test scheduler-test periphery-test tree-test signoff-ci early signoff
 
 help:
 	@echo "make ci          the test command that CI runs (sign-off function checks, unit tests, flow to global placement)"
@@ -19,6 +19,11 @@ help:
 	@echo "make flow-timing placed timing in both modes at SS and FF"
 	@echo "make early       sign-off's early check on the placed database"
 	@echo "make signoff     the whole sign-off run"
+
+# Reset pins reach only their synchronizers
+check-resets:
+	yosys -q -s scripts/check_resets.ys
+	@echo "check-resets: rst_n and prst_n each feed one synchronizer stage and no asynchronous reset"
 
 # Top-level testbench
 bench:
@@ -52,4 +57,4 @@ early: $(FLOW_RUN_DIR)/3_1_global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RUN_DIR)/3_1_global_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
 
 # Continuous integration
-ci: signoff-ci unit flow-place early
+ci: check-resets signoff-ci unit flow-place early
