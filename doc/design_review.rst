@@ -4,11 +4,17 @@ Bosham-PPU design review
 
 The Bosham-PPU block plan was reviewed against the specification before design work
 began. Each finding was shown on a concrete case, and the plan was fixed before the
-RTL. Severity is high where the design would compute a wrong result, hang, or miss a
-limit of the specification, and medium otherwise. The tests named below are runs of
-the top-level testbench (``+test=workload``, ``+test=random``, ``+test=case``,
-``+test=errors`` and ``+test=resets``), the tree test in ``tests/tree``, the
-cycle-level schedule model with its run record in ``runs/``, and the flow runs.
+RTL. A second review covered the microarchitecture, and the architecture changes made
+after the plan were worked through in the same way. Severity is high where the design
+would compute a wrong result, hang, or miss a limit of the specification, and medium
+otherwise.
+
+The tests named below are the runs of the top-level testbench (``make bench``:
+``+test=workload``, ``+test=random``, ``+test=case``, ``+test=errors``,
+``+test=resets_core`` and ``+test=resets_apb``), the unit benches in ``tests/`` (lane,
+scheduler, periphery and tree, ``make unit``), the reset structure check
+(``make check-resets``), the cycle-level schedule model with its record Scheduler
+cycle model runs in ``runs/``, and the flow runs recorded in ``runs/``.
 
 
 Plan review
@@ -31,15 +37,15 @@ Plan review
      - high
      - Every slot starts on a word boundary. The microarchitecture then changed the
        layout. Word 0 holds c_0 and c_t and each middle word holds (c_(2i-1),
-       c_(2i)), so each word has one writer and is written whole (174 words in C1,
+       c_(2i)), so each word has one writer and is written whole (190 words in C1,
        198 in C0).
-     - ``+test=random`` at n = 8 and n = 12 against the model, and ``tests/tree``,
-       which checks the slot addresses of every level up to 24
+     - ``+test=random`` against the model, and the tree test, which checks the slot
+       base, extent and overlap of every level up to 24
    * - R2
      - w = qR*b + v issues 10 cycles after its row, but only a, b and u were delayed.
        Row 0's w took qR from row 3.
      - high
-     - qR runs in a 10-stage delay line beside b.
+     - qR runs in a delay line beside b.
      - ``+test=workload`` with qR changing from row to row, and ``+test=case`` with
        only qR non-zero
    * - R3
@@ -54,8 +60,8 @@ Plan review
        ``second_beta`` for lane 3) and a second wave that issues exactly 10 cycles
        after its first-wave operation, so no staging register is needed. Level 1
        moved to lane 1 and reads beta_0 and delta_0 directly.
-     - Schedule model run record, and ``FIGURE row_interval`` of ``+test=workload``
-       at 3.0 or less
+     - Schedule model record (3.000 cycles a row at every n from 8 to 24), and
+       ``FIGURE row_interval`` of ``+test=workload`` (3.000)
    * - R4
      - The kit's macro model ORs a write into the old word and drives X while the
        chip enable is low. Row 0 reads back as X, and a reused slot merges two nodes.
@@ -79,8 +85,8 @@ Plan review
      - high
      - Each ``ppu_clock_gate`` enable is ORed with the reset of its domain, and the
        minimum reset length counts the latch and one edge.
-     - ``+test=resets`` with res_ready held low, gate-level runs from random start
-       states, and the four-state simulation
+     - ``+test=resets_core`` with a result held at minimum reset length, gate-level
+       runs from random start states, and the four-state simulation
    * - R7
      - A core reset alone hangs an APB access that starts during it, and repeats a
        write (such as START) whose acknowledge the reset cleared.
@@ -90,8 +96,8 @@ Plan review
        reset ended, and the crossing's synchronizers carry no reset so that this view
        is current. The core reset lasts longer than three pclk cycles (32 clk and 5
        pclk cycles).
-     - ``+test=resets`` with a core reset alone in each phase of an APB access, and
-       an access in the first cycle after the reset ends
+     - ``+test=resets_core`` with a core reset swept over an APB access and an
+       access in the first cycle after the reset ends, and the periphery APB bench
    * - R8
      - A lane diagnostic GO while busy finds no free lane slot at four lanes, and
        waiting until idle would let later writes change its operands.
@@ -106,7 +112,8 @@ Plan review
        macros.
      - high
      - M7 straps, shared with signal routing, join M6 to M8.
-     - ``check_power_grid`` in the flow runs, and the sign-off grid and drop checks
+     - ``check_power_grid`` in flow runs r1 to r3, and the sign-off grid and drop
+       checks
    * - R10
      - The farthest sinks lie about 216 um of route from the clock pin at the south
        centre. A stock LVT tree of this size takes about 300 ps and a clock-gate level
@@ -114,8 +121,8 @@ Plan review
      - high
      - The tree is built from SLVT buffers and clock gates, counted in the SLVT
        share, and planned at 300 ps.
-     - Flow runs, with the project's insertion-delay script on the routed database
-       at SS
+     - The project's insertion-delay script on the routed database at SS (no flow
+       run has built a clock tree yet)
    * - R11
      - The row-rate limit was locked at 3.0 while the lane count could be set from 3
        to 5. At 3 lanes the specification's rate is 4 cycles, and at 5 lanes the
@@ -123,11 +130,18 @@ Plan review
        added cells and left out the gate evaluator, the challenge selection and the
        hold buffers.
      - medium
-     - The plan made the limit follow LANES and corrected the cell table. The
-       microarchitecture then fixed LANES at 4 (any other value stops elaboration),
-       so the limit of 3.0 stands and no relock arises.
-     - First synthesis run record in ``runs/`` for the cell count, and
-       ``FIGURE row_interval`` of ``+test=workload``
+     - The plan made the limit follow LANES and corrected the cell table. The first
+       synthesis came to 67,993 cells at four lanes, so by cell count alone three
+       lanes (about 7,200 cells less) would have come nearer 50,000. The schedule
+       model shows that three lanes cannot sustain their own rate of 4 cycles with
+       the planned offsets (4.31 to 4.50), just as five cannot sustain 2 (2.13 to
+       2.72). Four lanes are therefore the only count that meets the specification's
+       throughput, LANES is fixed at 4 and the limit of 3.0 stands. The cells are
+       above the estimate because the tree engine (about 6,600), coefficient store
+       (about 4,700) and challenge file (about 3,400) are larger than the plan
+       assumed.
+     - Flow run r1 record (first synthesis), flow run r2 record (55,972 cells), the
+       schedule model record, and ``FIGURE row_interval`` of ``+test=workload``
 
 
 Second review
@@ -146,12 +160,14 @@ Second review
      - With two slots per level, level-1 node m+2 needs the slot of node m twelve
        cycles after row 2m issues. That slot is released only when the level-2 node
        reads it, about 54 cycles after row 2m, so rows issue about every 13 cycles
-       instead of 3. Levels 2 and 3 also fall short, by 14 and 4 cycles.
+       instead of 3. Levels 2 and 3 also fall short.
      - high
-     - Slot counts of 16, 8, 4 and 4 for levels 1 to 4, and 2 from level 5 up.
-       C1 then needs 174 words and C0 198.
-     - Schedule model run record, which will give the row interval and the peak slot
-       use of every level, and ``FIGURE row_interval`` of ``+test=workload``
+     - Fixed. Slot counts of 32, 8, 4 and 4 for levels 1 to 4 and 2 from level 5 up,
+       with the lowest ready level selected first (C1 190 words, C0 198). The
+       schedule model gives 14.3 cycles a row with two slots per level and 3.000
+       with these counts.
+     - Schedule model record, the tree test's row-mode runs up to n = 24, and
+       ``FIGURE row_interval`` of ``+test=workload`` (3.000)
    * - S2
      - ppu_reset_sync asserted its output asynchronously, so rst could rise anywhere
        in the cycle. rst is ORed into each clock-gate enable and reaches the D input
@@ -160,103 +176,112 @@ Second review
        metastable, including registers kept out of the reset such as the read-data
        crossing register.
      - high
-     - Synchronous assertion. ppu_reset_sync is three flops on the destination clock
-       with no asynchronous clear, so rst changes only just after a clock edge and
-       the logic takes the reset at the next edge.
-     - ``+test=resets`` from random start states and in each cycle of a transfer
-       between the clocks, the four-state simulation, and the sign-off crossing
-       check
+     - Fixed by synchronous assertion. ppu_reset_sync samples the pin through three
+       flops on the destination clock with no asynchronous clear, and a fourth
+       register delays the reset of the logic behind the port registers by one edge.
+     - ``make check-resets`` (``scripts/check_resets.ys``), which requires each reset
+       pin to feed only its synchronizer's first stage and no register to have an
+       asynchronous reset, and fails on a copy whose first stage has one. After
+       layout, the crossing check of sign-off.
    * - S3
      - The plan gave no window for taking rows. With row_ready's next state made from
        the row count alone, row_ready is still high in the cycle after row N, so a row
        offered then is taken by no instance and lost, and the next instance starts a
        row short. Rows offered before START had no outcome either.
      - high
-     - Rows are taken only from START until row N, and row_ready's next state
-       includes row_valid, so it falls in the cycle after row N.
-     - ``+test=errors`` with rows offered before START and right after row N, and
-       ``+test=workload``
+     - Fixed. Rows are taken only from START until row N, and row_ready's next state
+       includes row_valid, so it falls in the cycle after row N. The row count is
+       taken from the registered push.
+     - ``+test=errors`` (rows before START and after row N are not taken, and the
+       held row becomes row 0 of the next instance), and the periphery rows bench
    * - S4
      - The bridge samples the core's read-data register once it sees the
        acknowledge. A core reset in that window cleared the register, so PRDATA
        returned zero, or a mix of old and cleared bits, with PSLVERR low.
      - medium
-     - The read-data crossing register and its error bit are kept out of the core
-       reset and change only when a new request is served.
-     - ``+test=resets`` with a core reset in each cycle of an APB read
+     - Fixed by a read-data register outside the core reset, with its error bit. It
+       changes only when a new request is served.
+     - The periphery APB bench, which sweeps a minimum-length core reset over 280
+       offsets of a transfer and finds no wrong data and no access performed twice,
+       and ``+test=resets_core``
 
 
-Architecture changes since the plan
+Architecture changes after the plan
 ===================================
 
-The microarchitecture changed the plan in five ways. LANES is 4 only. The gate
-operations run on a static lane map with a row at every phase 0 of a 3-cycle period.
-Level 1 runs on the free phases of lane 1. Three challenge registers replace the
-active pair. The slot layout and the slot counts changed. Later architecture work gets
-the same review as the plan, and the cases below were worked for these changes by
-following the schedule cycle by cycle. No run covers them yet. The schedule model and
-the runs named above are to confirm them.
+The microarchitecture changed the plan in the ways listed below. Each change was
+reviewed by working the case shown through the schedule cycle by cycle, with c0 the
+issue cycle of a row.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 72
+   :widths: 16 52 32
 
-   * - Case
-     - Result
-   * - Two rows on one gate lane
-     - Holds. Rows issue only at phase 0, and the operations of a row sit at offsets
-       0, 10 and 20 on lane 0 and 0, 31 and 32 on lane 1. The offsets on a lane
-       differ by 1, 10, 20, 31 or 32, never by a multiple of 3, also when rows skip
-       phase-0 slots.
-   * - Operand alignment of w and f
-     - Holds. v is in the s10 of lane 1 at c0+10 when w issues, and w is in the s10
-       of lane 0 at c0+20 when f issues. u, captured at c0+10, leaves its 10-stage
-       line at c0+20.
-   * - Leaf registers under level 1
-     - Holds. The even leaf of row i-1 is used at c0+31, and the next even residue
-       arrives at c0+33 or later. The odd leaf is used at c0+31 and c0+32, and the
-       next odd residue arrives at c0+36 or later.
-   * - Second-wave lane conflicts
-     - Holds. Lane 3 issues only at c_k+10, and the first-wave cycles c_k are
-       distinct, so it issues at most once a cycle. T_k is in the s10 of lane 2 in
-       that cycle and R_k at the end of its 10-stage line. A stall in the first wave
-       spaces the second wave out without reordering it.
-   * - Middle-word pairing across nodes
-     - Holds if the R delay line carries the node's slot and coefficient index along
-       with its level, because the middle-word writer needs them for the address.
-       Lane 3 returns results in node order and k order, and the last word of an
-       even level goes alone with its pad.
-   * - Challenge registers when two levels issue in one cycle
-     - Holds. The first wave of one node uses ``pair_beta`` and ``pair_delta`` and
-       the second wave of another uses ``second_beta``, each selected one cycle
-       ahead, the last from stage 9 of the R delay line. Level 1 reads beta_0 and
-       delta_0 directly, and the APB reads the pair only while idle.
-   * - Slot reuse at levels 1 to 3
-     - Holds at the full row rate, with 42, 58 and 44 cycles of slack at 16, 8 and 4
-       slots (specification, section Coefficient store). Two slots would fall short
-       by 42, 14 and 4 cycles. Level 4 keeps four slots because two would leave 18
-       cycles.
-   * - Write-queue depth
-     - Holds. A queue receives at most about 0.83 pushes a cycle in C0 and 0.92 in
-       C1, counting level 1, against one pop a cycle that has priority over reads.
-       The backlog stays at a few words against a depth of 8.
-   * - Slot layout
-     - Holds. Word 0 comes only from lane 2 (ops 0 and t) and the middle words only
-       from lane 3, so no word has two writers or needs a mask. The top coefficient
-       of a child is in word 0, so the first two reads serve op 0 and the top of both
-       children. C1 needs 174 words and C0 198, both within 256.
-   * - Deadlock with readiness on a FREE slot
-     - Holds. A node waits for its own slot only while an older node of its level
-       holds it, and that node waits only for its parent one level up. The chain ends
-       at the root, whose slot is not reused within an instance, and the engine
-       starts the highest ready level first.
-   * - Coefficient-store port load
-     - Holds. C1 needs 1.78 and C0 1.56 accesses per row of the 3 that each offers.
-   * - LANES other than 4
-     - Holds. Elaboration stops, so the locked row interval of 3.0 stays and the
-       relock of R11 does not arise.
-   * - A row read for every phase 0
-     - Holds only if the row buffer reads the next row before the current one
-       issues, because a read takes 3 cycles to the capture register and one more to
-       the row read register. This is a requirement on ``ppu_row_buffer``
-       (specification, section Row buffer).
+   * - Change
+     - Case worked
+     - Covered by
+   * - Static lane map, rows only at phase 0
+     - Two rows on one gate lane. The operations of a row sit at 0, 10 and 20 on
+       lane 0 and at 0, 31 and 32 on lane 1. The offsets on a lane differ by 1, 10,
+       20, 31 or 32, never by a multiple of 3, so two rows never meet on a lane, also
+       when rows skip phase-0 slots. Holds.
+     - Scheduler bench (row gaps of 1 to 7 periods, isolated rows, a reset with rows
+       in flight), ``+test=random``, ``+test=workload``
+   * - Operand lines shifting once a period
+     - A row enters stage 0 at the end of c0 and stage k holds it from c0+3k+1 to
+       c0+3k+3. w at c0+10 reads b and qR at stage 3 and f at c0+20 reads a at stage
+       6. u enters its line at c0+10 and reaches stage 3 at c0+20. If the lines
+       stopped with the last row, a row followed by a gap would sit short of its
+       stage and w would read an older row. Each line therefore keeps shifting for
+       six periods after an issue (three for u). Holds.
+     - Scheduler bench with row gaps, ``+test=case`` with only qR non-zero
+   * - Level 1 on the gate lanes
+     - Lane 1 is free at phases 1 and 2. out_0 of odd row i issues at c0+31 and
+       uses the even leaf of row i-1, and the next even residue arrives at c0+33 or
+       later. The odd leaf is used at c0+31 and c0+32, and the next odd residue
+       arrives at c0+36 or later. out_0 returns one cycle before out_1, so the word
+       is paired without an enable. Holds.
+     - Scheduler bench, the tree test's row-mode runs, ``+test=random``
+   * - Three challenge registers
+     - In one cycle the first wave of a level-t node and the second wave of a node
+       of another level can both issue, so one active pair would give one of them the
+       wrong beta. ``pair_beta`` and ``pair_delta`` follow the next first-wave level
+       and ``second_beta`` follows stage 9 of the R delay line, each loaded a cycle
+       ahead, and each feeds one lane. Holds.
+     - Tree test with random challenges at every level up to 24, ``+test=random``
+   * - Slot layout with word 0 holding c_0 and c_t
+     - A level-3 parent of two level-2 children (words (c_0, c_2) and (c_1, 0))
+       reads Lw0 and Rw0 first. They give L_0 and R_0 for op 0 and L_2 and R_2 for
+       T_2 and op 3, and Lw1 and Rw1 give L_1 and R_1 for T_1. Word 0 has one writer
+       (lane 2, ops 0 and t) and the middle words another (lane 3). Holds, with 190
+       words in C1 and 198 in C0.
+     - Tree test layout check of every level up to 24, and its corrupt-word runs,
+       which must fail
+   * - Lowest ready level first
+     - After a deep cascade (row 255 completes levels 1 to 8 in a chain) highest
+       first keeps lane 2 on the upper levels while a level-1 node arrives every 6
+       cycles. With 16 level-1 slots the model then gives 3.0083 cycles a row at
+       n = 24 against 3.000 for lowest first. A selected node already holds its own
+       slot and both children and waits for nothing else, so no order deadlocks.
+       Holds.
+     - Schedule model record, the tree test's row-mode runs up to n = 24
+   * - Claim at selection, completion at push
+     - From level 6 up every node's children sit in slots 0 and 1 of the level
+       below, so node j+1 would see node j's children VALID until their last read and
+       be selected on them. Selection therefore clears their VALID. A node is
+       complete when its last word is pushed, and its parent can be selected two
+       cycles later and read soon after, while the word may still be queued. Queued writes go to the macro
+       before any read of it, so the read finds the word. Holds.
+     - Tree test, with slot assertions in the RTL
+   * - Slot counts 32, 8, 4, 4, 2
+     - A level-1 slot is reused every 6 x S_1 cycles (192 at S_1 = 32) and is held
+       for up to 92 cycles at n = 24. Sixteen slots (96 cycles) keep 3.000 but fill completely. Two at
+       every level give 14.3. Holds at 3.000 for every n from 8 to 24.
+     - Schedule model record, ``FIGURE row_interval`` of ``+test=workload``
+   * - Write queues of 4, pair buffer of 2 with 4 credits
+     - Up to three words are pushed in one cycle and one is written. The model
+       holds at most 3 words in a queue. The pair head issues each pair within four
+       cycles and a pair arrives at least five cycles after the left read that took
+       its credit, so three places serve four credits. Holds.
+     - Schedule model record, and the overflow assertions of the queue and the pair
+       buffer in the tree test

@@ -235,7 +235,8 @@ The unit takes rows only during an instance, from the START write until row N =
 performs the START write. Its next state includes row_valid, so it is low in the cycle after row N
 is transferred, and it stays low through the drain and until the next START. Rows
 offered before START wait until row_ready rises. ROW_COUNT counts the rows
-transferred since the last START.
+transferred since the last START. A row is counted at the second clk edge after its
+transfer, so an access performed at the next edge still reads the count before it.
 
 Within an instance row_ready also falls while both row banks are full. With rows
 offered every cycle, the first 512 rows are taken at one a cycle. After that the unit

@@ -11,7 +11,8 @@ ASAP7 with a core clock of 943 ps (1.06 GHz). The top module and the sign-off le
 are both named ``bosham_ppu``.
 
 What you see at the ports and registers, and each outcome that a testbench checks,
-is given in the Bosham-PPU interface guide (``doc/interface.rst``).
+is given in the Bosham-PPU interface guide. How to place the block on the chip and
+which views it hands over are in the Bosham-PPU integration guide.
 
 
 Function
@@ -63,22 +64,24 @@ Units
      - Eight ``ppu_sram_256x64`` in banks A and B, read mux, row read register
    * - Gate evaluator
      - ``ppu_gate_eval``
-     - Fixed gate issue of each row, delay lines for a, b, qR and u, leaf registers
+     - Row issue at phase 0, delay lines for a, b, qR and u, leaf registers, level-1
+       issue
    * - Scheduler and lanes
      - ``ppu_scheduler``, ``ppu_mac_lane``
      - Four lanes computing (a*b + c) mod p, operand selection of each lane, the
-       level-1 operations, the lane diagnostic
+       lane diagnostic
    * - Tree
      - ``ppu_tree``
-     - Node selection, slot states, child fetch, first-wave operations, R delay
-       line, result pairing, egress sequencer
+     - Node selection, slot states, child fetch, pair queue, first-wave operations,
+       R delay line, result pairing, egress sequencer
    * - Coefficient store
      - ``ppu_coef_store``
-     - Two ``ppu_sram_256x64`` (C0 for even levels, C1 for odd levels), one write
-       queue for each, port arbitration
+     - Two ``ppu_sram_256x64`` (C0 for even levels, C1 for odd levels), a write queue
+       of depth 4 for each, port arbitration
    * - Challenge file
      - ``ppu_challenges``
-     - 24 beta and 24 delta registers, three registered 24-to-1 selections
+     - 24 beta and 24 delta registers, each behind its own clock gate, and three
+       registered 24-to-1 selections
    * - Result egress
      - ``ppu_res_egress``
      - Result output register with res_last
@@ -94,9 +97,10 @@ Units
      - Macro with registered inputs and pin-edge capture, ICG, two-flop
        synchronizer, reset synchronizer
 
-The unit has four multiply-add lanes. LANES is a parameter of the RTL, but any value
-other than 4 stops elaboration, because the static lane map below is defined for four
-lanes. The row period is ceil(10/4) = 3 cycles.
+The unit has four multiply-add lanes, which is the only count that sustains the
+specification's row rate (section Sizing and lane count). LANES is a parameter of the
+RTL, but any value other than 4 stops elaboration, because the static lane map below
+is defined for four lanes. The row period is ceil(10/4) = 3 cycles.
 
 
 Lanes
@@ -105,12 +109,12 @@ Lanes
 A lane computes (a*b + c) mod p for any a, b and c below 2^31 and always returns a
 canonical result. A non-canonical operand therefore still gives the right residue.
 The largest sum is (2^31 - 1)^2 + (2^31 - 1) = 2^62 - 2^31, which fits the 62-bit
-final adder.
+product.
 
 An operation is issued in cycle c when its operands are selected. Its s1 register
 loads at the end of c, and the result is in s10 during cycle c+10, so the lane
-latency L is 10 cycles in all four lanes. An operation issued in cycle c can take the s10
-value of any lane in cycle c as an operand. This is how results chain from one
+latency L is 10 cycles in all four lanes. An operation issued in cycle c can take the
+s10 value of any lane in cycle c as an operand. This is how results chain from one
 operation to the next without extra registers.
 
 .. list-table::
@@ -122,34 +126,32 @@ operation to the next without extra registers.
      - Work
    * - 1
      - ``s1_``
-     - Operand selection from the row read register, the delay lines, the s10
-       results, the leaf registers and the challenge registers
+     - Operand register, loaded from the selection of the row read register, the
+       delay lines, the s10 results, the leaf registers and the challenge registers
    * - 2
      - ``s2_``
-     - Booth recoding of b and the partial products of a, with c added as an extra
-       row
+     - Radix-4 Booth partial products of a*b, with c and a sign offset as an extra
+       row, compressed to four rows
    * - 3
      - ``s3_``
-     - Compression to two rows
+     - Compression to two rows, with the low bits added
    * - 4
      - ``s4_``
-     - 62-bit final adder
-   * - 5 to 9
-     - ``s5_`` to ``s9_``
-     - Reduction modulo p and correction into [0, p)
-   * - 10
-     - ``s10_``
-     - Result register, routed to its consumers
+     - Upper adder, giving the 62-bit sum
+   * - 5 to 10
+     - ``s5_`` to ``s10_``
+     - Reduction modulo p and correction into [0, p), then delay registers up to the
+       result register s10, which is routed to its consumers
 
 Each stage register is named by its stage, because the per-stage slack table and the
-register cloning find the registers by name. The reduction method belongs to the
-lane's design. Two forms suit p = 15 * 2^27 + 1. One is the shift-add reduction for
-primes of the form k * 2^m + 1 (Exact-KRED, in the overview of the thesis on NTT and
-INTT hardware for CRYSTALS-Kyber on Intel Cyclone V, section Theoretical basis and
-research method). The other is a Barrett quotient whose constant is a short
-shift-add (the thesis "Design of NTT accelerator hardware for the post-quantum
-algorithm CRYSTALS-Kyber", in Vietnamese, sections 3 and 5). Stage balance has to be
-reached inside the ten stages, since no extra pipeline stage is available.
+register cloning find the registers by name. The reduction follows the shift-add
+reduction for primes of the form k * 2^m + 1 (Exact-KRED, in the overview of the
+thesis on NTT and INTT hardware for CRYSTALS-Kyber on Intel Cyclone V, section
+Theoretical basis and research method). The sum is split as high * 2^27 + low. With
+high = 15q + r and 15 * 2^27 = -1 modulo p, the sum is congruent to r * 2^27 + low - q.
+The quotient q comes from a short series of shifted copies of high and is exact or
+one short, so a single correction step brings the result into [0, p). Stage balance
+has to be reached inside the ten stages, since no extra pipeline stage is available.
 
 
 Schedule
@@ -207,20 +209,56 @@ The four gate operations of a row issued in cycle c0 are:
    * - w = qR*b + v
      - 0
      - c0+10
-     - qR and b delayed 10 cycles, v from the s10 of lane 1
+     - qR and b from stage 3 of their delay lines, v from the s10 of lane 1
    * - f = a*u + w
      - 0
      - c0+20
-     - a delayed 20 cycles, u delayed 10 cycles after its capture from the s10 of
-       lane 0 at c0+10, w from the s10 of lane 0
+     - a from stage 6 of its delay line, u from stage 3 of its delay line, w from
+       the s10 of lane 0
 
-The delay lines shift every cycle and hold 31 bits a stage. The line for a has 20
-stages, and those for b, qR and u have 10 each. The residue f_i is in the s10 of
-lane 0 at c0+30 and is captured in the even or the odd leaf register, chosen by the
-row index. Rows issue only at phase 0, and the offsets on a lane differ by 10 or 20
-on lane 0 and by 1, 31 or 32 on lane 1, which are not multiples of 3. The operations
-of two rows therefore never meet on one lane in one cycle, even when rows skip
-phase-0 slots.
+The residue f_i is in the s10 of lane 0 at c0+30 and is captured in the even or the
+odd leaf register, chosen by the row index. Rows issue only at phase 0, and the
+offsets on a lane differ by 10 or 20 on lane 0 and by 1, 31 or 32 on lane 1, which are
+not multiples of 3. The operations of two rows therefore never meet on one lane in
+one cycle, even when rows skip phase-0 slots.
+
+Operand delay lines
+-------------------
+
+The delay lines are 31 bits a stage and shift once a row period, not every cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 16 24 32
+
+   * - Line
+     - Stages
+     - Shifts at
+     - Loaded with
+     - Read by
+   * - a
+     - 7
+     - Phase 0
+     - Row read register at issue
+     - f at c0+20, from stage 6
+   * - b, qR
+     - 4 each
+     - Phase 0
+     - Row read register at issue
+     - w at c0+10, from stage 3
+   * - u
+     - 4
+     - Phase 1
+     - s10 of lane 0 at c0+10
+     - f at c0+20, from stage 3
+
+A row issued in cycle c0 enters stage 0 of the row lines at the end of c0 and moves
+one stage a period, so stage k holds it from c0+3k+1 to c0+3k+3. The u value enters
+its line at the end of c0+10 and shifts at c0+13, c0+16 and c0+19. After each issue
+the row lines shift for six more periods, until the row has reached the last stage of
+the a line, and the u line for three. This is needed because a value left short of
+its stage in a gap between rows would give w or f the operand of another row. The a, b and qR lines share one clock gate and the u line has its own, each
+enabled only in its shift cycles and during reset.
 
 Level 1
 -------
@@ -229,9 +267,10 @@ Lane 1 builds the level-1 nodes in its free phases. For each odd row i, node i>>
 issues out_0 = beta_0*f_i + f_(i-1) at c0+31 and out_1 = delta_0*f_i at c0+32, with
 beta_0 and delta_0 taken straight from the challenge registers. The even leaf is
 still valid at c0+31, because the next even residue arrives no earlier than c0+33.
-The results return at c0+41 and c0+42 and are written to C1 as one word (out_0 low,
-out_1 high) in slot (i>>1) mod 16 of level 1. An even row issues only when that slot
-is FREE, and its issue reserves the slot.
+The results return at c0+41 and c0+42 and are pushed into the C1 write queue as one
+word (out_0 low, out_1 high) in slot (i>>1) mod 32 of level 1. An even row issues
+only when the next level-1 slot is FREE, and its issue reserves the slot. The
+scheduler sees a released level-1 slot as FREE two cycles after the release.
 
 Tree engine
 -----------
@@ -254,6 +293,10 @@ A level-t node costs 2t lane operations, t+1 on lane 2 and t-1 on lane 3.
 
 Challenge registers
 -------------------
+
+Each of the 48 challenge registers has its own clock gate, opened by a write to that
+register and during reset. The write data is forced to zero during reset, so each
+register clears through its open gate and needs no enable multiplexer or reset gate.
 
 Three registered 24-to-1 selections feed the tree lanes. Each loads one cycle ahead
 of its use.
@@ -282,25 +325,51 @@ While the unit is idle, APB reads of BETA and DELTA go through ``pair_beta`` and
 ``pair_delta``, which is why those registers are closed to the APB while an instance
 runs.
 
-Node selection and fetch
-------------------------
+Node selection
+--------------
 
-The tree keeps a counter of the next node for each level from 2 to n. Node j of
-level t is ready when j < 2^(n-t), both children (t-1, 2j) and (t-1, 2j+1) are
-VALID, and its own slot (j mod S_t) is FREE. The engine starts the highest ready
-level first and takes one node at a time through fetch and first wave, but it may
-fetch the next node while the current first wave issues. Taking the highest level
-first means that a node never waits behind a younger node of a lower level, which
-avoids deadlock.
+The tree keeps a counter of the next node for each level from 2 to 24. Node j of
+level t is ready when both children (t-1, 2j) and (t-1, 2j+1) are VALID and its own
+slot (j mod S_t) is FREE. Readiness is registered, so a node becomes ready two cycles
+after the push or release that completes its conditions. No node above level n
+becomes ready, because level n completes only the root.
+
+The engine selects the lowest ready level first, one node at a time. Selection
+reserves the node's own slot and claims both children, which clears their VALID so
+that the next node of the same level cannot see them. The selected node waits in a
+selection register until the fetch takes it, which happens with the last read of the
+node before, so fetches follow each other without a gap.
+
+Lowest first keeps the level-1 slots turning over. Highest first lets level-1 nodes
+pile up after each deep cascade, and the schedule model then gives 3.0083 cycles a
+row at n = 24 with 16 level-1 slots and 3.0002 with 32 (section Coefficient store). A selected node never waits
+for a slot, and its reads, lane operations and write pushes take no back-pressure
+from other nodes, so the order cannot deadlock.
+
+Fetch and completion
+--------------------
 
 A parent reads both children from C((t-1) mod 2) in the order Lw0, Rw0, Lw1, Rw1 and
-so on, one word a cycle while the macro has no pending write. Read data is usable
+so on, one word a cycle while that macro's write queue is empty. Read data is usable
 three cycles after the request. The top coefficients L_(t-1) and R_(t-1) sit in word
-0 of each child, so they arrive with the first two reads. A child slot is released
-when the read of its last word has issued.
+0 of each child, so they arrive with the first two reads. A child slot becomes FREE
+when the read of its last word is granted.
+
+Each word pair goes into a pair queue, which is a head register in front of a
+two-entry buffer. A left read takes one of four credits, and the credit returns when
+the op generator has issued the last first-wave operation of that pair. The queue
+holds three pairs although four credits are issued. This works because the head
+issues every pair within four cycles, and a pair arrives at least five cycles after
+the left read that took its credit.
+
+A node is complete, and its slot VALID, when its last middle word is pushed into the
+write queue. Word 0 was pushed nine cycles earlier, when op t returned. A level-1 node
+is complete when its word is pushed. Queued writes reach the macro before any read of
+it, so a parent never reads a word that is still queued.
 
 When the root (node 0 of level n) is VALID, the egress sequencer reads it and sends
-c_0 to c_n on the result stream.
+c_0 to c_n on the result stream. The root slot is not claimed, and it becomes FREE
+when its last coefficient is taken.
 
 Throughput
 ----------
@@ -337,10 +406,36 @@ operations on average, since there are N/2^t nodes at level t and each costs 2t:
 
 Eight of the twelve lane slots of a row period are used. Whether the tree keeps this
 pace under its dependencies and slot counts is settled by the cycle-level schedule
-model, which runs before the RTL.
+model (``model/schedule_model.py``), which follows the tree engine of the RTL cycle
+by cycle and agrees with the tree testbench's cycle counts and peaks.
 
-*Measured:* the schedule model run record will give the row interval, the lane use
-and the peak slot use of every level.
+.. list-table:: Schedule model at LANES = 4 (record Scheduler cycle model runs, in ``runs/``)
+   :header-rows: 1
+   :widths: 8 16 28 24 24
+
+   * - n
+     - Cycles a row
+     - Peak slots, levels 1 to 5
+     - Peak write queue, C0 and C1
+     - Instance cycles
+   * - 8
+     - 3.000
+     - 11, 5, 3, 2, 2
+     - 2, 2
+     - 1,348
+   * - 12
+     - 3.000
+     - 12, 6, 4, 3, 2
+     - 2, 3
+     - 13,042
+   * - 24
+     - 3.000
+     - 16, 8, 4, 4, 2
+     - 2, 3
+     - 50,333,020
+
+Every n from 9 to 23 also gives 3.000. At n = 24 lanes 0 to 3 are busy in 1.000,
+0.667, 0.667 and 0.333 of the cycles, as the table above predicts.
 
 
 Memories
@@ -373,8 +468,8 @@ each fill is 256 rows.
 
 The row read register (eight columns of 31 bits) feeds lanes 0 and 1 and the delay
 lines. A read takes three cycles to the capture register and one more to the row read
-register. To issue a row at every phase 0, the row buffer must therefore read the
-next row before the current row issues, and hold it in the capture registers.
+register, so the row buffer reads ahead and keeps up to two rows between its read
+request and the row read register. A row is then ready at every phase 0.
 
 Coefficient store
 -----------------
@@ -407,9 +502,9 @@ so on.
      - Words used
      - Macro
    * - 1
-     - 16
+     - 32
      - 1
-     - 16
+     - 32
      - C1
    * - 2
      - 8
@@ -439,91 +534,66 @@ so on.
    * - Total
      -
      -
-     - 174 in C1, 198 in C0
+     - 190 in C1, 198 in C0
      - of 256 each
 
-The slot counts follow from how long a left child must stay. It is released only
-after its right sibling is complete and the parent has read it. At the full row rate
-the nodes of level t start I_t = 3 * 2^t cycles apart. From its first-wave start a
-node is complete after about t + 21 cycles (its last T_k issues t-1 cycles after the
-start, the second-wave operation 10 cycles later, the result 10 cycles after that,
-and the write takes about 2 more). The parent then
-reads the left child's last word after about t+1 more reads. A left slot is
-therefore held for about I_t + 2t + 22 cycles, and S_t slots cover S_t * I_t cycles.
-Level 1 differs because its slot is reserved at the even row's issue and released
-when the level-2 node reads it, about 54 cycles later (the right sibling's odd row
-issues 9 cycles after, its word returns 42 cycles later and is written about 2
-cycles after that).
+A left child keeps its slot until its right sibling is complete and the parent has
+read it, and at the full row rate the nodes of level t start 3 * 2^t cycles apart. The
+slot counts were set with the schedule model. With S_1 = 32, S_2 = 8, S_3 = S_4 = 4
+and 2 above, every n from 8 to 24 runs at 3.000 cycles a row. Level 1 then peaks at
+16 slots and holds a slot for at most 92 of the 192 cycles in which it must turn over.
+Levels 2, 3 and 5 fill their slots at n = 24, and a ready node there waits for its own
+slot, but no row is lost to these waits (the instance takes as many cycles as with 256
+slots per level).
 
-.. list-table::
+.. list-table:: Slot counts in the schedule model (record Scheduler cycle model runs)
    :header-rows: 1
-   :widths: 10 12 24 18 10 26
+   :widths: 34 22 22 22
 
-   * - t
-     - I_t
-     - Held for (estimate)
-     - Slots needed
-     - S_t
-     - Slack with S_t (estimate)
-   * - 1
-     - 6
-     - 54
-     - 9
-     - 16
-     - 42 cycles
-   * - 2
-     - 12
-     - 38
-     - 4
-     - 8
-     - 58 cycles
-   * - 3
-     - 24
-     - 52
-     - 3
-     - 4
-     - 44 cycles
-   * - 4
-     - 48
-     - 78
-     - 2
-     - 4
-     - 114 cycles
-   * - 5
-     - 96
-     - 128
-     - 2
-     - 2
-     - 64 cycles
+   * - Slots and selection order
+     - n = 8
+     - n = 12
+     - n = 24
+   * - 32, 8, 4, 4, 2, lowest first
+     - 3.000
+     - 3.000
+     - 3.000
+   * - 16, 8, 4, 4, 2, lowest first
+     - 3.000
+     - 3.000
+     - 3.000, level 1 full
+   * - 16, 8, 4, 4, 2, highest first
+     - 3.0000
+     - 3.0023
+     - 3.0083
+   * - 2 at every level, lowest first
+     - 14.141
+     - 14.293
+     - 14.303
 
-From level 5 up the nodes start at least 96 cycles apart, and two slots leave at
-least 64 cycles of slack. The slack absorbs the cycles in which the engine is busy
-with another node. Level 4 keeps four slots because two would leave only 18 cycles.
-
-*Measured:* the schedule model run record will give the peak slot use of each
-level, which confirms or replaces these estimates.
+Sixteen level-1 slots would also sustain the rate, but at n = 24 they are all in use
+and a slot is held for 92 of its 96 cycles, so the count is doubled for margin.
 
 Slot states
 -----------
 
-Each slot cycles through three states:
+Each slot cycles through these states:
 
-- FREE to RESERVED when its node starts its first wave (for level 1, when the even
-  row issues)
-- RESERVED to VALID when word 0 and the last middle word of the node are written
-- VALID to FREE when the parent's read of the last word has issued
+- FREE to RESERVED when its node is selected (for level 1, when the even row issues)
+- RESERVED to VALID when the node's last word is pushed into the write queue
+- VALID to RESERVED again when the parent is selected, which claims the child
+- RESERVED to FREE when the parent's read of the last word is granted
 
-The tree stalls rather than reserve a slot that is not FREE.
+A node is not selected while its own slot is not FREE.
 
 Write queues and port load
 --------------------------
 
-Each macro of the coefficient store has a write queue of depth 8, which takes up to
+Each macro of the coefficient store has a write queue of depth 4, which takes up to
 three pushes a cycle (the word-0 writer, the middle-word writer and, for C1, the
-level-1 writer) and pops one a cycle. A pending write has priority over any read of
-the same macro. Word 0 is pushed when op t returns (c_t + 10), with out_0 held in a
-register since op 0 returned. The middle words are pushed as lane 3 returns each
-pair, and the last one alone with its zero pad when t is even.
+level-1 writer) and writes one word a cycle. A pending write has priority over any
+read of the same macro. The middle words are pushed as lane 3 returns each pair, and
+the last one alone with its zero pad when t is even.
 
 A level-t parent reads 2 * ceil(t/2) words and writes W_t words, and level 1 writes
 one word every two rows. Per row, with three cycles and so three accesses available
@@ -549,13 +619,9 @@ on each macro:
      - 1.56
      - 52%
 
-Over the first wave of one node a queue receives fewer pushes than there are
-cycles. A level-2 node gives 2 pushes in 3 cycles, higher levels give less, and level
-1 adds one push every 6 cycles to C1. With one pop every cycle the backlog stays at a
-few words (estimate), well inside the depth of 8. An assertion in the RTL simulation stops on an overflow.
-
-*Measured:* the schedule model run record will give the peak depth of each write
-queue.
+In every run of the schedule model at LANES = 4 the C1 queue held at most 3 words and
+the C0 queue at most 2, so a depth of 4 leaves one entry spare. An assertion stops
+the tree test on an overflow.
 
 
 Clocks, resets and test
@@ -600,12 +666,13 @@ Resets
 Each domain has its own active-low reset pin, rst_n for clk and prst_n for pclk, and
 its own ``ppu_reset_sync``. The synchronizer is three flops in series on the
 destination clock with no asynchronous clear. The inverse of the third flop
-(``port_rst``) resets the port registers of the domain, and one more flop delays it
-into ``rst`` for the rest of the logic, so no transfer completes while the logic
-behind a port is in reset. Assertion and release are both synchronous, so no flop
-ever sees its reset change inside its setup window. Counting clock edges after the
-pin changes, the port registers take the reset at the 4th edge after the fall and the
-rest of the logic at the 5th. On release the port registers resume at the 4th edge
+(``port_rst``) resets the port registers of the domain, and a fourth register delays
+it into ``rst`` for the rest of the logic, so no transfer completes while the logic
+behind a port is in reset. In the APB domain the whole bridge counts as port
+registers and takes ``port_rst``. Assertion and release are both synchronous, so no
+flop ever sees its reset change inside its setup window. Counting clock edges after
+the pin changes, the port registers take the reset at the 4th edge after the fall and
+the rest of the logic at the 5th. On release the port registers resume at the 4th edge
 after the rise and the rest at the 5th. A first flop that resolves late adds one edge
 to every count. Both clocks must run during any reset.
 
@@ -615,7 +682,9 @@ domain, so the reset reaches the flops behind a closed gate at the first gated e
 The read-data crossing register and its error bit are not reset. They change only
 when a new request is served, so a core reset cannot change a read that the bridge
 is completing. The SRAM contents are not cleared either, and are never read before
-they are rewritten.
+they are rewritten. ``make check-resets`` confirms on the elaborated RTL that each
+reset pin feeds only the first stage of its synchronizer and that no register has an
+asynchronous reset.
 
 A core reset alone aborts any instance and returns the core registers to their reset
 values. The APB side keeps working and refuses accesses to core registers while it
@@ -663,25 +732,53 @@ Scan
 
 Scan is full, in eight chains of equal length (``scan_in[7:0]``, ``scan_out[7:0]``)
 that the flow stitches by placement after global placement. In the RTL, scan_out is
-tied low. A chain that passes from a clk flop to a pclk flop, or back, does so through
-a lockup latch. In scan shift both clocks run at 100 MHz with scan_en and test_mode
-high. test_mode has no load in the RTL and is held by case analysis. The ICG test
-enable is scan_en, and the SRAM chip enables are held low while scan_en is high.
+tied low. The pclk flops lead the chain that covers them and are followed by a lockup
+latch on pclk, so every chain ends on a clk flop. In scan shift both clocks run in
+phase at 100 MHz with scan_en and test_mode high. test_mode has no load in the RTL and
+is held by case analysis. The ICG test enable is scan_en, and the SRAM chip enables
+are held low while scan_en is high.
 
-With about 11,800 flops (estimate, section Cells and area) a chain holds about 1,480
-flops, and one load takes about 15 us at 100 MHz.
+In flow run r2 the 10,318 flops formed eight chains of 1,289 or 1,290 flops, so one
+load takes 1,290 cycles, or 12.9 us at 100 MHz.
 
-*Measured:* the scan shift simulation will give the length of each chain.
+*Not yet run:* the scan shift simulation through every chain.
 
 Clock gating
 ------------
 
 Clock gating is explicit in the RTL through ``ppu_clock_gate``, which instantiates
-``ICGx1_ASAP7_75t_SL`` (pins CLK, ENA, SE and GCLK). There are twelve gates: one for
-each lane, one for each row bank (its write and capture registers), one for each
-challenge group (the beta registers and the delta registers), one for each
-coefficient write queue, one for the egress output stage and one for the register
-block.
+``ICGx1_ASAP7_75t_SL`` (pins CLK, ENA, SE and GCLK). There are 60 gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - Group
+     - Gates
+     - Enable, besides reset
+   * - Lanes
+     - 4
+     - An operation entering or inside the lane's pipeline
+   * - Row banks
+     - 2
+     - A request to the bank, the macro edge after it and the capture of a read
+   * - Operand delay lines
+     - 2
+     - The shift cycles of the a, b and qR lines, and of the u line
+   * - Challenge registers
+     - 48
+     - A write to the register
+   * - Coefficient write queues
+     - 2
+     - A push into the queue
+   * - Egress output register
+     - 1
+     - Its load enable (res_ready or not res_valid)
+   * - Register block
+     - 1
+     - Capture and perform of an APB access
+
+Flow run r2 counts the same 60 clock gates in the synthesized netlist.
 
 
 Floorplan
@@ -690,21 +787,38 @@ Floorplan
 Outline
 -------
 
-The outline is sized from about 7,000 um2 of standard cells (estimate, section Cells
-and area) and 10 x 16.72 x 42.0 = 7,022 um2 of macros at a starting utilization of
-53%, with cells and macros counted over the core::
+The outline is sized from the standard-cell area, with each flop counted as the scan
+flop that replaces it, and 10 x 16.72 x 42.0 = 7,022 um2 of macros, at a starting
+utilization of 53% with cells and macros counted over the core, and 1.5:1 wide in X.
+The flow sizes the core from its own netlist in each run and adds a 2.16 um margin to
+the die. The outline is fixed at RTL freeze.
 
-    core area = (7,000 + 7,022) / 0.53 = 26,457 um2
-    width     = sqrt(1.5 x 26,457) = 199.2 um
-    height    = 199.2 / 1.5 = 132.8 um
+The plan assumed about 7,000 um2 of cells, which gave a core of about 199 x 133 um.
+The synthesized netlists need more.
 
-The core is 199 x 133 um (26,467 um2, 53.0%), wide in X at 1.5:1. It is fixed at RTL
-freeze. The scan swap after global placement replaces each flop by a larger scan
-flop (0.3645 against 0.2916 um2 in the kit's LEF), which adds about 860 um2 and
-raises the utilization to about 56% (estimate).
+.. list-table:: Outline by flow run (records in ``runs/``)
+   :header-rows: 1
+   :widths: 16 22 31 31
 
-*Measured:* the first synthesis run will give the cell area that confirms the outline
-before RTL freeze.
+   * - Run
+     - Cell area
+     - Core
+     - Die
+   * - Plan
+     - 7,000 um2
+     - 199 x 133 um
+     -
+   * - r1
+     - 10,000.8 um2
+     - 219.510 x 146.340 um
+     - 223.830 x 150.660 um
+   * - r2
+     - 8,385.3 um2
+     - 209.034 x 139.320 um
+     - 213.354 x 143.640 um
+
+After detailed placement and cloning, r2 stands at 52.83% utilization
+(``scripts/check_floorplan.tcl``).
 
 Regions
 -------
@@ -736,35 +850,41 @@ Regions
      - North centre, under the APB pins
 
 The macro pins lie on one 42 um edge. A pair across its channel is 16.72 + 10 + 16.72
-= 43.4 um wide, so a bank of two pairs takes 86.9 um of the 99.5 um west half and
-leaves 12.6 um for the gap between the pairs and the keep-out at the edge. Banks A and
-B are 42 um tall at the south and north edges, which leaves a band of 133 - 2 x 42 =
-49 um for the row datapath. The macro clock pin is at one corner of the pin edge, and
-the orientations turn it toward the centre of the core.
+= 43.4 um wide, so a bank of two pairs takes 86.9 um of the 104.5 um west half of the
+r2 core. Banks A and B are 42 um tall at the south and north edges, which leaves a
+band of 139.3 - 2 x 42 = 55.3 um for the row datapath. Each macro has a 1 um halo,
+covered by a placement blockage. The macro clock pin is at one corner of the pin edge,
+and the orientations turn it toward the centre of the core.
 
 Pins
 ----
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 60
+   :widths: 16 10 10 64
 
    * - Edge
      - Pins
+     - Layer
      - Use
    * - West
      - 258
-     - Row stream, in the 49 um band between the banks. That is 0.19 um a pin, or
-       four M4 tracks at the 48 nm pitch.
+     - M4
+     - Row stream, in the band between the banks, about 53 um after the halos.
+       That is about 0.21 um a pin.
    * - East
      - 35
-     - Result stream
+     - M4
+     - Result stream, in the same band
    * - North
      - 83
-     - APB, irq and prst_n
-   * - South, centred
+     - M5
+     - APB, irq and prst_n, in a 60 um window at the centre
+   * - South
      - 21
-     - clk, pclk, rst_n, scan_en, test_mode, scan_in and scan_out
+     - M5
+     - clk, pclk, rst_n, scan_en, test_mode, scan_in and scan_out, in a 40 um
+       window at the centre, with clk on the centre line
 
 Clock tree
 ----------
@@ -772,10 +892,10 @@ Clock tree
 The clock enters at the south centre. A trunk on M5 and M6 takes it to the middle of
 the core, and the tree fans out from there. The SRAMs hang on the register tree
 rather than on a tree of their own. The farthest sinks, in the outer channels of the
-corner banks, lie about 216 um of route from the clock pin. The tree is built from
-SLVT buffers and clock gates, counted in the SLVT share, and aims at an insertion
-delay of 300 ps against the specification's limit of 350 ps (section Insertion
-delay).
+corner banks, lie about 216 um of route from the clock pin (plan outline). The tree
+is built from SLVT buffers and clock gates, counted in the SLVT share, and aims at an
+insertion delay of 300 ps against the specification's limit of 350 ps (section
+Insertion delay). No flow run has built the clock tree yet.
 
 Power grid
 ----------
@@ -783,14 +903,14 @@ Power grid
 The grid has M1 and M2 rails, M5 and M6 straps that also reach the M4 supply bars of
 each macro, M7 straps that join M6 to M8, and an M8 and M9 mesh whose M9 straps are
 the supply pins of the block. M7 is shared with signals, which route on M1 to M7. M8
-and M9 carry power only.
+and M9 carry power only. The flow checks the grid with ``check_power_grid`` when it
+builds it.
 
 
 Budgets
 =======
 
-The figures in this section are estimates made before synthesis. Each names the run
-that will give its measured value.
+Each figure in this section is an estimate unless a run is named.
 
 Stage timing
 ------------
@@ -825,11 +945,13 @@ slews and a 2.9 fF load, from the kit's Liberty.
    * - Logic and wire of one stage
      - 731
 
-The stage allotment of section Lanes plans each stage at 720 ps, which keeps 11 ps in
-hand. The multiply has three such stages and the reduction five.
+In placed timing with ideal clocks, flow run r2 gave every lane stage a positive
+setup slack at SS except s4 of lane 0 (-15.0 ps). The least positive was s5 of lane 3
+(4.6 ps). Both are carry chains that the r2 record traces to the RTL.
 
-*Measured:* the per-stage slack table of one lane, taken from the final routed
-database, will give the slack of each stage.
+*Routed:* the per-stage slack table of one lane, taken from the final routed
+database, will be added with the later flow runs listed in the Flow runs table in
+``runs/``.
 
 Ports
 -----
@@ -862,6 +984,12 @@ inside of the block has the period less the outside delay.
      - About 2.9 ns of the 5 ns period
      - Bridge registers under the north pins
 
+Flow runs r1 and r2 missed this budget on row_valid by 157.5 ps and 185.3 ps (placed
+WNS at SS), on the path into the 25-bit accepted-row counter. The counters now take
+the registered push, and the last row is decoded from a registered down-counter, so
+row_valid reaches row_ready through a few gates only. No flow run has timed this
+change yet.
+
 SRAM paths
 ----------
 
@@ -875,22 +1003,23 @@ The macro inputs also need 50 ps of hold. At FF the input register's clock-to-Q 
 about 38 ps, so each input needs about 50 + 10 + 10 - 38 = 32 ps more, counting the
 10 ps hold uncertainty and 10 ps of skew. That is two to four small buffers for each
 of the 740 macro inputs (8 address bits, write enable, chip enable and 64 data bits
-on each of ten macros), which the cell estimate counts as 3,000.
+on each of ten macros). Placed timing in r2 shows hold at FF short by up to 16.7 ps at
+these inputs and on scan links, left to hold repair after the clock tree.
 
 Insertion delay
 ---------------
 
 The specification's limit is 350 ps at SS to every register and macro clock pin,
-and the tree aims at 300 ps. The tree drives about 11,800 flops, 10 macros and 12
-clock gates. With about 16 sinks on each leaf buffer there are about 740 leaf
+and the tree aims at 300 ps. The tree drives about 10,300 flops (r2), 10 macros and
+60 clock gates. With about 16 sinks on each leaf buffer there are about 650 leaf
 buffers, and four more levels of branching above them. Add about four repeaters along
 the 216 um path and one clock gate, and the deepest path has about ten stages. An
 SLVT ``BUFx12f`` at SS takes 20 to 36 ps into 6 to 46 fF, so ten stages of about
 30 ps give 300 ps (estimate). The 50 ps left below the limit is about one more gate
 level.
 
-*Measured:* the project's insertion-delay script on the routed database at SS will
-give the insertion delay and the skew.
+*Routed:* the project's insertion-delay script on the routed database at SS will
+give the insertion delay and the skew, recorded in the Flow runs table in ``runs/``.
 
 IR drop
 -------
@@ -903,101 +1032,130 @@ about 20 mW. Of that, the clock network switches about 12 pF every cycle, which 
 the rest. About 40 mW in total is 63 mA on each rail, so the grid needs an effective
 resistance below 18.9 mV / 63 mA = 0.30 ohm from the M9 pins to the worst cell.
 
-*Measured:* the sign-off power and drop checks, with the activity of the workload
-run (``+test=workload``), will give the power and the worst drop on each rail.
+*Routed:* the sign-off power and drop checks, with the activity of the workload run
+(``+test=workload``), will give the power and the worst drop on each rail.
 
 Vt mix
 ------
 
 Flops are LVT. The clock tree and the critical paths use SLVT, which the
-specification limits to 28% of cells, or about 14,400 of the 51,500 estimated. The
-clock tree takes about 900 of them (740 leaf buffers, the levels above and the
-repeaters), which leaves about 13,500 for the data paths, mainly in the lanes.
+specification limits to 28% of cells. In flow run r2 SLVT cells were 10.4% of the
+synthesized netlist and 4.2% of the 54,128 placed cells. The clock tree will add
+about 800 SLVT cells (the leaf buffers, the levels above and the repeaters).
 
-*Measured:* the project's Vt script on the final netlist will give the SLVT share.
+*Routed:* the project's Vt script on the final netlist will give the SLVT share.
 
-Cells and area
---------------
+Sizing and lane count
+---------------------
+
+The plan put the block at about 50,000 cells with four lanes, and allowed three to
+five lanes, taking whichever count came nearest 50,000 cells. The first synthesis
+came to 67,993 cells with 12,340 flops at LANES = 4 (flow run r1 record, on the RTL
+before its last tree edits). A lane is about 7,200 cells, so three lanes, at about
+60,800, would have come nearer 50,000 by cell count alone.
+
+Three lanes cannot sustain their own row rate of four cycles, however. The schedule
+model gives 4.31 to 4.50 cycles a row at three lanes with the planned offsets. With
+rows four cycles apart, phase 0 then holds u and v of one row, f of the row five
+before it and, every other period, out_1 of an odd row, which is four operations for
+three lanes. Five lanes cannot sustain two cycles either (2.13 to 2.72), because the
+single first-wave generator is then needed in every cycle. Four lanes are therefore
+the only count that meets the specification's throughput. The model reaches 4.000 at
+three lanes only with a different lane map (each row keeps its lanes in every period
+and out_1 moves to +33), which the RTL does not implement. For three and five lanes
+the model pools the lanes, since only the four-lane map exists in RTL.
+
+.. list-table:: Cycles a row by lane count (record Scheduler cycle model runs)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Lanes
+     - Target
+     - n = 8
+     - n = 12
+     - n = 24
+   * - 3
+     - 4
+     - 4.314
+     - 4.496
+     - 4.490
+   * - 4
+     - 3
+     - 3.000
+     - 3.000
+     - 3.000
+   * - 5
+     - 2
+     - 2.133
+     - 2.673
+     - 2.719
+
+The cell count is above the estimate because the tree engine, the coefficient store
+and the challenge file are larger than the plan assumed. The figures below are Yosys
+estimates of each unit synthesized alone, not flow results.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 12 12 48
+   :widths: 34 22 44
 
    * - Unit
-     - Cells
-     - Flops
-     - Basis
+     - Plan (cells)
+     - Now (cells)
    * - Lanes
      - 28,000
-     - 3,500
-     - 7,000 a lane: a 31 x 31 Booth multiplier with the c row, a 62-bit adder,
-       five reduction stages and about 870 stage flops
-   * - Tree, scheduler, coefficient store
-     - 6,500
-     - 2,800
-     - Two write queues of 8 x 72 bits, R delay line of 10 x 37 bits, slot states,
-       node counters, two macro wrappers
+     - About 28,800 (7,200 each)
+   * - Tree engine
+     - 5,000, with the scheduler
+     - About 6,600
+   * - Coefficient store
+     - Not counted apart
+     - About 4,700
+   * - Challenge file
+     - 3,000
+     - About 3,400
    * - Gate evaluator
      - 2,000
-     - 1,650
-     - Delay lines of 50 stages x 31 bits, leaf registers
-   * - Row path
-     - 3,000
-     - 1,900
-     - Skid buffer, eight macro wrappers, row read register
-   * - Challenge file
-     - 3,500
-     - 1,600
-     - 48 x 31 challenge flops, three 31-bit 24-to-1 selections
-   * - Control, APB bridge, egress
-     - 1,500
-     - 350
-     - Registers, crossing, output register
-   * - Repair buffers
-     - 4,000
-     -
-     - Placement and timing repair
-   * - Hold buffers
-     - 3,000
-     -
-     - At the 740 macro inputs (section SRAM paths)
-   * - Total
-     - 51,500
-     - 11,800
-     -
+     - About 900
 
-Scan swaps flops in place and adds no cells. All figures are estimates. The area
-follows from the kit's LEF: 11,800 flops at 0.2916 um2 are 3,440 um2, and the other
-39,700 cells at an average of about 0.09 um2 (between a ``NAND2xp5`` at 0.058 um2 and
-an ``AO22x1`` at 0.131 um2) are about 3,570 um2, which gives the 7,000 um2 used for the
-outline.
-
-*Measured:* the first synthesis run will give the cell count of each unit, and its
-run record in ``runs/`` will replace this table.
+Run r2, after per-register gating of the challenges, once-a-period delay lines and a
+smaller tree state, came to 55,972 cells with 10,318 flops, and its core to 209.034 x
+139.320 um (section Outline). The r1 record splits the flops as tree 2,567, gate
+evaluator 1,650, challenge file 1,582, coefficient store 1,415, row buffer 1,293,
+lanes 697 each, row ingress 528 and the rest 518. In r2 the gate evaluator holds 694
+and the coefficient store 849. Scan swaps flops in place and adds no cells, apart
+from the lockup latches.
 
 Instance time
 -------------
 
 With rows offered every cycle, the first row issues once bank A holds 256 rows, and
-the rows then issue every 3 cycles. After the last row the remaining node of each
-level waits for its child, which takes about t + 25 cycles at level t, and the root is
-then streamed. An instance therefore takes about 256 + 3N cycles plus a drain of
-about 270 cycles at n = 8 and 970 cycles at n = 24 (estimate). At n = 24 that is
-about 50.3 million cycles, or 47 ms.
-
-*Measured:* the schedule model run record will give the drain time at n = 8, 12
-and 24.
+the rows then issue every 3 cycles. After the last row each level waits for its last
+node, and the root is then streamed. The schedule model gives 1,348, 13,042 and
+50,333,020 cycles from the start of an instance, with rows offered every cycle, to c_n
+leaving the tree at n = 8, 12 and 24. At n = 24 that is 47.5 ms.
 
 
 Verification figures
 ====================
 
-The workload run of the testbench (``+test=workload``) sends at least 4096 rows and
-prints ``FIGURE row_interval`` (cycles per accepted row in steady state),
+The workload run of the testbench (``+test=workload``) prints ``FIGURE row_interval``
+(cycles per accepted row in steady state, over at least 4096 rows),
 ``FIGURE lane_latency_min`` and ``FIGURE lane_latency_max``. The lane latencies come
 from the lane diagnostic on each lane. The locked limits hold the row interval at
 3.0 or less and both latencies at 10 or less and equal. Utilization, insertion delay,
 Vt mix, the scan chains and the per-stage lane slack are measured by the project's
 own scripts.
 
-*Measured:* the workload run will give the row interval and the two latencies.
+.. list-table:: Testbench figures (``make bench``, ``+test=workload``)
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Value
+     - Basis
+   * - row_interval
+     - 3.000
+     - 7,678 rows in 23,034 cycles from the first push-back, n = 13
+   * - lane_latency_min, lane_latency_max
+     - 10, 10
+     - Lane diagnostic on each of the four lanes
