@@ -50,7 +50,7 @@ unit: model lane-test scheduler-test periphery-test tree-test
 
 # Sign-off function and lock checks
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci
 
 # Constraints and taps on the placed database
 early: $(FLOW_RUN_DIR)/3_1_global_place.odb
