@@ -8,6 +8,7 @@ SIGNOFF_CONFIG := signoff/bosham_ppu.toml
 SIGNOFF_JOBS ?= 8
 
 include flow/flow.mk
+include flow/backend.mk
 
 .PHONY: help ci check-resets bench unit model lane-test scheduler-test periphery-test tree-test signoff-ci early signoff
 

@@ -1,0 +1,92 @@
+# Shared steps after placement
+
+source [file join [file dirname [info script]] common.tcl]
+
+# Pin the thread count
+# common.tcl asks for eight threads, and the stages after placement run on the machine's budget instead.
+set thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 6}]
+set_thread_count $thread_count
+
+# Clock tree cells
+# The tree is built from SLVT buffers. The trunk driver sits on the clk pin and carries the clock to the
+# tree's root near the core centre.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_trunk_buffer BUFx16f_ASAP7_75t_SL
+set clock_gate_master ICGx4_ASAP7_75t_SL
+set clock_sink_cluster {-sink_clustering_size 30 -sink_clustering_max_diameter 40}
+set clock_gate_cluster {-macro_clustering_size 16 -macro_clustering_max_diameter 60}
+
+# Repair margins
+set hold_margin 5
+set setup_margin 0
+
+# Routing
+set min_routing_layer M2
+set routing_adjustment 0.25
+set fill_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# Set clock wire parasitics
+# The platform estimates clock wires at 51 ohm/um, against 19 on M5, where the trunk and tree are routed.
+proc set_clock_wire_model {} {
+  set_wire_rc -clock -layer M5
+}
+
+# Set the upper metal resistance
+# The platform gives M8 and M9 no resistance, which stops power grid analysis. These are the extraction rules'
+# sheet values.
+proc set_supply_layer_models {} {
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+# Read the functional constraints on a built tree
+# Port budgets are then taken against the registers' mean clock arrival, as sign-off takes them.
+proc read_built_constraints {} {
+  set ::clock_tree_built 1
+  read_mode_constraints func
+}
+
+# Summarize slack at both corners
+proc report_stage_timing {stage} {
+  set lines {}
+  foreach corner {ss ff} {
+    set scene [sta::find_scene $corner]
+    foreach {side label} {max setup min hold} {
+      set worst [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+      set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+      lappend lines [format "%-10s %-2s %-5s WNS %8.1f ps  TNS %11.1f ps" $stage $corner $label $worst $total]
+    }
+  }
+  foreach side {max min} label {setup hold} {
+    lappend lines [format "%-10s %-5s violating endpoints %d" $stage $label [sta::endpoint_violation_count $side]]
+  }
+  puts [join $lines "\n"]
+  return $lines
+}
+
+# Count the threshold mix
+proc report_vt_mix {} {
+  set counts [dict create L 0 SL 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+      continue
+    }
+    if {[regexp {_ASAP7_75t_(L|SL)$} [$master getName] -> vt]} {
+      dict incr counts $vt
+    }
+  }
+  set cells [expr {[dict get $counts L] + [dict get $counts SL]}]
+  set line [format "cells %d, SLVT %d (%.1f%%)" $cells [dict get $counts SL] [expr {100.0 * [dict get $counts SL] / $cells}]]
+  puts $line
+  return $line
+}
+
+# Write a stage report
+proc write_stage_report {name lines} {
+  set file [open [file join $::report_dir $name] w]
+  puts $file [join $lines "\n"]
+  close $file
+  puts "Wrote $name"
+}
