@@ -19,7 +19,7 @@ help:
 	@echo "make flow-place  synthesis, floorplan, scan swap, power grid and global placement"
 	@echo "make flow-timing placed timing in both modes at SS and FF"
 	@echo "make early       sign-off's early check on the placed database"
-	@echo "make signoff     the whole sign-off run"
+	@echo "make signoff     the flow to GDS, the floorplan and clock checks and the whole sign-off run"
 
 # Reset pins reach only their synchronizers
 check-resets:
@@ -56,6 +56,12 @@ signoff-ci:
 # Constraints and taps on the placed database
 early: $(FLOW_RUN_DIR)/3_1_global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RUN_DIR)/3_1_global_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
+
+# Whole sign-off from the routed layout
+# flow-final also checks the clock insertion delay on the final database.
+signoff: check-resets flow-final
+	FLOW_STAGE=6_final $(FLOW_OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_LOGS)/check_floorplan_final.log
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
 # Continuous integration
 ci: check-resets signoff-ci unit flow-place early
