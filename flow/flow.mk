@@ -29,8 +29,40 @@ flow-place: $(FLOW_RUN_DIR)/3_1_global_place.odb $(FLOW_RUN_DIR)/3_1_shift.ok ch
 flow-detail: $(FLOW_RUN_DIR)/3_2_detail_place.odb
 flow-clone: $(FLOW_RUN_DIR)/3_3_clone.odb
 
+# Content stamps
+# A stage is redone when the md5 of its inputs changes, not their dates, so a checkout laid anew over a
+# kept build folder reruns nothing. The stamp is rewritten only when the hash differs.
+define flow_stamp
+$(FLOW_RUN_DIR)/$(1).md5: $(2) flow-force
+	@mkdir -p $(FLOW_RUN_DIR)
+	@md5sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "Inputs of $(1) changed"; fi
+endef
+
+SYNTH_INPUTS := $(sort $(wildcard rtl/*.v)) flow/config.mk constraints/func.sdc
+FLOORPLAN_INPUTS := $(FLOW_RUN_DIR)/1_synth.v flow/floorplan.tcl flow/pins.tcl constraints/func.sdc $(FLOW_COMMON)
+SCAN_INPUTS := $(FLOW_RUN_DIR)/2_1_floorplan.odb flow/scan.tcl $(FLOW_COMMON)
+PDN_INPUTS := $(FLOW_RUN_DIR)/2_2_scan.odb flow/pdn.tcl $(FLOW_COMMON)
+GLOBAL_PLACE_INPUTS := $(FLOW_RUN_DIR)/2_3_pdn.odb flow/global_place.tcl flow/pins.tcl flow/scan_chains.tcl \
+  constraints/func.sdc $(FLOW_COMMON)
+SHIFT_CHECK_INPUTS := $(FLOW_RUN_DIR)/3_1_global_place.odb flow/check_mode.tcl constraints/shift.sdc $(FLOW_COMMON)
+DETAIL_PLACE_INPUTS := $(FLOW_RUN_DIR)/3_1_global_place.odb flow/detail_place.tcl $(FLOW_COMMON)
+CLONE_INPUTS := $(FLOW_RUN_DIR)/3_2_detail_place.odb flow/clone.tcl flow/scan_chains.tcl $(FLOW_COMMON)
+
+$(eval $(call flow_stamp,1_synth,$(SYNTH_INPUTS)))
+$(eval $(call flow_stamp,2_1_floorplan,$(FLOORPLAN_INPUTS)))
+$(eval $(call flow_stamp,2_2_scan,$(SCAN_INPUTS)))
+$(eval $(call flow_stamp,2_3_pdn,$(PDN_INPUTS)))
+$(eval $(call flow_stamp,3_1_global_place,$(GLOBAL_PLACE_INPUTS)))
+$(eval $(call flow_stamp,3_1_shift,$(SHIFT_CHECK_INPUTS)))
+$(eval $(call flow_stamp,3_2_detail_place,$(DETAIL_PLACE_INPUTS)))
+$(eval $(call flow_stamp,3_3_clone,$(CLONE_INPUTS)))
+
+.PHONY: flow-force
+flow-force:
+
 # Synthesis
-$(FLOW_RUN_DIR)/1_synth.v: $(wildcard rtl/*.v) flow/config.mk constraints/func.sdc
+$(FLOW_RUN_DIR)/1_synth.v: $(FLOW_RUN_DIR)/1_synth.md5
 	mkdir -p $(FLOW_LOGS)
 	md5sum rtl/*.v > $(FLOW_RUN_DIR)/1_synth_rtl.md5
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_ORFS_DIR) \
@@ -39,29 +71,28 @@ $(FLOW_RUN_DIR)/1_synth.v: $(wildcard rtl/*.v) flow/config.mk constraints/func.s
 	cp $(FLOW_ORFS_DIR)/reports/asap7/bosham_ppu/base/synth_stat.txt $(FLOW_RUN_DIR)/1_synth_stat.txt
 
 # Floorplan, scan swap and power grid
-$(FLOW_RUN_DIR)/2_1_floorplan.odb: $(FLOW_RUN_DIR)/1_synth.v flow/floorplan.tcl flow/pins.tcl constraints/func.sdc $(FLOW_COMMON)
+$(FLOW_RUN_DIR)/2_1_floorplan.odb: $(FLOW_RUN_DIR)/2_1_floorplan.md5
 	mkdir -p $(FLOW_LOGS)
 	$(FLOW_OPENROAD) flow/floorplan.tcl 2>&1 | tee $(FLOW_LOGS)/2_1_floorplan.log
 
-$(FLOW_RUN_DIR)/2_2_scan.odb: $(FLOW_RUN_DIR)/2_1_floorplan.odb flow/scan.tcl $(FLOW_COMMON)
+$(FLOW_RUN_DIR)/2_2_scan.odb: $(FLOW_RUN_DIR)/2_2_scan.md5
 	$(FLOW_OPENROAD) flow/scan.tcl 2>&1 | tee $(FLOW_LOGS)/2_2_scan.log
 
-$(FLOW_RUN_DIR)/2_3_pdn.odb: $(FLOW_RUN_DIR)/2_2_scan.odb flow/pdn.tcl $(FLOW_COMMON)
+$(FLOW_RUN_DIR)/2_3_pdn.odb: $(FLOW_RUN_DIR)/2_3_pdn.md5
 	$(FLOW_OPENROAD) flow/pdn.tcl 2>&1 | tee $(FLOW_LOGS)/2_3_pdn.log
 
 # Placement
-$(FLOW_RUN_DIR)/3_1_global_place.odb: $(FLOW_RUN_DIR)/2_3_pdn.odb flow/global_place.tcl flow/pins.tcl flow/scan_chains.tcl \
-  constraints/func.sdc $(FLOW_COMMON)
+$(FLOW_RUN_DIR)/3_1_global_place.odb: $(FLOW_RUN_DIR)/3_1_global_place.md5
 	$(FLOW_OPENROAD) flow/global_place.tcl 2>&1 | tee $(FLOW_LOGS)/3_1_global_place.log
 
-$(FLOW_RUN_DIR)/3_1_shift.ok: $(FLOW_RUN_DIR)/3_1_global_place.odb flow/check_mode.tcl constraints/shift.sdc $(FLOW_COMMON)
+$(FLOW_RUN_DIR)/3_1_shift.ok: $(FLOW_RUN_DIR)/3_1_shift.md5
 	FLOW_MODE=shift FLOW_STAGE=3_1_global_place $(FLOW_OPENROAD) flow/check_mode.tcl 2>&1 | tee $(FLOW_LOGS)/3_1_shift_check.log
 	touch $@
 
-$(FLOW_RUN_DIR)/3_2_detail_place.odb: $(FLOW_RUN_DIR)/3_1_global_place.odb flow/detail_place.tcl $(FLOW_COMMON)
+$(FLOW_RUN_DIR)/3_2_detail_place.odb: $(FLOW_RUN_DIR)/3_2_detail_place.md5
 	$(FLOW_OPENROAD) flow/detail_place.tcl 2>&1 | tee $(FLOW_LOGS)/3_2_detail_place.log
 
-$(FLOW_RUN_DIR)/3_3_clone.odb: $(FLOW_RUN_DIR)/3_2_detail_place.odb flow/clone.tcl flow/scan_chains.tcl $(FLOW_COMMON)
+$(FLOW_RUN_DIR)/3_3_clone.odb: $(FLOW_RUN_DIR)/3_3_clone.md5
 	$(FLOW_OPENROAD) flow/clone.tcl 2>&1 | tee $(FLOW_LOGS)/3_3_clone.log
 
 # Placed timing in both modes
