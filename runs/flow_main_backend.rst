@@ -52,8 +52,8 @@ with SLVT at 4.1% of cells.
 Global route
 ------------
 
-No overflow after the first pass or after repair. Usage is highest on M7
-(32.5% of its capacity on the signal routes) and M2 to M5 below 34%; the
-wire length is 339,368 um, 71% of it on M2 and M3.
+No overflow after the first pass or after repair. The final congestion
+report gives 33.2% usage on M2, 31.5% on M3, 15.6% on M4 and 10.7% on M5; the
+wire length is about 339,400 um, 71% of it on M2 and M3.
 
 Not run here: detailed route, fill, GDS, extraction and the sign-off checks.
