@@ -16,14 +16,14 @@ half, coefficient stores in the east corners, lanes in the centre.*
 
 ## Status
 
-The block is **not signed off**. The RTL, the testbench and the flow through placement
-are complete at full size; the clock tree, routing, GDS and the whole sign-off run are
-the next work and are listed below with every other open item.
+The block is **not signed off**. The RTL, the testbench and the flow through the clock
+tree and global route are complete at full size; detailed routing, GDS and the whole
+sign-off run are the next work and are listed below with every other open item.
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 943 ps, setup at SS with 5% OCV and 30 ps uncertainty | placed WNS +120.1 ps, TNS 0 (ideal clocks, estimated wires) | flow run main |
-| hold at FF, 10 ps uncertainty | placed WNS -16.9 ps before hold repair (SRAM inputs, scan links) | flow run main |
+| core clock 943 ps, setup at SS with 5% OCV and 30 ps uncertainty | WNS +68.7 ps, TNS 0 after the tree and global route (+120.1 ps placed, ideal clocks) | flow run main |
+| hold at FF, 10 ps uncertainty | WNS +2.4 ps after the tree and global-route repair, TNS 0 (global-route parasitics) | flow run main, global route |
 | sustained row rate: ceil(10/LANES) = 3 cycles at four lanes | 3.000 cycles a row over 7,678 rows in steady state | bench +test=workload |
 | lane latency at most 10, equal in every lane | 10 in every lane (min 10, max 10) | bench +test=workload |
 | schedule at every size n = 8 to 24 | 3.000 cycles a row at every n | schedule model (runs/schedule_model.rst), tree test n = 24 |
@@ -31,8 +31,8 @@ the next work and are listed below with every other open item.
 | starting utilization 53%, 1.5:1 wide in X | 53.02%, core 208.224 x 138.780 um | flow run main |
 | SLVT at most 28% of cells | 2.9% after placement | flow run main |
 | eight scan chains, full scan | 8 chains of 1,343 flops, 10,744 of 10,744 flops on a chain | flow run main |
-| signal routing on M1 to M7, supply pins on M9 | no net above M7, supply pins on M9 (placed) | flow run main |
-| clock insertion delay at most 350 ps | not measured yet (no clock tree on a committed run) | |
+| signal routing on M1 to M7, supply pins on M9 | global route on M2 to M7 without overflow, supply pins on M9 | flow run main |
+| clock insertion delay at most 350 ps | 326.7 ps at SS to every register and SRAM clock pin, skew 60 ps (placement parasitics) | flow run main, clock tree |
 | static IR drop at most 3% per rail | not measured yet | |
 | sign-off (`signoff run`) | SIGNOFF PARTIAL: lock, design, bench, coverage (lines 99.8%, branches 99.5%) and mutants pass; the rest not run | CI |
 
@@ -72,8 +72,9 @@ n = 24), the flow through global placement with its floorplan and scan checks, a
 
 ## Open items
 
-- Clock tree, routing, GDS, the hand-off views (LEF, Liberty at SS and FF, netlist,
-  SPEF, SDC) and a whole sign-off run are not built yet; `make signoff` has no recipe.
+- Detailed routing, GDS, the hand-off views (LEF, Liberty at SS and FF, netlist, SPEF,
+  SDC) and a whole sign-off run have not been completed on a committed run; `make signoff`
+  chains the flow to GDS and the sign-off run, and its first complete run is the next work.
 - Lane count: by cell count alone three lanes would come nearer 50,000 cells, but the
   schedule model shows that three lanes cannot sustain their own rate of four cycles a
   row with the planned lane offsets (4.31 to 4.50), and five cannot sustain two (2.13 to
