@@ -97,10 +97,11 @@ macro clock pin, and the tree is planned at 300 ps. The streamer and the hash en
 must be built to the same insertion delay, because the port budgets of the row and
 result streams (425 ps and 470 ps outside the block) assume that the clock arrives at
 the same time on both sides of each port. The SDC takes the port delays from the
-mean clock arrival inside the block. No flow run has built the clock tree yet.
+mean clock arrival inside the block.
 
-*Insertion delay:* the measured delay and skew at SS will be given in the Flow runs
-table in ``runs/``.
+*Insertion delay:* flow run main built the tree with 326.7 ps of insertion delay at SS
+to every register and SRAM clock pin and 60 ps of skew, read on placement parasitics.
+The figure on the routed database is not measured yet.
 
 The two clocks meet only in a request/acknowledge crossing through two-flop
 synchronizers, so no timing between them is needed at chip level.
@@ -238,13 +239,13 @@ Open items
    * - Hold at FF at the macro inputs and scan links, -16.7 ps
      - r2
      - Left to hold repair after the clock tree
-   * - Outline 209.0 x 139.3 um against 199 x 133 um in the plan
-     - r2
+   * - Outline 208.2 x 138.8 um against 199 x 133 um in the plan
+     - main
      - Fixed at RTL freeze
-   * - Clock tree, routing, GDS and the hand-off views
-     - None
-     - Not built by any run yet, and not in the Makefile
-   * - Insertion delay, IR drop, power, final Vt share, scan shift simulation
+   * - Detailed routing, GDS and the hand-off views
+     - main (clock tree and global route only)
+     - Detailed routing and GDS are in the Makefile (make signoff); the views are not built yet
+   * - IR drop, power, final Vt share, scan shift simulation
      - None
      - Not measured
    * - Via spacing from M6 to M9

@@ -946,8 +946,10 @@ slews and a 2.9 fF load, from the kit's Liberty.
      - 731
 
 In placed timing with ideal clocks, flow run r2 gave every lane stage a positive
-setup slack at SS except s4 of lane 0 (-15.0 ps). The least positive was s5 of lane 3
-(4.6 ps). Both are carry chains that the r2 record traces to the RTL.
+setup slack at SS except s4 of lane 0 (-15.0 ps). Both that stage and s5 were carry
+chains, so the lane now spreads its adders over the stages that only delayed the
+result. Flow run main then gave every lane stage at least 228.6 ps of setup slack at SS
+(s4 of lane 0), with the same ideal clocks.
 
 *Routed:* the per-stage slack table of one lane, taken from the final routed
 database, will be added with the later flow runs listed in the Flow runs table in
@@ -1018,8 +1020,8 @@ SLVT ``BUFx12f`` at SS takes 20 to 36 ps into 6 to 46 fF, so ten stages of about
 30 ps give 300 ps (estimate). The 50 ps left below the limit is about one more gate
 level.
 
-*Routed:* the project's insertion-delay script on the routed database at SS will
-give the insertion delay and the skew, recorded in the Flow runs table in ``runs/``.
+The clock-tree stage of flow run main measured 326.7 ps at SS and 60 ps of skew on
+placement parasitics. The figure on the routed database is not measured yet.
 
 IR drop
 -------
