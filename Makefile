@@ -10,7 +10,7 @@ SIGNOFF_JOBS ?= 8
 include flow/flow.mk
 include flow/backend.mk
 
-.PHONY: help ci check-resets bench unit model lane-test scheduler-test periphery-test tree-test signoff-ci early signoff
+.PHONY: help ci check-resets check-scan check-four-state bench unit model lane-test scheduler-test periphery-test tree-test signoff-ci early signoff
 
 help:
 	@echo "make ci          the test command that CI runs (sign-off function checks, unit tests, flow to global placement)"
@@ -25,6 +25,15 @@ help:
 check-resets:
 	yosys -q -s scripts/check_resets.ys
 	@echo "check-resets: rst_n and prst_n each feed one synchronizer stage and no asynchronous reset"
+
+# Scan shift through every chain of a stage database
+SCAN_STAGE ?= 6_final
+check-scan:
+	scripts/scan_shift.sh $(FLOW_RUN_DIR)/$(SCAN_STAGE).odb
+
+# Outputs known after reset, on the RTL and the synthesized netlist
+check-four-state: $(FLOW_RUN_DIR)/1_synth.v
+	scripts/four_state.sh $(FLOW_RUN_DIR)/1_synth.v
 
 # Top-level testbench
 bench:
@@ -59,8 +68,9 @@ early: $(FLOW_RUN_DIR)/3_1_global_place.odb
 
 # Whole sign-off from the routed layout
 # flow-final also checks the clock insertion delay on the final database.
-signoff: check-resets flow-final
+signoff: check-resets flow-final check-four-state
 	FLOW_STAGE=6_final $(FLOW_OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_LOGS)/check_floorplan_final.log
+	scripts/scan_shift.sh $(FLOW_RUN_DIR)/6_final.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
 # Continuous integration

@@ -27,7 +27,7 @@ puts "Unhooked [dict size $macro_roots] SRAM clock pins"
 set clk_net [$block findNet clk]
 set pin_box [[$block findBTerm clk] getBBox]
 set trunk_master [$db findMaster $clock_trunk_buffer]
-set trunk [odb::dbInst_create $block $trunk_master clk_trunk]
+set trunk [odb::dbInst_create $block $trunk_master clk_trunk_driver]
 set trunk_net [odb::dbNet_create $block clk_trunk]
 $trunk_net setSigType CLOCK
 foreach iterm [$clk_net getITerms] {
