@@ -157,9 +157,15 @@ enables low. ``test_mode`` has no load in the RTL and is held by case analysis.
 Function mode needs both low. The scan ports have 30% of the period outside the
 block in both modes.
 
-In flow run r2 the 10,318 flops formed eight chains of 1,289 or 1,290 flops, each
-checked by ``scripts/check_floorplan.tcl``. No scan shift simulation has been run
-yet.
+In flow run main the 10,744 flops form eight chains of 1,343 flops each, checked by
+``scripts/check_floorplan.tcl``. Every chain inverts (each link leaves through QN), and
+chain 3 carries the only lockup latch, after its 90 pclk flops. ``scripts/scan_shift.sh``
+shifted 160 bits through every chain of run main's placed, clock-tree and
+global-route databases without a mismatch.
+
+Note that scan_out is not reset: in functional mode each scan_out follows the last flop
+of its chain, and five chains end on flops without a reset, so scan_out is unknown in
+a four-state simulation of the stitched netlist until those flops load.
 
 
 Power
@@ -245,7 +251,7 @@ Open items
    * - Detailed routing, GDS and the hand-off views
      - main (clock tree and global route only)
      - Detailed routing and GDS are in the Makefile (make signoff); the views are not built yet
-   * - IR drop, power, final Vt share, scan shift simulation
+   * - IR drop, power, final Vt share, scan shift on the final database
      - None
      - Not measured
    * - Via spacing from M6 to M9

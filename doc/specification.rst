@@ -738,10 +738,10 @@ phase at 100 MHz with scan_en and test_mode high. test_mode has no load in the R
 is held by case analysis. The ICG test enable is scan_en, and the SRAM chip enables
 are held low while scan_en is high.
 
-In flow run r2 the 10,318 flops formed eight chains of 1,289 or 1,290 flops, so one
-load takes 1,290 cycles, or 12.9 us at 100 MHz.
-
-*Not yet run:* the scan shift simulation through every chain.
+In flow run main the 10,744 flops form eight chains of 1,343 flops, so one load takes
+1,343 cycles, or 13.4 us at 100 MHz. The scan shift simulation passed through every
+chain of that run's placed, clock-tree and global-route databases; the final database
+is not built yet.
 
 Clock gating
 ------------
