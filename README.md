@@ -82,5 +82,11 @@ n = 24), the flow through global placement with its floorplan and scan checks, a
   on sizing gives the figures.
 - The locked planned size (`cells = 100000`) is twice the specification's 50,000
   standard cells; it is listed in signoff/pending.
+- scan_out is not reset: on the stitched netlist five chains end on flops without a
+  reset, so a four-state simulation shows scan_out unknown after reset until those flops
+  load (found by the scan and four-state scripts; the four-state script runs on the
+  synthesized netlist, where scan_out is tied low).
+- The first detailed route of run main was stopped after its first pass (18,288
+  violations, 61% on M2); runs/flow_main_route.rst gives the next step.
 - Mutants reachable only at n = 24 survive the bench, which cannot run 2^24 rows; the
-  tree test covers that logic (runs/mutants.rst when recorded).
+  tree test covers that logic (runs/mutants.rst).
