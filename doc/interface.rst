@@ -8,7 +8,7 @@ up and starts it over APB at the north edge. Everything runs on the core clock c
 except the APB slave, which runs on pclk and reaches the core registers through a
 request/acknowledge crossing. This guide gives what you see at the ports and
 registers, in enough detail to write a testbench from it. The function and the
-microarchitecture are in the Bosham-PPU specification (``doc/specification.rst``).
+microarchitecture are in the Bosham-PPU specification.
 
 
 Ports
