@@ -136,10 +136,9 @@ Plan review
        model shows that three lanes cannot sustain their own rate of 4 cycles with
        the planned offsets (4.31 to 4.50), just as five cannot sustain 2 (2.13 to
        2.72). Four lanes are therefore the only count that meets the specification's
-       throughput, LANES is fixed at 4 and the limit of 3.0 stands. The cells are
-       above the estimate because the tree engine (about 6,600), coefficient store
-       (about 4,700) and challenge file (about 3,400) are larger than the plan
-       assumed.
+       throughput, LANES is fixed at 4 and the limit of 3.0 stands. After the area
+       revisions the current RTL synthesizes to 51,452 cells (flow run main) with
+       lanes of about 5,600, so four lanes are now also the count nearest 50,000.
      - Flow run r1 record (first synthesis), flow run r2 record (55,972 cells), the
        schedule model record, and ``FIGURE row_interval`` of ``+test=workload``
 

@@ -1053,8 +1053,11 @@ Sizing and lane count
 The plan put the block at about 50,000 cells with four lanes, and allowed three to
 five lanes, taking whichever count came nearest 50,000 cells. The first synthesis
 came to 67,993 cells with 12,340 flops at LANES = 4 (flow run r1 record, on the RTL
-before its last tree edits). A lane is about 7,200 cells, so three lanes, at about
-60,800, would have come nearer 50,000 by cell count alone.
+before its last tree edits). A lane was then about 7,200 cells, so three lanes, at
+about 60,800, would have come nearer 50,000 by cell count alone. On the current RTL
+the flow's synthesis gives 51,452 cells (flow run main) and a lane about 5,600 (cell
+estimate per unit in ``runs/``), so three lanes would come to about 45,800 and four
+lanes are now the nearer count as well.
 
 Three lanes cannot sustain their own row rate of four cycles, however. The schedule
 model gives 4.31 to 4.50 cycles a row at three lanes with the planned offsets. With
@@ -1092,9 +1095,10 @@ the model pools the lanes, since only the four-lane map exists in RTL.
      - 2.673
      - 2.719
 
-The cell count is above the estimate because the tree engine, the coefficient store
-and the challenge file are larger than the plan assumed. The figures below are Yosys
-estimates of each unit synthesized alone, not flow results.
+The first count was above the estimate because the tree engine, the coefficient store
+and the challenge file were larger than the plan assumed. The figures below are Yosys
+estimates of the current RTL with the hierarchy kept (the cell estimate per unit in
+``runs/``), not flow results.
 
 .. list-table::
    :header-rows: 1
@@ -1105,19 +1109,19 @@ estimates of each unit synthesized alone, not flow results.
      - Now (cells)
    * - Lanes
      - 28,000
-     - About 28,800 (7,200 each)
+     - 22,520 (5,630 each)
    * - Tree engine
      - 5,000, with the scheduler
-     - About 6,600
+     - 6,575
    * - Coefficient store
      - Not counted apart
-     - About 4,700
+     - 4,138
    * - Challenge file
      - 3,000
-     - About 3,400
+     - 3,350
    * - Gate evaluator
      - 2,000
-     - About 900
+     - 884
 
 Run r2, after per-register gating of the challenges, once-a-period delay lines and a
 smaller tree state, came to 55,972 cells with 10,318 flops, and its core to 209.034 x
