@@ -1,28 +1,41 @@
-Flow run main: first detailed route, stopped
-============================================
+Flow run main: detailed route
+=============================
 
-Detailed routing of run main started from its global-route database with the
-stage script of commit 22caf14 and six threads. The first pass took 21.6
-minutes (2 h 6 min of CPU, 22.4 GB at its peak) and left 18,288 violations::
+Detailed routing of run main ran from its global-route database with the stage
+script of commit 22caf14. A first attempt on six threads was stopped by hand
+after one pass, when the rest of the flow still looked out of reach in the
+session. The clock-trunk driver was then renamed (commit 04c6f3b), which
+rebuilt the clock tree and global route with the same figures, and the route
+ran again on twelve threads to the end.
 
-   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
-   CutSpcTbl            0      0      0      0    153      0    124      0      6      0
-   EOL                  0    883      0    160      0    105      0      2      0      1
-   Metal Spacing      102    405      0   1900      0    291      0     82      0     12
-   Recheck              6   3368      0   1961      0    300      0     36      0      4
-   Short                0   1550     42    275     26    181     15     89      4     10
-   eolKeepOut           0   5022      0    573      0    573      0     24      0      3
-   Total wire length = 350092 um.
+Commands
+--------
 
-The first repair pass had brought them to 13,792 at 30% after eight minutes
-when the run was stopped by hand, because the remaining passes, the GDS and a
-whole sign-off run could not finish inside the session. No routed database was
-written, so no routed figure exists yet.
+::
 
-Diagnosis so far: 61% of the violations are on M2 (end-of-line keep-out,
-rechecks and shorts), where the global router had placed 33% of its demand and
-the standard-cell pins sit. M4 to M7 carry little (M5 10.8%, M6 2.5%, M7 0.9%).
-The next run should lower the global router's M2 capacity so that more of the
-demand moves to M4 and M5 before detailed routing, and judge the change at
-global route by the M2 usage and at the first detailed pass by its count, with
-more threads for this stage alone.
+   make FLOW_RUN=main NUM_CORES=12 flow-route
+
+Result
+------
+
+The router converged in seven passes and 46 minutes (8 h of CPU, 26.8 GB at its
+peak) to no violation, and the antenna check found none::
+
+   pass 0   18288 violations
+   pass 1    2680
+   pass 2    1651
+   pass 3      62
+   pass 4       1
+   pass 5       1
+   pass 6       0
+   Detailed route violations: 0
+   Antenna violations: 0 nets
+
+The first pass left 61% of its violations on M2 (end-of-line keep-out,
+rechecks and shorts), where the standard-cell pins sit and the global router
+had placed a third of its demand; the repair passes cleared them without a
+change of settings. The routed wire length is 347,900 um: M2 28%, M3 40%,
+M4 17%, M5 10%, M6 1%, M7 under 1%, nothing above M7.
+
+Not run here: timing on extracted parasitics, fill, GDS and the sign-off
+checks. The first attempt's pass-0 table is the same as this run's.

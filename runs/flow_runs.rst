@@ -15,5 +15,5 @@ r2      register clone   -185.3     -1242.8      -16.7      0         -     8,36
 r3      register clone   -185.3     -1242.8      -16.7      -         -     8,361.9     flow_r2
 main    register clone   120.1      0.0          -16.9      -         -     8,299.9     flow_main
 main    global route     68.7       0.0          2.4        0         -     -           flow_main_backend
-main    detailed route   -          -            -          -         18288 -           flow_main_route
+main    detailed route   -          -            -          0         0     -           flow_main_route
 ======  ===============  =========  ===========  =========  ========  ====  ==========  ==========
