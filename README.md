@@ -16,9 +16,10 @@ half, coefficient stores in the east corners, lanes in the centre.*
 
 ## Status
 
-The block is **not signed off**. The RTL, the testbench and the flow through the clock
-tree and global route are complete at full size; detailed routing, GDS and the whole
-sign-off run are the next work and are listed below with every other open item.
+The block is **not signed off**. The RTL, the testbench and the flow through detailed
+routing are complete at full size, and the routed database of flow run main has no
+router or antenna violation. Fill, GDS, extraction and the whole sign-off run are the
+next work and are listed below with every other open item.
 
 | target (specification) | measured | run |
 |---|---|---|
@@ -31,7 +32,7 @@ sign-off run are the next work and are listed below with every other open item.
 | starting utilization 53%, 1.5:1 wide in X | 53.02%, core 208.224 x 138.780 um | flow run main |
 | SLVT at most 28% of cells | 2.9% after placement | flow run main |
 | eight scan chains, full scan | 8 chains of 1,343 flops, 10,744 of 10,744 flops on a chain | flow run main |
-| signal routing on M1 to M7, supply pins on M9 | global route on M2 to M7 without overflow, supply pins on M9 | flow run main |
+| signal routing on M1 to M7, supply pins on M9 | routed on M2 to M7, 0 router and 0 antenna violations, supply pins on M9 | flow run main, detailed route |
 | clock insertion delay at most 350 ps | 326.7 ps at SS to every register and SRAM clock pin, skew 60 ps (placement parasitics) | flow run main, clock tree |
 | static IR drop at most 3% per rail | not measured yet | |
 | sign-off (`signoff run`) | SIGNOFF PARTIAL: lock, design, bench, coverage (lines 99.8%, branches 99.5%) and mutants pass; the rest not run | CI |
@@ -72,9 +73,10 @@ n = 24), the flow through global placement with its floorplan and scan checks, a
 
 ## Open items
 
-- Detailed routing, GDS, the hand-off views (LEF, Liberty at SS and FF, netlist, SPEF,
-  SDC) and a whole sign-off run have not been completed on a committed run; `make signoff`
-  chains the flow to GDS and the sign-off run, and its first complete run is the next work.
+- Fill, GDS, extraction, routed timing, IR drop, the hand-off views (LEF, Liberty at SS
+  and FF, netlist, SPEF, SDC) and a whole sign-off run have not been run; `make signoff`
+  chains the flow from the routed database to GDS and the sign-off run, and its first
+  complete run is the next work.
 - Lane count: by cell count alone three lanes would come nearer 50,000 cells, but the
   schedule model shows that three lanes cannot sustain their own rate of four cycles a
   row with the planned lane offsets (4.31 to 4.50), and five cannot sustain two (2.13 to
@@ -86,7 +88,5 @@ n = 24), the flow through global placement with its floorplan and scan checks, a
   reset, so a four-state simulation shows scan_out unknown after reset until those flops
   load (found by the scan and four-state scripts; the four-state script runs on the
   synthesized netlist, where scan_out is tied low).
-- The first detailed route of run main was stopped after its first pass (18,288
-  violations, 61% on M2); runs/flow_main_route.rst gives the next step.
 - Mutants reachable only at n = 24 survive the bench, which cannot run 2^24 rows; the
   tree test covers that logic (runs/mutants.rst).
