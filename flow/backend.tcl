@@ -24,7 +24,8 @@ set setup_margin 0
 # Routing
 set min_routing_layer M2
 set routing_adjustment 0.25
-set fill_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# The filler placer matches each gap to the threshold implant beside it, so both flavours are listed.
+set fill_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # Set clock wire parasitics
 # The platform estimates clock wires at 51 ohm/um, against 19 on M5, where the trunk and tree are routed.

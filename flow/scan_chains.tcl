@@ -159,6 +159,12 @@ proc stitch_scan_chains {} {
         lappend links [$net getName]
       }
       odb::dbInst_destroy $inst
+    } elseif {[string match scan_out_gate_* [$inst getName]]} {
+      set net [[$inst findITerm A] getNet]
+      if {$net ne "NULL"} {
+        lappend links [$net getName]
+      }
+      odb::dbInst_destroy $inst
     }
   }
   foreach name [lsort -unique $links] {
@@ -219,6 +225,17 @@ proc stitch_scan_chains {} {
     fail "the block lacks some of $::scan_in_port\[0:[expr {$chains - 1}]\] or $::scan_out_port\[0:[expr {$chains - 1}]\]"
   }
 
+  # Find the test_mode net
+  set test_port [$block findBTerm $::test_mode_port]
+  if {$test_port eq "NULL"} {
+    fail "the block has no $::test_mode_port port"
+  }
+  if {[$test_port getNet] eq "NULL"} {
+    set net [odb::dbNet_create $block $::test_mode_port]
+    $test_port connect $net
+  }
+  set test_net [port_net $test_port]
+
   set record [open [file join $::run_dir scan_chains.txt] w]
   set start 0
   for {set k 0} {$k < $chains} {incr k} {
@@ -268,8 +285,23 @@ proc stitch_scan_chains {} {
       set previous $inst
     }
     set out_pin [lindex $scan_out_pins $k]
-    set out_net [net_of [$previous findITerm QN] scan_link_[$previous getId]]
+    set end_net [net_of [$previous findITerm QN] scan_link_[$previous getId]]
     set buffer_input [port_buffer_input $out_pin]
+
+    # Gate the chain end with test_mode
+    # scan_out is held low outside test mode. A chain may end on a register without a reset, and the port
+    # would then be unknown after reset.
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_out_gate_master] scan_out_gate_$k]
+    [$gate findITerm A] connect $end_net
+    [$gate findITerm B] connect $test_net
+    set out_net [net_of [$gate findITerm Y] scan_out_gated_$k]
+    if {$buffer_input ne ""} {
+      lassign [[$buffer_input getInst] getLocation] x y
+    } else {
+      lassign [$previous getLocation] x y
+    }
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
     if {$buffer_input ne ""} {
       set old [$buffer_input getNet]
       $buffer_input disconnect

@@ -45,8 +45,8 @@ if {[string match *.odb $input]} {
 }
 
 # Find the chain links on a net
-# A link passes buffers and inverters and ends on a scan input, a latch input or a scan output. Other loads
-# are functional and are skipped.
+# A link passes buffers, inverters and the scan-out gate, and ends on a scan input, a latch input or a scan
+# output. Other loads are functional and are skipped.
 proc links {net parity} {
   set found {}
   foreach bterm [$net getBTerms] {
@@ -65,6 +65,11 @@ proc links {net parity} {
       lappend found [list flop $inst $parity]
     } elseif {[regexp {^D[HL]Lx} $master] && $pin eq "D"} {
       lappend found [list latch $inst $parity]
+    } elseif {[regexp {^AND2x} $master] && $pin eq "A" && [string match scan_out_gate_* [$inst getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend found {*}[links $output $parity]
+      }
     } elseif {[regexp {^(BUF|HB)} $master]} {
       set output [[$inst findITerm Y] getNet]
       if {$output ne "NULL"} {
