@@ -4,7 +4,9 @@ ifndef FLOW_RUN_DIR
 include flow/flow.mk
 endif
 
-NUM_CORES ?= 6
+# Pin the thread count
+# The detailed router's result depends on it, and the recorded runs used 12.
+NUM_CORES ?= 12
 BACKEND_OPENROAD = FLOW_RUN_DIR=$(abspath $(FLOW_RUN_DIR)) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FLOW_HOME=$(FLOW_HOME) \
   NUM_CORES=$(NUM_CORES) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 BACKEND_COMMON := flow/common.tcl flow/settings.tcl flow/backend.tcl constraints/func.sdc
