@@ -149,11 +149,13 @@ Scan is full, in eight chains from ``scan_in[k]`` to ``scan_out[k]``. The flow
 stitches them by placement after global placement, so ``scan_out`` is tied low in the
 RTL and only the stitched netlist has working chains. Where a chain covers pclk
 flops, they lead the chain and are followed by a lockup latch on pclk, so every chain
-ends on a clk flop.
+ends on a clk flop. Each chain leaves through an AND gate with ``test_mode``, so
+``scan_out`` is low whenever ``test_mode`` is low.
 
 To shift, drive ``scan_en`` and ``test_mode`` high and run both clocks in phase at
 100 MHz. ``scan_en`` is the test enable of every clock gate and holds the SRAM chip
-enables low. ``test_mode`` has no load in the RTL and is held by case analysis.
+enables low. ``test_mode`` has no load in the RTL. In the stitched netlist it drives only the
+scan_out gates, and sign-off holds it by case analysis.
 Function mode needs both low. The scan ports have 30% of the period outside the
 block in both modes.
 
@@ -163,9 +165,8 @@ chain 3 carries the only lockup latch, after its 90 pclk flops. ``scripts/scan_s
 shifted 160 bits through every chain of run main's placed, clock-tree and
 global-route databases without a mismatch.
 
-Note that scan_out is not reset: in functional mode each scan_out follows the last flop
-of its chain, and five chains end on flops without a reset, so scan_out is unknown in
-a four-state simulation of the stitched netlist until those flops load.
+Five chains end on flops without a reset. Without the test_mode gates their scan_out
+would be unknown after reset in a four-state simulation of the stitched netlist.
 
 
 Power

@@ -733,9 +733,10 @@ Scan
 Scan is full, in eight chains of equal length (``scan_in[7:0]``, ``scan_out[7:0]``)
 that the flow stitches by placement after global placement. In the RTL, scan_out is
 tied low. The pclk flops lead the chain that covers them and are followed by a lockup
-latch on pclk, so every chain ends on a clk flop. In scan shift both clocks run in
-phase at 100 MHz with scan_en and test_mode high. test_mode has no load in the RTL and
-is held by case analysis. The ICG test enable is scan_en, and the SRAM chip enables
+latch on pclk, so every chain ends on a clk flop. Each chain end passes an AND gate
+with test_mode on its way to scan_out, so scan_out is low outside test mode. In scan
+shift both clocks run in phase at 100 MHz with scan_en and test_mode high. test_mode
+has no other load. The ICG test enable is scan_en, and the SRAM chip enables
 are held low while scan_en is high.
 
 In flow run main the 10,744 flops form eight chains of 1,343 flops, so one load takes

@@ -15,18 +15,20 @@ CLOCK_CHECK_INPUTS := scripts/clock_report.tcl flow/scan_chains.tcl $(BACKEND_CO
 CTS_INPUTS := $(FLOW_RUN_DIR)/3_3_clone.odb flow/cts.tcl $(BACKEND_COMMON)
 GRT_INPUTS := $(FLOW_RUN_DIR)/4_1_cts.odb flow/global_route.tcl $(BACKEND_COMMON)
 DRT_INPUTS := $(FLOW_RUN_DIR)/5_1_grt.odb flow/detail_route.tcl $(BACKEND_COMMON)
-FINAL_INPUTS := $(FLOW_RUN_DIR)/5_2_route.odb flow/final.tcl $(BACKEND_COMMON)
+ECO_INPUTS := $(FLOW_RUN_DIR)/5_2_route.odb flow/eco.tcl $(BACKEND_COMMON)
+FINAL_INPUTS := $(FLOW_RUN_DIR)/5_3_eco.odb flow/final.tcl $(BACKEND_COMMON)
 
-BACKEND_TARGETS := $(addprefix $(FLOW_RUN_DIR)/,4_1_cts.odb 4_1_cts_clock.ok 5_1_grt.odb 5_2_route.odb 6_final.gds \
+BACKEND_TARGETS := $(addprefix $(FLOW_RUN_DIR)/,4_1_cts.odb 4_1_cts_clock.ok 5_1_grt.odb 5_2_route.odb 5_3_eco.odb 6_final.gds \
   6_final_clock.ok)
 $(BACKEND_TARGETS): SHELL := /bin/bash
 $(BACKEND_TARGETS): .SHELLFLAGS := -o pipefail -c
 
-.PHONY: flow-cts flow-route flow-final backend-force
+.PHONY: flow-cts flow-route flow-eco flow-final backend-force
 
 flow-cts: $(FLOW_RUN_DIR)/4_1_cts.odb $(FLOW_RUN_DIR)/4_1_cts_clock.ok
 flow-route: flow-cts $(FLOW_RUN_DIR)/5_2_route.odb
-flow-final: flow-route $(FLOW_RUN_DIR)/6_final.gds $(FLOW_RUN_DIR)/6_final_clock.ok
+flow-eco: flow-route $(FLOW_RUN_DIR)/5_3_eco.odb
+flow-final: flow-eco $(FLOW_RUN_DIR)/6_final.gds $(FLOW_RUN_DIR)/6_final_clock.ok
 
 # Content stamps
 # A stage is redone when the md5 of its inputs changes, not their dates. The stamp is rewritten only when the
@@ -41,6 +43,7 @@ $(eval $(call content_stamp,4_1_cts,$(CTS_INPUTS)))
 $(eval $(call content_stamp,4_1_cts_clock,$(FLOW_RUN_DIR)/4_1_cts.odb $(CLOCK_CHECK_INPUTS)))
 $(eval $(call content_stamp,5_1_grt,$(GRT_INPUTS)))
 $(eval $(call content_stamp,5_2_route,$(DRT_INPUTS)))
+$(eval $(call content_stamp,5_3_eco,$(ECO_INPUTS)))
 $(eval $(call content_stamp,6_final,$(FINAL_INPUTS)))
 $(eval $(call content_stamp,6_final_clock,$(FLOW_RUN_DIR)/6_final.gds $(CLOCK_CHECK_INPUTS)))
 
@@ -67,6 +70,10 @@ $(FLOW_RUN_DIR)/5_1_grt.odb: $(FLOW_RUN_DIR)/5_1_grt.md5
 
 $(FLOW_RUN_DIR)/5_2_route.odb: $(FLOW_RUN_DIR)/5_2_route.md5
 	$(call run_stage,5_2_route,flow/detail_route.tcl)
+
+# Routed hold repair
+$(FLOW_RUN_DIR)/5_3_eco.odb: $(FLOW_RUN_DIR)/5_3_eco.md5
+	$(call run_stage,5_3_eco,flow/eco.tcl)
 
 # Final database, netlist and GDS
 $(FLOW_RUN_DIR)/6_final.gds: $(FLOW_RUN_DIR)/6_final.md5

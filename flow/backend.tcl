@@ -48,6 +48,53 @@ proc read_built_constraints {} {
   read_mode_constraints func
 }
 
+# Read the overflow of a routing pass
+# The router's final congestion table ends with a total line, whose last figure is the total overflow.
+proc route_overflow {messages} {
+  set overflow ""
+  foreach line [split $messages "\n"] {
+    if {[regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $line -> horizontal vertical total]} {
+      set overflow $total
+    }
+  }
+  if {$overflow eq ""} {
+    fail "the global router printed no congestion report"
+  }
+  return $overflow
+}
+
+# Stop on overflow
+# The database is kept under its own name so that the congestion can be looked at.
+proc require_no_overflow {messages step stage} {
+  set overflow [route_overflow $messages]
+  puts "Global route overflow after $step: $overflow"
+  if {$overflow > 0} {
+    save_stage ${stage}_overflow
+    fail "global route overflows by $overflow after $step, see [file join $::report_dir ${stage}_congestion.rpt]"
+  }
+}
+
+# Repair hold in both modes with LVT buffers
+# Function is repaired with scan_en free, which covers the scan links. Shift is then read over the functional
+# constraints, since a session holds one set. Its clocks, case analysis and port budgets replace the
+# functional ones, and the functional hold exceptions between the clocks and from the resets are removed,
+# because shift times those paths. The reset ports' shift budgets are removed again before the functional
+# constraints are read back.
+proc repair_hold_both_modes {} {
+  set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  free_scan_enable
+  repair_timing -hold -hold_margin $::hold_margin
+  read_mode_constraints shift
+  unset_path_exceptions -hold -from [get_clocks pclk] -to [get_clocks clk]
+  unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks pclk]
+  unset_path_exceptions -hold -from [get_ports {rst_n prst_n}]
+  repair_timing -hold -hold_margin $::hold_margin
+  unset_input_delay [get_ports {rst_n prst_n}]
+  read_built_constraints
+  unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  set_dont_use $::dont_use_cells
+}
+
 # Summarize slack at both corners
 proc report_stage_timing {stage} {
   set lines {}

@@ -7,38 +7,12 @@ set_placement_models
 set_clock_wire_model
 read_built_constraints
 
-# Read the overflow of a routing pass
-# The router's final congestion table ends with a total line, whose last figure is the total overflow.
-proc route_overflow {messages} {
-  set overflow ""
-  foreach line [split $messages "\n"] {
-    if {[regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $line -> horizontal vertical total]} {
-      set overflow $total
-    }
-  }
-  if {$overflow eq ""} {
-    fail "the global router printed no congestion report"
-  }
-  return $overflow
-}
-
-# Stop on overflow
-# The database is kept under its own name so that the congestion can be looked at.
-proc require_no_overflow {messages step} {
-  set overflow [route_overflow $messages]
-  puts "Global route overflow after $step: $overflow"
-  if {$overflow > 0} {
-    save_stage 5_1_grt_overflow
-    fail "global route overflows by $overflow after $step, see [file join $::report_dir 5_1_congestion.rpt]"
-  }
-}
-
 # Route signals on M2 to M7
 # M8 and M9 carry only the power mesh. M1 holds the cell pins and the rails.
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 tee -variable messages [list global_route -congestion_iterations 30 -allow_congestion -verbose \
   -congestion_report_file [file join $report_dir 5_1_congestion.rpt]]
-require_no_overflow $messages "the first pass"
+require_no_overflow $messages "the first pass" 5_1
 estimate_parasitics -global_routing
 set summary [report_stage_timing grt_routed]
 
@@ -51,13 +25,8 @@ unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $dont_use_cells
 repair_timing -setup -setup_margin $setup_margin
 
-# Repair hold with LVT buffers
-free_scan_enable
-set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-repair_timing -hold -hold_margin $hold_margin
-unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
-set_dont_use $dont_use_cells
-set_case_analysis 0 [get_ports $scan_enable_port]
+# Repair hold
+repair_hold_both_modes
 
 # Legalize and reroute
 detailed_placement
@@ -67,7 +36,7 @@ if {[catch {check_placement -verbose -report_file_name [file join $report_dir gr
 global_connect
 tee -variable messages [list global_route -end_incremental -verbose \
   -congestion_report_file [file join $report_dir 5_1_congestion.rpt]]
-require_no_overflow $messages "repair"
+require_no_overflow $messages "repair" 5_1
 
 # Check the routed design
 estimate_parasitics -global_routing

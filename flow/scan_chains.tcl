@@ -60,6 +60,7 @@ proc snake_order {flops} {
 }
 
 # Remove ties and buffers left driving nothing
+# Port buffers stay, since every port must meet a buffer before any logic.
 proc prune_dead_drivers {net} {
   if {$net eq "NULL" || [llength [$net getBTerms]]} {
     return
@@ -67,6 +68,9 @@ proc prune_dead_drivers {net} {
   set drivers {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] || ![regexp {^(BUF|INV|TIE|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      return
+    }
+    if {[port_buffer [$iterm getInst]]} {
       return
     }
     lappend drivers [$iterm getInst]
@@ -86,13 +90,19 @@ proc prune_dead_drivers {net} {
   }
 }
 
+# Recognise a port buffer
+# The flow's own are named inputN, and those added here for ports without a load in the RTL port_buffer_*.
+proc port_buffer {inst} {
+  return [expr {[string match BUF* [[$inst getMaster] getName]] && [regexp {^(input\d+|port_buffer_)} [$inst getName]]}]
+}
+
 # Follow an input port through its port buffer
 proc port_net {bterm} {
   set net [$bterm getNet]
   set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
   if {[llength $loads] == 1} {
     set inst [[lindex $loads 0] getInst]
-    if {[string match BUF* [[$inst getMaster] getName]] && [string match input* [$inst getName]]} {
+    if {[port_buffer $inst]} {
       foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
           return [$iterm getNet]
@@ -101,6 +111,37 @@ proc port_net {bterm} {
     }
   }
   return $net
+}
+
+# Buffer an input port
+# The scan inputs and test_mode have no load in the RTL, so the flow gave them no port buffer. Every port
+# must meet a buffer before any logic, so one is added beside the pin.
+proc buffered_port_net {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] [$bterm getName]]
+    $bterm connect $net
+  }
+  set inner [port_net $bterm]
+  if {$inner ne $net} {
+    return $inner
+  }
+  set block [ord::get_db_block]
+  set name port_buffer_[regsub -all {\W} [$bterm getName] _]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::port_buffer_master] $name]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set load_net [net_of [$buffer findITerm Y] ${name}_out]
+      $iterm disconnect
+      $iterm connect $load_net
+    }
+  }
+  [$buffer findITerm A] connect $net
+  set inner [net_of [$buffer findITerm Y] ${name}_out]
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  return $inner
 }
 
 # Find the input of a port's output buffer
@@ -230,11 +271,7 @@ proc stitch_scan_chains {} {
   if {$test_port eq "NULL"} {
     fail "the block has no $::test_mode_port port"
   }
-  if {[$test_port getNet] eq "NULL"} {
-    set net [odb::dbNet_create $block $::test_mode_port]
-    $test_port connect $net
-  }
-  set test_net [port_net $test_port]
+  set test_net [buffered_port_net $test_port]
 
   set record [open [file join $::run_dir scan_chains.txt] w]
   set start 0
@@ -271,7 +308,7 @@ proc stitch_scan_chains {} {
     }
 
     # Connect the chain
-    set in_net [port_net [lindex $scan_in_pins $k]]
+    set in_net [buffered_port_net [lindex $scan_in_pins $k]]
     set previous ""
     foreach inst $order {
       set input [expr {[string match scan_lockup_* [$inst getName]] ? "D" : "SI"}]

@@ -46,6 +46,7 @@ set scan_out_port scan_out
 set lockup_master DLLx1_ASAP7_75t_L
 set test_mode_port test_mode
 set scan_out_gate_master AND2x2_ASAP7_75t_L
+set port_buffer_master BUFx2_ASAP7_75t_L
 # First stages of ppu_sync and ppu_reset_sync, which no chain may end on
 set sync_first_stage_pattern {\.stage1(\$|\\?\[)|\.stage\\?\[0\\?\]}
 

@@ -20,8 +20,17 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  # Read the stage's SPEF at each corner
+  # Extraction annotates only part of a session with two corners, and the clock then reads 100 ps early.
+  set spef [file join $run_dir $stage.spef]
+  if {![file exists $spef]} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+  }
+  foreach corner {ss ff} {
+    read_spef -corner $corner $spef
+  }
   set parasitics extracted
 } elseif {[grt::have_routes]} {
   estimate_parasitics -global_routing
@@ -60,11 +69,15 @@ proc ss_arrival {pin clock} {
 proc branch_of {iterm} {
   set net [$iterm getNet]
   while {$net ne "NULL" && ![llength [$net getBTerms]]} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
+    set inst ""
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        set inst [$driver getInst]
+      }
+    }
+    if {$inst eq ""} {
       break
     }
-    set inst [$driver getInst]
     if {[string match ICG* [[$inst getMaster] getName]]} {
       set name [regsub {\.u_icg$} [$inst getName] {}]
       return [regsub {entry\\\[\d+\\\]\.(beta|delta)_gate} $name {entry gates}]

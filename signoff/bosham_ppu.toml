@@ -3,10 +3,14 @@ include = "signoff/bosham_ppu.limits.toml"
 design = "design.json"
 patience = 4
 
+# Flow run to judge
+[vars]
+run = "main"
+
 [files]
-synth = "build/flow/main/1_synth.v"
-odb = "build/flow/main/6_final.odb"
-gds = "build/flow/main/6_final.gds"
+synth = "build/flow/$run/1_synth.v"
+odb = "build/flow/$run/6_final.odb"
+gds = "build/flow/$run/6_final.gds"
 
 # Functional mode
 [[mode]]
@@ -32,3 +36,52 @@ reason = "the flow swaps flops for scan flops and stitches eight chains after gl
 
 [power]
 workload = "test=workload"
+
+# Structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch on pclk where a scan chain passes from the pclk flops to the clk flops"
+
+[[allow]]
+what = "constant_output"
+names = ["res_data[31]", "apb_prdata[31]"]
+reason = "bit 31 of a result word is 0, and no register has a field in bit 31"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "row_data[31]", "row_data[63]", "row_data[95]", "row_data[127]",
+  "row_data[159]", "row_data[191]", "row_data[223]", "row_data[255]"]
+reason = "registers are word aligned, and bit 31 of each 32-bit row column is ignored"
+
+# Clock domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage"]
+modes = ["func"]
+reason = "rst_n enters the clk domain only through the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["prst_n"]
+to = ["u_apb_reset.stage"]
+modes = ["func"]
+reason = "prst_n enters the pclk domain only through the APB reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.pending", "u_regs.acknowledge", "u_regs.active", "u_regs.interrupt"]
+reason = "request and acknowledge levels of the four-phase register handshake, the core's out-of-reset level and the interrupt level, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.held_write", "u_apb_bridge.held_address", "u_apb_bridge.held_wdata"]
+to = ["u_regs.access_write", "u_regs.access_word", "u_regs.access_wdata"]
+reason = "held in pclk while the request is high, and captured in clk only after the synchronized request is seen high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_register", "u_regs.error_register"]
+to = ["u_apb_bridge.read_data", "u_apb_bridge.error"]
+reason = "written in clk at the edge that raises the acknowledge and held until the next request, and captured in pclk only once the synchronized acknowledge is high"
