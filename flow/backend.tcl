@@ -74,23 +74,29 @@ proc require_no_overflow {messages step stage} {
   }
 }
 
-# Repair hold in both modes with LVT buffers
-# Function is repaired with scan_en free, which covers the scan links. Shift is then read over the functional
-# constraints, since a session holds one set. Its clocks, case analysis and port budgets replace the
-# functional ones, and the functional hold exceptions between the clocks and from the resets are removed,
-# because shift times those paths. The reset ports' shift budgets are removed again before the functional
-# constraints are read back.
-proc repair_hold_both_modes {} {
+# Repair functional hold with LVT buffers
+# scan_en is left free, which covers the scan links too.
+proc repair_function_hold {} {
   set_dont_use [get_lib_cells *_ASAP7_75t_SL]
   free_scan_enable
   repair_timing -hold -hold_margin $::hold_margin
+  set_case_analysis 0 [get_ports $::scan_enable_port]
+  unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  set_dont_use $::dont_use_cells
+}
+
+# Repair shift hold with LVT buffers
+# A session holds one set of constraints, so the shift SDC is read over the functional one and stays loaded.
+# Its clocks, case analysis and port budgets replace the functional ones. The functional exceptions between
+# the clocks and from the resets are removed, since shift times those paths at its own period. The reset
+# ports' shift budgets can't be removed again, so functional timing is never read back in the same session.
+proc repair_shift_hold {} {
   read_mode_constraints shift
-  unset_path_exceptions -hold -from [get_clocks pclk] -to [get_clocks clk]
-  unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks pclk]
-  unset_path_exceptions -hold -from [get_ports {rst_n prst_n}]
+  unset_path_exceptions -from [get_clocks pclk] -to [get_clocks clk]
+  unset_path_exceptions -from [get_clocks clk] -to [get_clocks pclk]
+  unset_path_exceptions -from [get_ports {rst_n prst_n}]
+  set_dont_use [get_lib_cells *_ASAP7_75t_SL]
   repair_timing -hold -hold_margin $::hold_margin
-  unset_input_delay [get_ports {rst_n prst_n}]
-  read_built_constraints
   unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
   set_dont_use $::dont_use_cells
 }

@@ -40,7 +40,8 @@ set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_design
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $dont_use_cells
-repair_hold_both_modes
+repair_function_hold
+repair_shift_hold
 
 # Place the new and resized cells
 # Unchanged cells are locked while the others are legalized, so that no routed net moves under them.
@@ -105,9 +106,10 @@ tee -variable antenna_messages [list check_antennas -report_file [file join $rep
 set antenna_nets 0
 regexp {Found (\d+) net violations} $antenna_messages -> antenna_nets
 
-# Check the repaired design
+# Check the repaired design in shift
+# Functional timing of the repaired layout is reported by the final stage.
 read_routed_parasitics 5_3_eco_after
-lappend summary {*}[report_stage_timing eco]
+lappend summary {*}[report_stage_timing eco_shift]
 lappend summary "Cells added: $added, new or resized: $touched" "Nets rerouted: [dict size $changed]" \
   "Detailed route violations: $violations" "Antenna violations: $antenna_nets nets" [report_vt_mix]
 write_stage_report 5_3_eco.rpt $summary

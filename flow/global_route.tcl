@@ -25,8 +25,12 @@ unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $dont_use_cells
 repair_timing -setup -setup_margin $setup_margin
 
-# Repair hold
-repair_hold_both_modes
+# Repair hold in function, then in shift
+# Functional slack is taken before shift is read, and the stage ends in shift.
+repair_function_hold
+lappend summary {*}[report_stage_timing grt_function]
+tee -variable function_paths {report_checks -path_delay max -scenes ss -group_path_count 20 -format end}
+repair_shift_hold
 
 # Legalize and reroute
 detailed_placement
@@ -39,12 +43,13 @@ tee -variable messages [list global_route -end_incremental -verbose \
 require_no_overflow $messages "repair" 5_1
 
 # Check the routed design
+# Setup paths are the functional ones from before shift was read, and hold is shift's.
 estimate_parasitics -global_routing
-lappend summary {*}[report_stage_timing grt]
+lappend summary {*}[report_stage_timing grt_shift]
 lappend summary [report_vt_mix]
+lappend summary $function_paths
 write_stage_report 5_1_grt.rpt $summary
 tee -append -quiet -file [file join $report_dir 5_1_grt.rpt] {report_wire_length -net * -global_route -summary}
-tee -append -quiet -file [file join $report_dir 5_1_grt.rpt] {report_checks -path_delay max -scenes ss -group_path_count 20 -format end}
 tee -append -quiet -file [file join $report_dir 5_1_grt.rpt] {report_checks -path_delay min -scenes ff -group_path_count 20 -format end}
 check_macros
 check_supplies
