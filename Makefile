@@ -10,7 +10,7 @@ SIGNOFF_JOBS ?= 8
 include flow/flow.mk
 include flow/backend.mk
 
-.PHONY: help ci check-resets check-scan check-four-state bench unit model lane-test scheduler-test periphery-test tree-test signoff-ci early signoff
+.PHONY: help ci check-resets check-scan check-four-state bench unit model lane-test scheduler-test periphery-test tree-test signoff-ci early signoff lane-slack handoff
 
 help:
 	@echo "make ci          the test command that CI runs (sign-off function checks, unit tests, flow to global placement)"
@@ -20,6 +20,7 @@ help:
 	@echo "make flow-timing placed timing in both modes at SS and FF"
 	@echo "make early       sign-off's early check on the placed database"
 	@echo "make signoff     the flow to GDS, the floorplan and clock checks and the whole sign-off run"
+	@echo "make handoff     GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC and the lane slack table"
 
 # Reset pins reach only their synchronizers
 check-resets:
@@ -69,9 +70,31 @@ early: $(FLOW_RUN_DIR)/3_1_global_place.odb
 # Whole sign-off from the routed layout
 # flow-final also checks the clock insertion delay on the final database.
 signoff: check-resets flow-final check-four-state
+	FLOW_STAGE=3_1_global_place $(FLOW_OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_LOGS)/check_floorplan_placed.log
 	FLOW_STAGE=6_final $(FLOW_OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_LOGS)/check_floorplan_final.log
 	scripts/scan_shift.sh $(FLOW_RUN_DIR)/6_final.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+
+# Lane 0 stage slack on the final layout
+lane-slack: flow-final
+	$(BACKEND_OPENROAD) scripts/lane_slack.tcl 2>&1 | tee $(FLOW_LOGS)/lane_slack.log
+
+# Hand-off views
+# Each corner's timing model is written in a session of its own.
+HANDOFF_DIR := $(FLOW_RUN_DIR)/handoff
+handoff: flow-final lane-slack
+	mkdir -p $(HANDOFF_DIR)
+	for corner in ss ff; do \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(HANDOFF_DIR)) $(BACKEND_OPENROAD) scripts/write_views.tcl 2>&1 \
+	    | tee $(FLOW_LOGS)/views_$$corner.log || exit 1; \
+	done
+	cp $(FLOW_RUN_DIR)/6_final.gds $(HANDOFF_DIR)/bosham_ppu.gds
+	cp $(FLOW_RUN_DIR)/6_final.v $(HANDOFF_DIR)/bosham_ppu.v
+	cp $(FLOW_RUN_DIR)/6_final.spef $(HANDOFF_DIR)/bosham_ppu.spef
+	cp constraints/func.sdc $(HANDOFF_DIR)/bosham_ppu_func.sdc
+	cp constraints/shift.sdc $(HANDOFF_DIR)/bosham_ppu_shift.sdc
+	cp $(FLOW_RUN_DIR)/reports/lane_slack_6_final.rpt $(HANDOFF_DIR)/bosham_ppu_lane_slack.txt
+	ls -l $(HANDOFF_DIR)
 
 # Continuous integration
 ci: check-resets signoff-ci unit flow-place early

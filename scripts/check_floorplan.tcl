@@ -1,4 +1,4 @@
-# Floorplan and scan target check
+# Floorplan, scan and Vt target check
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow common.tcl]
 source [file join $flow_dir pins.tcl]
@@ -62,8 +62,15 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-judge [expr {$utilization >= 52.0 && $utilization <= 54.0}] "utilization" \
-  [format "%.2f%% (%d cells %.1f um2, macros %.1f um2)" $utilization $cells $cell_area $macro_area]
+set figure [format "%.2f%% (%d cells %.1f um2, macros %.1f um2)" $utilization $cells $cell_area $macro_area]
+if {[regexp {^[23]_} $stage]} {
+  judge [expr {$utilization >= 52.0 && $utilization <= 54.0}] "utilization" $figure
+} else {
+  # Report the later utilization only
+  # The 53% target is the starting utilization, judged on the placed database. The tree, repair and hold
+  # buffers come on top of it.
+  puts "INFO utilization after placement: $figure"
+}
 
 # Macro places and orientations
 # Bank A is row00..row03 from the west, bank B row10..row13, then C0 and C1.
@@ -254,8 +261,24 @@ foreach net {VDD VSS} {
 set supply_layers [lsort -unique $supply_layers]
 judge [expr {$supply_layers eq $supply_pin_layer}] "supply pins" "on [join $supply_layers {, }]"
 
+# Vt mix
+# Taps, fill and macros are left out. The clock tree counts, since its buffers and gates are SLVT.
+set slvt 0
+set counted 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+    continue
+  }
+  incr counted
+  incr slvt [string match *_ASAP7_75t_SL [$master getName]]
+}
+set share [expr {$counted ? 100.0 * $slvt / $counted : 100.0}]
+judge [expr {$counted > 0 && $share <= 28.0}] "SLVT share" [format "%.2f%% (%d of %d cells), at most 28%%" $share $slvt $counted]
+
 # Scan chains
-# Each chain is traced from its scan input through SI and QN, passing repair buffers and lockup latches.
+# Each chain is traced from its scan input through SI and QN, passing repair buffers, lockup latches and the
+# scan_out gates.
 proc chain_next {net} {
   set found {}
   set queue [list $net]
@@ -282,7 +305,7 @@ proc chain_next {net} {
         lappend found [list flop $inst]
       } elseif {[string match scan_lockup_* [$inst getName]] && $pin eq "D"} {
         lappend found [list latch $inst]
-      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      } elseif {[regexp {^(BUF|INV|HB)} $master] || ([string match scan_out_gate_* [$inst getName]] && $pin eq "A")} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal]} {
             lappend queue [$output getNet]
