@@ -21,6 +21,12 @@ set clock_gate_cluster {-macro_clustering_size 16 -macro_clustering_max_diameter
 set hold_margin 5
 set setup_margin 0
 
+# Global-route repair margins
+# Run main's first routed layout read up to 12 ps less hold on short scan links than the global routes did,
+# and 31 ps more slew on a few high-fanout nets (351 ps against the 320 ps limit).
+set route_hold_margin 15
+set route_slew_margin 20
+
 # Routing
 set min_routing_layer M2
 set routing_adjustment 0.25
@@ -76,10 +82,10 @@ proc require_no_overflow {messages step stage} {
 
 # Repair functional hold with LVT buffers
 # scan_en is left free, which covers the scan links too.
-proc repair_function_hold {} {
+proc repair_function_hold {margin} {
   set_dont_use [get_lib_cells *_ASAP7_75t_SL]
   free_scan_enable
-  repair_timing -hold -hold_margin $::hold_margin
+  repair_timing -hold -hold_margin $margin
   set_case_analysis 0 [get_ports $::scan_enable_port]
   unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
   set_dont_use $::dont_use_cells
@@ -90,13 +96,13 @@ proc repair_function_hold {} {
 # Its clocks, case analysis and port budgets replace the functional ones. The functional exceptions between
 # the clocks and from the resets are removed, since shift times those paths at its own period. The reset
 # ports' shift budgets can't be removed again, so functional timing is never read back in the same session.
-proc repair_shift_hold {} {
+proc repair_shift_hold {margin} {
   read_mode_constraints shift
   unset_path_exceptions -from [get_clocks pclk] -to [get_clocks clk]
   unset_path_exceptions -from [get_clocks clk] -to [get_clocks pclk]
   unset_path_exceptions -from [get_ports {rst_n prst_n}]
   set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-  repair_timing -hold -hold_margin $::hold_margin
+  repair_timing -hold -hold_margin $margin
   unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
   set_dont_use $::dont_use_cells
 }

@@ -40,8 +40,8 @@ set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_design
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $dont_use_cells
-repair_function_hold
-repair_shift_hold
+repair_function_hold $hold_margin
+repair_shift_hold $hold_margin
 
 # Place the new and resized cells
 # Unchanged cells are locked while the others are legalized, so that no routed net moves under them.
@@ -61,7 +61,7 @@ if {[catch {check_placement -verbose -report_file_name [file join $report_dir ec
 }
 global_connect
 
-# Clear the wires of changed nets
+# Find the changed nets
 set changed [dict create]
 set touched 0
 foreach inst [$block getInsts] {
@@ -76,9 +76,15 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach net [dict values $changed] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+
+# Clear every signal wire once anything changed
+# A detailed route over the old wires of the unchanged nets ran with hundreds of thousands of violations in
+# its first pass, so the whole layout is routed again from the updated guides.
+if {[dict size $changed]} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
 }
 set added [expr {[llength [$block getInsts]] - [dict size $before]}]
@@ -87,7 +93,7 @@ tee -variable messages [list global_route -end_incremental -verbose \
   -congestion_report_file [file join $report_dir 5_3_congestion.rpt]]
 require_no_overflow $messages "repair" 5_3
 
-# Route the changed nets
+# Route again
 set violations 0
 if {[dict size $changed]} {
   tee -variable messages [list detailed_route -verbose 1 \

@@ -20,17 +20,17 @@ set summary [report_stage_timing grt_routed]
 # Moved and added cells are rerouted incrementally. Repair buffers stay LVT, as in placement.
 global_route -start_incremental
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-repair_design
+repair_design -slew_margin $route_slew_margin
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $dont_use_cells
 repair_timing -setup -setup_margin $setup_margin
 
 # Repair hold in function, then in shift
 # Functional slack is taken before shift is read, and the stage ends in shift.
-repair_function_hold
+repair_function_hold $route_hold_margin
 lappend summary {*}[report_stage_timing grt_function]
 tee -variable function_paths {report_checks -path_delay max -scenes ss -group_path_count 20 -format end}
-repair_shift_hold
+repair_shift_hold $route_hold_margin
 
 # Legalize and reroute
 detailed_placement
