@@ -21,10 +21,10 @@ set clock_gate_cluster {-macro_clustering_size 16 -macro_clustering_max_diameter
 set hold_margin 5
 set setup_margin 0
 
-# Global-route repair margins
-# Run main's first routed layout read up to 12 ps less hold on short scan links than the global routes did,
-# and 31 ps more slew on a few high-fanout nets (351 ps against the 320 ps limit).
-set route_hold_margin 15
+# Global-route slew margin
+# Run main's first routed layout read up to 31 ps more slew than its global routes on a few high-fanout
+# nets (351 ps against the 320 ps limit). Hold is left to the routed repair: a 15 ps margin here, enough
+# for the 12 ps that short scan links lost on the routed wires, found 7,142 endpoints to buffer.
 set route_slew_margin 20
 
 # Routing

@@ -43,8 +43,16 @@ foreach library [$db getLibs] {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {ceil(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
-set core_width [expr {ceil($core_aspect * $core_height / $site_width) * $site_width}]
+set sized_height [expr {ceil(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
+set sized_width [expr {ceil($core_aspect * $sized_height / $site_width) * $site_width}]
+puts [format "Core sized from this netlist: %.3f x %.3f um" $sized_width $sized_height]
+
+# Take the fixed outline
+lassign $core_size core_width core_height
+if {abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6 || \
+    abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6} {
+  fail "the fixed core $core_width x $core_height um is off the row and site grid"
+}
 set core_x0 $core_margin
 set core_y0 $core_margin
 set core_x1 [expr {$core_x0 + $core_width}]

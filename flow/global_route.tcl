@@ -27,10 +27,10 @@ repair_timing -setup -setup_margin $setup_margin
 
 # Repair hold in function, then in shift
 # Functional slack is taken before shift is read, and the stage ends in shift.
-repair_function_hold $route_hold_margin
+repair_function_hold $hold_margin
 lappend summary {*}[report_stage_timing grt_function]
 tee -variable function_paths {report_checks -path_delay max -scenes ss -group_path_count 20 -format end}
-repair_shift_hold $route_hold_margin
+repair_shift_hold $hold_margin
 
 # Legalize and reroute
 detailed_placement

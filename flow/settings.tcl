@@ -11,6 +11,11 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQ* DHL
 set core_utilization 0.53
 set core_aspect 1.5
 set core_margin 2.16
+
+# Fixed outline
+# The core was sized from the frozen RTL's netlist at 53% (53.02%) and 1.5:1, and is held from then on, so
+# a later netlist must fit it.
+set core_size {208.224 138.780}
 set macro_halo 1.0
 set macro_channel 10.0
 set tap_distance 25

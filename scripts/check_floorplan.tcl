@@ -44,6 +44,9 @@ set core_width [microns [$core dx]]
 set core_height [microns [$core dy]]
 set ratio [expr {$core_width / $core_height}]
 judge [expr {abs($ratio - 1.5) < 0.01}] "core aspect" [format "%.3f x %.3f um, %.3f wide in X" $core_width $core_height $ratio]
+lassign $core_size fixed_width fixed_height
+judge [expr {abs($core_width - $fixed_width) < 0.001 && abs($core_height - $fixed_height) < 0.001}] "fixed outline" \
+  [format "core %.3f x %.3f um against %.3f x %.3f um" $core_width $core_height $fixed_width $fixed_height]
 
 # Utilization
 # Taps and fill are left out. The window of one point either side of the target is for the placed
