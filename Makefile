@@ -68,12 +68,22 @@ early: $(FLOW_RUN_DIR)/3_1_global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RUN_DIR)/3_1_global_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
 
 # Whole sign-off from the routed layout
-# flow-final also checks the clock insertion delay on the final database.
-signoff: check-resets flow-final check-four-state
-	FLOW_STAGE=3_1_global_place $(FLOW_OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_LOGS)/check_floorplan_placed.log
-	FLOW_STAGE=6_final $(FLOW_OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_LOGS)/check_floorplan_final.log
-	scripts/scan_shift.sh $(FLOW_RUN_DIR)/6_final.odb
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+# Every script runs even when one before it fails, and the target fails at the end if any did. flow-final
+# also checks the clock insertion delay on the final database. SIGNOFF_RECORD=--record renews
+# runs/signoff.csv.
+SIGNOFF_RECORD ?=
+SIGNOFF_SCAN_BUILD := build/dft/signoff_scan
+signoff: check-resets flow-final handoff
+	failed=""; \
+	FLOW_STAGE=3_1_global_place $(FLOW_OPENROAD) scripts/check_floorplan.tcl 2>&1 \
+	  | tee $(FLOW_LOGS)/check_floorplan_placed.log || failed="$$failed check_floorplan(placed)"; \
+	FLOW_STAGE=6_final $(FLOW_OPENROAD) scripts/check_floorplan.tcl 2>&1 \
+	  | tee $(FLOW_LOGS)/check_floorplan_final.log || failed="$$failed check_floorplan(final)"; \
+	SCAN_BUILD=$(SIGNOFF_SCAN_BUILD) scripts/scan_shift.sh $(FLOW_RUN_DIR)/6_final.odb || failed="$$failed scan_shift"; \
+	scripts/four_state.sh $(FLOW_RUN_DIR)/1_synth.v $(SIGNOFF_SCAN_BUILD)/netlist.v || failed="$$failed four_state"; \
+	signoff run $(SIGNOFF_CONFIG) -D run=$(FLOW_RUN) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every script passed and sign-off passed"
 
 # Lane 0 stage slack on the final layout
 lane-slack: flow-final
