@@ -72,7 +72,7 @@ if {[regexp {^[23]_} $stage]} {
   # Report the later utilization only
   # The 53% target is the starting utilization, judged on the placed database. The tree, repair and hold
   # buffers come on top of it.
-  puts "INFO utilization after placement: $figure"
+  puts "INFO utilization at $stage: $figure"
 }
 
 # Macro places and orientations
@@ -236,17 +236,21 @@ judge [expr {abs($x - $centre) <= 0.1 * $dbu}] "clk pin" [format "%.3f um from t
 
 # Routing layers
 set high {}
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > [$top_layer getRoutingLevel]} {
-        lappend high [$net getName]
-        break
-      }
+  if {$wire eq "NULL"} {
+    continue
+  }
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > [$top_layer getRoutingLevel]} {
+      lappend high [$net getName]
+      break
     }
   }
 }
