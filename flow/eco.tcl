@@ -32,10 +32,40 @@ proc unchanged {inst} {
   return [expr {[dict exists $::before $name] && [dict get $::before $name] eq [[$inst getMaster] getName]}]
 }
 
+# Buffer the scan outputs
+# Each scan_out gate is constant under the functional case analysis, so buffer_ports passed its port by and
+# the gate drives the pin directly. Every port must meet a buffer before any logic.
+global_route -start_incremental
+foreach bterm [$block getBTerms] {
+  if {![string match "$scan_out_port\\\[*" [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set name port_buffer_[regsub -all {\W} [$bterm getName] _]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer_master] $name]
+  set port_net [odb::dbNet_create $block ${name}_out]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  puts "Buffered [$bterm getName] after [$driver getName]"
+}
+
 # Repair slew and hold on the extracted wires
 # The global routes left some slews over the Liberty limit and read some short scan links up to 10 ps more
 # optimistic than the routed wires.
-global_route -start_incremental
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_design
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
@@ -112,6 +142,23 @@ tee -variable antenna_messages [list check_antennas -report_file [file join $rep
 set antenna_nets 0
 regexp {Found (\d+) net violations} $antenna_messages -> antenna_nets
 
+# Save the routed database
+# It is saved before the second extraction. Extraction turns the router's patches into short wire segments
+# that the GDS stream then merges away (14 shapes missing from run main's GDS), so with nothing repaired the
+# routed database is taken as it is.
+check_macros
+check_supplies
+if {$violations > 0 || $antenna_nets > 0} {
+  save_stage 5_3_eco_violations
+  fail "the repair leaves $violations route violations and $antenna_nets antenna nets"
+}
+if {[dict size $changed]} {
+  save_stage 5_3_eco
+} else {
+  file copy -force [file join $run_dir 5_2_route.odb] [file join $run_dir 5_3_eco.odb]
+  puts "Nothing repaired, 5_2_route.odb taken as 5_3_eco.odb"
+}
+
 # Check the repaired design in shift
 # Functional timing of the repaired layout is reported by the final stage.
 read_routed_parasitics 5_3_eco_after
@@ -121,10 +168,3 @@ lappend summary "Cells added: $added, new or resized: $touched" "Nets rerouted: 
 write_stage_report 5_3_eco.rpt $summary
 tee -append -quiet -file [file join $report_dir 5_3_eco.rpt] {report_checks -path_delay min -scenes ff -group_path_count 20 -format end}
 file delete [file join $run_dir 5_3_eco_before.spef] [file join $run_dir 5_3_eco_after.spef]
-check_macros
-check_supplies
-if {$violations > 0 || $antenna_nets > 0} {
-  save_stage 5_3_eco_violations
-  fail "the repair leaves $violations route violations and $antenna_nets antenna nets"
-}
-save_stage 5_3_eco
