@@ -96,11 +96,8 @@ proc repair_function_hold {margin} {
 # Its clocks, case analysis and port budgets replace the functional ones. The functional exceptions between
 # the clocks and from the resets are removed, since shift times those paths at its own period. The reset
 # ports' shift budgets can't be removed again, so functional timing is never read back in the same session.
-# scan_en is left free as in function, since OpenSTA passes no clock through a clock gate whose test enable
-# is held high, and would leave every gated register of shift untimed.
 proc repair_shift_hold {margin} {
   read_mode_constraints shift
-  free_scan_enable
   unset_path_exceptions -from [get_clocks pclk] -to [get_clocks clk]
   unset_path_exceptions -from [get_clocks clk] -to [get_clocks pclk]
   unset_path_exceptions -from [get_ports {rst_n prst_n}]

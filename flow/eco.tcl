@@ -71,7 +71,20 @@ repair_design
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $dont_use_cells
 repair_function_hold $hold_margin
-repair_shift_hold $hold_margin
+
+# Repair shift hold with the gated registers timed
+# repair_shift_hold holds scan_en high, and OpenSTA then passes no clock through a clock gate, which left
+# the gated registers untimed in shift (the 43 paths into u_regs.access_* missed by up to 77.0 ps at FF in
+# sign-off). Here scan_en is left free, as in the functional repair.
+read_mode_constraints shift
+unset_path_exceptions -from [get_clocks pclk] -to [get_clocks clk]
+unset_path_exceptions -from [get_clocks clk] -to [get_clocks pclk]
+unset_path_exceptions -from [get_ports {rst_n prst_n}]
+free_scan_enable
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+repair_timing -hold -hold_margin $hold_margin
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use $dont_use_cells
 
 # Place the new and resized cells
 # Unchanged cells are locked while the others are legalized, so that no routed net moves under them.
