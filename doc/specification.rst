@@ -791,8 +791,12 @@ Outline
 The outline is sized from the standard-cell area, with each flop counted as the scan
 flop that replaces it, and 10 x 16.72 x 42.0 = 7,022 um2 of macros, at a starting
 utilization of 53% with cells and macros counted over the core, and 1.5:1 wide in X.
-The flow sizes the core from its own netlist in each run and adds a 2.16 um margin to
-the die. The outline is fixed at RTL freeze.
+Until RTL freeze the flow sized the core from its own netlist in each run. The RTL is
+frozen at commit 53880a4, whose netlist gives a core of 208.224 x 138.780 um at 53.02%.
+The flow now holds the core at that size (``core_size`` in ``flow/settings.tcl``) and
+adds a 2.16 um margin, so the die is 212.544 x 143.100 um, or 30,415 um2. A later
+netlist must fit this outline. A later RTL change needs a reason from a report, a
+review or a failing test, named in its commit.
 
 The plan assumed about 7,000 um2 of cells, which gave a core of about 199 x 133 um.
 The synthesized netlists need more.
@@ -817,6 +821,10 @@ The synthesized netlists need more.
      - 8,385.3 um2
      - 209.034 x 139.320 um
      - 213.354 x 143.640 um
+   * - main (frozen)
+     - 8,280.1 um2
+     - 208.224 x 138.780 um
+     - 212.544 x 143.100 um
 
 After detailed placement and cloning, r2 stands at 52.83% utilization
 (``scripts/check_floorplan.tcl``).
@@ -896,7 +904,9 @@ rather than on a tree of their own. The farthest sinks, in the outer channels of
 corner banks, lie about 216 um of route from the clock pin (plan outline). The tree
 is built from SLVT buffers and clock gates, counted in the SLVT share, and aims at an
 insertion delay of 300 ps against the specification's limit of 350 ps (section
-Insertion delay). No flow run has built the clock tree yet.
+Insertion delay). In the final layout of flow run main (commit 4b495e4) the tree
+reaches the 10,664 core clock pins between 238.2 and 308.9 ps at SS on extracted
+parasitics, a skew of 70.7 ps (``scripts/clock_report.tcl``).
 
 Power grid
 ----------
@@ -952,9 +962,70 @@ chains, so the lane now spreads its adders over the stages that only delayed the
 result. Flow run main then gave every lane stage at least 228.6 ps of setup slack at SS
 (s4 of lane 0), with the same ideal clocks.
 
-*Routed:* the per-stage slack table of one lane, taken from the final routed
-database, will be added with the later flow runs listed in the Flow runs table in
-``runs/``.
+On the final layout of flow run main (commit 4b495e4), with extracted parasitics,
+every stage of lane 0 keeps at least 223.7 ps of setup slack at SS (``make
+lane-slack``, ``scripts/lane_slack.tcl``). The table gives the worst slack of the
+paths that end at each stage's registers.
+
+.. list-table:: Lane 0 stage slack, final layout of flow run main (ps)
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - Stage
+     - Setup at SS
+     - Setup at FF
+     - Hold at SS
+     - Hold at FF
+   * - s1
+     - 242.4
+     - 529.9
+     - 81.8
+     - 35.6
+   * - s2
+     - 250.7
+     - 548.0
+     - 45.8
+     - 16.0
+   * - s3
+     - 269.0
+     - 559.6
+     - 60.6
+     - 25.1
+   * - s4
+     - 223.7
+     - 540.5
+     - 36.5
+     - 11.6
+   * - s5
+     - 385.8
+     - 632.8
+     - 36.0
+     - 7.9
+   * - s6
+     - 250.9
+     - 548.2
+     - 35.7
+     - 8.2
+   * - s7
+     - 240.8
+     - 540.5
+     - 59.4
+     - 22.8
+   * - s8
+     - 332.0
+     - 598.7
+     - 69.7
+     - 28.9
+   * - s9
+     - 402.9
+     - 627.3
+     - 39.5
+     - 9.8
+   * - s10
+     - 414.6
+     - 631.5
+     - 37.6
+     - 9.8
 
 Ports
 -----
@@ -990,8 +1061,9 @@ inside of the block has the period less the outside delay.
 Flow runs r1 and r2 missed this budget on row_valid by 157.5 ps and 185.3 ps (placed
 WNS at SS), on the path into the 25-bit accepted-row counter. The counters now take
 the registered push, and the last row is decoded from a registered down-counter, so
-row_valid reaches row_ready through a few gates only. No flow run has timed this
-change yet.
+row_valid reaches row_ready through a few gates only. On the final layout of flow run
+main (commit 4b495e4) that path, into the register of row_ready, is still the worst
+clk setup path, with 69.6 ps of slack at SS on extracted parasitics.
 
 SRAM paths
 ----------
@@ -1022,7 +1094,9 @@ SLVT ``BUFx12f`` at SS takes 20 to 36 ps into 6 to 46 fF, so ten stages of about
 level.
 
 The clock-tree stage of flow run main measured 326.7 ps at SS and 60 ps of skew on
-placement parasitics. The figure on the routed database is not measured yet.
+placement parasitics. On the final layout of flow run main (commit 4b495e4), with
+extracted parasitics, the latest core clock pin is reached at 308.9 ps at SS and the
+earliest at 238.2 ps (an SRAM clock pin).
 
 IR drop
 -------
@@ -1035,8 +1109,11 @@ about 20 mW. Of that, the clock network switches about 12 pF every cycle, which 
 the rest. About 40 mW in total is 63 mA on each rail, so the grid needs an effective
 resistance below 18.9 mV / 63 mA = 0.30 ohm from the M9 pins to the worst cell.
 
-*Routed:* the sign-off power and drop checks, with the activity of the workload run
-(``+test=workload``), will give the power and the worst drop on each rail.
+On the final layout of flow run main (commit 4b495e4), sign-off's power check, with
+the activity of the workload run (``+test=workload``), gives 66.1 mW at the signed-off
+period, 39.4 mW of it in the macros, and its static drop check gives 0.45% with the
+supplies ideal at the M9 pins. The flow's own grid analysis at SS (final stage, 206 mW
+from Liberty's default activity) reads 2.43% on VDD and 2.07% on VSS.
 
 Vt mix
 ------
@@ -1046,7 +1123,8 @@ specification limits to 28% of cells. In flow run r2 SLVT cells were 10.4% of th
 synthesized netlist and 4.2% of the 54,128 placed cells. The clock tree will add
 about 800 SLVT cells (the leaf buffers, the levels above and the repeaters).
 
-*Routed:* the project's Vt script on the final netlist will give the SLVT share.
+On the final layout of flow run main (commit 4b495e4) SLVT cells are 2,278 of
+56,571, or 4.0% (``scripts/check_floorplan.tcl``).
 
 Sizing and lane count
 ---------------------

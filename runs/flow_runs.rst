@@ -7,13 +7,22 @@ setup at SS and hold at FF, until a run reaches the clock tree. Overflow is
 from a global-route probe of the placed database. Area is the standard-cell
 area after placement, macros aside.
 
-======  ===============  =========  ===========  =========  ========  ====  ==========  ==========
-Run     Stage reached    WNS (ps)   TNS (ps)     Hold (ps)  Overflow  DRC   Area (um2)  Record
-======  ===============  =========  ===========  =========  ========  ====  ==========  ==========
-r1      register clone   -157.5     -984.4       -16.5      0         -     9,958.6     flow_r1
-r2      register clone   -185.3     -1242.8      -16.7      0         -     8,361.9     flow_r2
-r3      register clone   -185.3     -1242.8      -16.7      -         -     8,361.9     flow_r2
-main    register clone   120.1      0.0          -16.9      -         -     8,299.9     flow_main
-main    global route     68.7       0.0          2.4        0         -     -           flow_main_backend
-main    detailed route   -          -            -          0         0     -           flow_main_route
-======  ===============  =========  ===========  =========  ========  ====  ==========  ==========
+======  ==============  ========  ========  =========  ========  ======  ==========  =================
+Run     Stage reached   WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC     Area (um2)  Record
+======  ==============  ========  ========  =========  ========  ======  ==========  =================
+r1      register clone  -157.5    -984.4    -16.5      0         -       9,958.6     flow_r1
+r2      register clone  -185.3    -1242.8   -16.7      0         -       8,361.9     flow_r2
+r3      register clone  -185.3    -1242.8   -16.7      -         -       8,361.9     flow_r2
+main    register clone  120.1     0.0       -16.9      -         -       8,299.9     flow_main
+main    global route    68.7      0.0       2.4        0         -       -           flow_main_backend
+main    detailed route  -         -         -          0         0       -           flow_main_route
+main    final           96.1      0.0       -6.9       -         0       8,911.3     signoff_first
+main    final           62.0      0.0       2.5        0         16,322  8,960.7     signoff_main
+======  ==============  ========  ========  =========  ========  ======  ==========  =================
+
+From the final stage on, the figures are sign-off's, on extracted parasitics with
+propagated clocks: functional setup at SS and hold at FF, and DRC is the count of
+sign-off's deck in the windows it checked (the router's count before). The first
+final row is run main's first routed layout (flow of commit 04c6f3b), judged on a
+copy. The second is the clean rebuild at commit d3913e9 with the routed repair of
+commit 4b495e4; its hold in shift mode missed by 77.0 ps (runs/signoff_main.rst).

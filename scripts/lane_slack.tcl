@@ -29,7 +29,8 @@ proc worst_slack {pins corner side} {
 }
 
 # Tabulate the stages
-set lines [list "Lane stage slack, $lane, $stage, extracted parasitics (ps)" \
+set lines [list "Written by scripts/lane_slack.tcl (make lane-slack)" \
+  "Lane stage slack, $lane, $stage, extracted parasitics (ps)" \
   [format "%-6s %10s %10s %10s %10s %6s  %s" stage "SS setup" "FF setup" "SS hold" "FF hold" pins "worst SS setup endpoint"]]
 for {set k 1} {$k <= 10} {incr k} {
   set pins [get_pins -quiet "$lane.s${k}_*/D"]

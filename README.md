@@ -9,33 +9,40 @@ block at 943 ps (1.06 GHz) with four pipelined multiply-add lanes, one row every
 cycles, and ten 256x64 SRAM macros. Rows enter on the west, results leave on the east,
 and the registers sit behind an APB slave on its own clock.
 
-<img src="runs/main_placement.png" width="420" alt="Placed layout of flow run main">
+<img src="runs/main_final.png" width="420" alt="Final layout of flow run main">
 
-*Placed layout of flow run main: row banks A (south) and B (north) in the west
-half, coefficient stores in the east corners, lanes in the centre.*
+*Final layout of flow run main: row banks A (south) and B (north) in the west half,
+coefficient stores in the east corners, lanes in the centre, M2 to M7 signal routing.*
 
 ## Status
 
-The block is **not signed off**. The RTL, the testbench and the flow through detailed
-routing are complete at full size, and the routed database of flow run main has no
-router or antenna violation. Fill, GDS, extraction and the whole sign-off run are the
-next work and are listed below with every other open item.
+The block is **not signed off**. The RTL is frozen at commit 53880a4, and the outline
+is fixed with it: core 208.224 x 138.780 um, die 212.544 x 143.100 um (30,415 um2).
+A later RTL change needs a reason from a report, a review or a failing test, named in
+its commit.
+`make signoff` ran from a clean checkout to GDS and gave `SIGNOFF FAIL` with 22 checks
+passed (runs/signoff_main.rst). Its misses are in signoff/pending: shift-mode hold on
+the pclk-to-clk paths, the scan_out port buffers, and routing, DRC and LVS, which all
+come from the router's patches that the routed repair lost. The fixes are in the
+routed repair stage and have not yet been through a whole run.
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 943 ps, setup at SS with 5% OCV and 30 ps uncertainty | WNS +68.7 ps, TNS 0 after the tree and global route (+120.1 ps placed, ideal clocks) | flow run main |
-| hold at FF, 10 ps uncertainty | WNS +2.4 ps after the tree and global-route repair, TNS 0 (global-route parasitics) | flow run main, global route |
+| core clock 943 ps, setup at SS with 5% OCV and 30 ps uncertainty | WNS +62.0 ps, TNS 0, func mode, extracted parasitics | make signoff, flow run main |
+| hold at every corner in both modes, 10 ps uncertainty | func: +2.5 ps FF, +13.4 ps SS; shift: -77.0 ps FF, -75.4 ps SS on 43 pclk-to-clk paths (open) | make signoff, flow run main |
 | sustained row rate: ceil(10/LANES) = 3 cycles at four lanes | 3.000 cycles a row over 7,678 rows in steady state | bench +test=workload |
 | lane latency at most 10, equal in every lane | 10 in every lane (min 10, max 10) | bench +test=workload |
 | schedule at every size n = 8 to 24 | 3.000 cycles a row at every n | schedule model (runs/schedule_model.rst), tree test n = 24 |
-| about 50,000 standard cells | 51,452 at synthesis, 50,195 placed (first synthesis: 67,993) | flow runs main, r1 |
-| starting utilization 53%, 1.5:1 wide in X | 53.02%, core 208.224 x 138.780 um | flow run main |
-| SLVT at most 28% of cells | 2.9% after placement | flow run main |
-| eight scan chains, full scan | 8 chains of 1,343 flops, 10,744 of 10,744 flops on a chain | flow run main |
-| signal routing on M1 to M7, supply pins on M9 | routed on M2 to M7, 0 router and 0 antenna violations, supply pins on M9 | flow run main, detailed route |
-| clock insertion delay at most 350 ps | 326.7 ps at SS to every register and SRAM clock pin, skew 60 ps (placement parasitics) | flow run main, clock tree |
-| static IR drop at most 3% per rail | not measured yet | |
-| sign-off (`signoff run`) | SIGNOFF PARTIAL: lock, design, bench, coverage (lines 99.8%, branches 99.5%) and mutants pass; the rest not run | CI |
+| about 50,000 standard cells | 51,452 at synthesis, 56,571 placed and routed with the tree, repair and hold buffers (first synthesis: 67,993) | flow runs main, r1 |
+| starting utilization 53%, 1.5:1 wide in X | 53.02% at the frozen netlist, core 208.224 x 138.780 um; 55.3% in the final layout | flow run main |
+| SLVT at most 28% of cells | 4.0% (2,278 of 56,571) | scripts/check_floorplan.tcl, final layout |
+| eight scan chains, full scan | 8 chains of 1,343 flops, 10,744 of 10,744 flops; shift simulation passes every chain | scripts/scan_shift.sh, final layout |
+| no control output unknown after reset | 0 unknown outputs on the RTL, the synthesized and the final netlist | scripts/four_state.sh |
+| signal routing on M1 to M7, supply pins on M9 | no net above M7, supply pins on M9; sign-off routing and DRC fail (router patches lost, open) | make signoff, flow run main |
+| clock insertion delay at most 350 ps | 308.9 ps at SS to every register and SRAM clock pin, skew 70.7 ps | scripts/clock_report.tcl, final layout |
+| static IR drop at most 3% per rail | 0.45% (sign-off, 2.0 mW a macro); 2.43% VDD and 2.07% VSS in the flow's own analysis | make signoff, flow run main |
+| lane stage slack | every stage of lane 0 at least +223.7 ps setup at SS, +7.9 ps hold at FF | scripts/lane_slack.tcl, final layout |
+| sign-off (`signoff run`) | SIGNOFF FAIL: 22 passed, slack, electrical, routing, drc and lvs failed; coverage 99.8% lines, 99.5% branches; mutants pass | make signoff, flow run main |
 
 ## Tools
 
@@ -56,6 +63,13 @@ n = 24), the flow through global placement with its floorplan and scan checks, a
 `signoff run --early` on the placed database. `make help` lists the other targets.
 `build/` holds every output; it may be a link to a cache folder.
 
+`make signoff` builds the block from synthesis to GDS (about three hours on twelve
+threads, half of it in the two detailed routes), writes the hand-off views and runs
+the project's scripts and the whole `signoff run`. It runs every script even when one
+fails and fails at the end. `make handoff` alone writes the GDS, LEF, Liberty at SS and
+FF (each corner in a session of its own), netlist, SPEF, SDC and the lane slack table
+to `build/flow/main/handoff/`.
+
 ## Layout of the repository
 
 | folder | contents |
@@ -66,17 +80,22 @@ n = 24), the flow through global placement with its floorplan and scan checks, a
 | model/ | the bit-exact reference model, the cycle-level schedule model and the case generator |
 | constraints/ | SDC for the func and shift modes |
 | flow/ | synthesis settings and the OpenROAD stages |
-| scripts/ | the project's own checks (floorplan and scan targets, reset structure) |
+| scripts/ | the project's own checks (floorplan, scan and Vt targets, reset structure, clock insertion delay, scan shift, four-state reset, lane slack) and the view writer |
 | signoff/ | the sign-off configuration, the locked limits and the open items |
 | doc/ | specification, interface, integration guide and design review |
 | runs/ | the run table and a record of each run that decided something |
 
 ## Open items
 
-- Fill, GDS, extraction, routed timing, IR drop, the hand-off views (LEF, Liberty at SS
-  and FF, netlist, SPEF, SDC) and a whole sign-off run have not been run; `make signoff`
-  chains the flow from the routed database to GDS and the sign-off run, and its first
-  complete run is the next work.
+- Sign-off misses of `make signoff` on flow run main, each in signoff/pending with its
+  figure: shift-mode hold on the 43 pclk-to-clk paths into the register block (-77.0 ps
+  at FF), no port buffer on the eight scan_out pins, and routing, DRC and LVS misses
+  from the router's patches, which the routed repair dropped by saving its database
+  after extraction. The routed repair stage carries the fixes (commits 239c2b3 and
+  9278793); they have not been through a whole run yet.
+- The global-route shift hold repair holds scan_en high, so OpenSTA leaves the gated
+  registers untimed there. Only the routed repair times them. Changing the shared
+  procedure would rebuild the tree and both routes, and is left for the next full run.
 - Lane count: by cell count alone three lanes would come nearer 50,000 cells, but the
   schedule model shows that three lanes cannot sustain their own rate of four cycles a
   row with the planned lane offsets (4.31 to 4.50), and five cannot sustain two (2.13 to
@@ -84,9 +103,7 @@ n = 24), the flow through global placement with its floorplan and scan checks, a
   on sizing gives the figures.
 - The locked planned size (`cells = 100000`) is twice the specification's 50,000
   standard cells; it is listed in signoff/pending.
-- scan_out is not reset: on the stitched netlist five chains end on flops without a
-  reset, so a four-state simulation shows scan_out unknown after reset until those flops
-  load (found by the scan and four-state scripts; the four-state script runs on the
-  synthesized netlist, where scan_out is tied low).
 - Mutants reachable only at n = 24 survive the bench, which cannot run 2^24 rows; the
   tree test covers that logic (runs/mutants.rst).
+- The SDC sets no max transition on clock paths, so no clock-slew script is needed;
+  sign-off's clocks check measured a worst clock slew of 50.0 ps.
