@@ -9,18 +9,18 @@ eight scan chains, and it takes its supplies from M9. What the ports do is given
 the Bosham-PPU interface guide, and how the block is built in the Bosham-PPU
 specification.
 
-The block is not signed off. Most figures below come from flow run r2, which reached
-placement and register cloning. Each figure names its run, and the run records are in
-``runs/``.
+The block is not signed off. The figures below come from ``make signoff`` on flow run
+main, a clean rebuild to GDS (commit 4b495e4, RTL frozen at 53880a4), unless another
+run is named. The run records are in ``runs/``.
 
 
 Outline and pins
 ================
 
-The outline is fixed at RTL freeze. Until then each flow run sizes the core from its
-own netlist at 53% utilization and 1.5:1, with a 2.16 um margin to the die.
+The outline is fixed at RTL freeze. It was sized from the frozen netlist at 53%
+utilization (53.02%) and 1.5:1, with a 2.16 um margin to the die.
 
-.. list-table:: Outline in flow run r2
+.. list-table:: Fixed outline
    :header-rows: 1
    :widths: 30 35 35
 
@@ -28,14 +28,13 @@ own netlist at 53% utilization and 1.5:1, with a 2.16 um margin to the die.
      - X (um)
      - Y (um)
    * - Die
-     - 213.354
-     - 143.640
+     - 212.544
+     - 143.100
    * - Core
-     - 209.034
-     - 139.320
+     - 208.224
+     - 138.780
 
-*Final outline:* the outline at RTL freeze will be given in the Flow runs table in
-``runs/``, together with the placed and routed figures of later runs.
+The die area is 30,415 um2.
 
 .. list-table::
    :header-rows: 1
@@ -99,9 +98,9 @@ result streams (425 ps and 470 ps outside the block) assume that the clock arriv
 the same time on both sides of each port. The SDC takes the port delays from the
 mean clock arrival inside the block.
 
-*Insertion delay:* flow run main built the tree with 326.7 ps of insertion delay at SS
-to every register and SRAM clock pin and 60 ps of skew, read on placement parasitics.
-The figure on the routed database is not measured yet.
+In the final layout the latest register or SRAM clock pin is reached at 308.9 ps at SS
+and the earliest at 238.2 ps, on extracted parasitics (``scripts/clock_report.tcl``).
+Sign-off reads a mean arrival of 261 ps at SS.
 
 The two clocks meet only in a request/acknowledge crossing through two-flop
 synchronizers, so no timing between them is needed at chip level.
@@ -155,15 +154,14 @@ ends on a clk flop. Each chain leaves through an AND gate with ``test_mode``, so
 To shift, drive ``scan_en`` and ``test_mode`` high and run both clocks in phase at
 100 MHz. ``scan_en`` is the test enable of every clock gate and holds the SRAM chip
 enables low. ``test_mode`` has no load in the RTL. In the stitched netlist it drives only the
-scan_out gates, and sign-off holds it by case analysis.
-Function mode needs both low. The scan ports have 30% of the period outside the
+scan_out gates, and sign-off holds it by case analysis. Function mode needs both
+low. The scan ports have 30% of the period outside the
 block in both modes.
 
 In flow run main the 10,744 flops form eight chains of 1,343 flops each, checked by
 ``scripts/check_floorplan.tcl``. Every chain inverts (each link leaves through QN), and
 chain 3 carries the only lockup latch, after its 90 pclk flops. ``scripts/scan_shift.sh``
-shifted 160 bits through every chain of run main's placed, clock-tree and
-global-route databases without a mismatch.
+shifted 160 bits through every chain of the final layout without a mismatch.
 
 Five chains end on flops without a reset. Without the test_mode gates their scan_out
 would be unknown after reset in a four-state simulation of the stitched netlist.
@@ -176,54 +174,44 @@ The block's supply pins are its M9 straps for VDD and VSS, 1.6 um wide at a 10.8
 pitch across the core. Connect your grid to them. M8 and M9 carry power only.
 The static IR drop limit is 3% of 0.63 V per rail at SS, and it is the block's share
 only, so the drop of your grid up to the M9 pins comes on top. Each macro is assumed
-to draw 2.0 mW. No flow run has measured power or drop yet.
+to draw 2.0 mW. Sign-off measured 66.1 mW on the workload run and a static drop of
+0.45% with ideal supplies at the M9 pins.
 
 
 Hand-off views
 ==============
 
-The flow writes its views under ``build/flow/RUN/``, where ``RUN`` is ``FLOW_RUN``
-(``main`` by default). The constraints are kept in the repository.
+``make handoff`` writes the views to ``build/flow/main/handoff/``. Each corner's
+Liberty model is written in a session that has only that corner loaded, and from the
+functional constraints without ``set_driving_cell``, so your own drivers are not
+counted twice.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 34 40
+   :widths: 30 70
 
    * - View
-     - Where and how
-     - Status
-   * - Synthesized netlist
-     - ``1_synth.v``, ``make flow-synth``
-     - Built (runs r1 to r3). No scan chains and no repair, so it is not the final
-       netlist.
-   * - Placed database
-     - ``3_3_clone.odb``, ``make flow-clone``
-     - Built (runs r1 to r3), with scan chains stitched
-   * - SDC
-     - ``constraints/func.sdc`` and ``constraints/shift.sdc``
-     - In the repository. Both source the installed sign-off package's
-       ``sdc.tcl`` for the mean clock arrival.
+     - File
    * - GDS
-     - ``6_final.gds``, the name that the sign-off configuration expects
-     - Not built. No make target builds it yet.
+     - ``bosham_ppu.gds``, streamed with the platform's layer map. The SRAMs are empty
+       cells that your GDS fills.
    * - LEF
-     - None yet
-     - Not built
+     - ``bosham_ppu.lef``, an abstract with the occupied layers bloated
    * - Liberty at SS and FF
-     - None yet
-     - Not built
+     - ``bosham_ppu_ss.lib`` and ``bosham_ppu_ff.lib``
    * - Final netlist
-     - None yet
-     - Not built
+     - ``bosham_ppu.v``, without fill and tap cells
    * - SPEF
-     - None yet
-     - Not built
+     - ``bosham_ppu.spef``, extracted from the final layout
+   * - SDC
+     - ``bosham_ppu_func.sdc`` and ``bosham_ppu_shift.sdc``. Both source the installed
+       sign-off package's ``sdc.tcl`` for the mean clock arrival.
    * - Lane slack table
-     - ``make flow-timing`` prints it for the placed database
-     - Placed only. The hand-off table comes from the final routed database.
+     - ``bosham_ppu_lane_slack.txt``, lane 0's worst setup and hold slack at each
+       stage, SS and FF
 
-``make signoff`` is named in the Makefile's help but has no recipe yet, so it does
-nothing.
+The views of flow run main come from a layout that is not signed off. Use them for
+floorplanning and early timing only.
 
 
 Open items
@@ -231,33 +219,16 @@ Open items
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 44
+   :widths: 40 60
 
    * - Item
-     - Run
      - State
-   * - Setup at SS, row_valid into the accepted-row counter, -185.3 ps
-     - r2
-     - Fixed in the RTL (count from the registered push), not yet timed by a flow
-       run
-   * - Setup at SS, lane 0 stage 4 adder, -15.0 ps
-     - r2
-     - RTL change needed, as the r2 record describes
-   * - Hold at FF at the macro inputs and scan links, -16.7 ps
-     - r2
-     - Left to hold repair after the clock tree
-   * - Outline 208.2 x 138.8 um against 199 x 133 um in the plan
-     - main
-     - Fixed at RTL freeze
-   * - Detailed routing, GDS and the hand-off views
-     - main (clock tree and global route only)
-     - Detailed routing and GDS are in the Makefile (make signoff); the views are not built yet
-   * - IR drop, power, final Vt share, scan shift on the final database
-     - None
-     - Not measured
-   * - Via spacing from M6 to M9
-     - r1
-     - Checked in the written DEF only, not by the kit's DRC deck
+   * - Hold in shift on the 43 pclk-to-clk paths into the register block, -77.0 ps at FF
+     - Fix in the routed repair, not yet through a whole run
+   * - No port buffer on the eight scan_out pins
+     - Fix in the routed repair, not yet through a whole run
+   * - Sign-off routing, DRC and LVS misses from the router's patches lost in the routed
+       repair
+     - Fix in the routed repair, not yet through a whole run
    * - Macro timing
-     - All
      - Estimates, because the macro's Liberty view is typical-only (derated by 10%)
