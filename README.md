@@ -70,6 +70,22 @@ fails and fails at the end. `make handoff` alone writes the GDS, LEF, Liberty at
 FF (each corner in a session of its own), netlist, SPEF, SDC and the lane slack table
 to `build/flow/main/handoff/`.
 
+## Flow
+
+Each stage is an OpenROAD script in flow/ that saves its database, and a stage is
+redone when the content of its inputs changes.
+
+| stage | script | does |
+|---|---|---|
+| 1_synth | flow/config.mk | ORFS synthesis at the SS corner, LVT and SLVT |
+| 2_1 to 2_3 | floorplan.tcl, scan.tcl, pdn.tcl | fixed outline, macros and pins by query, scan flop swap, M1 to M9 grid |
+| 3_1 to 3_3 | global_place.tcl, detail_place.tcl, clone.tcl | placement, chain stitching by place, port buffers, repair, register cloning |
+| 4_1_cts | cts.tcl | trunk and SLVT tree, SRAM clocks on the register tree, setup and hold repair |
+| 5_1_grt | global_route.tcl | M2 to M7, repair with a 20% slew margin, hold in both modes |
+| 5_2_route | detail_route.tcl | detailed route to no violation |
+| 5_3_eco | eco.tcl | routed repair on extracted parasitics: scan_out port buffers, slew, hold in both modes, then a full reroute |
+| 6_final | final.tcl | fill, netlist, SPEF, timing and drop report, GDS, picture |
+
 ## Layout of the repository
 
 | folder | contents |
