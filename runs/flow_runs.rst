@@ -18,6 +18,7 @@ main    global route    68.7      0.0       2.4        0         -       -      
 main    detailed route  -         -         -          0         0       -           flow_main_route
 main    final           96.1      0.0       -6.9       -         0       8,911.3     signoff_first
 main    final           62.0      0.0       2.5        0         16,322  8,960.7     signoff_main
+main    routed repair   63.2      0.0       3.6        0         0       8,990.8     signoff_repair
 ======  ==============  ========  ========  =========  ========  ======  ==========  =================
 
 From the final stage on, the figures are sign-off's, on extracted parasitics with
@@ -26,3 +27,4 @@ sign-off's deck in the windows it checked (the router's count before). The first
 final row is run main's first routed layout (flow of commit 04c6f3b), judged on a
 copy. The second is the clean rebuild at commit d3913e9 with the routed repair of
 commit 4b495e4; its hold in shift mode missed by 77.0 ps (runs/signoff_main.rst).
+The third is the same build after the routed repair of commit 9278793.

@@ -16,33 +16,35 @@ coefficient stores in the east corners, lanes in the centre, M2 to M7 signal rou
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen at commit 53880a4, and the outline
-is fixed with it: core 208.224 x 138.780 um, die 212.544 x 143.100 um (30,415 um2).
-A later RTL change needs a reason from a report, a review or a failing test, named in
-its commit.
-`make signoff` ran from a clean checkout to GDS and gave `SIGNOFF FAIL` with 22 checks
-passed (runs/signoff_main.rst). Its misses are in signoff/pending: shift-mode hold on
-the pclk-to-clk paths, the scan_out port buffers, and routing, DRC and LVS, which all
-come from the router's patches that the routed repair lost. The fixes are in the
-routed repair stage and have not yet been through a whole run.
+The RTL is frozen at commit 53880a4, and the outline is fixed with it: core 208.224 x
+138.780 um, die 212.544 x 143.100 um (30,415 um2). A later RTL change needs a reason
+from a report, a review or a failing test, named in its commit.
+
+The first `make signoff` from a clean checkout (runs/signoff_main.rst) reached GDS and
+missed shift-mode hold, the scan_out port buffers, and routing, DRC and LVS. The
+routed repair was fixed, and `make signoff` at commit 9278793 redid the routed repair
+and the final stage on the same build (runs/signoff_repair.rst). It gave **SIGNOFF
+PASS**, with 27 checks passed, and every project script passed. Lock, frozen,
+antenna, rebuilt, levels, faults and record had nothing to judge there. Open items
+below say what that run did not cover.
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 943 ps, setup at SS with 5% OCV and 30 ps uncertainty | WNS +62.0 ps, TNS 0, func mode, extracted parasitics | make signoff, flow run main |
-| hold at every corner in both modes, 10 ps uncertainty | func: +2.5 ps FF, +13.4 ps SS; shift: -77.0 ps FF, -75.4 ps SS on 43 pclk-to-clk paths (open) | make signoff, flow run main |
+| core clock 943 ps, setup at SS with 5% OCV and 30 ps uncertainty | WNS +63.2 ps, TNS 0, func mode, extracted parasitics | sign-off, flow run main after the routed repair |
+| hold at every corner in both modes, 10 ps uncertainty | func +3.6 ps FF, +12.6 ps SS; shift +2.9 ps FF, +12.6 ps SS | sign-off, flow run main after the routed repair |
 | sustained row rate: ceil(10/LANES) = 3 cycles at four lanes | 3.000 cycles a row over 7,678 rows in steady state | bench +test=workload |
 | lane latency at most 10, equal in every lane | 10 in every lane (min 10, max 10) | bench +test=workload |
 | schedule at every size n = 8 to 24 | 3.000 cycles a row at every n | schedule model (runs/schedule_model.rst), tree test n = 24 |
-| about 50,000 standard cells | 51,452 at synthesis, 56,571 placed and routed with the tree, repair and hold buffers (first synthesis: 67,993) | flow runs main, r1 |
-| starting utilization 53%, 1.5:1 wide in X | 53.02% at the frozen netlist, core 208.224 x 138.780 um; 55.3% in the final layout | flow run main |
-| SLVT at most 28% of cells | 4.0% (2,278 of 56,571) | scripts/check_floorplan.tcl, final layout |
+| about 50,000 standard cells | 51,452 at synthesis, 56,983 placed and routed with the tree, repair and hold buffers (first synthesis: 67,993) | flow runs main, r1 |
+| starting utilization 53%, 1.5:1 wide in X | 53.02% at the frozen netlist, core 208.224 x 138.780 um; 55.4% in the final layout | flow run main |
+| SLVT at most 28% of cells | 4.0% (2,278 of 56,983) | scripts/check_floorplan.tcl, final layout |
 | eight scan chains, full scan | 8 chains of 1,343 flops, 10,744 of 10,744 flops; shift simulation passes every chain | scripts/scan_shift.sh, final layout |
 | no control output unknown after reset | 0 unknown outputs on the RTL, the synthesized and the final netlist | scripts/four_state.sh |
-| signal routing on M1 to M7, supply pins on M9 | no net above M7, supply pins on M9; sign-off routing and DRC fail (router patches lost, open) | make signoff, flow run main |
-| clock insertion delay at most 350 ps | 308.9 ps at SS to every register and SRAM clock pin, skew 70.7 ps | scripts/clock_report.tcl, final layout |
-| static IR drop at most 3% per rail | 0.45% (sign-off, 2.0 mW a macro); 2.43% VDD and 2.07% VSS in the flow's own analysis | make signoff, flow run main |
-| lane stage slack | every stage of lane 0 at least +223.7 ps setup at SS, +7.9 ps hold at FF | scripts/lane_slack.tcl, final layout |
-| sign-off (`signoff run`) | SIGNOFF FAIL: 22 passed, slack, electrical, routing, drc and lvs failed; coverage 99.8% lines, 99.5% branches; mutants pass | make signoff, flow run main |
+| signal routing on M1 to M7, supply pins on M9 | no net above M7, supply pins on M9, 0 router and 0 DRC violations | sign-off and check_floorplan.tcl, final layout |
+| clock insertion delay at most 350 ps | 307.8 ps at SS to every register and SRAM clock pin, skew 69.5 ps | scripts/clock_report.tcl, final layout |
+| static IR drop at most 3% per rail | 0.45% (sign-off, 2.0 mW a macro); 2.43% VDD and 2.07% VSS in the flow's own analysis | sign-off, flow run main |
+| lane stage slack | every stage of lane 0 at least +223.3 ps setup at SS, +7.5 ps hold at FF | scripts/lane_slack.tcl, final layout |
+| sign-off (`signoff run`) | SIGNOFF PASS, 27 checks passed; coverage 99.8% lines, 99.5% branches; mutants 93.3% and 75.0% | make signoff at 9278793, flow run main after the routed repair |
 
 ## Tools
 
@@ -103,12 +105,6 @@ redone when the content of its inputs changes.
 
 ## Open items
 
-- Sign-off misses of `make signoff` on flow run main, each in signoff/pending with its
-  figure: shift-mode hold on the 43 pclk-to-clk paths into the register block (-77.0 ps
-  at FF), no port buffer on the eight scan_out pins, and routing, DRC and LVS misses
-  from the router's patches, which the routed repair dropped by saving its database
-  after extraction. The routed repair stage carries the fixes (commits 239c2b3 and
-  9278793); they have not been through a whole run yet.
 - The global-route shift hold repair holds scan_en high, so OpenSTA leaves the gated
   registers untimed there. Only the routed repair times them. Changing the shared
   procedure would rebuild the tree and both routes, and is left for the next full run.
@@ -122,4 +118,10 @@ redone when the content of its inputs changes.
 - Mutants reachable only at n = 24 survive the bench, which cannot run 2^24 rows; the
   tree test covers that logic (runs/mutants.rst).
 - The SDC sets no max transition on clock paths, so no clock-slew script is needed;
-  sign-off's clocks check measured a worst clock slew of 50.0 ps.
+  sign-off's clocks check measured a worst clock slew of 42.1 ps.
+- The build of record was made in steps in one clean clone: the stages to detailed
+  route at commit d3913e9, then `make signoff` at commits 4b495e4 and 9278793, each
+  redoing only the stages whose input content had changed. A single `make signoff`
+  from an empty build at one commit has not been run.
+- Sign-off's DRC deck checked 66 of the die's 330 windows in each run; the others were
+  not drawn.
