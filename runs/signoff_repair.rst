@@ -48,7 +48,9 @@ The same build was also judged from the working checkout, which compares the loc
 Its first run still had the five rows of the earlier misses in signoff/pending.
 Every check that had missed passed, and each of the five failed only with 'nothing
 fails under the pending row: remove the row'. The rows were removed, and the run
-was started again on the same build; it had not ended when this record was written.
+was started again on the same build (commit fd376fe for the pending list): ``SIGNOFF
+PASS``, 28 checks passed with the lock compared, and frozen, antenna, rebuilt,
+levels, faults and record had nothing to judge.
 
 Figures of the run (the same in both), written to ``runs/signoff.csv`` with ``--record``::
 
