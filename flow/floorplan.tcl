@@ -158,7 +158,7 @@ set tie_library [get_name [get_property [lindex [get_lib_cells TIELOx1_ASAP7_75t
 repair_tie_fanout -separation 5 $tie_library/TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 5 $tie_library/TIEHIx1_ASAP7_75t_L/H
 
-# Place the pins
+# Fix the pins to the plan
 source [file join $flow_dir pins.tcl]
 place_block_pins
 

@@ -1,27 +1,19 @@
 # Bosham-PPU global placement
 
 source [file join [file dirname [info script]] common.tcl]
-source [file join $flow_dir pins.tcl]
 source [file join $flow_dir scan_chains.tcl]
 
 read_stage 2_3_pdn
 set_placement_models
 read_mode_constraints func
 
-# Spread the cells before the pins
-global_placement -skip_io -density $place_density -pad_left $cell_padding -pad_right $cell_padding
-
-# Place the pins against the cells
-place_block_pins
-
 # Place the cells
 global_placement -timing_driven -routability_driven -density $place_density \
   -pad_left $cell_padding -pad_right $cell_padding
 
 # Stitch the scan chains
-# The scan pins had no loads when they were placed, so they are placed again beside their chains.
+# The scan pins stay where the floorplan fixed them.
 stitch_scan_chains
-place_block_pins
 
 # Check the placed design
 check_macros

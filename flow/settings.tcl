@@ -31,6 +31,14 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set south_pin_window 40.0
 set north_pin_window 60.0
+set pin_width 0.024
+set pin_depth 0.084
+set clk_pin_depth 0.192
+# Pin pitches are whole tracks: four M4 tracks for the streams, eight M5 tracks at the north and thirty at
+# the south. Every pin group on an edge stands one extra pitch from the next.
+set stream_pin_pitch 0.192
+set north_pin_pitch 0.384
+set south_pin_pitch 1.44
 
 # Power grid
 set rail_pitch 0.54

@@ -205,34 +205,74 @@ judge [expr {$rows_without == 0}] "row taps" "$rows_without of $row_count row se
 # Pin sides
 set die [$block getDieArea]
 set centre [expr {([$die xMin] + [$die xMax]) / 2}]
+set plan [pin_plan]
 set wrong {}
-dict for {edge names} [pins_by_edge] {
-  foreach name $names {
-    set bterm [$block findBTerm $name]
-    lassign [$bterm getFirstPinLocation] placed x y
-    set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-    set layer [$pin_box getTechLayer]
-    set on inside
-    foreach {side touches} [list west [expr {[$pin_box xMin] == [$die xMin]}] east [expr {[$pin_box xMax] == [$die xMax]}] \
-                               south [expr {[$pin_box yMin] == [$die yMin]}] north [expr {[$pin_box yMax] == [$die yMax]}]] {
-      if {$touches} {
-        set on $side
-      }
+foreach entry $plan {
+  lassign $entry name edge
+  set bterm [$block findBTerm $name]
+  lassign [$bterm getFirstPinLocation] placed x y
+  set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set layer [$pin_box getTechLayer]
+  set on inside
+  foreach {side touches} [list west [expr {[$pin_box xMin] == [$die xMin]}] east [expr {[$pin_box xMax] == [$die xMax]}] \
+                             south [expr {[$pin_box yMin] == [$die yMin]}] north [expr {[$pin_box yMax] == [$die yMax]}]] {
+    if {$touches} {
+      set on $side
     }
-    set ok [expr {$on eq $edge && [$layer getRoutingLevel] <= [$top_layer getRoutingLevel]}]
-    if {$edge eq "south"} {
-      set ok [expr {$ok && abs($x - $centre) <= $south_pin_window / 2 * $dbu}]
-    } elseif {$edge eq "north"} {
-      set ok [expr {$ok && abs($x - $centre) <= $north_pin_window / 2 * $dbu}]
-    }
-    if {!$ok} {
-      lappend wrong "$name ($on, [$layer getName])"
-    }
+  }
+  set ok [expr {$on eq $edge && [$layer getRoutingLevel] <= [$top_layer getRoutingLevel]}]
+  if {$edge eq "south"} {
+    set ok [expr {$ok && abs($x - $centre) <= $south_pin_window / 2 * $dbu}]
+  } elseif {$edge eq "north"} {
+    set ok [expr {$ok && abs($x - $centre) <= $north_pin_window / 2 * $dbu}]
+  }
+  if {!$ok} {
+    lappend wrong "$name ($on, [$layer getName])"
   }
 }
 judge [expr {![llength $wrong]}] "pin sides" "[llength $wrong] pins off their edge or window[expr {[llength $wrong] ? ": [join [lrange $wrong 0 5] {, }]" : ""}]"
 lassign [[$block findBTerm clk] getFirstPinLocation] placed x y
 judge [expr {abs($x - $centre) <= 0.1 * $dbu}] "clk pin" [format "%.3f um from the centre line" [microns [expr {abs($x - $centre)}]]]
+
+# Pins against the plan
+# The plan is the one the floorplan placed, rebuilt from this database's outline, macros and tracks. Each pin
+# must be fixed at its planned centre on its planned layer, and each edge must hold the planned order.
+set misplaced {}
+set placed_along [dict create west {} east {} north {} south {}]
+foreach entry $plan {
+  lassign $entry name edge layer x y width height
+  set bpin [lindex [[$block findBTerm $name] getBPins] 0]
+  set pin_box [lindex [$bpin getBoxes] 0]
+  set centre_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
+  set centre_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0}]
+  set faults {}
+  if {[$bpin getPlacementStatus] ni {FIRM LOCKED}} {
+    lappend faults [$bpin getPlacementStatus]
+  }
+  if {[[$pin_box getTechLayer] getName] ne $layer} {
+    lappend faults [[$pin_box getTechLayer] getName]
+  }
+  if {abs($centre_x - $x) > 1 || abs($centre_y - $y) > 1} {
+    lappend faults [format "at %.3f %.3f, planned %.3f %.3f" [microns $centre_x] [microns $centre_y] [microns $x] [microns $y]]
+  }
+  if {[$pin_box getDX] != $width || [$pin_box getDY] != $height} {
+    lappend faults [format "%.3f x %.3f um" [microns [$pin_box getDX]] [microns [$pin_box getDY]]]
+  }
+  if {[llength $faults]} {
+    lappend misplaced "$name ([join $faults {, }])"
+  }
+  dict lappend placed_along $edge [list $name [expr {$edge in {west east} ? $centre_y : $centre_x}]]
+}
+judge [expr {![llength $misplaced]}] "pin plan" \
+  "[llength $misplaced] of [llength $plan] pins not fixed at their planned place[expr {[llength $misplaced] ? ": [join [lrange $misplaced 0 5] {; }]" : ""}]"
+dict for {edge pins} $placed_along {
+  set planned [lmap pin $pins {lindex $pin 0}]
+  set found [lmap pin [lsort -real -index 1 $pins] {lindex $pin 0}]
+  set first_wrong [lsearch -exact [lmap a $planned b $found {expr {$a eq $b}}] 0]
+  judge [expr {$first_wrong < 0}] "pin order $edge" [expr {$first_wrong < 0 ? \
+    "[llength $planned] pins from [lindex $planned 0] to [lindex $planned end]" : \
+    "[lindex $found $first_wrong] stands where [lindex $planned $first_wrong] is planned"}]
+}
 
 # Routing layers
 set high {}
