@@ -18,7 +18,11 @@ set clock_sink_cluster {-sink_clustering_size 30 -sink_clustering_max_diameter 4
 set clock_gate_cluster {-macro_clustering_size 16 -macro_clustering_max_diameter 60}
 
 # Repair margins
-set hold_margin 5
+# Sign-off must read at least 6 ps of hold in both modes at every corner, because a chip's flat timing reads
+# hold inside a block 4 to 6 ps worse than the block alone. Repair aims 4 ps above that for the change from
+# global to routed wires, and the routed repair accepts 8 ps on its own extraction.
+set hold_margin 10
+set hold_accept 8
 set setup_margin 0
 
 # Global-route slew margin
@@ -91,16 +95,24 @@ proc repair_function_hold {margin} {
   set_dont_use $::dont_use_cells
 }
 
-# Repair shift hold with LVT buffers
+# Read shift timing over the functional constraints
 # A session holds one set of constraints, so the shift SDC is read over the functional one and stays loaded.
 # Its clocks, case analysis and port budgets replace the functional ones. The functional exceptions between
 # the clocks and from the resets are removed, since shift times those paths at its own period. The reset
 # ports' shift budgets can't be removed again, so functional timing is never read back in the same session.
-proc repair_shift_hold {margin} {
+# scan_en is left free: held high, OpenSTA passes no clock through a clock gate and the gated registers
+# would go untimed.
+proc read_shift_timing {} {
   read_mode_constraints shift
   unset_path_exceptions -from [get_clocks pclk] -to [get_clocks clk]
   unset_path_exceptions -from [get_clocks clk] -to [get_clocks pclk]
   unset_path_exceptions -from [get_ports {rst_n prst_n}]
+  free_scan_enable
+}
+
+# Repair shift hold with LVT buffers
+proc repair_shift_hold {margin} {
+  read_shift_timing
   set_dont_use [get_lib_cells *_ASAP7_75t_SL]
   repair_timing -hold -hold_margin $margin
   unset_dont_use [get_lib_cells *_ASAP7_75t_SL]

@@ -37,6 +37,13 @@ reason = "the flow swaps flops for scan flops and stitches eight chains after gl
 [power]
 workload = "test=workload"
 
+# Hold margin for the chip
+# The block is placed sixteen times, and a chip's flat timing reads hold inside a block 4 to 6 ps worse than
+# the block alone, so every corner in both modes keeps 6 ps on top of the clock uncertainty.
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006
+
 # Structure
 [[allow]]
 what = "latch"

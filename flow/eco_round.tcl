@@ -1,0 +1,260 @@
+# Bosham-PPU routed repair round
+
+source [file join [file dirname [info script]] backend.tcl]
+
+set round $::env(ECO_ROUND)
+set last $::env(ECO_LAST)
+set started [clock seconds]
+read_stage $::env(ECO_INPUT)
+set_placement_models
+read_built_constraints
+foreach corner {ss ff} {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+set block [ord::get_db_block]
+
+# Read the worst slack of both corners
+proc worst_slack {side} {
+  set worst 1e9
+  foreach corner {ss ff} {
+    set worst [expr {min($worst, [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]])}]
+  }
+  return $worst
+}
+
+# Finish the round
+proc finish {status lines} {
+  lappend lines [format "Round time: %d s" [expr {[clock seconds] - $::started}]] "Result: $status"
+  write_stage_report 5_3_eco_r$::round.rpt $lines
+  set file [open $::env(ECO_STATUS) w]
+  puts $file $status
+  close $file
+  exit 0
+}
+
+# Judge the extracted route in function
+set summary [report_stage_timing routed_function]
+set function_setup [worst_slack max]
+set function_hold [worst_slack min]
+set drv_count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+lappend summary "Slew and capacitance violations: $drv_count"
+
+# Find scan outputs without a port buffer
+# Each scan_out gate is constant under the functional case analysis, so buffer_ports passed its port by and
+# the gate drives the pin directly. Every port must meet a buffer before any logic.
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+  if {![string match "$scan_out_port\\\[*" [$bterm getName]]} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend unbuffered $bterm
+    }
+  }
+}
+
+# Only judge in the last round
+if {$last} {
+  read_shift_timing
+  lappend summary {*}[report_stage_timing routed_shift]
+  set shift_hold [worst_slack min]
+  set met [expr {$function_setup >= $setup_margin && $drv_count == 0 && [llength $unbuffered] == 0}]
+  if {$met && min($function_hold, $shift_hold) >= $hold_accept} {
+    finish clean $summary
+  } elseif {$met && min($function_hold, $shift_hold) >= 0} {
+    finish accepted $summary
+  }
+  finish misses $summary
+}
+
+# Note the routed cells and their masters
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+proc unchanged {inst} {
+  set name [$inst getName]
+  return [expr {[dict exists $::before $name] && [dict get $::before $name] eq [[$inst getMaster] getName]}]
+}
+proc count_added {} {
+  return [expr {[llength [[ord::get_db_block] getInsts]] - [dict size $::before]}]
+}
+
+# Buffer the scan outputs
+global_route -start_incremental
+foreach bterm $unbuffered {
+  set net [$bterm getNet]
+  set name port_buffer_[regsub -all {\W} [$bterm getName] _]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer_master] $name]
+  set port_net [odb::dbNet_create $block ${name}_out]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  puts "Buffered [$bterm getName]"
+}
+set added_ports [count_added]
+
+# Repair slew and setup
+if {$drv_count > 0} {
+  set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  repair_design
+  unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  set_dont_use $dont_use_cells
+}
+if {$function_setup < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin
+}
+set added_design [expr {[count_added] - $added_ports}]
+
+# Repair functional hold
+if {$function_hold < $hold_accept} {
+  repair_function_hold $hold_margin
+}
+set added_function [expr {[count_added] - $added_ports - $added_design}]
+
+# Repair shift hold with the gated registers timed
+read_shift_timing
+lappend summary {*}[report_stage_timing routed_shift]
+set shift_hold [worst_slack min]
+if {$shift_hold < $hold_accept} {
+  set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  repair_timing -hold -hold_margin $hold_margin
+  unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  set_dont_use $dont_use_cells
+}
+set added [count_added]
+lappend summary "Cells added: $added_ports port buffers, $added_design for slew and setup, $added_function for function hold, [expr {$added - $added_ports - $added_design - $added_function}] for shift hold"
+
+# Find the new and resized cells
+set touched {}
+foreach inst [$block getInsts] {
+  if {![unchanged $inst]} {
+    lappend touched $inst
+  }
+}
+if {[llength $touched] == 0} {
+  global_route -end_incremental
+  set met [expr {$function_setup >= $setup_margin && $drv_count == 0}]
+  if {$met && min($function_hold, $shift_hold) >= $hold_accept} {
+    finish clean $summary
+  } elseif {$met && min($function_hold, $shift_hold) >= 0} {
+    finish accepted $summary
+  }
+  finish misses $summary
+}
+
+# Place the new and resized cells
+# Unchanged cells are locked while the others are legalized, so that no routed net moves under them.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[unchanged $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+if {[catch {check_placement -verbose -report_file_name [file join $report_dir eco_check.rpt]} message]} {
+  fail "check_placement: $message"
+}
+global_connect
+
+# Clear the wires of the changed nets
+set changed [dict create]
+foreach inst $touched {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+dict for {name net} $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+lappend summary "Cells new or resized: [llength $touched], nets rerouted: [dict size $changed]"
+tee -variable messages [list global_route -end_incremental -verbose \
+  -congestion_report_file [file join $report_dir 5_3_congestion_r$round.rpt]]
+require_no_overflow $messages "repair round $round" 5_3
+
+# Route the changed nets
+# A routed block can stop the router with DRT-1231 on a pin without an access point, on a net that was not
+# touched. That net's wires are cleared too and the route is run again.
+proc route_changed {log} {
+  set code [catch {tee -file $log [list detailed_route -verbose 1 \
+    -output_drc [file join $::report_dir 5_3_eco_drc_r$::round.rpt] -drc_report_iter_step 10]} message]
+  set file [open $log]
+  set text [read $file]
+  close $file
+  set passes [regexp -all -inline {Number of violations = (\d+)} $text]
+  set counts {}
+  foreach {match count} $passes {
+    lappend counts $count
+  }
+  return [list $code $message $counts]
+}
+set route_log [file join $run_dir logs 5_3_eco_route_r$round.log]
+lassign [route_changed $route_log] code message counts
+if {$code} {
+  set cleared 0
+  foreach {match pin} [regexp -all -inline {([^\s(){}]+/[^\s(){}/]+)} $message] {
+    set iterm [$block findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+      odb::dbWire_destroy [[$iterm getNet] getWire]
+      incr cleared
+    }
+  }
+  lappend summary "Router stopped ($message), cleared $cleared more nets"
+  if {$cleared == 0} {
+    fail "detailed_route stopped: $message"
+  }
+  lassign [route_changed $route_log] code message counts
+  if {$code} {
+    fail "detailed_route stopped again: $message"
+  }
+}
+if {[llength $counts] == 0} {
+  fail "the detailed router printed no violation count"
+}
+set violations [lindex $counts end]
+lappend summary "Detailed route violations by pass: [join $counts {, }]"
+
+# Route the whole block as a fallback
+if {$violations > 0} {
+  puts "FALLBACK: $violations violations after the changed nets were routed, so every signal wire is routed again"
+  lappend summary "Fallback: every signal wire routed again after $violations violations"
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  lassign [route_changed $route_log] code message counts
+  if {$code || [llength $counts] == 0} {
+    fail "the full reroute stopped: $message"
+  }
+  set violations [lindex $counts end]
+  lappend summary "Full reroute violations by pass: [join $counts {, }]"
+}
+tee -variable antenna_messages [list check_antennas -report_file [file join $report_dir 5_3_eco_antennas_r$round.rpt]]
+set antenna_nets 0
+regexp {Found (\d+) net violations} $antenna_messages -> antenna_nets
+lappend summary "Antenna violations: $antenna_nets nets" [report_vt_mix]
+
+# Save the routed database
+check_macros
+check_supplies
+if {$violations > 0 || $antenna_nets > 0} {
+  save_stage $::env(ECO_OUTPUT)_violations
+  fail "round $round leaves $violations route violations and $antenna_nets antenna nets"
+}
+save_stage $::env(ECO_OUTPUT)
+finish repaired $summary
