@@ -92,3 +92,50 @@ scheme = "qualified"
 from = ["u_regs.read_register", "u_regs.error_register"]
 to = ["u_apb_bridge.read_data", "u_apb_bridge.error"]
 reason = "written in clk at the edge that raises the acknowledge and held until the next request, and captured in pclk only once the synchronized acknowledge is high"
+
+# Faults of the project's own checks
+# Each is planted in sign-off's copy of the project and its build. The damage scripts refuse a database that
+# lies outside the copy.
+[[fault]]
+name = "reset_pin_to_port"
+patch = "tests/faults/reset_pin_to_port.patch"
+command = "make check-resets"
+says = "instead of the asserted 1: w:rst_n"
+
+[[fault]]
+name = "lockup_phase"
+build = "FLOW_RUN_DIR=build/flow/$run openroad -no_init -no_splash -threads 4 -exit tests/faults/lockup_phase.tcl"
+command = "make check-scan FLOW_RUN=$run"
+says = "scan_shift: FAIL (trace clean, simulation failed)"
+needs = ["build/flow/$run/6_final.odb"]
+release = true
+
+[[fault]]
+name = "result_data_reset"
+patch = "tests/faults/result_data_reset.patch"
+command = "scripts/four_state.sh"
+says = "four_state: res_data unknown in"
+
+[[fault]]
+name = "clock_lvt"
+build = "FLOW_RUN_DIR=build/flow/$run openroad -no_init -no_splash -threads 4 -exit tests/faults/clock_lvt.tcl"
+command = "FLOW_STAGE=6_final FLOW_RUN_DIR=build/flow/$run PLATFORM_DIR=$FLOW_HOME/platforms/asap7 NUM_CORES=4 openroad -no_init -no_splash -threads 4 -exit scripts/clock_report.tcl"
+says = "FAIL: core clock insertion delay"
+needs = ["build/flow/$run/6_final.odb", "build/flow/$run/6_final.spef"]
+release = true
+
+[[fault]]
+name = "slvt_share"
+build = "FLOW_RUN_DIR=build/flow/$run openroad -no_init -no_splash -threads 4 -exit tests/faults/slvt_share.tcl"
+command = "FLOW_STAGE=6_final FLOW_RUN_DIR=build/flow/$run PLATFORM_DIR=$FLOW_HOME/platforms/asap7 openroad -no_init -no_splash -threads 4 -exit scripts/check_floorplan.tcl"
+says = "FAIL SLVT share"
+needs = ["build/flow/$run/6_final.odb"]
+release = true
+
+[[fault]]
+name = "signal_m8"
+build = "FLOW_RUN_DIR=build/flow/$run openroad -no_init -no_splash -threads 4 -exit tests/faults/signal_m8.tcl"
+command = "FLOW_STAGE=6_final FLOW_RUN_DIR=build/flow/$run PLATFORM_DIR=$FLOW_HOME/platforms/asap7 openroad -no_init -no_splash -threads 4 -exit scripts/check_floorplan.tcl"
+says = "FAIL signal routing layers"
+needs = ["build/flow/$run/6_final.odb"]
+release = true
