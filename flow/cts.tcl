@@ -61,12 +61,16 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable {*}$clock_sink_cluster {*}$clock_gate_cluster -repair_clock_nets
 
 # List the leaf buffers below a root net
-# Tree buffers are followed down from the root. A leaf buffer is one that drives a register clock pin.
+# Tree buffers are followed down from the root. A leaf buffer is one that drives a register clock pin. The
+# tree builder's dummy loads are buffers with an open output, and are passed by.
 proc leaf_buffers {root} {
   set leaves {}
   set queue [list $root]
   while {[llength $queue]} {
     set queue [lassign $queue net]
+    if {$net eq "NULL"} {
+      continue
+    }
     set driver [$net getFirstOutput]
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {

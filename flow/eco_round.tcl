@@ -176,19 +176,61 @@ foreach inst $touched {
     }
   }
 }
+
+# Clear the signal nets of the cells beside them
+# A new neighbour can take the access point that an old wire ends on, and the router then stops with
+# DRT-1231 on a net that was not touched. The signal nets of every cell that abuts a new or resized cell in
+# its row are routed again for that reason.
+set rows [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isCore] && [$inst isPlaced]} {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+}
+set site [[lindex [$block getRows] 0] getSpacing]
+proc signal_nets_around {inst} {
+  set box [$inst getBBox]
+  set nets {}
+  if {![dict exists $::rows [$box yMin]]} {
+    return $nets
+  }
+  foreach entry [dict get $::rows [$box yMin]] {
+    lassign $entry x_min x_max other
+    if {$x_max < [$box xMin] - $::site || $x_min > [$box xMax] + $::site} {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+        lappend nets $net
+      }
+    }
+  }
+  return $nets
+}
+set neighbours 0
+foreach inst $touched {
+  foreach net [signal_nets_around $inst] {
+    if {![dict exists $changed [$net getName]]} {
+      dict set changed [$net getName] $net
+      incr neighbours
+    }
+  }
+}
 dict for {name net} $changed {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-lappend summary "Cells new or resized: [llength $touched], nets rerouted: [dict size $changed]"
+lappend summary "Cells new or resized: [llength $touched], nets rerouted: [dict size $changed] ($neighbours beside them)"
 tee -variable messages [list global_route -end_incremental -verbose \
   -congestion_report_file [file join $report_dir 5_3_congestion_r$round.rpt]]
 require_no_overflow $messages "repair round $round" 5_3
 
 # Route the changed nets
-# A routed block can stop the router with DRT-1231 on a pin without an access point, on a net that was not
-# touched. That net's wires are cleared too and the route is run again.
+# Should the router still stop with DRT-1231, the wires on and beside the named pin are cleared and the route
+# is run again, up to three times.
 proc route_changed {log} {
   set code [catch {tee -file $log [list detailed_route -verbose 1 \
     -output_drc [file join $::report_dir 5_3_eco_drc_r$::round.rpt] -drc_report_iter_step 10]} message]
@@ -203,14 +245,28 @@ proc route_changed {log} {
   return [list $code $message $counts]
 }
 set route_log [file join $run_dir logs 5_3_eco_route_r$round.log]
+set attempts 0
 lassign [route_changed $route_log] code message counts
-if {$code} {
+while {$code && $attempts < 3} {
+  incr attempts
+  set file [open $route_log]
+  set text "[read $file]\n$message"
+  close $file
   set cleared 0
-  foreach {match pin} [regexp -all -inline {([^\s(){}]+/[^\s(){}/]+)} $message] {
+  foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
     set iterm [$block findITerm $pin]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
-      odb::dbWire_destroy [[$iterm getNet] getWire]
-      incr cleared
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set nets [signal_nets_around [$iterm getInst]]
+    if {[$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
     }
   }
   lappend summary "Router stopped ($message), cleared $cleared more nets"
@@ -218,9 +274,9 @@ if {$code} {
     fail "detailed_route stopped: $message"
   }
   lassign [route_changed $route_log] code message counts
-  if {$code} {
-    fail "detailed_route stopped again: $message"
-  }
+}
+if {$code} {
+  fail "detailed_route stopped again: $message"
 }
 if {[llength $counts] == 0} {
   fail "the detailed router printed no violation count"
