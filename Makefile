@@ -10,7 +10,7 @@ SIGNOFF_JOBS ?= 8
 include flow/flow.mk
 include flow/backend.mk
 
-.PHONY: help ci check-resets check-scan check-four-state bench unit model lane-test scheduler-test periphery-test tree-test signoff-ci early signoff lane-slack handoff
+.PHONY: help ci check-resets check-scan check-four-state bench unit model lane-test scheduler-test periphery-test tree-test signoff-ci early signoff lane-slack worst-paths handoff
 
 help:
 	@echo "make ci          the test command that CI runs (sign-off function checks, unit tests, flow to global placement)"
@@ -20,7 +20,9 @@ help:
 	@echo "make flow-timing placed timing in both modes at SS and FF"
 	@echo "make early       sign-off's early check on the placed database"
 	@echo "make signoff     the flow to GDS, the floorplan and clock checks and the whole sign-off run"
-	@echo "make handoff     GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC and the lane slack table"
+	@echo "make handoff     GDS, LEF, Liberty and SDC by mode at SS and FF, netlist, SPEF, the lane slack table and"
+	@echo "                 the check of the timing models against the flat layout"
+	@echo "make views       copy the hand-off LEF, Liberty and SDC into views/ for a commit"
 
 # Reset pins reach only their synchronizers
 check-resets:
@@ -85,26 +87,59 @@ signoff: check-resets flow-final handoff
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every script passed and sign-off passed"
 
-# Lane 0 stage slack on the final layout
+# Lane stage slack on the final layout
 lane-slack: flow-final
 	$(BACKEND_OPENROAD) scripts/lane_slack.tcl 2>&1 | tee $(FLOW_LOGS)/lane_slack.log
 
+# Worst endpoints of each mode on the final layout
+worst-paths: flow-final
+	$(BACKEND_OPENROAD) scripts/worst_paths.tcl 2>&1 | tee $(FLOW_LOGS)/worst_paths.log
+
 # Hand-off views
-# Each corner's timing model is written in a session of its own.
+# Every mode and corner has sessions of its own: the standalone SDC from the mode's constraints on the final
+# layout, then the late and early timing models under that SDC. The timing models are then checked against
+# the flat layout.
 HANDOFF_DIR := $(FLOW_RUN_DIR)/handoff
-handoff: flow-final lane-slack
-	mkdir -p $(HANDOFF_DIR)
-	for corner in ss ff; do \
-	  VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(HANDOFF_DIR)) $(BACKEND_OPENROAD) scripts/write_views.tcl 2>&1 \
-	    | tee $(FLOW_LOGS)/views_$$corner.log || exit 1; \
+VIEW_OPENROAD = VIEW_DIR=$(abspath $(HANDOFF_DIR)) $(BACKEND_OPENROAD)
+handoff: flow-final lane-slack worst-paths
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR) $(FLOW_LOGS)
+	$(VIEW_OPENROAD) scripts/write_abstract.tcl 2>&1 | tee $(FLOW_LOGS)/views_abstract.log
+	for mode in func shift; do \
+	  for corner in ss ff; do \
+	    VIEW_MODE=$$mode VIEW_CORNER=$$corner $(VIEW_OPENROAD) scripts/write_sdc.tcl 2>&1 \
+	      | tee $(FLOW_LOGS)/views_sdc_$${mode}_$$corner.log || exit 1; \
+	    VIEW_MODE=$$mode VIEW_CORNER=$$corner $(VIEW_OPENROAD) scripts/write_views.tcl 2>&1 \
+	      | tee $(FLOW_LOGS)/views_lib_$${mode}_$$corner.log || exit 1; \
+	  done; \
 	done
+	klayout -zz -rd tech_lef=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	  -rd lef=$(HANDOFF_DIR)/bosham_ppu.lef -rd image=$(FLOW_RUN_DIR)/reports/abstract.png -rd width=800 \
+	  -r scripts/abstract_image.py 2>&1 | tee $(FLOW_LOGS)/views_image.log
 	cp $(FLOW_RUN_DIR)/6_final.gds $(HANDOFF_DIR)/bosham_ppu.gds
 	cp $(FLOW_RUN_DIR)/6_final.v $(HANDOFF_DIR)/bosham_ppu.v
 	cp $(FLOW_RUN_DIR)/6_final.spef $(HANDOFF_DIR)/bosham_ppu.spef
-	cp constraints/func.sdc $(HANDOFF_DIR)/bosham_ppu_func.sdc
-	cp constraints/shift.sdc $(HANDOFF_DIR)/bosham_ppu_shift.sdc
 	cp $(FLOW_RUN_DIR)/reports/lane_slack_6_final.rpt $(HANDOFF_DIR)/bosham_ppu_lane_slack.txt
 	ls -l $(HANDOFF_DIR)
+	$(MAKE) --no-print-directory compare-model
+
+# Timing models against the flat layout
+.PHONY: compare-model views
+compare-model:
+	FLOW_RUN_DIR=$(abspath $(FLOW_RUN_DIR)) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FLOW_HOME=$(FLOW_HOME) \
+	  NUM_CORES=$(NUM_CORES) VIEW_DIR=$(abspath $(HANDOFF_DIR)) tclsh scripts/compare_model.tcl 2>&1 \
+	  | tee $(FLOW_LOGS)/compare_model.log
+
+# Committed views
+# The abstract, the timing models and the standalone SDCs of the run are copied into views/, which sign-off
+# holds equal to the views that it rebuilds.
+COMMITTED_VIEWS := bosham_ppu.lef $(foreach mode,func shift,$(foreach corner,ss ff,bosham_ppu_$(mode)_$(corner).lib \
+  bosham_ppu_$(mode)_$(corner)_min.lib bosham_ppu_$(mode)_$(corner).sdc))
+views:
+	for view in $(COMMITTED_VIEWS); do \
+	  cp $(HANDOFF_DIR)/$$view views/$$view || { echo "make views: run make handoff first"; exit 1; }; \
+	done
+	@echo "make views: copied $(words $(COMMITTED_VIEWS)) views of flow run $(FLOW_RUN) into views/"
 
 # Continuous integration
 ci: check-resets signoff-ci unit flow-place early

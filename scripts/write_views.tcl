@@ -1,53 +1,108 @@
-# Hand-off views of one corner
+# Hand-off timing model
 
-source [file join [file dirname [file dirname [file normalize [info script]]]] flow common.tcl]
+source [file join [file dirname [file normalize [info script]]] view_session.tcl]
 
-set corner $::env(VIEW_CORNER)
+set mode [view_setting VIEW_MODE {func shift}]
+set corner [view_setting VIEW_CORNER {ss ff}]
 set view_dir $::env(VIEW_DIR)
-set tags {ss SS ff FF}
-if {![dict exists $tags $corner]} {
-  fail "VIEW_CORNER must be ss or ff, not '$corner'"
+set sdc [file join $view_dir bosham_ppu_${mode}_$corner.sdc]
+if {![file exists $sdc]} {
+  fail "no hand-off SDC for $mode at $corner: $sdc"
 }
-file mkdir $view_dir
 
-# Read one corner only
-# With both corners loaded, the fast model took the slow clock-to-output, which would hide hold misses at the
-# top, so each corner's view is written in a session of its own.
-source $platform_dir/liberty_suppressions.tcl
-define_corners $corner
-foreach vt {LVT SLVT} {
-  foreach family {AO INVBUF OA SEQ SIMPLE} {
-    foreach file [glob $platform_dir/lib/NLDM/asap7sc7p5t_${family}_${vt}_[dict get $tags $corner]_nldm_*.lib*] {
-      read_liberty $file
+# Read the layout under the hand-off SDC
+read_final_layout $corner
+read_model_constraints $mode $sdc [file join $run_dir logs]
+
+# Write the timing model
+set library [file join $view_dir bosham_ppu_${mode}_$corner.lib]
+write_timing_model -library_name bosham_ppu_${mode}_$corner -cell_name bosham_ppu $library
+puts "Wrote $library"
+
+# Find the clocked outputs and the table loads
+set file [open $library]
+set lines [split [read -nonewline $file] "\n"]
+close $file
+set arcs {}
+set loads {}
+set pin ""
+set related ""
+foreach line $lines {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    continue
+  }
+  if {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related]} {
+    continue
+  }
+  if {[regexp {^\s*timing_type\s*:\s*(rising_edge|falling_edge)\s*;} $line -> type]} {
+    if {$type ne "rising_edge"} {
+      fail "$pin has a $type arc, and the early model handles rising edges only"
+    }
+    if {[dict exists $arcs $pin]} {
+      fail "$pin has arcs from [dict get $arcs $pin] and $related, and the early model handles one clock a pin"
+    }
+    dict set arcs $pin $related
+  }
+  if {$loads eq "" && [regexp {^\s*index_1\("([^"]+)"\)} $line -> values]} {
+    set loads [lmap value [split $values ,] {string trim $value}]
+  }
+}
+if {![dict size $arcs] || ![llength $loads]} {
+  fail "[file tail $library] has no clocked output or no load index"
+}
+
+# Measure the early clock-to-output at each load
+# write_timing_model takes every output arc from the late path. The kit's Liberty gives each input pin a
+# lower capacitance on early paths, so the early arrival at an output is about 5% less, and a hold check on
+# the late arc would be optimistic. The early model holds the early arrival and slew at each table load.
+set early {}
+foreach load $loads {
+  set_load $load [all_outputs]
+  dict for {pin clock} $arcs {
+    foreach edge {rise fall} {
+      set ends [find_timing_paths -from [get_clocks $clock] -${edge}_to [get_ports $pin] -path_delay min]
+      if {![llength $ends]} {
+        fail "no early path from $clock to a $edge at $pin"
+      }
+      set arrival [sta::time_sta_ui [[lindex $ends 0] data_arrival_time]]
+      set slew [get_property [get_ports $pin] slew_min_$edge]
+      dict lappend early $pin,cell_$edge [format %.5f $arrival]
+      dict lappend early $pin,${edge}_transition [format %.5f $slew]
     }
   }
 }
-read_liberty $platform_dir/lib/NLDM/$macro_master.lib
-read_db [file join $run_dir 6_final.odb]
-read_spef [file join $run_dir 6_final.spef]
+puts "Measured the early arrival of [dict size $arcs] outputs at [llength $loads] loads"
 
-# Read the constraints without port drivers
-# write_timing_model counts an input's driving cell into every arc from that port, so the integrator's own
-# drivers would be counted twice.
-set clock_tree_built 1
-set file [open [file join $project_root constraints func.sdc]]
-set lines [lsearch -all -inline -not [split [read $file] "\n"] {set_driving_cell *}]
-close $file
-set sdc [file join $view_dir bosham_ppu_views_$corner.sdc]
-set file [open $sdc w]
-puts $file [join $lines "\n"]
-close $file
-read_sdc $sdc
-file delete $sdc
-
-# Write the timing model
-set library [file join $view_dir bosham_ppu_$corner.lib]
-write_timing_model -library_name bosham_ppu_$corner -cell_name bosham_ppu $library
-puts "Wrote $library"
-
-# Write the abstract once
-if {$corner eq "ss"} {
-  set lef [file join $view_dir bosham_ppu.lef]
-  write_abstract_lef -bloat_occupied_layers $lef
-  puts "Wrote $lef"
+# Write the early model
+# Only the output arcs change. Hold and setup constraints already come from the early and late paths.
+set output {}
+set pin ""
+set table ""
+set changed 0
+foreach line $lines {
+  regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+  if {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
+    set key $pin,$table
+  }
+  if {[regexp {^\s*index_1\("([^"]+)"\)} $line -> values] && $table ne "" && [dict exists $early $key]
+      && [lmap value [split $values ,] {string trim $value}] ne $loads} {
+    fail "the $table table of $pin has loads $values, not those of the template"
+  }
+  if {[regexp {^(\s*)values\(} $line -> indent] && $table ne "" && [dict exists $early $key]} {
+    set line "${indent}values(\"[join [dict get $early $key] ,]\");"
+    incr changed
+    set table ""
+  }
+  if {[regexp {^(\s*)library\s*\(\s*(\S+)\s*\)} $line -> indent name]} {
+    set line "${indent}library (${name}_min) \{"
+  }
+  lappend output $line
 }
+if {$changed != 4 * [dict size $arcs]} {
+  fail "replaced $changed output tables, expected [expr {4 * [dict size $arcs]}]"
+}
+set early_library [file join $view_dir bosham_ppu_${mode}_${corner}_min.lib]
+set file [open $early_library w]
+puts $file [join $output "\n"]
+close $file
+puts "Wrote $early_library"
