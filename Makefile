@@ -83,6 +83,8 @@ signoff: check-resets flow-final handoff
 	  | tee $(FLOW_LOGS)/check_floorplan_final.log || failed="$$failed check_floorplan(final)"; \
 	SCAN_BUILD=$(SIGNOFF_SCAN_BUILD) scripts/scan_shift.sh $(FLOW_RUN_DIR)/6_final.odb || failed="$$failed scan_shift"; \
 	scripts/four_state.sh $(FLOW_RUN_DIR)/1_synth.v $(SIGNOFF_SCAN_BUILD)/netlist.v || failed="$$failed four_state"; \
+	$(MAKE) --no-print-directory worst-paths || failed="$$failed worst_paths"; \
+	$(MAKE) --no-print-directory compare-model || failed="$$failed compare_model"; \
 	signoff run $(SIGNOFF_CONFIG) -D run=$(FLOW_RUN) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every script passed and sign-off passed"
@@ -97,11 +99,11 @@ worst-paths: flow-final
 
 # Hand-off views
 # Every mode and corner has sessions of its own: the standalone SDC from the mode's constraints on the final
-# layout, then the late and early timing models under that SDC. The timing models are then checked against
-# the flat layout.
+# layout, then the late and early timing models under that SDC. make signoff checks the timing models against
+# the flat layout with compare-model.
 HANDOFF_DIR := $(FLOW_RUN_DIR)/handoff
 VIEW_OPENROAD = VIEW_DIR=$(abspath $(HANDOFF_DIR)) $(BACKEND_OPENROAD)
-handoff: flow-final lane-slack worst-paths
+handoff: flow-final lane-slack
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR) $(FLOW_LOGS)
 	$(VIEW_OPENROAD) scripts/write_abstract.tcl 2>&1 | tee $(FLOW_LOGS)/views_abstract.log
@@ -121,7 +123,6 @@ handoff: flow-final lane-slack worst-paths
 	cp $(FLOW_RUN_DIR)/6_final.spef $(HANDOFF_DIR)/bosham_ppu.spef
 	cp $(FLOW_RUN_DIR)/reports/lane_slack_6_final.rpt $(HANDOFF_DIR)/bosham_ppu_lane_slack.txt
 	ls -l $(HANDOFF_DIR)
-	$(MAKE) --no-print-directory compare-model
 
 # Timing models against the flat layout
 .PHONY: compare-model views
