@@ -23,6 +23,7 @@ help:
 	@echo "make handoff     GDS, LEF, Liberty and SDC by mode at SS and FF, netlist, SPEF, the lane slack table and"
 	@echo "                 the check of the timing models against the flat layout"
 	@echo "make views       copy the hand-off LEF, Liberty and SDC into views/ for a commit"
+	@echo "make power-report power by unit and the ungated registers, from the workload run on the final netlist"
 
 # Reset pins reach only their synchronizers
 check-resets:
@@ -144,3 +145,10 @@ views:
 
 # Continuous integration
 ci: check-resets signoff-ci unit flow-place early
+
+# Power by unit and the registers behind no clock gate, from the workload run on the final netlist
+.PHONY: power-report
+power-report: $(FLOW_RUN_DIR)/6_final.odb $(FLOW_RUN_DIR)/6_final.spef $(FLOW_RUN_DIR)/6_final.v
+	mkdir -p $(FLOW_LOGS)
+	scripts/workload_activity.sh $(FLOW_RUN_DIR)/6_final.v 2>&1 | tee $(FLOW_LOGS)/workload_activity.log
+	$(BACKEND_OPENROAD) scripts/power_report.tcl 2>&1 | tee $(FLOW_LOGS)/power_report.log
