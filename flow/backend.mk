@@ -15,7 +15,7 @@ CLOCK_CHECK_INPUTS := scripts/clock_report.tcl flow/scan_chains.tcl $(BACKEND_CO
 CTS_INPUTS := $(FLOW_RUN_DIR)/3_3_clone.odb flow/cts.tcl $(BACKEND_COMMON)
 GRT_INPUTS := $(FLOW_RUN_DIR)/4_1_cts.odb flow/global_route.tcl $(BACKEND_COMMON)
 DRT_INPUTS := $(FLOW_RUN_DIR)/5_1_grt.odb flow/detail_route.tcl $(BACKEND_COMMON)
-ECO_INPUTS := $(FLOW_RUN_DIR)/5_2_route.odb flow/eco.tcl flow/eco_round.tcl flow/extract.tcl $(BACKEND_COMMON)
+ECO_INPUTS := $(FLOW_RUN_DIR)/5_2_route.odb flow/eco.tcl flow/eco_round.tcl flow/eco_route.tcl flow/extract.tcl $(BACKEND_COMMON)
 FINAL_INPUTS := $(FLOW_RUN_DIR)/5_3_eco.odb flow/final.tcl $(BACKEND_COMMON)
 
 BACKEND_TARGETS := $(addprefix $(FLOW_RUN_DIR)/,4_1_cts.odb 4_1_cts_clock.ok 5_1_grt.odb 5_2_route.odb 5_3_eco.odb 6_final.gds \

@@ -228,32 +228,39 @@ tee -variable messages [list global_route -end_incremental -verbose \
   -congestion_report_file [file join $report_dir 5_3_congestion_r$round.rpt]]
 require_no_overflow $messages "repair round $round" 5_3
 
-# Route the changed nets
-# Should the router still stop with DRT-1231, the wires on and beside the named pin are cleared and the route
-# is run again, up to three times.
-proc route_changed {log} {
-  set code [catch {tee -file $log [list detailed_route -verbose 1 \
-    -output_drc [file join $::report_dir 5_3_eco_drc_r$::round.rpt] -drc_report_iter_step 10]} message]
-  set file [open $log]
+# Route the changed nets in a child session
+# Should the router stop with DRT-1231, the wires on and beside the named pin are cleared in this session's
+# unrouted database and the route is started again from it, up to three times. A route in the session that
+# saw the stop kept shorts that no pass removed (1,897 in the first run of this stage).
+set unrouted $::env(ECO_OUTPUT)_unrouted
+set route_log [file join $run_dir logs 5_3_eco_route_r$round.log]
+set route_status [file join $run_dir 5_3_eco_route_r$round.status]
+proc route_apart {} {
+  save_stage $::unrouted
+  file delete $::env(ECO_ROUTE_STATUS)
+  set code [catch {exec {*}[list openroad -no_init -no_splash -threads $::thread_count -exit] \
+    [file join $::flow_dir eco_route.tcl] >@ stdout 2>@ stderr}]
+  set file [open $::env(ECO_ROUTE_LOG)]
   set text [read $file]
   close $file
-  set passes [regexp -all -inline {Number of violations = (\d+)} $text]
   set counts {}
-  foreach {match count} $passes {
+  foreach {match count} [regexp -all -inline {Number of violations = (\d+)} $text] {
     lappend counts $count
   }
-  return [list $code $message $counts]
+  return [list $code $text $counts]
 }
-set route_log [file join $run_dir logs 5_3_eco_route_r$round.log]
+set ::env(ECO_ROUTE_INPUT) $unrouted
+set ::env(ECO_ROUTE_OUTPUT) $::env(ECO_OUTPUT)
+set ::env(ECO_ROUTE_LOG) $route_log
+set ::env(ECO_ROUTE_DRC) [file join $report_dir 5_3_eco_drc_r$round.rpt]
+set ::env(ECO_ROUTE_STATUS) $route_status
 set attempts 0
-lassign [route_changed $route_log] code message counts
+lassign [route_apart] code text counts
 while {$code && $attempts < 3} {
   incr attempts
-  set file [open $route_log]
-  set text "[read $file]\n$message"
-  close $file
   set cleared 0
-  foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+  foreach {match pin} $pins {
     set iterm [$block findITerm $pin]
     if {$iterm eq "NULL"} {
       continue
@@ -269,20 +276,19 @@ while {$code && $attempts < 3} {
       }
     }
   }
-  lappend summary "Router stopped ($message), cleared $cleared more nets"
+  lappend summary "Router stopped on [expr {[llength $pins] / 2}] pins without an access point, cleared $cleared more nets"
   if {$cleared == 0} {
-    fail "detailed_route stopped: $message"
+    fail "detailed_route stopped, see $route_log"
   }
-  lassign [route_changed $route_log] code message counts
+  lassign [route_apart] code text counts
 }
-if {$code} {
-  fail "detailed_route stopped again: $message"
+if {$code || ![file exists $route_status]} {
+  fail "detailed_route stopped again, see $route_log"
 }
-if {[llength $counts] == 0} {
-  fail "the detailed router printed no violation count"
-}
-set violations [lindex $counts end]
 lappend summary "Detailed route violations by pass: [join $counts {, }]"
+set file [open $route_status]
+lassign [read $file] violations antenna_nets
+close $file
 
 # Route the whole block as a fallback
 if {$violations > 0} {
@@ -293,24 +299,18 @@ if {$violations > 0} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  lassign [route_changed $route_log] code message counts
-  if {$code || [llength $counts] == 0} {
-    fail "the full reroute stopped: $message"
+  lassign [route_apart] code text counts
+  if {$code || ![file exists $route_status]} {
+    fail "the full reroute stopped, see $route_log"
   }
-  set violations [lindex $counts end]
   lappend summary "Full reroute violations by pass: [join $counts {, }]"
+  set file [open $route_status]
+  lassign [read $file] violations antenna_nets
+  close $file
 }
-tee -variable antenna_messages [list check_antennas -report_file [file join $report_dir 5_3_eco_antennas_r$round.rpt]]
-set antenna_nets 0
-regexp {Found (\d+) net violations} $antenna_messages -> antenna_nets
 lappend summary "Antenna violations: $antenna_nets nets" [report_vt_mix]
-
-# Save the routed database
-check_macros
-check_supplies
+file delete [file join $run_dir $unrouted.odb] $route_status
 if {$violations > 0 || $antenna_nets > 0} {
-  save_stage $::env(ECO_OUTPUT)_violations
   fail "round $round leaves $violations route violations and $antenna_nets antenna nets"
 }
-save_stage $::env(ECO_OUTPUT)
 finish repaired $summary
