@@ -14,7 +14,8 @@ The tests named below are the runs of the top-level testbench (``make bench``:
 ``+test=resets_core`` and ``+test=resets_apb``), the unit benches in ``tests/`` (lane,
 scheduler, periphery and tree, ``make unit``), the reset structure check
 (``make check-resets``), the cycle-level schedule model with its record Scheduler
-cycle model runs in ``runs/``, and the flow runs recorded in ``runs/``.
+cycle model runs in ``runs/``, and the flow runs recorded in ``runs/``. The layout
+review at the end covers the hardened block.
 
 
 Plan review
@@ -284,3 +285,131 @@ issue cycle of a row.
        its credit, so three places serve four credits. Holds.
      - Schedule model record, and the overflow assertions of the queue and the pair
        buffer in the tree test
+
+
+Layout review
+=============
+
+The layout of flow run main, which passed sign-off as a build made in steps, was
+reviewed for what a chip team needs before it places the block sixteen times. Each
+finding below was shown on a figure of that build. Results come from the clean
+``make signoff`` at commit 1ff6220 (runs/signoff_clean.rst), which stopped in the
+routed repair, and where that run wrote nothing, from the final layout of commit
+9278793 (runs/signoff_repair.rst), as each row says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, and result
+   * - P1
+     - The build that passed sign-off was made at four commits in two checkouts, each
+       step redoing only the stages whose inputs had changed, so no single
+       ``make signoff`` from an empty build had passed.
+     - high
+     - One ``make signoff`` from an empty build in a clean clone at one commit, with
+       the lock compared.
+     - Open. The clean run at commit 1ff6220 stopped in the routed repair (P3), so it
+       wrote no GDS and sign-off did not run. The run has to be repeated at a commit
+       that holds the fix of P3.
+   * - P2
+     - The shift hold repair at global route held scan_en high, so OpenSTA passed no
+       clock through the clock gates and left every gated register untimed there.
+       The routed repair then found 43 endpoints at -77 ps.
+     - medium
+     - The shared procedure reads shift with scan_en free, as the routed repair
+       does.
+     - Run of record: the global-route shift repair found 46 endpoints and added 374
+       hold buffers there (3 endpoints and 20 buffers with scan_en held high). The
+       routed repair then read shift hold at +9.8 ps at FF before repair and added
+       no shift buffer (389 before), and functional hold at -9.9 ps at FF on 2
+       endpoints (-14.2 ps on 71 before).
+   * - P3
+     - The routed repair sized hold buffers on one route, destroyed every signal
+       wire and routed the block again (3,893 s), and only reported the new timing.
+       Extraction in the same session had turned the router's patches into short
+       segments, which a detailed route over the old wires read as hundreds of
+       thousands of violations.
+     - high
+     - Extraction runs in a session of its own. The repair routes only the changed
+       nets and those of the cells beside them, then extracts and judges again, in
+       up to three rounds. A full reroute stays as a printed fallback.
+     - Run of record: the routed repair added 8 port buffers and 394 functional hold
+       buffers (639 and 389 before). Its route of the changed nets stopped twice with
+       DRT-1231, and the third attempt, started in the same session from the wires of
+       the stopped one, kept 1,897 violations through 64 passes, so the stage fell back
+       to a full reroute, as it printed. The full reroute kept the same 1,897 violations, and the stage stopped. The
+       cause is fixed at commit df22c1b,
+       where each attempt routes in a session of its own from the unrouted database.
+       That code has not run in a full flow yet. Open.
+   * - P4
+     - Hold at FF was +3.6 ps in func and +2.9 ps in shift, while a chip's flat
+       timing reads hold inside a block 4 to 6 ps worse than the block alone.
+     - medium
+     - Every hold repair aims at 10 ps, the routed repair accepts 8 ps on its own
+       extraction, and a goal in the sign-off configuration holds 6 ps at every
+       corner in both modes.
+     - Open. The margin and the goal are in place, and the clean run read routed hold at
+       +9.8 ps in shift and repaired function hold to 10 ps, but sign-off has not yet
+       judged a layout built with them.
+   * - P5
+     - The lane slack table covered lane 0 only, while lanes 1 and 3 are clocked
+       about 20 ps later than lanes 0 and 2.
+     - medium
+     - ``scripts/lane_slack.tcl`` reports all four lanes, each stage s1 to s10, setup
+       at SS and hold at FF, with each lane's mean clock arrival.
+     - ``runs/lane_slack_record.txt``: on the layout of commit 9278793 every stage keeps at least
+       223.3 ps of setup at SS (s4 of lane 0) and 5.1 ps of hold at FF (s6 of lane 1),
+       and lanes 1 and 3 are clocked 18 to 21 ps later. The script fails where a lane
+       or stage has no timed register. The table of the next clean run is open.
+   * - P6
+     - The west and east pins followed the cell placement, so any netlist change
+       moved them while the streamer and the hash engine are built against them.
+     - high
+     - An ordered pin plan, fixed in the floorplan before placement and never moved.
+       ``scripts/check_floorplan.tcl`` holds every pin to the plan and its order.
+     - ``check_floorplan.tcl`` passed the plan on a placed database (397 pins, four
+       edges in order), and failed on a copy with one pin moved by six tracks. The
+       clean run fixed all 397 pins to the plan in its floorplan. At the clone stage the plan read +108.1 ps of setup at
+       SS against +120.1 ps with the placement-driven pins.
+   * - P7
+     - The hand-off Liberty was written under the functional SDC with derates and
+       uncertainty, so ``scan_out`` had no arc and the chip would derate twice, and
+       the hand-off SDCs sourced a script that a chip team does not have.
+     - high
+     - A late and an early model per mode at SS and FF without derates, uncertainty
+       or drivers, standalone SDCs with the reference arrival as numbers, and a
+       check of the models against the flat layout.
+     - ``scripts/compare_model.tcl`` on the layout of commit 9278793
+       (runs/compare_model_repair.txt): every one of 16 port groups within 0.5 ps of the
+       flat layout. It failed on models with a cut arc, a late model as the early one
+       and a missing ``scan_out`` arc. The committed views and their ``[[rebuilt]]``
+       entries wait for the next clean run. Open.
+   * - P8
+     - The integration guide quoted 350, 300 and 307.8 ps and no FF figure, while the
+       port budgets count from a mean arrival of 261 ps at SS, so a streamer built to
+       350 ps would take 89 ps from the row inputs.
+     - high
+     - One clock arrival per corner for the neighbours to match, with its tolerance,
+       from ``scripts/clock_report.tcl`` at SS and FF.
+     - ``runs/clock_record.txt`` and the integration guide: on the layout of commit 9278793 the register mean is 261.1 ps
+       at SS and 180.9 ps at FF, as sign-off reads it at SS.
+   * - P9
+     - Two IR drop figures (0.45% at 66 mW and 2.43% at 206 mW) stood unexplained, and
+       the chip's share of the drop was not stated.
+     - low
+     - The integration guide says what each assumes and what share the chip's grid
+       keeps.
+     - The integration guide, section Power, gives both analyses, their current and
+       supply points, and leaves the chip's grid about 2.5% of 0.63 V at the
+       workload's power.
+   * - P10
+     - The pending row ``limit_cells`` treated sign-off's size ceiling, set at twice
+       the planned size, as a miss.
+     - low
+     - The row is removed, and the README states the sizing rule.
+     - The pending list is removed, and the README's section Sizing gives the rule.

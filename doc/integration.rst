@@ -9,10 +9,12 @@ eight scan chains, and it takes its supplies from M9. What the ports do is given
 the Bosham-PPU interface guide, and how the block is built in the Bosham-PPU
 specification.
 
-``make signoff`` at commit 9278793 gave SIGNOFF PASS on flow run main, a clean
-rebuild to GDS with the RTL frozen at 53880a4 (runs/signoff_repair.rst). The figures
-below come from that layout or from the first ``make signoff`` on the same build
-(commit 4b495e4), as each one says. The run records are in ``runs/``.
+The layout that passed sign-off is the final layout of flow run main at commit
+9278793 (runs/signoff_repair.rst), and the figures below come from it unless they
+name another run. Its pins still followed the placement. The pin plan, the hold
+margin and the views described here belong to the flow as it is now, whose first
+clean run stopped in the routed repair (runs/signoff_clean.rst), so the next clean
+run will give the figures of the layout that you receive.
 
 
 Outline and pins
@@ -35,41 +37,67 @@ utilization (53.02%) and 1.5:1, with a 2.16 um margin to the die.
      - 208.224
      - 138.780
 
-The die area is 30,415 um2.
+The die area is 30,415 um2. The macros fill the corners. Row bank A lies along the
+south edge of the west half and bank B along the north edge, and the coefficient
+macros sit in the south-east (C0) and north-east (C1) corners. Each macro has a 1 um
+halo. Signals route on M1 to M7 inside the block, and M8 and M9 carry its power grid.
 
-.. list-table::
+Every pin is fixed by the pin plan (``flow/pins.tcl``) in the floorplan, before
+placement, and no later stage moves it. A netlist change therefore leaves the pins
+where they are, and the floorplan check (``scripts/check_floorplan.tcl``) fails if a
+pin leaves its planned place or order. The pins stand at the die edge on a routing
+track, 0.084 um deep and 0.024 um wide (``clk`` 0.192 um deep). Coordinates are pin
+centres from the lower left corner of the die. Inside each group the bits run in
+order, bit 0 first, from south to north on the west and east edges and from west to
+east on the north and south edges.
+
+.. list-table:: Pin plan
    :header-rows: 1
-   :widths: 12 10 10 68
+   :widths: 9 7 34 16 16 18
 
    * - Edge
-     - Pins
      - Layer
-     - Ports and place
+     - Group, in order
+     - First pin (um)
+     - Last pin (um)
+     - Pitch (um)
    * - West
-     - 258
      - M4
-     - ``row_valid``, ``row_ready``, ``row_data[255:0]``, in the band between the
-       north and south macro rows
+     - ``row_data[31:0]``, ``row_data[63:32]``, ``row_data[95:64]``,
+       ``row_data[127:96]``, then ``row_valid``, ``row_ready``, then
+       ``row_data[159:128]`` to ``row_data[255:224]``, one column of the row to each
+       32-bit group
+     - (0.042, 46.092)
+     - (0.042, 96.972)
+     - 0.192, and 0.384 between groups
    * - East
-     - 35
      - M4
-     - ``res_valid``, ``res_ready``, ``res_data[31:0]``, ``res_last``, in the same
-       band
+     - ``res_data[15:0]``, then ``res_valid``, ``res_last``, ``res_ready``, then
+       ``res_data[31:16]``
+     - (212.502, 68.076)
+     - (212.502, 74.988)
+     - 0.192, and 0.384 between groups
    * - North
-     - 83
      - M5
-     - ``apb_*``, ``irq`` and ``prst_n``, in a 60 um window at the centre
+     - ``prst_n``, then ``apb_psel``, ``apb_penable``, ``apb_pwrite``, then
+       ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``, then
+       ``apb_pready``, ``apb_pslverr``, then ``irq``
+     - (89.388, 143.058)
+     - (123.180, 143.058)
+     - 0.384, and 0.768 between groups
    * - South
-     - 21
      - M5
-     - ``clk``, ``pclk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[7:0]`` and
-       ``scan_out[7:0]``, in a 40 um window at the centre, with ``clk`` on the
-       centre line
+     - ``scan_in[7:0]``, then ``test_mode``, ``scan_en``, ``rst_n``, then ``clk``
+       on the die's centre line at x = 106.284, then ``pclk``, then
+       ``scan_out[7:0]``
+     - (87.564, 0.042)
+     - (122.124, 0.042)
+     - 1.44, and 2.88 around each group and ``clk``
 
-The macros fill the corners. Row bank A lies along the south edge of the west half
-and bank B along the north edge, and the coefficient macros sit in the south-east
-(C0) and north-east (C1) corners. Each macro has a 1 um halo. Signals route on M1 to
-M7 inside the block, and M8 and M9 carry its power grid.
+The row and result streams stand in the band between the north and south macro rows
+(y = 45.16 to 97.94 um), facing the streamer and the hash engine. The LEF gives every pin's shape. The picture ``runs/repair_abstract.png``
+shows the abstract of the layout of commit 9278793, whose pins still followed the
+placement.
 
 
 Clocks
@@ -92,20 +120,61 @@ Clocks
      - 10 ns, in phase with clk
      - APB slave only
 
-The core clock insertion delay must be at most 350 ps at SS to every register and
-macro clock pin, and the tree is planned at 300 ps. The streamer and the hash engine
-must be built to the same insertion delay, because the port budgets of the row and
-result streams (425 ps and 470 ps outside the block) assume that the clock arrives at
-the same time on both sides of each port. The SDC takes the port delays from the
-mean clock arrival inside the block.
+The row and result budgets of the specification (425 ps and 470 ps outside the
+block) assume that the clock reaches the streamer's and the hash engine's port
+registers at the same time as the block's own. The block's constraints count every
+port budget from one figure, the mean clock arrival at its core registers, each
+register taken midway between its early and late arrival. Build the neighbours' port
+registers to that arrival, measured from the ``clk`` pin of the block.
 
-In the final layout the latest register or SRAM clock pin is reached at 307.8 ps at SS
-and the earliest at 238.3 ps, on extracted parasitics (``scripts/clock_report.tcl``).
-Sign-off reads a mean arrival of 261 ps at SS.
+.. list-table:: Core clock arrival to match, from the clk pin (ps)
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - Mean to match
+     - Tolerance
+     - Earliest in the block
+     - Latest in the block
+   * - SS
+     - 261.1
+     - +/- 20
+     - 238.3
+     - 307.8
+   * - FF
+     - 180.9
+     - +/- 20
+     - 165.8
+     - 217.8
+
+The tolerance is what the tightest port keeps on the layout of commit 9278793. A
+neighbour's clock that arrives later than the mean takes setup from the block's
+inputs, where the row inputs keep +63.2 ps at SS in sign-off. One that arrives earlier
+takes hold, where the row inputs keep 32.4 ps at FF before the 10 ps uncertainty
+(runs/compare_model_repair.txt). Hold to 20 ps, so that both keep a margin. The
+figures will be taken again from the next clean run.
+
+The earliest and latest figures are the late arrival at every register and SRAM clock
+pin on the final layout (``scripts/clock_report.tcl``, runs/clock_repair.txt). The
+specification's limit is 350 ps at SS to every clock pin. Lanes 1 and 3 are clocked
+about 20 ps later than lanes 0 and 2, and every lane stage still keeps the slack
+given in runs/lane_slack_repair.txt.
 
 The two clocks meet only in a request/acknowledge crossing through two-flop
 synchronizers, so no timing between them is needed at chip level.
 
+
+Hold margin
+===========
+
+Sign-off holds at least 6 ps of hold slack inside the block at every corner in both
+modes, on top of the 10 ps clock uncertainty (a goal in ``signoff/bosham_ppu.toml``).
+The layout of commit 9278793 was repaired to a 5 ps margin and reads +3.6 ps at FF in
+function mode and +2.9 ps in shift, short of the goal, and the flow now repairs to
+10 ps for the next run. The margin is left for the chip: flat timing of a
+chip with sixteen copies reads hold inside a block 4 to 6 ps worse than the block
+alone, because the chip's own clock tree and parasitics change the block's clock
+arrival and input slews. Do not spend it on your side of the ports.
 
 Resets
 ======
@@ -142,6 +211,7 @@ section Resets, gives what each reset clears and the cycles in which each port
 refuses transfers.
 
 
+
 Scan
 ====
 
@@ -159,8 +229,11 @@ scan_out gates, and sign-off holds it by case analysis. Function mode needs both
 low. The scan ports have 30% of the period outside the
 block in both modes.
 
-In flow run main the 10,744 flops form eight chains of 1,343 flops each, checked by
-``scripts/check_floorplan.tcl``. Every chain inverts (each link leaves through QN), and
+The chains are cut by x, chain 0 in the west, and each runs from its ``scan_in`` pin
+on the south edge up through its strip of the core and back, so ``scan_in[k]`` and
+``scan_out[k]`` stand in order either side of ``clk`` (section Outline and pins). In
+the final layout of commit 9278793 the 10,744 flops form eight chains of 1,343 flops
+each, checked by ``scripts/check_floorplan.tcl``. Every chain inverts (each link leaves through QN), and
 chain 3 carries the only lockup latch, after its 90 pclk flops. ``scripts/scan_shift.sh``
 shifted 160 bits through every chain of the final layout without a mismatch.
 
@@ -168,51 +241,101 @@ Five chains end on flops without a reset. Without the test_mode gates their scan
 would be unknown after reset in a four-state simulation of the stitched netlist.
 
 
+
 Power
 =====
 
-The block's supply pins are its M9 straps for VDD and VSS, 1.6 um wide at a 10.8 um
-pitch across the core. Connect your grid to them. M8 and M9 carry power only.
-The static IR drop limit is 3% of 0.63 V per rail at SS, and it is the block's share
-only, so the drop of your grid up to the M9 pins comes on top. Each macro is assumed
-to draw 2.0 mW. Sign-off measured 66.1 mW on the workload run and a static drop of
-0.45% with ideal supplies at the M9 pins.
+The block's supply pins are its M9 straps, 1.6 um wide at a 10.8 um pitch, VDD and
+VSS alternating across the die, 19 straps for each rail over the full height. Connect
+your grid to them. M8 and M9 carry power only. The specification's static IR drop
+limit is 3% of 0.63 V per rail at SS, and it is shared between the block and the chip,
+since their drops add.
+
+.. list-table:: Static IR drop
+   :header-rows: 1
+   :widths: 22 18 30 30
+
+   * - Analysis
+     - Drop (worst rail)
+     - Current
+     - Supply points
+   * - Sign-off
+     - 0.45% (VDD)
+     - 66.1 mW at SS, from the workload run's activity, with 2.0 mW for each macro
+     - Ideal, along every M9 strap of the rail (19 pin shapes)
+   * - The flow's own (``flow/final.tcl``)
+     - 2.43% (VDD)
+     - 206 mW at SS, OpenSTA's default activity (0.1 toggles a cycle at the
+       inputs, propagated), no macro allowance
+     - OpenROAD's own supply points on the top layer, since the flow gives no
+       source file
+
+The two differ in both current and supply points. Sign-off's figure is the drop inside
+the block from its pins, at the power of real work. The flow's figure takes about
+three times that current, most of it in logic that the default activity toggles far
+more than the workload does, and its drop per milliwatt is 1.7 times sign-off's, so its
+supply points are sparser than the 19 straps and it also counts drop along the M9
+straps, which your grid feeds. The block's own share is therefore the sign-off figure,
+scaled with current: about 1.4% at the flow's 206 mW. Keep your grid's drop up to the M9 pins
+below 3% less the block's share, that is about 2.5% of 0.63 V per rail at the
+workload's power.
+
+The block draws 66.1 mW at SS on the workload run, 105 mA on each rail, of which 39.4
+mW is in the ten macros and 6.8 mW in the clock network (final layout of commit
+9278793). The specification, section Power, gives the power of each unit and the
+registers behind no clock gate, from ``make power-report``.
 
 
 Hand-off views
 ==============
 
-``make handoff`` writes the views to ``build/flow/main/handoff/``. Each corner's
-Liberty model is written in a session that has only that corner loaded, and from the
-functional constraints without ``set_driving_cell``, so your own drivers are not
-counted twice.
+The SRAMs are black boxes in every view. The block's GDS holds each ``fakeram_256x64``
+as an empty cell of that name, and your GDS merge must place the macro's own layout
+there. The timing models hold the macros' timing inside their arcs, taken from the
+macro's typical-only Liberty (derated by 10%), so macro paths are estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 30 28 42
 
    * - View
-     - File
+     - Where
+     - Use
+   * - LEF abstract
+     - ``views/bosham_ppu.lef``
+     - Placement and routing at chip level. The pins stand where the pin plan puts
+       them, the M9 straps are the VDD and VSS pins, and every occupied layer is an
+       obstruction cut back around the pins.
+   * - Liberty, late and early, func and shift, SS and FF
+     - ``views/bosham_ppu_MODE_CORNER.lib`` and ``..._min.lib``
+     - Chip timing. Written without derates, clock uncertainty or port drivers, so
+       you apply your own. Read the ``_min`` file as the early library of its corner.
+       The func models hold ``scan_en`` and ``test_mode`` at 0, so ``scan_out`` has
+       no arc there. The shift models hold ``test_mode`` at 1 and time both clocks at
+       10 ns in phase.
+   * - Standalone SDC, by mode and corner
+     - ``views/bosham_ppu_MODE_CORNER.sdc``
+     - Timing the block's netlist with its SPEF, or checking your budgets. Plain SDC
+       commands, with the clock arrival that the budgets count from given as
+       numbers.
    * - GDS
-     - ``bosham_ppu.gds``, streamed with the platform's layer map. The SRAMs are empty
-       cells that your GDS fills.
-   * - LEF
-     - ``bosham_ppu.lef``, an abstract with the occupied layers bloated
-   * - Liberty at SS and FF
-     - ``bosham_ppu_ss.lib`` and ``bosham_ppu_ff.lib``
-   * - Final netlist
-     - ``bosham_ppu.v``, without fill and tap cells
-   * - SPEF
-     - ``bosham_ppu.spef``, extracted from the final layout
-   * - SDC
-     - ``bosham_ppu_func.sdc`` and ``bosham_ppu_shift.sdc``. Both source the installed
-       sign-off package's ``sdc.tcl`` for the mean clock arrival.
+     - ``build/flow/main/handoff/bosham_ppu.gds`` (``make handoff``)
+     - The layout, streamed with the platform's layer map, SRAMs as empty cells
+   * - Netlist and SPEF
+     - ``bosham_ppu.v`` and ``bosham_ppu.spef`` (``make handoff``)
+     - Flat timing of the chip with the block's own netlist and parasitics
    * - Lane slack table
-     - ``bosham_ppu_lane_slack.txt``, lane 0's worst setup and hold slack at each
-       stage, SS and FF
+     - ``bosham_ppu_lane_slack.txt`` (``make handoff``)
+     - Setup at SS and hold at FF of every stage of the four lanes
 
-The views of flow run main come from the layout that gave SIGNOFF PASS at commit
-9278793. Its DRC was checked in 66 of the die's 330 windows.
+``views/README.rst`` says how each view is written. Sign-off builds the LEF, Liberty
+and SDC again and requires the committed copies to be equal, with Liberty figures
+within 1%. ``make signoff`` also times each model pair in a wrapper and the flat layout
+under the same budgets (``scripts/compare_model.tcl``), and fails where a model reads
+more than 5 ps more slack than the flat layout at any port group. On the layout of
+commit 9278793 every one of 16 port groups was within 0.5 ps
+(runs/compare_model_repair.txt). The copies in ``views/`` will be written from the next
+clean run.
 
 
 Open items
@@ -224,9 +347,15 @@ Open items
 
    * - Item
      - State
-   * - Shift hold, scan_out port buffers, router patches (the misses of the first make
-       signoff)
-     - Fixed in the routed repair and passed in sign-off on the repaired layout
-       (runs/signoff_repair.rst)
+   * - Clean run of record with the pin plan, the hold margin and the routed repair
+       in rounds
+     - The first stopped in the routed repair (runs/signoff_clean.rst). The cause is
+       fixed, and the run is to be repeated.
+   * - Committed views
+     - ``views/`` holds their description. The files are committed from the next
+       clean run, and sign-off then holds them equal to the ones it builds.
+   * - Hold margin for the chip
+     - Repaired to 10 ps in the flow. Sign-off's 6 ps goal is judged on the next
+       clean run.
    * - Macro timing
      - Estimates, because the macro's Liberty view is typical-only (derated by 10%)

@@ -868,6 +868,10 @@ and the orientations turn it toward the centre of the core.
 Pins
 ----
 
+Every pin is fixed by the pin plan (``flow/pins.tcl``) in the floorplan, before
+placement, so a netlist change never moves one. Each group runs in bit order, and the
+integration guide gives the coordinates.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 10 10 64
@@ -879,21 +883,25 @@ Pins
    * - West
      - 258
      - M4
-     - Row stream, in the band between the banks, about 53 um after the halos.
-       That is about 0.21 um a pin.
+     - Row stream, in the band between the banks (52.8 um after the halos), at a
+       pitch of 0.192 um. The eight 32-bit columns of ``row_data`` follow in order,
+       with ``row_valid`` and ``row_ready`` between columns 3 and 4 and one pitch
+       between groups.
    * - East
      - 35
      - M4
-     - Result stream, in the same band
+     - Result stream, centred in the same band: ``res_data[15:0]``, then
+       ``res_valid``, ``res_last`` and ``res_ready``, then ``res_data[31:16]``
    * - North
      - 83
      - M5
-     - APB, irq and prst_n, in a 60 um window at the centre
+     - ``prst_n``, APB and ``irq``, at a pitch of 0.384 um, centred on the die
    * - South
      - 21
      - M5
-     - clk, pclk, rst_n, scan_en, test_mode, scan_in and scan_out, in a 40 um
-       window at the centre, with clk on the centre line
+     - ``scan_in``, ``test_mode``, ``scan_en`` and ``rst_n`` west of ``clk``, which
+       stands on the centre line, and ``pclk`` and ``scan_out`` east of it, at a
+       pitch of 1.44 um
 
 Clock tree
 ----------
@@ -962,70 +970,78 @@ chains, so the lane now spreads its adders over the stages that only delayed the
 result. Flow run main then gave every lane stage at least 228.6 ps of setup slack at SS
 (s4 of lane 0), with the same ideal clocks.
 
-On the final layout of flow run main (commit 4b495e4), with extracted parasitics,
-every stage of lane 0 keeps at least 223.7 ps of setup slack at SS (``make
-lane-slack``, ``scripts/lane_slack.tcl``). The table gives the worst slack of the
-paths that end at each stage's registers.
+On the final layout of flow run main (commit 9278793), with extracted parasitics,
+every stage of every lane keeps at least 223.3 ps of setup slack at SS (s4 of lane 0)
+and 5.1 ps of hold slack at FF (s6 of lane 1) (``make lane-slack``,
+``scripts/lane_slack.tcl``, runs/lane_slack_repair.txt). The table gives the worst
+slack of the paths that end at each stage's registers. Lanes 1 and 3 are clocked
+about 20 ps later than lanes 0 and 2, which the last row shows as each lane's mean
+clock arrival.
 
-.. list-table:: Lane 0 stage slack, final layout of flow run main (ps)
+.. list-table:: Lane stage slack, setup at SS / hold at FF, final layout of commit 9278793 (ps)
    :header-rows: 1
    :widths: 12 22 22 22 22
 
    * - Stage
-     - Setup at SS
-     - Setup at FF
-     - Hold at SS
-     - Hold at FF
+     - Lane 0
+     - Lane 1
+     - Lane 2
+     - Lane 3
    * - s1
-     - 242.4
-     - 529.9
-     - 81.8
-     - 35.6
+     - 245.7 / 35.0
+     - 334.3 / 8.2
+     - 370.7 / 20.7
+     - 378.6 / 18.1
    * - s2
-     - 250.7
-     - 548.0
-     - 45.8
-     - 16.0
+     - 249.4 / 15.2
+     - 262.1 / 12.3
+     - 256.3 / 16.3
+     - 248.3 / 13.2
    * - s3
-     - 269.0
-     - 559.6
-     - 60.6
-     - 25.1
+     - 267.1 / 24.8
+     - 272.1 / 19.1
+     - 286.0 / 21.9
+     - 263.0 / 21.5
    * - s4
-     - 223.7
-     - 540.5
-     - 36.5
-     - 11.6
+     - 223.3 / 11.1
+     - 261.5 / 8.2
+     - 260.2 / 9.4
+     - 259.8 / 10.5
    * - s5
-     - 385.8
-     - 632.8
-     - 36.0
-     - 7.9
+     - 389.5 / 7.5
+     - 371.1 / 9.1
+     - 392.9 / 7.8
+     - 385.1 / 10.8
    * - s6
-     - 250.9
-     - 548.2
-     - 35.7
-     - 8.2
+     - 249.6 / 7.5
+     - 266.9 / 5.1
+     - 270.8 / 8.0
+     - 273.7 / 13.0
    * - s7
-     - 240.8
-     - 540.5
-     - 59.4
-     - 22.8
+     - 240.2 / 22.3
+     - 265.8 / 26.6
+     - 250.7 / 23.7
+     - 246.2 / 27.6
    * - s8
-     - 332.0
-     - 598.7
-     - 69.7
-     - 28.9
+     - 332.0 / 29.4
+     - 372.7 / 26.7
+     - 411.8 / 23.3
+     - 330.7 / 26.2
    * - s9
-     - 402.9
-     - 627.3
-     - 39.5
-     - 9.8
+     - 395.7 / 9.1
+     - 407.6 / 9.3
+     - 505.0 / 15.2
+     - 437.6 / 9.7
    * - s10
-     - 414.6
-     - 631.5
-     - 37.6
-     - 9.8
+     - 406.3 / 8.9
+     - 402.3 / 8.9
+     - 506.3 / 9.5
+     - 516.5 / 9.5
+   * - Clock
+     - 258.3 / 177.3
+     - 278.8 / 191.3
+     - 258.3 / 178.8
+     - 276.7 / 189.5
 
 Ports
 -----
@@ -1094,22 +1110,26 @@ SLVT ``BUFx12f`` at SS takes 20 to 36 ps into 6 to 46 fF, so ten stages of about
 level.
 
 The clock-tree stage of flow run main measured 326.7 ps at SS and 60 ps of skew on
-placement parasitics. On the final layout of flow run main (commit 4b495e4), with
-extracted parasitics, the latest core clock pin is reached at 308.9 ps at SS and the
-earliest at 238.2 ps (an SRAM clock pin).
+placement parasitics. On the final layout of flow run main (commit 9278793), with
+extracted parasitics, the latest core clock pin is reached at 307.8 ps at SS and the
+earliest at 238.3 ps (an SRAM clock pin), and at FF at 217.8 ps and 165.8 ps
+(runs/clock_repair.txt). The port budgets count from the mean of the registers'
+arrivals, 261.1 ps at SS and 180.9 ps at FF, and the streamer and the hash engine are
+built to that figure (integration guide, section Clocks).
 
 IR drop
 -------
 
-The specification's limit is 3% of 0.63 V, or 18.9 mV, on each rail at SS. This is
-the block's own share, and the chip grid's drop up to the M9 pins comes on top. The
+The specification's limit is 3% of 0.63 V, or 18.9 mV, on each rail at SS. The block
+and the chip grid share it, since their drops add, and the integration guide says
+what share the chip keeps. The
 ten macros draw 10 x 2.0 mW = 20 mW, which is 3.2 mA each. The logic is estimated at
 about 20 mW. Of that, the clock network switches about 12 pF every cycle, which is
 12 pF x 0.63^2 x 1.06 GHz = 5 mW, and flop internal power and data switching make up
 the rest. About 40 mW in total is 63 mA on each rail, so the grid needs an effective
 resistance below 18.9 mV / 63 mA = 0.30 ohm from the M9 pins to the worst cell.
 
-On the final layout of flow run main (commit 4b495e4), sign-off's power check, with
+On the final layout of flow run main (commit 9278793), sign-off's power check, with
 the activity of the workload run (``+test=workload``), gives 66.1 mW at the signed-off
 period, 39.4 mW of it in the macros, and its static drop check gives 0.45% with the
 supplies ideal at the M9 pins. The flow's own grid analysis at SS (final stage, 206 mW
@@ -1125,6 +1145,428 @@ about 800 SLVT cells (the leaf buffers, the levels above and the repeaters).
 
 On the final layout of flow run main (commit 4b495e4) SLVT cells are 2,278 of
 56,571, or 4.0% (``scripts/check_floorplan.tcl``).
+
+Power
+-----
+
+The block draws 66.1 mW at SS (0.63 V, 100 C) on the workload run at 943 ps, 105 mA on
+each rail. The figures in this section come from ``make power-report`` on the final
+layout of flow run main at commit 9278793 (runs/power_repair.txt), the layout that
+sign-off passed with 66.09 mW. The activity is that of the workload run simulated on
+the final netlist (28,870 ns), which annotates every pin, and the parasitics are the
+extracted ones. The ten macros take 39.4 mW, of which 20.0 mW is the specification's
+allowance of 2.0 mW a macro and 19.4 mW comes from the macro's Liberty, so the macro
+figures are estimates.
+
+Most gates and buffers carry no unit in their names in the flat netlist, so each is
+counted with the unit that most of its loads belong to, and failing that, its
+drivers. Logic between two units therefore counts with the unit that it feeds, for
+example the lane operand multiplexers with the lanes.
+
+.. list-table:: Power by unit at SS, workload run
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Internal (mW)
+     - Switching (mW)
+     - Leakage (mW)
+     - Total (mW)
+     - Share
+   * - u_row_ingress
+     - 3,191
+     - 0.751
+     - 0.151
+     - 0.036
+     - 0.938
+     - 2.0%
+   * - u_row_buffer (without macros)
+     - 6,170
+     - 1.249
+     - 0.558
+     - 0.068
+     - 1.875
+     - 4.1%
+   * - u_scheduler (gate evaluator, operand select, diagnostic)
+     - 2,428
+     - 0.546
+     - 0.179
+     - 0.037
+     - 0.762
+     - 1.7%
+   * - u_scheduler.lane0
+     - 5,851
+     - 2.128
+     - 1.063
+     - 0.075
+     - 3.266
+     - 7.1%
+   * - u_scheduler.lane1
+     - 5,902
+     - 2.102
+     - 1.001
+     - 0.078
+     - 3.181
+     - 6.9%
+   * - u_scheduler.lane2
+     - 5,868
+     - 1.727
+     - 0.706
+     - 0.074
+     - 2.507
+     - 5.4%
+   * - u_scheduler.lane3
+     - 5,777
+     - 1.629
+     - 0.641
+     - 0.074
+     - 2.344
+     - 5.1%
+   * - u_tree
+     - 8,060
+     - 2.664
+     - 0.454
+     - 0.113
+     - 3.232
+     - 7.0%
+   * - u_coef_store (without macros)
+     - 5,172
+     - 0.730
+     - 0.352
+     - 0.061
+     - 1.143
+     - 2.5%
+   * - u_challenges
+     - 4,823
+     - 0.167
+     - 0.042
+     - 0.113
+     - 0.322
+     - 0.7%
+   * - u_regs
+     - 1,454
+     - 0.026
+     - 0.004
+     - 0.031
+     - 0.061
+     - 0.1%
+   * - u_apb_bridge
+     - 427
+     - 0.018
+     - 0.000
+     - 0.006
+     - 0.024
+     - 0.1%
+   * - u_res_egress
+     - 830
+     - 0.188
+     - 0.000
+     - 0.015
+     - 0.204
+     - 0.4%
+   * - u_core_reset
+     - 17
+     - 0.005
+     - 0.000
+     - 0.000
+     - 0.005
+     - 0.0%
+   * - u_apb_reset
+     - 9
+     - 0.001
+     - 0.000
+     - 0.000
+     - 0.001
+     - 0.0%
+   * - SRAM macros (10), from Liberty
+     - 10
+     - 18.002
+     - 0.090
+     - 1.289
+     - 19.381
+     - 42.1%
+   * - Clock network
+     - 955
+     - 3.678
+     - 2.748
+     - 0.393
+     - 6.819
+     - 14.8%
+   * - Top level (scan ports, scan-out gates, lockup latch)
+     - 49
+     - 0.000
+     - 0.000
+     - 0.001
+     - 0.001
+     - 0.0%
+   * - Total from Liberty
+     - 56,993
+     - 35.611
+     - 7.991
+     - 2.463
+     - 46.065
+     - 100%
+   * - Macro allowance, 10 x 2.0 mW
+     - 
+     - 
+     - 
+     - 
+     - 20.000
+     - 
+   * - Total
+     - 
+     - 
+     - 
+     - 
+     - 66.065
+     - 
+
+Lanes 0 and 1 run the row operations of every row and draw more than lanes 2 and 3.
+The two coefficient-store macros draw 2.86 mW each and the eight row-buffer macros
+1.53 mW each, because the coefficient store clocks its macros on every edge while the
+row buffer gates each bank's clock.
+
+.. list-table:: Clock network
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Internal (mW)
+     - Switching (mW)
+     - Leakage (mW)
+     - Total (mW)
+   * - Trunk and branches to the clock gates
+     - 28
+     - 0.280
+     - 0.130
+     - 0.009
+     - 0.418
+   * - Clock gates (60)
+     - 60
+     - 0.059
+     - 0.018
+     - 0.017
+     - 0.094
+   * - Below the clock gates (7,064 sinks)
+     - 671
+     - 1.625
+     - 1.236
+     - 0.315
+     - 3.176
+   * - Branches that reach no gate (3,600 sinks)
+     - 179
+     - 1.694
+     - 1.356
+     - 0.049
+     - 3.098
+   * - pclk tree
+     - 17
+     - 0.020
+     - 0.009
+     - 0.003
+     - 0.033
+   * - Clock network
+     - 955
+     - 3.678
+     - 2.748
+     - 0.393
+     - 6.819
+
+Of the 10,654 core clock registers, 3,598 sit behind no clock gate. The RTL
+instantiates every clock gate itself. The flow runs no clock-gating pass and keeps the
+ICG cells off its cell list, so a register with a load enable becomes a flop with a
+hold multiplexer. The column "with enable" counts those.
+
+.. list-table:: Registers behind no clock gate
+   :header-rows: 1
+
+   * - Unit
+     - clk registers
+     - Ungated
+     - With enable
+     - Ungated power (mW)
+   * - u_row_ingress
+     - 554
+     - 554
+     - 548
+     - 0.641
+   * - u_row_buffer
+     - 1,293
+     - 279
+     - 269
+     - 0.361
+   * - u_scheduler
+     - 751
+     - 157
+     - 116
+     - 0.206
+   * - u_scheduler.lane0 to lane3
+     - 4 x 797
+     - 0
+     - 0
+     - 0
+   * - u_tree
+     - 2,064
+     - 2,064
+     - 902
+     - 2.541
+   * - u_coef_store
+     - 849
+     - 289
+     - 124
+     - 0.386
+   * - u_challenges
+     - 1,582
+     - 94
+     - 31
+     - 0.119
+   * - u_regs
+     - 197
+     - 18
+     - 4
+     - 0.020
+   * - u_res_egress
+     - 172
+     - 139
+     - 134
+     - 0.155
+   * - u_core_reset
+     - 4
+     - 4
+     - 0
+     - 0.005
+   * - All units
+     - 10,654
+     - 3,598
+     - 2,128
+     - 4.435
+
+.. list-table:: Reasons for the ungated groups
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Count
+     - Reason
+   * - u_row_ingress
+     - ``entry0``, ``entry1``
+     - 496
+     - Enable not gated. Each entry loads whenever ``ready`` is high and the write pointer selects it, so that ``row_valid`` steers only the pointers.
+   * - u_row_ingress
+     - ``accepted``, ``remaining``, pointers, ``count``, ``ready``, ``accepting``, ``pushed``, ``range_flag``
+     - 58
+     - Window counters with an enable, and stream control that can change in any cycle. The module has no clock gate.
+   * - u_row_buffer
+     - ``row_register``
+     - 248
+     - Enable (``move``, once per row) not gated.
+   * - u_row_buffer
+     - addresses, banks, ``bank_full``, ``stored``, request and capture pipeline, ``captured``, ``row_valid``
+     - 31
+     - Bank control. The request pipeline (``request_delayed``, ``read_first``, ``read_second``) loads every cycle and drives the bank gates' enables. The eight macros' wrapper registers (1,014) are behind the two bank gates.
+   * - u_scheduler
+     - ``out0_result``
+     - 31
+     - Loads every cycle by design, since out0 returns exactly one cycle before out1.
+   * - u_scheduler
+     - ``leaf_even``, ``leaf_odd``
+     - 62
+     - Enable (``f_return`` and leaf parity) not gated.
+   * - u_scheduler
+     - ``phase``, ``row_odd``, ``leaf_odd_next``, ``out0_issue``, ``out1_issue``
+     - 7
+     - Issue control. ``phase`` rotates every cycle.
+   * - u_scheduler
+     - ``test_issue``, ``test_select``, ``test_active``, ``test_count``, ``test_result``, ``test_latency``, ``test_done``
+     - 57
+     - Lane diagnostic, with enables not gated. They hold still during a workload. The row and u lines (594) are behind their own gates.
+   * - u_tree
+     - pair buffer, head pair, ``left_hold``, ``top_left``, ``top_right``, ``previous_right``, ``word0_hold``, ``middle_hold``, node selection and fetch state, egress state, ``coef_data``, root, child slots, ``node_index``
+     - 902
+     - Enables not gated. The module has no clock gate.
+   * - u_tree
+     - op tag and operand delay lines ``line_*`` (stages 0 to 10) and ``wave_*`` (11 to 20), read tags ``tag_*`` (1 to 3), lane 2 operands ``first_b``, ``first_c``, ``first_use_beta``
+     - 952
+     - Load every cycle by design. They are fixed-length delay lines that follow the lane latency of 10, and only the stages whose valid bit is set carry an operation.
+   * - u_tree
+     - ``slot_reserved``, ``slot_valid``, level ``ready``, credits, ``op_state``, buffer count and a few flags
+     - 210
+     - Slot and flow state written with a new value every cycle.
+   * - u_coef_store
+     - SRAM wrapper request registers (``macro_address``, ``macro_data``, ``macro_enable``, ``macro_write``, ``read_pending``)
+     - 146
+     - Load every cycle by design, to register the request at the macro pins. The two macros sit on the free-running clock too, with only the chip enable to stop an access.
+   * - u_coef_store
+     - SRAM wrapper ``capture``
+     - 124
+     - Enable (``read_pending``) not gated.
+   * - u_coef_store
+     - queue pointers, counts, busy, ``read_macro_1`` to ``read_macro_3``
+     - 19
+     - Queue control that changes in any cycle. The queue entries (560) are behind the two queue gates.
+   * - u_challenges
+     - ``pair_beta``, ``pair_delta``
+     - 62
+     - Load every cycle by design, one cycle ahead of use.
+   * - u_challenges
+     - ``second_beta``, ``challenge_range_error``
+     - 32
+     - ``second_beta`` has an enable that is not gated. The 1,488 entries are behind their own gates.
+   * - u_regs
+     - handshake, request synchronizer, status and command pulses
+     - 18
+     - Synchronizer and handshake stages sample every cycle. The settings and access registers (179) are behind the register gate.
+   * - u_res_egress
+     - result queue ``entry``
+     - 128
+     - Enable (``push``) not gated.
+   * - u_res_egress
+     - pointers, ``count``, ``ready``, ``done``
+     - 11
+     - Queue control. The output register (33) is behind the output gate, whose enable includes ``res_ready`` and so stays open while the sink is ready.
+   * - u_core_reset
+     - ``stage``, ``core_reset``
+     - 4
+     - Reset synchronizer, which must sample every cycle.
+
+A power-recovery change is a job of its own, with its enable paths timed again and the
+gate-level benches, scan shift and equivalence run again. The savings below are
+estimates, taken as 2.0 uW a flop for each cycle in which its new gate would be closed,
+with load rates read from the workload's activity.
+
+.. list-table:: Estimated power recovery
+   :header-rows: 1
+
+   * - Change
+     - Registers
+     - Estimated saving
+   * - Gate each coefficient-store macro and its wrapper registers on the request, as the row buffer does (request high in 42% and 48% of the cycles). The Liberty model charges the macro for each clock edge.
+     - 270 and 2 macros
+     - 2.5 mW (estimate)
+   * - Gate the u_tree registers that have an enable
+     - 902
+     - 1.3 mW (estimate)
+   * - Gate each u_tree delay-line stage on the valid bit of the stage before it (line stages occupied in about 53% of the cycles)
+     - 952
+     - 0.9 mW (estimate)
+   * - Gate ``entry0`` and ``entry1`` of u_row_ingress on ``ready`` and the write pointer (``ready`` is high in 27% of the cycles)
+     - 496
+     - 0.85 mW (estimate)
+   * - Gate ``row_register`` of u_row_buffer on ``move`` (27% of the cycles)
+     - 248
+     - 0.35 mW (estimate)
+   * - Gate the u_res_egress queue on ``push``, and open the output gate only while a word is queued or held
+     - 161
+     - 0.3 mW (estimate)
+   * - Gate the u_tree slot state on its events
+     - 175
+     - 0.3 mW (estimate)
+   * - Gate the u_scheduler leaves, ``out0_result`` and the diagnostic registers, and the u_challenges pair registers
+     - 243
+     - 0.4 mW (estimate)
+   * - Total
+     - about 3,450
+     - about 7 mW, 15% of the 46 mW from Liberty or 11% of the 66 mW total (estimate)
 
 Sizing and lane count
 ---------------------

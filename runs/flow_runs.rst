@@ -19,6 +19,10 @@ main    detailed route  -         -         -          0         0       -      
 main    final           96.1      0.0       -6.9       -         0       8,911.3     signoff_first
 main    final           62.0      0.0       2.5        0         16,322  8,960.7     signoff_main
 main    routed repair   63.2      0.0       3.6        0         0       8,990.8     signoff_repair
+pins    register clone  108.1     0.0       -16.5      -         -       -           signoff_clean
+clean   global route    68.9      0.0       10.0       0         -       -           signoff_clean
+clean   detailed route  -         -         -          0         0       -           signoff_clean
+clean   routed repair   -         -         -          -         1,897   -           signoff_clean
 ======  ==============  ========  ========  =========  ========  ======  ==========  =================
 
 From the final stage on, the figures are sign-off's, on extracted parasitics with
@@ -28,3 +32,9 @@ final row is run main's first routed layout (flow of commit 04c6f3b), judged on 
 copy. The second is the clean rebuild at commit d3913e9 with the routed repair of
 commit 4b495e4; its hold in shift mode missed by 77.0 ps (runs/signoff_main.rst).
 The third is the same build after the routed repair of commit 9278793.
+
+Run pins is the fixed pin plan taken to the clone stage on the netlist of flow run
+main, against run main's 120.1 ps there with placement-driven pins. Run clean is the
+clean ``make signoff`` at commit 1ff6220. Its routed repair stopped with 1,897
+violations of the detailed router, and it wrote no final layout
+(runs/signoff_clean.rst).
