@@ -345,7 +345,8 @@ routed repair, and where that run wrote nothing, from the final layout of commit
        to a full reroute, as it printed. The full reroute kept the same 1,897 violations, and the stage stopped. The
        cause is fixed at commit df22c1b,
        where each attempt routes in a session of its own from the unrouted database.
-       That code has not run in a full flow yet. Open.
+       Rerun on the same build, it read 730 violations after two passes, but the
+       router still stopped on pins beside new hold buffers. Open.
    * - P4
      - Hold at FF was +3.6 ps in func and +2.9 ps in shift, while a chip's flat
        timing reads hold inside a block 4 to 6 ps worse than the block alone.

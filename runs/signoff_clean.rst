@@ -73,3 +73,29 @@ unrouted database. After a stop, the stage clears the nets on and beside the nam
 in that unrouted database and starts a new child, and the full reroute, if needed,
 also starts from a fresh session. The clean run has to be repeated at a commit that
 holds this fix.
+
+Routed repair again at commit df22c1b
+-------------------------------------
+
+The same clone was brought to commit df22c1b and ``make signoff`` was started again,
+so that only the routed repair and the stages after it were redone. This build is
+made in steps and is not a run of record. The repair round read and added exactly
+what the first run had (386 endpoints, 394 hold buffers). Each route attempt then ran
+in a child session from the unrouted database:
+
+1. The first attempt stopped with DRT-1231 on the same D pin of
+   ``u_challenges.entry\[20\].delta_value\[5\]``, at 40% of its first pass.
+2. The second, with the nets on and beside that flop cleared, read 3,910 and 730
+   violations in its first two passes, and stopped in the third with DRT-1231 on the
+   same SE pin of ``u_scheduler.lane0.s1_a\[25\]``.
+3. The third, with the nets on and beside that flop cleared too, read 3,922, 730, 622,
+   9, 1 and 1 violations in its first six passes, and was still routing when the
+   session ended, so this rerun has no result of the repair round, no final layout and
+   no sign-off verdict either.
+
+A fresh session therefore converges where the session of the first run had stuck
+(730 against 1,897 after two passes). The router still stops on a pin of a cell
+beside a new hold buffer, where the old access point is no longer valid, and clearing
+the wires there only moves on to the next such pin. Keeping new cells one site away
+from their neighbours in the repair's legalization, or making the router compute
+those cells' access again, is the next change to try. It has not been tried.

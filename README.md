@@ -122,8 +122,10 @@ redone when the content of its inputs changes.
   router stopped twice with DRT-1231, and the attempts that followed in the same
   session kept 1,897 violations through every pass, the full-reroute fallback too
   (runs/signoff_clean.rst). Commit df22c1b routes each attempt in a session of its
-  own from the unrouted database. That code has not yet finished a full flow, and a
-  single `make signoff` from an empty build at one commit has still not passed.
+  own from the unrouted database. Rerun on the same build, it converged where the old
+  stage had stuck (730 violations after two passes), but the router still stopped on
+  pins of cells beside new hold buffers, one after another. A single `make signoff`
+  from an empty build at one commit has still not passed.
 - The 6 ps hold goal, the four-lane slack table, the clock arrival at SS and FF and
   the worst-path list of a layout built with the fixed pin plan wait for that run.
   Their scripts ran on the layout of commit 9278793 (runs/*_repair.txt).
