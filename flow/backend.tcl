@@ -13,6 +13,8 @@ set_thread_count $thread_count
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_trunk_buffer BUFx16f_ASAP7_75t_SL
+set clock_repeater BUFx8_ASAP7_75t_SL
+set clock_sink_reach 60
 set clock_gate_master ICGx4_ASAP7_75t_SL
 set clock_sink_cluster {-sink_clustering_size 30 -sink_clustering_max_diameter 40}
 set clock_gate_cluster {-macro_clustering_size 16 -macro_clustering_max_diameter 60}

@@ -129,6 +129,47 @@ foreach {name root} $macro_roots {
 }
 puts "Hung $index SRAM clock pins on the register tree"
 
+# Repeat the clock to outlying sinks
+# The tree builder can leave a register that lies far from every cluster on a net of the tree's upper levels.
+# The first stage of the core reset synchronizer, beside the reset pins on the south edge, sat 105 um from its
+# driver, and its clock pin's slew broke the 60 ps limit at TT. A sink farther than the reach from its driver
+# gets a buffer halfway along the wire.
+set reach [expr {$clock_sink_reach * [$block getDefUnits]}]
+set repeated 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found sink_x sink_y
+    set distance [expr {abs($sink_x - $driver_x) + abs($sink_y - $driver_y)}]
+    if {$distance <= $reach} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster $clock_repeater] clock_repeater_$repeated]
+    set repeat_net [odb::dbNet_create $block clock_repeat_$repeated]
+    $repeat_net setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $repeat_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $repeat_net
+    $buffer setLocation [expr {($driver_x + $sink_x) / 2}] [expr {($driver_y + $sink_y) / 2}]
+    $buffer setPlacementStatus PLACED
+    puts [format "Repeated %s to %s, %.1f um from its driver" [$net getName] [[$iterm getInst] getName] \
+      [expr {double($distance) / [$block getDefUnits]}]]
+    incr repeated
+  }
+}
+puts "Repeated the clock to $repeated outlying sinks"
+
 # Time the built tree
 read_built_constraints
 estimate_parasitics -placement

@@ -230,8 +230,9 @@ require_no_overflow $messages "repair round $round" 5_3
 
 # Route the changed nets in a child session
 # Should the router stop with DRT-1231, the wires on and beside the named pin are cleared in this session's
-# unrouted database and the route is started again from it, up to three times. A route in the session that
-# saw the stop kept shorts that no pass removed (1,897 in the first run of this stage).
+# unrouted database and the route is started again from it, up to three times before the fallback below. A
+# route in the session that saw the stop kept shorts that no pass removed (1,897 in the first run of this
+# stage).
 set unrouted $::env(ECO_OUTPUT)_unrouted
 set route_log [file join $run_dir logs 5_3_eco_route_r$round.log]
 set route_status [file join $run_dir 5_3_eco_route_r$round.status]
@@ -282,18 +283,23 @@ while {$code && $attempts < 3} {
   }
   lassign [route_apart] code text counts
 }
+set fallback ""
 if {$code || ![file exists $route_status]} {
-  fail "detailed_route stopped again, see $route_log"
+  set fallback "the router stopped [expr {$attempts + 1}] times on pins without an access point"
+} else {
+  lappend summary "Detailed route violations by pass: [join $counts {, }]"
+  set file [open $route_status]
+  lassign [read $file] violations antenna_nets
+  close $file
+  if {$violations > 0} {
+    set fallback "$violations violations after the changed nets were routed"
+  }
 }
-lappend summary "Detailed route violations by pass: [join $counts {, }]"
-set file [open $route_status]
-lassign [read $file] violations antenna_nets
-close $file
 
 # Route the whole block as a fallback
-if {$violations > 0} {
-  puts "FALLBACK: $violations violations after the changed nets were routed, so every signal wire is routed again"
-  lappend summary "Fallback: every signal wire routed again after $violations violations"
+if {$fallback ne ""} {
+  puts "FALLBACK: $fallback, so every signal wire is routed again"
+  lappend summary "Fallback: every signal wire routed again, since $fallback"
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]

@@ -8,7 +8,8 @@ build=${SCAN_BUILD:-build/dft/scan}
 platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
 start=$(date +%s)
 mkdir -p "$build"
-rm -f "$build"/chains.txt "$build"/chain_cells.txt "$build"/netlist.v "$build"/sim "$build"/*.log
+rm -f "$build"/chains.txt "$build"/chain_cells.txt "$build"/gates.txt "$build"/gate_taps.v "$build"/netlist.v \
+    "$build"/sim "$build"/*.log
 
 elapsed() {
     echo $(( $(date +%s) - start ))
@@ -29,6 +30,10 @@ if [ ! -s "$build/chains.txt" ]; then
     echo "scan_shift: FAIL the trace wrote no chain table, see $build/trace.log"
     exit 1
 fi
+if [ ! -s "$build/gates.txt" ] || [ ! -s "$build/gate_taps.v" ]; then
+    echo "scan_shift: FAIL the trace listed no clock gate, see $build/trace.log"
+    exit 1
+fi
 netlist=$build/netlist.v
 case "$input" in
     *.odb) ;;
@@ -44,13 +49,14 @@ tests/scan/cell_models.sh "$netlist" "$build" | sed 's/^cell_models:/scan_shift:
 
 # Compile and run the bench
 if ! iverilog -g2012 -o "$build/sim" -s scan_shift_tb "$build/cells.v" "$build/icg.v" tb/models/fakeram_256x64.v \
-        "$netlist" tests/scan/scan_shift_tb.v > "$build/compile.log" 2>&1; then
+        "$netlist" "$build/gate_taps.v" tests/scan/scan_shift_tb.v > "$build/compile.log" 2>&1; then
     grep -m 10 -i 'error' "$build/compile.log"
     echo "scan_shift: FAIL the netlist did not compile, see $build/compile.log"
     exit 1
 fi
 echo "scan_shift: compiled in $(elapsed) s"
-vvp -n "$build/sim" +chains="$build/chains.txt" ${SCAN_PLUSARGS:-} 2>&1 | tee "$build/sim.log" | grep '^scan_shift:'
+vvp -n "$build/sim" +chains="$build/chains.txt" +gates="$build/gates.txt" ${SCAN_PLUSARGS:-} 2>&1 \
+    | tee "$build/sim.log" | grep '^scan_shift:'
 simulation=$?
 grep -q '^scan_shift: PASS' "$build/sim.log" || simulation=1
 
@@ -60,4 +66,4 @@ if [ "$trace" -ne 0 ] || [ "$simulation" -ne 0 ]; then
     echo "scan_shift: FAIL (trace $([ "$trace" -eq 0 ] && echo clean || echo failed), simulation $([ "$simulation" -eq 0 ] && echo passed || echo failed))"
     exit 1
 fi
-echo "scan_shift: PASS, every chain delivers its pattern after exactly its length"
+echo "scan_shift: PASS, every chain delivers its pattern after exactly its length and every clock gate follows its clock"

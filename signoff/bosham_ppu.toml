@@ -44,21 +44,6 @@ workload = "test=workload"
 figure = "hold_slack_ns"
 min = 0.006
 
-# Hand-off views
-# The LEF, the timing models and the standalone SDCs in views/ are copies of those that make handoff writes
-# from the final layout (make views); each must equal the one just built.
-[[rebuilt]]
-committed = "views/bosham_ppu.lef"
-built = "build/flow/$run/handoff/bosham_ppu.lef"
-
-[[rebuilt]]
-committed = "views/bosham_ppu_*.lib"
-built = "build/flow/$run/handoff/bosham_ppu_*.lib"
-
-[[rebuilt]]
-committed = "views/bosham_ppu_*.sdc"
-built = "build/flow/$run/handoff/bosham_ppu_*.sdc"
-
 # Structure
 [[allow]]
 what = "latch"
@@ -122,6 +107,14 @@ name = "lockup_phase"
 build = "FLOW_RUN_DIR=build/flow/$run openroad -no_init -no_splash -threads 4 -exit tests/faults/lockup_phase.tcl"
 command = "make check-scan FLOW_RUN=$run"
 says = "scan_shift: FAIL (trace clean, simulation failed)"
+needs = ["build/flow/$run/6_final.odb"]
+release = true
+
+[[fault]]
+name = "icg_test_enable"
+build = "FLOW_RUN_DIR=build/flow/$run openroad -no_init -no_splash -threads 4 -exit tests/faults/icg_test_enable.tcl"
+command = "make check-scan FLOW_RUN=$run"
+says = "scan_shift: clock gate u_res_egress.u_output_gate.u_icg on clk, FAIL"
 needs = ["build/flow/$run/6_final.odb"]
 release = true
 

@@ -124,6 +124,43 @@ foreach inst [$block getInsts] {
   }
 }
 
+# List the clock gates and write their taps
+# The bench watches the clock and gated clock of every gate through these taps. Names are written as
+# escaped identifiers, the way the netlist writes them.
+set gate_limit 256
+set gate_names {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gate_names [$inst getName]
+  }
+}
+set gate_list [open $build/gates.txt w]
+set taps [open $build/gate_taps.v w]
+puts $taps "// Clock gate taps, written by tests/scan/trace_chains.tcl\n"
+puts $taps "module scan_gate_taps (\n    output wire \[[expr {$gate_limit - 1}]:0\] source,"
+puts $taps "    output wire \[[expr {$gate_limit - 1}]:0\] gated\n);\n"
+set gates 0
+foreach name [lsort $gate_names] {
+  if {$gates == $gate_limit} {
+    lappend problems "more than $gate_limit clock gates, the bench watches no more"
+    break
+  }
+  set gate [$block findInst $name]
+  set plain [string map {\\ {}} $name]
+  puts $gate_list "$gates [clock_port [$gate findITerm CLK]] $plain"
+  puts $taps "    assign source\[$gates\] = scan_shift_tb.dut.\\$plain .CLK;"
+  puts $taps "    assign gated\[$gates\] = scan_shift_tb.dut.\\$plain .GCLK;"
+  incr gates
+}
+if {$gates < $gate_limit} {
+  puts $taps "    assign source\[[expr {$gate_limit - 1}]:$gates\] = 0;"
+  puts $taps "    assign gated\[[expr {$gate_limit - 1}]:$gates\] = 0;"
+}
+puts $taps "\nendmodule"
+close $taps
+close $gate_list
+puts "trace: $gates clock gates listed"
+
 # Walk every chain from its input port
 set record [open $build/chains.txt w]
 set cells [open $build/chain_cells.txt w]
