@@ -99,3 +99,45 @@ beside a new hold buffer, where the old access point is no longer valid, and cle
 the wires there only moves on to the next such pin. Keeping new cells one site away
 from their neighbours in the repair's legalization, or making the router compute
 those cells' access again, is the next change to try. It has not been tried.
+
+The routed repair finished
+--------------------------
+
+The third attempt of that rerun ended with 0 violations in its seventh pass and
+wrote the repaired database just before the session closed. In the next session the
+stage's second round was run by hand on it, with the stage's own extraction and
+judgement scripts: function hold +8.8 ps at FF and +28.3 ps at SS, shift hold +8.8 ps
+at FF, setup +83.8 ps at SS, so the round would have ended ``clean`` and the stage
+would have taken the database as it was. The same clone was then brought to commit
+d84350a (flow inputs unchanged since df22c1b), ``make handoff`` wrote the views, and
+those views were committed in d84350a with ``[[rebuilt]]`` entries. A clean
+``make signoff`` at d84350a was started, and ``make signoff`` ran on this build at the
+same time to judge the layout it would reproduce.
+
+Every project script passed on that layout (floorplan checks, scan shift, four-state,
+worst paths, and all 16 port groups of the model check within 5 ps), and sign-off
+failed on two checks::
+
+   FAIL  clocks   14 of 16 items passed
+         fail slew/func/TT: 71.995 ps (at most 60), u_core_reset.stage[0]$_DFF_P_/CLK; 1 of 10745 pins over
+         fail slew/shift/TT: 71.995 ps (at most 60), u_core_reset.stage[0]$_DFF_P_/CLK; 1 of 10745 pins over
+   FAIL  record   19 of 20 items passed
+         fail setup_slack_ns: 0.08388, recorded as 0.063196 (within 0.0189)
+   SIGNOFF FAIL bosham_ppu (not signed off): 29 passed; failed: clocks, record
+
+The record miss is the expected one of a layout whose setup moved by more than 2% of
+the period (+83.9 ps against +63.2 ps), which the run of record renews with
+``--record``. Hold read +8.8 ps at FF in both modes, so the 6 ps goal passed, and so
+did ``rebuilt`` with the committed views and the two faults planted outside a release.
+
+The clock slew miss is a cause of the pin plan. The first stage of the core reset
+synchronizer now sits beside the reset pins on the south edge, far from every other
+register, and the tree builder left it on a net of the trunk's fourth level, 105.4 um
+from its BUFx16f driver. Its clock pin read 102.6 ps at SS on the clock tree stage's
+placement parasitics. Because the clean run at d84350a would have built the same
+layout, it was stopped in its detailed route. Commit 376c022 gives every clock sink
+farther than 60 um from its driver a BUFx8 buffer halfway along its wire. On the same
+placement that sink then read 32.4 ps at SS, and the worst clock pin of the tree
+51.5 ps. The same commit lets the routed repair fall back to a full reroute after a
+third router stop, rather than fail, and removes the views of d84350a until a run at
+376c022 writes them again.
