@@ -44,6 +44,21 @@ workload = "test=workload"
 figure = "hold_slack_ns"
 min = 0.006
 
+# Hand-off views
+# The LEF, the timing models and the standalone SDCs in views/ are copies of those that make handoff writes
+# from the final layout (make views); each must equal the one just built.
+[[rebuilt]]
+committed = "views/bosham_ppu.lef"
+built = "build/flow/$run/handoff/bosham_ppu.lef"
+
+[[rebuilt]]
+committed = "views/bosham_ppu_*.lib"
+built = "build/flow/$run/handoff/bosham_ppu_*.lib"
+
+[[rebuilt]]
+committed = "views/bosham_ppu_*.sdc"
+built = "build/flow/$run/handoff/bosham_ppu_*.sdc"
+
 # Structure
 [[allow]]
 what = "latch"
