@@ -292,10 +292,9 @@ Layout review
 
 The layout of flow run main, which passed sign-off as a build made in steps, was
 reviewed for what a chip team needs before it places the block sixteen times. Each
-finding below was shown on a figure of that build. Results come from the clean
-``make signoff`` at commit 1ff6220 (runs/signoff_clean.rst), which stopped in the
-routed repair, and where that run wrote nothing, from the final layout of commit
-9278793 (runs/signoff_repair.rst), as each row says.
+finding below was shown on a figure of that build. Results come from the run of
+record, a clean ``make signoff`` at commit 376c022 (runs/signoff_record.rst), unless a
+row names another run.
 
 .. list-table::
    :header-rows: 1
@@ -313,9 +312,11 @@ routed repair, and where that run wrote nothing, from the final layout of commit
      - high
      - One ``make signoff`` from an empty build in a clean clone at one commit, with
        the lock compared.
-     - Open. The clean run at commit 1ff6220 stopped in the routed repair (P3), so it
-       wrote no GDS and sign-off did not run. The run has to be repeated at a commit
-       that holds the fix of P3.
+     - Run of record at commit 376c022: SIGNOFF PASS with the lock compared, every project script passed.
+       Two clean runs before it did not finish: the one at 1ff6220 stopped in the
+       routed repair (P3), and the one at d84350a was stopped in its detailed route once
+       sign-off of the layout it would rebuild had failed on a clock slew of 72.0 ps
+       at TT (runs/signoff_clean.rst).
    * - P2
      - The shift hold repair at global route held scan_en high, so OpenSTA passed no
        clock through the clock gates and left every gated register untimed there.
@@ -325,7 +326,7 @@ routed repair, and where that run wrote nothing, from the final layout of commit
        does.
      - Run of record: the global-route shift repair found 46 endpoints and added 374
        hold buffers there (3 endpoints and 20 buffers with scan_en held high). The
-       routed repair then read shift hold at +9.8 ps at FF before repair and added
+       routed repair then read shift hold at +10.0 ps at FF before repair and added
        no shift buffer (389 before), and functional hold at -9.9 ps at FF on 2
        endpoints (-14.2 ps on 71 before).
    * - P3
@@ -338,15 +339,14 @@ routed repair, and where that run wrote nothing, from the final layout of commit
      - Extraction runs in a session of its own. The repair routes only the changed
        nets and those of the cells beside them, then extracts and judges again, in
        up to three rounds. A full reroute stays as a printed fallback.
-     - Run of record: the routed repair added 8 port buffers and 394 functional hold
-       buffers (639 and 389 before). Its route of the changed nets stopped twice with
-       DRT-1231, and the third attempt, started in the same session from the wires of
-       the stopped one, kept 1,897 violations through 64 passes, so the stage fell back
-       to a full reroute, as it printed. The full reroute kept the same 1,897 violations, and the stage stopped. The
-       cause is fixed at commit df22c1b,
-       where each attempt routes in a session of its own from the unrouted database.
-       Rerun on the same build, it read 730 violations after two passes, but the
-       router still stopped on pins beside new hold buffers. Open.
+     - Run of record: round 1 added 8 port buffers and 382 function hold buffers (639
+       and 389 before), rerouted 1,483 nets in a session of its own and read 3,621,
+       749, 602, 11 and 0 violations. Round 2 read hold at +6.8 ps at FF, added 44
+       buffers and rerouted 181 nets (701, 312, 308, 5 and 0). Round 3 judged the
+       saved database clean at +9.6 ps. No full reroute. Each route took 40 to 50
+       minutes, however few the nets, which stays open. At 1ff6220 the router had
+       stopped with DRT-1231 and the same-session retries stuck at 1,897 violations,
+       fixed by a child session per attempt at df22c1b.
    * - P4
      - Hold at FF was +3.6 ps in func and +2.9 ps in shift, while a chip's flat
        timing reads hold inside a block 4 to 6 ps worse than the block alone.
@@ -354,19 +354,18 @@ routed repair, and where that run wrote nothing, from the final layout of commit
      - Every hold repair aims at 10 ps, the routed repair accepts 8 ps on its own
        extraction, and a goal in the sign-off configuration holds 6 ps at every
        corner in both modes.
-     - Open. The margin and the goal are in place, and the clean run read routed hold at
-       +9.8 ps in shift and repaired function hold to 10 ps, but sign-off has not yet
-       judged a layout built with them.
+     - Run of record: sign-off reads hold at FF of +9.6 ps in func and
+       +9.6 ps in shift, and the goal of 6 ps passed, at TT +16.8 ps and at SS +30.4 ps.
    * - P5
      - The lane slack table covered lane 0 only, while lanes 1 and 3 are clocked
        about 20 ps later than lanes 0 and 2.
      - medium
      - ``scripts/lane_slack.tcl`` reports all four lanes, each stage s1 to s10, setup
        at SS and hold at FF, with each lane's mean clock arrival.
-     - ``runs/lane_slack_record.txt``: on the layout of commit 9278793 every stage keeps at least
-       223.3 ps of setup at SS (s4 of lane 0) and 5.1 ps of hold at FF (s6 of lane 1),
-       and lanes 1 and 3 are clocked 18 to 21 ps later. The script fails where a lane
-       or stage has no timed register. The table of the next clean run is open.
+     - ``runs/lane_slack_record.txt``: on the run of record every stage keeps at least
+       225.9 ps of setup at SS (s7 of lane 0) and 10.1 ps of hold at FF (s10 of lane
+       0). Lane 1 is clocked 10 to 18 ps later than the others at SS. The script fails
+       where a lane or stage has no timed register.
    * - P6
      - The west and east pins followed the cell placement, so any netlist change
        moved them while the streamer and the hash engine are built against them.
@@ -375,8 +374,11 @@ routed repair, and where that run wrote nothing, from the final layout of commit
        ``scripts/check_floorplan.tcl`` holds every pin to the plan and its order.
      - ``check_floorplan.tcl`` passed the plan on a placed database (397 pins, four
        edges in order), and failed on a copy with one pin moved by six tracks. The
-       clean run fixed all 397 pins to the plan in its floorplan. At the clone stage the plan read +108.1 ps of setup at
-       SS against +120.1 ps with the placement-driven pins.
+       run of record fixed all 397 pins to the plan, and the check passed on its
+       placed and final databases. At the clone stage the plan read +108.1 ps of
+       setup at SS against +120.1 ps with the placement-driven pins. The plan put the
+       core reset synchronizer's first stage at the south edge, 105 um from the clock
+       tree, which ``flow/cts.tcl`` now serves with a repeater.
    * - P7
      - The hand-off Liberty was written under the functional SDC with derates and
        uncertainty, so ``scan_out`` had no arc and the chip would derate twice, and
@@ -385,11 +387,11 @@ routed repair, and where that run wrote nothing, from the final layout of commit
      - A late and an early model per mode at SS and FF without derates, uncertainty
        or drivers, standalone SDCs with the reference arrival as numbers, and a
        check of the models against the flat layout.
-     - ``scripts/compare_model.tcl`` on the layout of commit 9278793
-       (runs/compare_model_repair.txt): every one of 16 port groups within 0.5 ps of the
-       flat layout. It failed on models with a cut arc, a late model as the early one
-       and a missing ``scan_out`` arc. The committed views and their ``[[rebuilt]]``
-       entries wait for the next clean run. Open.
+     - ``scripts/compare_model.tcl`` on the run of record
+       (runs/compare_model_record.txt): every one of 16 port groups within 0.5 ps of the flat layout. It failed on models with a cut arc,
+       a late model as the early one and a missing ``scan_out`` arc. The views of that
+       run are committed in ``views/`` with ``[[rebuilt]]`` entries, and sign-off's
+       rebuilt check passed 13 of 13 on its build.
    * - P8
      - The integration guide quoted 350, 300 and 307.8 ps and no FF figure, while the
        port budgets count from a mean arrival of 261 ps at SS, so a streamer built to
@@ -397,8 +399,8 @@ routed repair, and where that run wrote nothing, from the final layout of commit
      - high
      - One clock arrival per corner for the neighbours to match, with its tolerance,
        from ``scripts/clock_report.tcl`` at SS and FF.
-     - ``runs/clock_record.txt`` and the integration guide: on the layout of commit 9278793 the register mean is 261.1 ps
-       at SS and 180.9 ps at FF, as sign-off reads it at SS.
+     - ``runs/clock_record.txt`` and the integration guide: on the run of record the
+       register mean is 249.0 ps at SS and 172.9 ps at FF.
    * - P9
      - Two IR drop figures (0.45% at 66 mW and 2.43% at 206 mW) stood unexplained, and
        the chip's share of the drop was not stated.

@@ -9,12 +9,10 @@ eight scan chains, and it takes its supplies from M9. What the ports do is given
 the Bosham-PPU interface guide, and how the block is built in the Bosham-PPU
 specification.
 
-The layout that passed sign-off is the final layout of flow run main at commit
-9278793 (runs/signoff_repair.rst), and the figures below come from it unless they
-name another run. Its pins still followed the placement. The pin plan, the hold
-margin and the views described here belong to the flow as it is now, whose first
-clean run stopped in the routed repair (runs/signoff_clean.rst), so the next clean
-run will give the figures of the layout that you receive.
+The figures below come from the final layout of the run of record, ``make signoff``
+at commit 376c022 (runs/signoff_record.rst), unless they name another run. That run
+built the block from an empty build with the flow described here, and the files in
+``views/`` were written from its layout.
 
 
 Outline and pins
@@ -95,9 +93,9 @@ east on the north and south edges.
      - 1.44, and 2.88 around each group and ``clk``
 
 The row and result streams stand in the band between the north and south macro rows
-(y = 45.16 to 97.94 um), facing the streamer and the hash engine. The LEF gives every pin's shape. The picture ``runs/repair_abstract.png``
-shows the abstract of the layout of commit 9278793, whose pins still followed the
-placement.
+(y = 45.16 to 97.94 um), facing the streamer and the hash engine. The LEF gives every
+pin's shape. The picture ``runs/record_abstract.png`` shows the abstract of the run of
+record, in which all 397 pins stand where the pin plan puts them.
 
 
 Clocks
@@ -137,28 +135,29 @@ registers to that arrival, measured from the ``clk`` pin of the block.
      - Earliest in the block
      - Latest in the block
    * - SS
-     - 261.1
+     - 249.0
      - +/- 20
-     - 238.3
-     - 307.8
+     - 230.1
+     - 293.2
    * - FF
-     - 180.9
+     - 172.9
      - +/- 20
-     - 165.8
-     - 217.8
+     - 161.4
+     - 212.5
 
-The tolerance is what the tightest port keeps on the layout of commit 9278793. A
-neighbour's clock that arrives later than the mean takes setup from the block's
-inputs, where the row inputs keep +63.2 ps at SS in sign-off. One that arrives earlier
-takes hold, where the row inputs keep 32.4 ps at FF before the 10 ps uncertainty
-(runs/compare_model_repair.txt). Hold to 20 ps, so that both keep a margin. The
-figures will be taken again from the next clean run.
+The tolerance is what the tightest port keeps on the final layout of the run of
+record. A neighbour's clock that arrives later than the mean takes setup from the
+block's inputs, where the row inputs keep 142.5 ps at SS. One that arrives earlier
+takes hold, where the row inputs keep 35.0 ps at FF, or 25.0 ps after the 10 ps hold
+uncertainty. Both figures are the flat layout's, before derates, clock uncertainty
+and port drivers (runs/compare_model_record.txt). Hold to 20 ps, so that both keep a
+margin.
 
 The earliest and latest figures are the late arrival at every register and SRAM clock
-pin on the final layout (``scripts/clock_report.tcl``, runs/clock_repair.txt). The
-specification's limit is 350 ps at SS to every clock pin. Lanes 1 and 3 are clocked
-about 20 ps later than lanes 0 and 2, and every lane stage still keeps the slack
-given in runs/lane_slack_repair.txt.
+pin on the final layout (``scripts/clock_report.tcl``, runs/clock_record.txt). The
+earliest are SRAM clock pins. The specification's limit is 350 ps at SS to every clock
+pin. Lane 1 is clocked about 10 to 18 ps later than the other lanes at SS, and every
+lane stage still keeps the slack given in runs/lane_slack_record.txt.
 
 The two clocks meet only in a request/acknowledge crossing through two-flop
 synchronizers, so no timing between them is needed at chip level.
@@ -169,12 +168,16 @@ Hold margin
 
 Sign-off holds at least 6 ps of hold slack inside the block at every corner in both
 modes, on top of the 10 ps clock uncertainty (a goal in ``signoff/bosham_ppu.toml``).
-The layout of commit 9278793 was repaired to a 5 ps margin and reads +3.6 ps at FF in
-function mode and +2.9 ps in shift, short of the goal, and the flow now repairs to
-10 ps for the next run. The margin is left for the chip: flat timing of a
-chip with sixteen copies reads hold inside a block 4 to 6 ps worse than the block
-alone, because the chip's own clock tree and parasitics change the block's clock
-arrival and input slews. Do not spend it on your side of the ports.
+The flow repairs hold to a 10 ps margin, and it accepts a routed repair round once hold
+reads at least 8 ps.
+On the run of record the flow's own timing reads +9.6 ps at FF in both function and
+shift mode, and sign-off reads +9.6 ps in function mode and
++9.6 ps in shift.
+
+The margin is left for the chip. Flat timing of a chip with sixteen copies reads hold
+inside a block 4 to 6 ps worse than the block alone, because the chip's own clock tree
+and parasitics change the block's clock arrival and input slews. Do not spend it on
+your side of the ports.
 
 Resets
 ======
@@ -232,10 +235,16 @@ block in both modes.
 The chains are cut by x, chain 0 in the west, and each runs from its ``scan_in`` pin
 on the south edge up through its strip of the core and back, so ``scan_in[k]`` and
 ``scan_out[k]`` stand in order either side of ``clk`` (section Outline and pins). In
-the final layout of commit 9278793 the 10,744 flops form eight chains of 1,343 flops
-each, checked by ``scripts/check_floorplan.tcl``. Every chain inverts (each link leaves through QN), and
-chain 3 carries the only lockup latch, after its 90 pclk flops. ``scripts/scan_shift.sh``
-shifted 160 bits through every chain of the final layout without a mismatch.
+the final layout of the run of record the 10,744 flops form eight chains of 1,343
+flops each, checked by ``scripts/check_floorplan.tcl``. Every chain inverts (each link
+leaves through QN), and chain 3 carries the only lockup latch, after its 90 pclk flops.
+
+The scan shift simulation (``scripts/scan_shift.sh``) shifted 160 bits through every
+chain of that final layout without a mismatch. It also checks that the gated clock of
+each of the 60 clock gates follows every shift edge, and all 60 did. An unknown gated
+clock fails that check as well. The functional inputs and resets are driven in three
+phases during the shift: unknown, then idle with the resets released, then random
+under reset.
 
 Five chains end on flops without a reset. Without the test_mode gates their scan_out
 would be unknown after reset in a four-state simulation of the stitched netlist.
@@ -260,30 +269,32 @@ since their drops add.
      - Current
      - Supply points
    * - Sign-off
-     - 0.45% (VDD)
-     - 66.1 mW at SS, from the workload run's activity, with 2.0 mW for each macro
+     - 0.45%
+     - 66.2 mW at SS, from the workload run's activity, with 2.0 mW for each
+       macro
      - Ideal, along every M9 strap of the rail (19 pin shapes)
    * - The flow's own (``flow/final.tcl``)
-     - 2.43% (VDD)
-     - 206 mW at SS, OpenSTA's default activity (0.1 toggles a cycle at the
+     - 2.59% (VSS)
+     - 207 mW at SS, OpenSTA's default activity (0.1 toggles a cycle at the
        inputs, propagated), no macro allowance
      - OpenROAD's own supply points on the top layer, since the flow gives no
        source file
 
 The two differ in both current and supply points. Sign-off's figure is the drop inside
 the block from its pins, at the power of real work. The flow's figure takes about
-three times that current, most of it in logic that the default activity toggles far
-more than the workload does, and its drop per milliwatt is 1.7 times sign-off's, so its
-supply points are sparser than the 19 straps and it also counts drop along the M9
-straps, which your grid feeds. The block's own share is therefore the sign-off figure,
-scaled with current: about 1.4% at the flow's 206 mW. Keep your grid's drop up to the M9 pins
-below 3% less the block's share, that is about 2.5% of 0.63 V per rail at the
-workload's power.
+three times the workload's current (207 mW against 66.2 mW from ``make power-report``),
+and most of the difference is in combinational logic (129 mW against 9.4 mW), because
+the default activity toggles it far more than the workload does. The flow also takes
+its supply from its own points on the top layer, so it counts drop along the M9
+straps, which your grid feeds. The block's own share is therefore the sign-off
+figure. Keep your grid's drop up to the M9 pins below 3% of 0.63 V per rail less
+that share, which leaves your grid about 2.5% at the workload's power.
 
-The block draws 66.1 mW at SS on the workload run, 105 mA on each rail, of which 39.4
-mW is in the ten macros and 6.8 mW in the clock network (final layout of commit
-9278793). The specification, section Power, gives the power of each unit and the
-registers behind no clock gate, from ``make power-report``.
+The block draws 66.2 mW at SS on the workload run, 105 mA on each rail, of which 39.4
+mW is in the ten macros and 6.8 mW in the clock network (``make power-report`` on the
+final layout of the run of record, runs/power_record.txt). Sign-off's own power check
+reads 66.2 mW. The specification, section Power, gives the power of each unit
+and the registers behind no clock gate.
 
 
 Hand-off views
@@ -332,10 +343,11 @@ macro's typical-only Liberty (derated by 10%), so macro paths are estimates.
 and SDC again and requires the committed copies to be equal, with Liberty figures
 within 1%. ``make signoff`` also times each model pair in a wrapper and the flat layout
 under the same budgets (``scripts/compare_model.tcl``), and fails where a model reads
-more than 5 ps more slack than the flat layout at any port group. On the layout of
-commit 9278793 every one of 16 port groups was within 0.5 ps
-(runs/compare_model_repair.txt). The copies in ``views/`` will be written from the next
-clean run.
+more than 5 ps more slack than the flat layout at any port group. On the final layout
+of the run of record no model read more than 0.5 ps more slack than the flat layout at
+any of the 16 port groups (runs/compare_model_record.txt). The files in ``views/`` are
+those that the run of record wrote, and the ``[[rebuilt]]`` entries of
+``signoff/bosham_ppu.toml`` name them.
 
 
 Open items
@@ -347,15 +359,11 @@ Open items
 
    * - Item
      - State
-   * - Clean run of record with the pin plan, the hold margin and the routed repair
-       in rounds
-     - The first stopped in the routed repair (runs/signoff_clean.rst). The cause is
-       fixed, and the run is to be repeated.
-   * - Committed views
-     - ``views/`` holds their description. The files are committed from the next
-       clean run, and sign-off then holds them equal to the ones it builds.
-   * - Hold margin for the chip
-     - Repaired to 10 ps in the flow. Sign-off's 6 ps goal is judged on the next
-       clean run.
+   * - Release run, tag and release notes
+     - Wait for a clean ``make signoff`` at the release commit. The run of record was
+       made at commit 376c022.
    * - Macro timing
      - Estimates, because the macro's Liberty view is typical-only (derated by 10%)
+   * - Macro power
+     - Estimates, from the same Liberty view plus the specification's allowance of
+       2.0 mW a macro

@@ -739,10 +739,10 @@ shift both clocks run in phase at 100 MHz with scan_en and test_mode high. test_
 has no other load. The ICG test enable is scan_en, and the SRAM chip enables
 are held low while scan_en is high.
 
-In flow run main the 10,744 flops form eight chains of 1,343 flops, so one load takes
-1,343 cycles, or 13.4 us at 100 MHz. The scan shift simulation passed through every
-chain of that run's placed, clock-tree and global-route databases; the final database
-is not built yet.
+In the final layout of the run of record (commit 376c022) the 10,744 flops form eight
+chains of 1,343 flops, so one load takes 1,343 cycles, or 13.4 us at 100 MHz. The scan
+shift simulation of that layout passed on every chain, and the gated clock of each of
+the 60 clock gates followed every shift edge.
 
 Clock gating
 ------------
@@ -912,9 +912,9 @@ rather than on a tree of their own. The farthest sinks, in the outer channels of
 corner banks, lie about 216 um of route from the clock pin (plan outline). The tree
 is built from SLVT buffers and clock gates, counted in the SLVT share, and aims at an
 insertion delay of 300 ps against the specification's limit of 350 ps (section
-Insertion delay). In the final layout of flow run main (commit 4b495e4) the tree
-reaches the 10,664 core clock pins between 238.2 and 308.9 ps at SS on extracted
-parasitics, a skew of 70.7 ps (``scripts/clock_report.tcl``).
+Insertion delay). In the final layout of the run of record (commit 376c022) the tree
+reaches the 10,664 core clock pins between 230.1 and 293.2 ps at SS on extracted
+parasitics, a skew of 63.1 ps (``scripts/clock_report.tcl``).
 
 Power grid
 ----------
@@ -970,15 +970,15 @@ chains, so the lane now spreads its adders over the stages that only delayed the
 result. Flow run main then gave every lane stage at least 228.6 ps of setup slack at SS
 (s4 of lane 0), with the same ideal clocks.
 
-On the final layout of flow run main (commit 9278793), with extracted parasitics,
-every stage of every lane keeps at least 223.3 ps of setup slack at SS (s4 of lane 0)
-and 5.1 ps of hold slack at FF (s6 of lane 1) (``make lane-slack``,
-``scripts/lane_slack.tcl``, runs/lane_slack_repair.txt). The table gives the worst
-slack of the paths that end at each stage's registers. Lanes 1 and 3 are clocked
-about 20 ps later than lanes 0 and 2, which the last row shows as each lane's mean
-clock arrival.
+On the final layout of the run of record, ``make signoff`` at commit 376c022
+(runs/signoff_record.rst), with extracted parasitics, every stage of every lane keeps
+at least 225.9 ps of setup slack at SS (s7 of lane 0) and 10.1 ps of hold slack at FF
+(s10 of lane 0) (``make lane-slack``, ``scripts/lane_slack.tcl``,
+runs/lane_slack_record.txt). The table gives the worst slack of the paths that end at
+each stage's registers. Lane 1 is clocked about 10 to 18 ps later than the other lanes
+at SS, which the last row shows as each lane's mean late clock arrival.
 
-.. list-table:: Lane stage slack, setup at SS / hold at FF, final layout of commit 9278793 (ps)
+.. list-table:: Lane stage slack, setup at SS / hold at FF, final layout of the run of record (ps)
    :header-rows: 1
    :widths: 12 22 22 22 22
 
@@ -988,60 +988,60 @@ clock arrival.
      - Lane 2
      - Lane 3
    * - s1
-     - 245.7 / 35.0
-     - 334.3 / 8.2
-     - 370.7 / 20.7
-     - 378.6 / 18.1
+     - 249.7 / 22.8
+     - 374.4 / 10.8
+     - 329.4 / 21.9
+     - 383.6 / 28.0
    * - s2
-     - 249.4 / 15.2
-     - 262.1 / 12.3
-     - 256.3 / 16.3
-     - 248.3 / 13.2
+     - 262.6 / 13.4
+     - 248.8 / 14.6
+     - 234.1 / 11.8
+     - 250.4 / 16.2
    * - s3
-     - 267.1 / 24.8
-     - 272.1 / 19.1
-     - 286.0 / 21.9
-     - 263.0 / 21.5
+     - 285.1 / 25.4
+     - 268.5 / 19.4
+     - 294.3 / 22.4
+     - 266.6 / 20.7
    * - s4
-     - 223.3 / 11.1
-     - 261.5 / 8.2
-     - 260.2 / 9.4
-     - 259.8 / 10.5
+     - 255.1 / 14.7
+     - 244.5 / 15.3
+     - 260.0 / 10.4
+     - 243.2 / 13.2
    * - s5
-     - 389.5 / 7.5
-     - 371.1 / 9.1
-     - 392.9 / 7.8
-     - 385.1 / 10.8
+     - 396.7 / 11.2
+     - 373.7 / 10.2
+     - 360.4 / 10.3
+     - 371.0 / 11.3
    * - s6
-     - 249.6 / 7.5
-     - 266.9 / 5.1
-     - 270.8 / 8.0
-     - 273.7 / 13.0
+     - 250.9 / 10.6
+     - 262.7 / 14.3
+     - 258.0 / 13.6
+     - 280.9 / 12.9
    * - s7
-     - 240.2 / 22.3
-     - 265.8 / 26.6
-     - 250.7 / 23.7
-     - 246.2 / 27.6
+     - 225.9 / 24.3
+     - 263.9 / 26.6
+     - 258.3 / 24.1
+     - 234.8 / 25.5
    * - s8
-     - 332.0 / 29.4
-     - 372.7 / 26.7
-     - 411.8 / 23.3
-     - 330.7 / 26.2
+     - 334.2 / 26.2
+     - 375.6 / 25.9
+     - 413.4 / 25.7
+     - 351.4 / 26.0
    * - s9
-     - 395.7 / 9.1
-     - 407.6 / 9.3
-     - 505.0 / 15.2
-     - 437.6 / 9.7
+     - 431.8 / 10.7
+     - 456.2 / 10.3
+     - 550.7 / 15.2
+     - 534.2 / 11.0
    * - s10
-     - 406.3 / 8.9
-     - 402.3 / 8.9
-     - 506.3 / 9.5
-     - 516.5 / 9.5
+     - 443.1 / 10.1
+     - 456.0 / 13.9
+     - 546.8 / 15.2
+     - 526.6 / 10.8
    * - Clock
-     - 258.3 / 177.3
-     - 278.8 / 191.3
-     - 258.3 / 178.8
-     - 276.7 / 189.5
+     - 256.4 / 177.9
+     - 266.5 / 183.2
+     - 255.2 / 175.8
+     - 248.3 / 170.1
 
 Ports
 -----
@@ -1077,9 +1077,10 @@ inside of the block has the period less the outside delay.
 Flow runs r1 and r2 missed this budget on row_valid by 157.5 ps and 185.3 ps (placed
 WNS at SS), on the path into the 25-bit accepted-row counter. The counters now take
 the registered push, and the last row is decoded from a registered down-counter, so
-row_valid reaches row_ready through a few gates only. On the final layout of flow run
-main (commit 4b495e4) that path, into the register of row_ready, is still the worst
-clk setup path, with 69.6 ps of slack at SS on extracted parasitics.
+row_valid reaches row_ready through a few gates only. On the final layout of the run
+of record (commit 376c022) that path, into the register of row_ready, is still the
+worst clk setup path, with 88.5 ps of slack at SS on extracted parasitics in the
+flow's own timing (runs/worst_paths_record.txt).
 
 SRAM paths
 ----------
@@ -1110,11 +1111,11 @@ SLVT ``BUFx12f`` at SS takes 20 to 36 ps into 6 to 46 fF, so ten stages of about
 level.
 
 The clock-tree stage of flow run main measured 326.7 ps at SS and 60 ps of skew on
-placement parasitics. On the final layout of flow run main (commit 9278793), with
-extracted parasitics, the latest core clock pin is reached at 307.8 ps at SS and the
-earliest at 238.3 ps (an SRAM clock pin), and at FF at 217.8 ps and 165.8 ps
-(runs/clock_repair.txt). The port budgets count from the mean of the registers'
-arrivals, 261.1 ps at SS and 180.9 ps at FF, and the streamer and the hash engine are
+placement parasitics. On the final layout of the run of record (commit 376c022), with
+extracted parasitics, the latest core clock pin is reached at 293.2 ps at SS and the
+earliest at 230.1 ps (an SRAM clock pin), and at FF at 212.5 ps and 161.4 ps
+(runs/clock_record.txt). The port budgets count from the mean of the registers'
+arrivals, 249.0 ps at SS and 172.9 ps at FF, and the streamer and the hash engine are
 built to that figure (integration guide, section Clocks).
 
 IR drop
@@ -1129,11 +1130,13 @@ about 20 mW. Of that, the clock network switches about 12 pF every cycle, which 
 the rest. About 40 mW in total is 63 mA on each rail, so the grid needs an effective
 resistance below 18.9 mV / 63 mA = 0.30 ohm from the M9 pins to the worst cell.
 
-On the final layout of flow run main (commit 9278793), sign-off's power check, with
-the activity of the workload run (``+test=workload``), gives 66.1 mW at the signed-off
-period, 39.4 mW of it in the macros, and its static drop check gives 0.45% with the
-supplies ideal at the M9 pins. The flow's own grid analysis at SS (final stage, 206 mW
-from Liberty's default activity) reads 2.43% on VDD and 2.07% on VSS.
+On the final layout of the run of record, ``make signoff`` at commit 376c022
+(runs/signoff_record.rst), sign-off's power check, with the activity of the workload
+run (``+test=workload``), gives 66.2 mW at the signed-off period, and its static
+drop check gives 0.45% with the supplies ideal at the M9 pins. ``make power-report``
+on the same layout puts 39.4 mW of the workload's power in the macros (section Power).
+The flow's own grid analysis at SS (final stage, 207 mW from Liberty's default
+activity) reads 2.52% on VDD and 2.59% on VSS.
 
 Vt mix
 ------
@@ -1143,20 +1146,20 @@ specification limits to 28% of cells. In flow run r2 SLVT cells were 10.4% of th
 synthesized netlist and 4.2% of the 54,128 placed cells. The clock tree will add
 about 800 SLVT cells (the leaf buffers, the levels above and the repeaters).
 
-On the final layout of flow run main (commit 4b495e4) SLVT cells are 2,278 of
-56,571, or 4.0% (``scripts/check_floorplan.tcl``).
+On the final layout of the run of record (commit 376c022) SLVT cells are 2,276 of
+59,002, or 3.9% (``scripts/check_floorplan.tcl``).
 
 Power
 -----
 
-The block draws 66.1 mW at SS (0.63 V, 100 C) on the workload run at 943 ps, 105 mA on
+The block draws 66.2 mW at SS (0.63 V, 100 C) on the workload run at 943 ps, 105 mA on
 each rail. The figures in this section come from ``make power-report`` on the final
-layout of flow run main at commit 9278793 (runs/power_repair.txt), the layout that
-sign-off passed with 66.09 mW. The activity is that of the workload run simulated on
-the final netlist (28,870 ns), which annotates every pin, and the parasitics are the
-extracted ones. The ten macros take 39.4 mW, of which 20.0 mW is the specification's
-allowance of 2.0 mW a macro and 19.4 mW comes from the macro's Liberty, so the macro
-figures are estimates.
+layout of the run of record at commit 376c022 (runs/power_record.txt), for which
+sign-off's own power check reads 66.2 mW. The activity is that of the workload
+run simulated on the final netlist (28,870 ns), which annotates every pin, and the
+parasitics are the extracted ones. The ten macros take 39.4 mW, of which 20.0 mW is
+the specification's allowance of 2.0 mW a macro and 19.4 mW comes from the macro's
+Liberty, so the macro figures are estimates.
 
 Most gates and buffers carry no unit in their names in the flat netlist, so each is
 counted with the unit that most of its loads belong to, and failing that, its
@@ -1174,102 +1177,102 @@ example the lane operand multiplexers with the lanes.
      - Total (mW)
      - Share
    * - u_row_ingress
-     - 3,191
-     - 0.751
-     - 0.151
-     - 0.036
-     - 0.938
-     - 2.0%
+     - 3,528
+     - 0.770
+     - 0.143
+     - 0.039
+     - 0.951
+     - 2.1%
    * - u_row_buffer (without macros)
-     - 6,170
-     - 1.249
-     - 0.558
-     - 0.068
-     - 1.875
-     - 4.1%
+     - 6,447
+     - 1.277
+     - 0.580
+     - 0.069
+     - 1.927
+     - 4.2%
    * - u_scheduler (gate evaluator, operand select, diagnostic)
-     - 2,428
-     - 0.546
-     - 0.179
+     - 2,452
+     - 0.545
+     - 0.165
      - 0.037
-     - 0.762
-     - 1.7%
+     - 0.746
+     - 1.6%
    * - u_scheduler.lane0
-     - 5,851
-     - 2.128
-     - 1.063
+     - 5,935
+     - 2.136
+     - 1.049
      - 0.075
-     - 3.266
+     - 3.261
      - 7.1%
    * - u_scheduler.lane1
-     - 5,902
-     - 2.102
-     - 1.001
-     - 0.078
-     - 3.181
+     - 6,007
+     - 2.116
+     - 1.004
+     - 0.079
+     - 3.199
      - 6.9%
    * - u_scheduler.lane2
-     - 5,868
-     - 1.727
-     - 0.706
-     - 0.074
-     - 2.507
-     - 5.4%
+     - 5,979
+     - 1.735
+     - 0.710
+     - 0.075
+     - 2.520
+     - 5.5%
    * - u_scheduler.lane3
-     - 5,777
-     - 1.629
-     - 0.641
+     - 5,759
+     - 1.630
+     - 0.636
      - 0.074
-     - 2.344
+     - 2.339
      - 5.1%
    * - u_tree
-     - 8,060
-     - 2.664
-     - 0.454
-     - 0.113
-     - 3.232
-     - 7.0%
+     - 8,369
+     - 2.684
+     - 0.473
+     - 0.115
+     - 3.272
+     - 7.1%
    * - u_coef_store (without macros)
-     - 5,172
-     - 0.730
-     - 0.352
+     - 5,232
+     - 0.734
+     - 0.339
      - 0.061
-     - 1.143
+     - 1.134
      - 2.5%
    * - u_challenges
-     - 4,823
-     - 0.167
-     - 0.042
-     - 0.113
-     - 0.322
+     - 5,530
+     - 0.169
+     - 0.044
+     - 0.122
+     - 0.335
      - 0.7%
    * - u_regs
-     - 1,454
-     - 0.026
+     - 1,425
+     - 0.025
      - 0.004
      - 0.031
-     - 0.061
+     - 0.060
      - 0.1%
    * - u_apb_bridge
-     - 427
+     - 442
      - 0.018
      - 0.000
      - 0.006
      - 0.024
      - 0.1%
    * - u_res_egress
-     - 830
-     - 0.188
+     - 842
+     - 0.189
      - 0.000
-     - 0.015
-     - 0.204
+     - 0.016
+     - 0.205
      - 0.4%
    * - u_core_reset
-     - 17
+     - 29
      - 0.005
      - 0.000
      - 0.000
-     - 0.005
+     - 0.006
      - 0.0%
    * - u_apb_reset
      - 9
@@ -1281,30 +1284,30 @@ example the lane operand multiplexers with the lanes.
    * - SRAM macros (10), from Liberty
      - 10
      - 18.002
-     - 0.090
+     - 0.088
      - 1.289
-     - 19.381
-     - 42.1%
+     - 19.379
+     - 42.0%
    * - Clock network
-     - 955
-     - 3.678
-     - 2.748
-     - 0.393
-     - 6.819
+     - 965
+     - 3.679
+     - 2.761
+     - 0.389
+     - 6.829
      - 14.8%
    * - Top level (scan ports, scan-out gates, lockup latch)
-     - 49
+     - 52
      - 0.000
      - 0.000
      - 0.001
      - 0.001
      - 0.0%
    * - Total from Liberty
-     - 56,993
-     - 35.611
-     - 7.991
-     - 2.463
-     - 46.065
+     - 59,012
+     - 35.715
+     - 7.996
+     - 2.478
+     - 46.189
      - 100%
    * - Macro allowance, 10 x 2.0 mW
      - 
@@ -1318,7 +1321,7 @@ example the lane operand multiplexers with the lanes.
      - 
      - 
      - 
-     - 66.065
+     - 66.189
      - 
 
 Lanes 0 and 1 run the row operations of every row and draw more than lanes 2 and 3.
@@ -1336,41 +1339,41 @@ row buffer gates each bank's clock.
      - Leakage (mW)
      - Total (mW)
    * - Trunk and branches to the clock gates
-     - 28
-     - 0.280
-     - 0.130
-     - 0.009
-     - 0.418
+     - 24
+     - 0.239
+     - 0.121
+     - 0.007
+     - 0.367
    * - Clock gates (60)
      - 60
-     - 0.059
-     - 0.018
+     - 0.061
      - 0.017
-     - 0.094
+     - 0.017
+     - 0.096
    * - Below the clock gates (7,064 sinks)
-     - 671
-     - 1.625
-     - 1.236
-     - 0.315
-     - 3.176
+     - 682
+     - 1.616
+     - 1.242
+     - 0.312
+     - 3.170
    * - Branches that reach no gate (3,600 sinks)
-     - 179
-     - 1.694
-     - 1.356
-     - 0.049
-     - 3.098
+     - 183
+     - 1.742
+     - 1.373
+     - 0.050
+     - 3.165
    * - pclk tree
-     - 17
-     - 0.020
-     - 0.009
+     - 16
+     - 0.021
+     - 0.007
      - 0.003
-     - 0.033
+     - 0.031
    * - Clock network
-     - 955
-     - 3.678
-     - 2.748
-     - 0.393
-     - 6.819
+     - 965
+     - 3.679
+     - 2.761
+     - 0.389
+     - 6.829
 
 Of the 10,654 core clock registers, 3,598 sit behind no clock gate. The RTL
 instantiates every clock gate itself. The flow runs no clock-gating pass and keeps the
@@ -1389,17 +1392,17 @@ hold multiplexer. The column "with enable" counts those.
      - 554
      - 554
      - 548
-     - 0.641
+     - 0.642
    * - u_row_buffer
      - 1,293
      - 279
      - 269
-     - 0.361
+     - 0.362
    * - u_scheduler
      - 751
      - 157
      - 116
-     - 0.206
+     - 0.205
    * - u_scheduler.lane0 to lane3
      - 4 x 797
      - 0
@@ -1414,7 +1417,7 @@ hold multiplexer. The column "with enable" counts those.
      - 849
      - 289
      - 124
-     - 0.386
+     - 0.379
    * - u_challenges
      - 1,582
      - 94
@@ -1429,7 +1432,7 @@ hold multiplexer. The column "with enable" counts those.
      - 172
      - 139
      - 134
-     - 0.155
+     - 0.156
    * - u_core_reset
      - 4
      - 4
@@ -1439,7 +1442,7 @@ hold multiplexer. The column "with enable" counts those.
      - 10,654
      - 3,598
      - 2,128
-     - 4.435
+     - 4.428
 
 .. list-table:: Reasons for the ungated groups
    :header-rows: 1

@@ -23,6 +23,10 @@ pins    register clone  108.1     0.0       -16.5      -         -       -      
 clean   global route    68.9      0.0       10.0       0         -       -           signoff_clean
 clean   detailed route  -         -         -          0         0       -           signoff_clean
 clean   routed repair   -         -         -          -         1,897   -           signoff_clean
+clean   final           83.9      0.0       8.8        0         0       9,129.1     signoff_clean
+record  global route    69.2      0.0       10.0       0         -       -           signoff_record
+record  detailed route  -         -         -          0         0       -           signoff_record
+record  final           88.5      0.0       9.6        0         0       9,138.4     signoff_record
 ======  ==============  ========  ========  =========  ========  ======  ==========  =================
 
 From the final stage on, the figures are sign-off's, on extracted parasitics with
@@ -38,3 +42,8 @@ main, against run main's 120.1 ps there with placement-driven pins. Run clean is
 clean ``make signoff`` at commit 1ff6220. Its routed repair stopped with 1,897
 violations of the detailed router, and it wrote no final layout
 (runs/signoff_clean.rst).
+
+The second final row of run clean is the same clone's build finished with the routed
+repair of commit df22c1b and judged at d84350a; sign-off failed it on a clock slew of
+72.0 ps at TT (runs/signoff_clean.rst). Run record is the run of record, the clean
+``make signoff`` at commit 376c022 (runs/signoff_record.rst).

@@ -3,17 +3,17 @@ bosham_ppu,bench_lane_latency_max,10
 bosham_ppu,bench_lane_latency_min,10
 bosham_ppu,bench_row_interval,3
 bosham_ppu,bench_row_interval_with_fill,2.875
-bosham_ppu,cell_area_um2,8990.76
+bosham_ppu,cell_area_um2,9138.44
 bosham_ppu,core_area_um2,28897.3
 bosham_ppu,die_area_um2,30415
 bosham_ppu,excepted_endpoints,166
 bosham_ppu,exceptions,11
-bosham_ppu,hold_slack_ns,0.002947
+bosham_ppu,hold_slack_ns,0.009579
 bosham_ppu,lane_latency_spread,0
 bosham_ppu,max_delays_ns,0.943
 bosham_ppu,period_ns,0.943
-bosham_ppu,power_mw,66.0886
-bosham_ppu,setup_slack_ns,0.063196
+bosham_ppu,power_mw,66.2113
+bosham_ppu,setup_slack_ns,0.088495
 bosham_ppu,synth_cells,51442
 bosham_ppu,timed_endpoints,44668
-bosham_ppu,wire_length_um,349657
+bosham_ppu,wire_length_um,348560

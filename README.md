@@ -9,10 +9,11 @@ block at 943 ps (1.06 GHz) with four pipelined multiply-add lanes, one row every
 cycles, and ten 256x64 SRAM macros. Rows enter on the west, results leave on the east,
 and the registers sit behind an APB slave on its own clock.
 
-<img src="runs/main_final.png" width="420" alt="Final layout of flow run main">
+<img src="runs/record_final.png" width="420" alt="Final layout of the run of record">
 
-*Final layout of flow run main: row banks A (south) and B (north) in the west half,
-coefficient stores in the east corners, lanes in the centre, M2 to M7 signal routing.*
+*Final layout of the run of record (commit 376c022): row banks A (south) and B (north)
+in the west half, coefficient stores in the east corners, lanes in the centre, M2 to M7
+signal routing, row pins on the west edge and result pins on the east.*
 
 ## Status
 
@@ -20,38 +21,36 @@ The RTL is frozen at commit 53880a4, and the outline is fixed with it: core 208.
 138.780 um, die 212.544 x 143.100 um (30,415 um2). A later RTL change needs a reason
 from a report, a review or a failing test, named in its commit.
 
-The layout that passed sign-off is still the one of commit 9278793, built in steps in
-one clean clone (runs/signoff_repair.rst): **SIGNOFF PASS**, 28 checks passed with the
-lock compared, and every project script passed. The table below gives its figures.
-Since then the pins follow a fixed plan, the hold repairs aim at 10 ps with a 6 ps
-sign-off goal, and the routed repair runs in rounds. The first clean `make signoff`
-with these changes, at commit 1ff6220, stopped in the routed repair and wrote no GDS
-(runs/signoff_clean.rst). Its cause is fixed at commit df22c1b, and the clean run has
-to be repeated. Open items below say what is still to do.
+The run of record is one `make signoff SIGNOFF_RECORD=--record` in a clean clone of
+commit 376c022, with an empty build and the lock compared (runs/signoff_record.rst).
+It gave **SIGNOFF PASS**: 29 checks passed with the lock compared, and every project script passed (reset structure, floorplan and pin plan, scan shift, four-state, worst paths, and the timing models against the flat layout). The table below gives its figures. The hand-off views in `views/` were
+written by that run and committed in ab751e2, and sign-off's `rebuilt` check holds
+them equal to the views that the build writes. Release 1.0 is not made yet: it needs
+one clean `make signoff` and `signoff run --release` at the release commit.
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 943 ps, setup at SS with 5% OCV and 30 ps uncertainty | WNS +63.2 ps, TNS 0, func mode, extracted parasitics | sign-off, flow run main after the routed repair |
-| hold at every corner in both modes, 10 ps uncertainty | func +3.6 ps FF, +12.6 ps SS; shift +2.9 ps FF, +12.6 ps SS | sign-off, flow run main after the routed repair |
+| core clock 943 ps, setup at SS with 5% OCV and 30 ps uncertainty | WNS +88.5 ps, TNS 0, func mode, extracted parasitics | sign-off, run of record |
+| hold at every corner in both modes, 10 ps uncertainty, 6 ps kept for the chip | func +9.6 ps FF, +30.4 ps SS; shift +9.6 ps FF, +30.4 ps SS | sign-off, run of record |
 | sustained row rate: ceil(10/LANES) = 3 cycles at four lanes | 3.000 cycles a row over 7,678 rows in steady state | bench +test=workload |
 | lane latency at most 10, equal in every lane | 10 in every lane (min 10, max 10) | bench +test=workload |
 | schedule at every size n = 8 to 24 | 3.000 cycles a row at every n | schedule model (runs/schedule_model.rst), tree test n = 24 |
-| about 50,000 standard cells | 51,452 at synthesis, 56,983 placed and routed with the tree, repair and hold buffers (first synthesis: 67,993) | flow runs main, r1 |
-| starting utilization 53%, 1.5:1 wide in X | 53.02% at the frozen netlist, core 208.224 x 138.780 um; 55.4% in the final layout | flow run main |
-| SLVT at most 28% of cells | 4.0% (2,278 of 56,983) | scripts/check_floorplan.tcl, final layout |
-| eight scan chains, full scan | 8 chains of 1,343 flops, 10,744 of 10,744 flops; shift simulation passes every chain | scripts/scan_shift.sh, final layout |
-| no control output unknown after reset | 0 unknown outputs on the RTL, the synthesized and the final netlist | scripts/four_state.sh |
-| signal routing on M1 to M7, supply pins on M9 | no net above M7, supply pins on M9, 0 router violations over the die, 0 DRC violations in the windows that sign-off checked | sign-off and check_floorplan.tcl, final layout |
-| clock insertion delay at most 350 ps | 307.8 ps at SS to every register and SRAM clock pin, skew 69.5 ps; the port budgets count from a register mean of 261.1 ps at SS and 180.9 ps at FF | scripts/clock_report.tcl, final layout of 9278793 (runs/clock_repair.txt) |
-| static IR drop at most 3% per rail | 0.45% (sign-off, 66.1 mW, ideal supplies along every M9 strap); 2.43% VDD and 2.07% VSS in the flow's own analysis (206 mW, default bumps), see the integration guide | sign-off, flow run main |
-| lane stage slack | every stage of the four lanes at least +223.3 ps setup at SS (s4 of lane 0), +5.1 ps hold at FF (s6 of lane 1) | scripts/lane_slack.tcl, final layout of 9278793 (runs/lane_slack_repair.txt) |
-| sign-off (`signoff run`) | SIGNOFF PASS, 27 checks passed; coverage 99.8% lines, 99.5% branches; mutants 93.3% and 75.0% | make signoff at 9278793, flow run main after the routed repair |
+| about 50,000 standard cells | 51,442 at synthesis, 59,002 placed and routed with the tree, repair and hold buffers (first synthesis: 67,993) | run of record |
+| starting utilization 53%, 1.5:1 wide in X | 53.0% at the frozen netlist, core 208.224 x 138.780 um; 56% in the final layout | run of record |
+| SLVT at most 28% of cells | 3.9% (2,276 of 59,002) | scripts/check_floorplan.tcl, run of record |
+| eight scan chains, full scan | 8 chains of 1,343 flops, 10,744 of 10,744 flops; the shift simulation passes every chain and every one of 60 clock gates | scripts/scan_shift.sh, run of record |
+| no control output unknown after reset | 0 unknown outputs on the RTL, the synthesized and the final netlist | scripts/four_state.sh, run of record |
+| signal routing on M1 to M7, supply pins on M9 | no net above M7, supply pins on M9, 0 router violations over the die, 0 DRC violations in the windows that sign-off checked | sign-off and check_floorplan.tcl, run of record |
+| clock insertion delay at most 350 ps | 293.2 ps at SS to every register and SRAM clock pin, skew 63.1 ps; the port budgets count from a register mean of 249.0 ps at SS and 172.9 ps at FF; worst clock pin slew 48.2 ps | scripts/clock_report.tcl (runs/clock_record.txt) and sign-off, run of record |
+| static IR drop at most 3% per rail | 0.45% (sign-off, 66.2 mW, ideal supplies along every M9 strap); the flow's own analysis at its default activity is given in the integration guide | sign-off, run of record |
+| lane stage slack | every stage of the four lanes at least +225.9 ps setup at SS (s7 of lane 0), +10.1 ps hold at FF (s10 of lane 0) | scripts/lane_slack.tcl (runs/lane_slack_record.txt), run of record |
+| sign-off (`signoff run`) | SIGNOFF PASS, 29 checks passed, lock compared; hold goal of 6 ps met at +9.6 ps; coverage 99.8% lines, 99.5% branches; mutants 93.3% and 75.0% | make signoff at 376c022, run of record |
 
 ## Sizing
 
 The specification plans about 50,000 standard cells, and the project holds itself to
-that estimate with its own count: 51,452 cells at synthesis (flow run main), 56,983 in
-the final layout of commit 9278793 with the clock tree, repair and hold buffers. The
+that estimate with its own count: 51,442 cells at synthesis, 59,002 in the final layout
+of the run of record with the clock tree, repair and hold buffers. The
 locked `cells = 100000` is sign-off's size ceiling, set at twice the planned size
 because synthesis settings alone move the count by half, and its size check allows 1.5
 times that. It is not a miss.
@@ -75,8 +74,9 @@ n = 24), the flow through global placement with its floorplan and scan checks, a
 `signoff run --early` on the placed database. `make help` lists the other targets.
 `build/` holds every output; it may be a link to a cache folder.
 
-`make signoff` builds the block from synthesis to GDS (about three hours on twelve
-threads, an hour of it in the detailed route), writes the hand-off views and runs the
+`make signoff` builds the block from synthesis to GDS (about three and a half hours on
+twelve threads and up to 30 GB of memory, an hour of it in the detailed route and one
+and a half in the routed repair), writes the hand-off views and runs the
 project's scripts (floorplan and scan targets, scan shift, four-state reset, worst
 paths, the timing models against the flat layout) and the whole `signoff run`. It runs
 every script even when one fails and fails at the end. `make handoff` alone writes the
@@ -118,35 +118,34 @@ redone when the content of its inputs changes.
 
 ## Open items
 
-- The clean `make signoff` at commit 1ff6220 stopped in the routed repair: its
-  router stopped twice with DRT-1231, and the attempts that followed in the same
-  session kept 1,897 violations through every pass, the full-reroute fallback too
-  (runs/signoff_clean.rst). Commit df22c1b routes each attempt in a session of its
-  own from the unrouted database. Rerun on the same build, it converged where the old
-  stage had stuck (730 violations after two passes), but the router still stopped on
-  pins of cells beside new hold buffers, one after another. A single `make signoff`
-  from an empty build at one commit has still not passed.
-- The 6 ps hold goal, the four-lane slack table, the clock arrival at SS and FF and
-  the worst-path list of a layout built with the fixed pin plan wait for that run.
-  Their scripts ran on the layout of commit 9278793 (runs/*_repair.txt).
-- The committed views in `views/` and their `[[rebuilt]]` entries wait for that run,
-  and so does release 1.0. The view writers and `scripts/compare_model.tcl` ran on the
-  layout of commit 9278793, where every port group of the models was within 0.5 ps of
-  the flat layout (runs/compare_model_repair.txt).
+- Release 1.0: the release commit needs one clean `make signoff` and then
+  `signoff run signoff/bosham_ppu.toml --release` on that build, both passing, the
+  release notes and the tag. The run of record is at commit 376c022, and the views
+  were committed after it.
+- The routed repair routes only the nets it changed and those of the cells beside
+  them, but each route still takes 40 to 50 minutes, since the router's first pass
+  visits the whole die. In the run of record the second round added 44 hold buffers
+  and its route took as long as the first round's 382. The router did not stop with
+  DRT-1231 in that run. In an earlier build it stopped on pins of cells that had no
+  new neighbour, and the cause of those stops was not found; the stage now clears the
+  nets there and tries again, and routes every wire as a printed fallback.
 - Sign-off's DRC deck checks a sample of the die: 66 of its 330 windows in each run,
   by its rule for ASAP7 of 36 windows of 10 um or a fifth of a larger die. The other
   windows were drawn and not checked. The detailed router reports no violation over
   the whole die.
 - Mutants reachable only at n = 24 survive the bench, which cannot run 2^24 rows; the
   tree test covers that logic (runs/mutants.rst).
-- The scan shift simulation passed a netlist in which the output clock gate's test
-  enable was moved onto its functional enable. Why it passed has not been found, so
-  the lockup-latch fault stands in sign-off's fault list instead.
-- The flow's final report reads setup 6.4 ps better than sign-off, because it reads
-  the SDC before the SPEF and so picks the budgets' reference register on unannotated
-  timing. `scripts/worst_paths.tcl` reads one corner a session and matches sign-off.
-- The SDC sets no max transition on clock paths, so no clock-slew script is needed;
-  sign-off's clocks check measured a worst clock slew of 42.1 ps.
+- The scan shift simulation catches a clock gate whose test enable is lost only
+  because the gated clock turns unknown; its chain data check alone still passes
+  such a netlist, since the chains are never filled with known values before the
+  pattern passes. Filling them would take about six times the simulation time.
+- The flow's final report reads the SDC before the SPEF and so picks the budgets'
+  reference register on unannotated timing, which made it read setup 6.4 ps better
+  than sign-off on the layout of commit 9278793. `scripts/worst_paths.tcl` reads one
+  corner a session and matches sign-off.
+- The flow checks no clock slew itself. Sign-off's clocks check found the 72.0 ps miss
+  of the layout built at d84350a (runs/signoff_clean.rst), and the repeater rule in
+  `flow/cts.tcl` covers only sinks farther than 60 um from their driver.
 - Lane count: by cell count alone three lanes would come nearer 50,000 cells, but the
   schedule model shows that three lanes cannot sustain their own rate of four cycles a
   row (4.31 to 4.50), and five cannot sustain two (2.13 to 2.72). The specification's
