@@ -1,0 +1,112 @@
+=======================
+Bosham-PPU release 1.0
+=======================
+
+Release 1.0 hands ``bosham_ppu`` to chip integration as a hardened block that you
+place sixteen times without a build of your own. It contains the frozen RTL (commit
+53880a4), the flow that builds it to GDS at 943 ps, the views in ``views/`` and the
+sign-off configuration that judges them.
+
+Release 1.0 is prepared and not yet made. The layout below passed sign-off in one
+clean ``make signoff`` at commit 376c022, and its views are committed. The release
+itself needs one clean ``make signoff`` and ``signoff run --release`` at the release
+commit, both passing, and the tag ``v1.0`` on that commit. Until then no commit is
+release 1.0.
+
+
+Contents
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Where
+   * - RTL, one module per file
+     - ``rtl/``, top ``bosham_ppu``
+   * - Testbench, unit benches and reference model
+     - ``tb/``, ``tests/``, ``model/``
+   * - Constraints for function and scan shift
+     - ``constraints/``
+   * - Flow from synthesis to GDS, with the fixed pin plan and the routed repair
+     - ``flow/``
+   * - LEF abstract, Liberty models (late and early, func and shift, SS and FF),
+       standalone SDCs
+     - ``views/``
+   * - GDS, final netlist, SPEF, lane slack table
+     - ``make handoff``, in ``build/flow/main/handoff/``
+   * - Specification, interface guide, integration guide, design review
+     - ``doc/``
+   * - Run records
+     - ``runs/``
+
+
+Figures
+=======
+
+The figures come from the run of record, ``make signoff`` in a clean clone at commit
+376c022 with an empty build (runs/signoff_record.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Figure
+     - Run of record
+   * - Sign-off
+     - SIGNOFF PASS, 29 checks passed, lock compared
+   * - Setup at SS, func, 943 ps
+     - +88.5 ps
+   * - Hold at FF, func and shift
+     - +9.6 ps and +9.6 ps (goal 6 ps)
+   * - Clock insertion delay at SS, skew
+     - 293.2 ps (limit 350 ps), 63.1 ps
+   * - Clock arrival to match, SS and FF
+     - 249.0 ps and 172.9 ps, +/- 20 ps
+   * - Worst clock slew
+     - 48.2 ps
+   * - Cells at synthesis, placed
+     - 51,442 and 59,002, SLVT 3.9%
+   * - Power at SS, workload
+     - 66.2 mW
+   * - Static IR drop
+     - 0.45%
+   * - Scan
+     - 8 chains of 1,343 flops
+   * - Timing models against the flat layout
+     - within 0.5 ps at every port group
+
+
+Known limits
+============
+
+- The SRAMs are black boxes. Their timing is typical-only (derated by 10%), so macro
+  paths in the models are estimates, and your GDS merge must place the macro layout.
+- Mutants reachable only at n = 24 survive the bench, which cannot run 2^24 rows. The
+  tree test covers that logic (runs/mutants.rst).
+- Sign-off's DRC deck checks 66 of the die's 330 windows in each run. The detailed
+  router reports no violation over the whole die.
+- The scan shift simulation sees a clock gate without its test enable only through
+  an unknown gated clock, since the chains are not filled with known values first.
+- Each round of the routed repair routes in 40 to 50 minutes, however few nets it
+  changed.
+- The flow checks no clock slew of its own. Sign-off's check does.
+
+
+Rebuilding
+==========
+
+In a clean checkout, with ``build`` empty or a link to an empty folder, run::
+
+   make signoff SIGNOFF_RECORD=--record
+   signoff run signoff/bosham_ppu.toml --release -D run=main
+
+The first command builds the block from synthesis to GDS (about three and a half
+hours on twelve threads, in up to 30 GB of memory), writes the views into
+``build/flow/main/handoff/``, runs the project's scripts and the whole sign-off, and
+fails at the end if any of them failed. The detailed router's result depends on the
+thread count, and the recorded runs used twelve (``NUM_CORES`` in ``flow/backend.mk``),
+so keep it at twelve for views equal to those in ``views/``. The second command
+applies the release bars to the same build and plants the faults that need the final
+database.

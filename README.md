@@ -119,9 +119,9 @@ redone when the content of its inputs changes.
 ## Open items
 
 - Release 1.0: the release commit needs one clean `make signoff` and then
-  `signoff run signoff/bosham_ppu.toml --release` on that build, both passing, the
-  release notes and the tag. The run of record is at commit 376c022, and the views
-  were committed after it.
+  `signoff run signoff/bosham_ppu.toml --release` on that build, both passing, and the
+  tag. The run of record is at commit 376c022, and the views were committed after
+  it. The release notes (doc/release_notes.rst) are prepared with its figures.
 - The routed repair routes only the nets it changed and those of the cells beside
   them, but each route still takes 40 to 50 minutes, since the router's first pass
   visits the whole die. In the run of record the second round added 44 hold buffers
