@@ -147,11 +147,11 @@ registers to that arrival, measured from the ``clk`` pin of the block.
 
 The tolerance is what the tightest port keeps on the final layout of the run of
 record. A neighbour's clock that arrives later than the mean takes setup from the
-block's inputs, where the row inputs keep 142.5 ps at SS. One that arrives earlier
-takes hold, where the row inputs keep 35.0 ps at FF, or 25.0 ps after the 10 ps hold
-uncertainty. Both figures are the flat layout's, before derates, clock uncertainty
-and port drivers (runs/compare_model_record.txt). Hold to 20 ps, so that both keep a
-margin.
+block's inputs, where the row inputs keep +88.5 ps at SS in sign-off (``row_valid``
+to ``u_row_ingress.ready``, runs/worst_paths_record.txt). One that arrives earlier
+takes hold, where the row inputs keep 35.0 ps at FF on the flat layout before the
+clock uncertainty, or 25.0 ps after its 10 ps (runs/compare_model_record.txt). Hold to
+20 ps, so that both keep a margin.
 
 The earliest and latest figures are the late arrival at every register and SRAM clock
 pin on the final layout (``scripts/clock_report.tcl``, runs/clock_record.txt). The
@@ -359,9 +359,10 @@ Open items
 
    * - Item
      - State
-   * - Release run, tag and release notes
-     - Wait for a clean ``make signoff`` at the release commit. The run of record was
-       made at commit 376c022.
+   * - Release run and tag
+     - Wait for a clean ``make signoff`` and ``signoff run --release`` at the release
+       commit. The run of record was made at commit 376c022, and the release notes
+       are prepared with its figures.
    * - Macro timing
      - Estimates, because the macro's Liberty view is typical-only (derated by 10%)
    * - Macro power
