@@ -174,3 +174,26 @@ build passed 13 of 13 items.
 
 Not checked here: the faults that need the final database are planted only with
 ``--release``, and sign-off's DRC deck checked 66 of the die's 330 windows.
+
+Release trial
+-------------
+
+``signoff run signoff/bosham_ppu.toml --release`` ran on this build from a checkout of
+commit d5c1294 (this run's views and ``runs/signoff.csv`` committed). It is a trial
+of the release bars on this layout, not the release run, which needs a clean build at
+the release commit::
+
+   PASS  rebuilt      13 of 13 items passed
+   FAIL  faults       6 of 7 items passed
+         fail clock_lvt: the command exited with 0 and did not print 'FAIL: core clock insertion delay'
+   PASS  record       20 of 20 items passed
+   SIGNOFF FAIL bosham_ppu (not signed off): 30 passed; failed: faults
+
+Every other fault was caught: reset_pin_to_port, result_data_reset, signal_m8,
+slvt_share, icg_test_enable and lockup_phase. The clock_lvt fault swaps every clock
+buffer and gate to LVT, which took the tree of commit 9278793 over the 350 ps limit.
+This tree has more margin and read 340.4 ps at SS with the swap, so the clock report
+rightly passed it, and the planted netlist was no longer a bad input. The fault now
+also puts back the ICGx1 clock gates that synthesis leaves. On a copy of this build
+the clock report then read 370.7 ps at SS and failed with ``FAIL: core clock
+insertion delay 370.7 ps at SS is over the limit of 350.0 ps``.

@@ -1,4 +1,4 @@
-# Deliberate test bug: clock tree on LVT cells
+# Deliberate test bug: clock tree on LVT cells with weak gates
 
 # Refuse a database outside this checkout
 # A build folder reached through a link is the real one, and the fault may only be planted in sign-off's copy.
@@ -34,6 +34,22 @@ foreach net [$block getNets] {
 puts "clock_lvt: swapped $swapped clock buffers and gates to LVT"
 if {$swapped == 0} {
   puts "clock_lvt: FAIL found no SLVT clock cell"
+  exit 1
+}
+
+# Put back the clock gates that synthesis left
+# With LVT alone the tree of the run of record reads 340.4 ps at SS, inside the 350 ps limit. The weak gates
+# that the flow sizes up add about 40 ps to every gated branch.
+set weakened 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx4_ASAP7_75t_L"} {
+    $inst swapMaster [$db findMaster ICGx1_ASAP7_75t_L]
+    incr weakened
+  }
+}
+puts "clock_lvt: put back $weakened clock gates as ICGx1"
+if {$weakened == 0} {
+  puts "clock_lvt: FAIL found no ICGx4 clock gate"
   exit 1
 }
 

@@ -141,8 +141,9 @@ redone when the content of its inputs changes.
   pattern passes. Filling them would take about six times the simulation time.
 - The flow's final report reads the SDC before the SPEF and so picks the budgets'
   reference register on unannotated timing, which made it read setup 6.4 ps better
-  than sign-off on the layout of commit 9278793. `scripts/worst_paths.tcl` reads one
-  corner a session and matches sign-off.
+  than sign-off on the layout of commit 9278793. In the run of record both read
+  +88.5 ps, but the order is unchanged. `scripts/worst_paths.tcl` reads one corner a
+  session and matches sign-off.
 - The flow checks no clock slew itself. Sign-off's clocks check found the 72.0 ps miss
   of the layout built at d84350a (runs/signoff_clean.rst), and the repeater rule in
   `flow/cts.tcl` covers only sinks farther than 60 um from their driver.
