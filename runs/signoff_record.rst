@@ -197,3 +197,15 @@ rightly passed it, and the planted netlist was no longer a bad input. The fault 
 also puts back the ICGx1 clock gates that synthesis leaves. On a copy of this build
 the clock report then read 370.7 ps at SS and failed with ``FAIL: core clock
 insertion delay 370.7 ps at SS is over the limit of 350.0 ps``.
+
+The trial was repeated on the same build from a checkout of commit d2f59f3, which
+holds the stronger fault::
+
+   PASS  rebuilt      13 of 13 items passed
+   PASS  faults       7 of 7 items passed
+   PASS  record       20 of 20 items passed
+   SIGNOFF PASS bosham_ppu: 31 passed; not applicable: frozen, antenna, levels
+
+The release bars and every fault therefore pass on this layout. The release run
+itself, a clean ``make signoff`` and ``--release`` at the release commit, is still to
+be made.

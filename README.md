@@ -121,7 +121,9 @@ redone when the content of its inputs changes.
 - Release 1.0: the release commit needs one clean `make signoff` and then
   `signoff run signoff/bosham_ppu.toml --release` on that build, both passing, and the
   tag. The run of record is at commit 376c022, and the views were committed after
-  it. The release notes (doc/release_notes.rst) are prepared with its figures.
+  it. The release notes (doc/release_notes.rst) are prepared with its figures. A
+  trial of `--release` on the run of record's build at commit d2f59f3 gave SIGNOFF
+  PASS, 31 checks with every fault caught (runs/signoff_record.rst).
 - The routed repair routes only the nets it changed and those of the cells beside
   them, but each route still takes 40 to 50 minutes, since the router's first pass
   visits the whole die. In the run of record the second round added 44 hold buffers
