@@ -7,11 +7,11 @@ place sixteen times without a build of your own. It contains the frozen RTL (com
 53880a4), the flow that builds it to GDS at 943 ps, the views in ``views/`` and the
 sign-off configuration that judges them.
 
-Release 1.0 is prepared and not yet made. The layout below passed sign-off in one
-clean ``make signoff`` at commit 376c022, and its views are committed. The release
-itself needs one clean ``make signoff`` and ``signoff run --release`` at the release
-commit, both passing, and the tag ``v1.0`` on that commit. Until then no commit is
-release 1.0.
+These notes are in the candidate for release 1.0. The layout below passed sign-off
+in one clean ``make signoff`` at commit 376c022, and its views are committed. The
+candidate becomes release 1.0, with the tag ``v1.0``, once one clean ``make signoff``
+and ``signoff run --release`` on that build both pass at the candidate commit; the
+commit after it records both runs and gives their figures.
 
 
 Contents

@@ -25,8 +25,10 @@ The run of record is one `make signoff SIGNOFF_RECORD=--record` in a clean clone
 commit 376c022, with an empty build and the lock compared (runs/signoff_record.rst).
 It gave **SIGNOFF PASS**: 29 checks passed with the lock compared, and every project script passed (reset structure, floorplan and pin plan, scan shift, four-state, worst paths, and the timing models against the flat layout). The table below gives its figures. The hand-off views in `views/` were
 written by that run and committed in ab751e2, and sign-off's `rebuilt` check holds
-them equal to the views that the build writes. Release 1.0 is not made yet: it needs
-one clean `make signoff` and `signoff run --release` at the release commit.
+them equal to the views that the build writes. This commit is the candidate for
+release 1.0: it becomes release 1.0, tagged `v1.0`, once one clean `make signoff` and
+`signoff run --release` on that build both pass at it. Their records, and the README
+naming the commit, come in the commit after it.
 
 | target (specification) | measured | run |
 |---|---|---|
