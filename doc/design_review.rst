@@ -294,7 +294,8 @@ The layout of flow run main, which passed sign-off as a build made in steps, was
 reviewed for what a chip team needs before it places the block sixteen times. Each
 finding below was shown on a figure of that build. Results come from the run of
 record, a clean ``make signoff`` at commit 376c022 (runs/signoff_record.rst), unless a
-row names another run.
+row names another run. The release run at commit 28df1ce (runs/release_1_0.rst)
+reproduced that layout and its reports byte for byte.
 
 .. list-table::
    :header-rows: 1

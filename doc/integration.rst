@@ -9,10 +9,14 @@ eight scan chains, and it takes its supplies from M9. What the ports do is given
 the Bosham-PPU interface guide, and how the block is built in the Bosham-PPU
 specification.
 
-The figures below come from the final layout of the run of record, ``make signoff``
-at commit 376c022 (runs/signoff_record.rst), unless they name another run. That run
-built the block from an empty build with the flow described here, and the files in
-``views/`` were written from its layout.
+The figures below come from the final layout of release 1.0: ``make signoff`` and
+``signoff run --release`` at commit 28df1ce, the release run (runs/release_1_0.rst),
+unless they name another run. That run built the block from an empty build with the
+flow described here. Its layout, netlist, views and reports are byte for byte those
+of the run of record at commit 376c022 (runs/signoff_record.rst), so the report
+excerpts named ``runs/*_record.txt`` below hold the release run's reports as well,
+and the files in ``views/``, written by the run of record, equal those that the
+release run wrote.
 
 
 Outline and pins
@@ -95,7 +99,7 @@ east on the north and south edges.
 The row and result streams stand in the band between the north and south macro rows
 (y = 45.16 to 97.94 um), facing the streamer and the hash engine. The LEF gives every
 pin's shape. The picture ``runs/record_abstract.png`` shows the abstract of the run of
-record, in which all 397 pins stand where the pin plan puts them.
+record, equal to the release run's, in which all 397 pins stand where the pin plan puts them.
 
 
 Clocks
@@ -170,7 +174,7 @@ Sign-off holds at least 6 ps of hold slack inside the block at every corner in b
 modes, on top of the 10 ps clock uncertainty (a goal in ``signoff/bosham_ppu.toml``).
 The flow repairs hold to a 10 ps margin, and it accepts a routed repair round once hold
 reads at least 8 ps.
-On the run of record the flow's own timing reads +9.6 ps at FF in both function and
+In the release run the flow's own timing reads +9.6 ps at FF in both function and
 shift mode, and sign-off reads +9.6 ps in function mode and
 +9.6 ps in shift.
 
@@ -235,7 +239,7 @@ block in both modes.
 The chains are cut by x, chain 0 in the west, and each runs from its ``scan_in`` pin
 on the south edge up through its strip of the core and back, so ``scan_in[k]`` and
 ``scan_out[k]`` stand in order either side of ``clk`` (section Outline and pins). In
-the final layout of the run of record the 10,744 flops form eight chains of 1,343
+the final layout of the release run the 10,744 flops form eight chains of 1,343
 flops each, checked by ``scripts/check_floorplan.tcl``. Every chain inverts (each link
 leaves through QN), and chain 3 carries the only lockup latch, after its 90 pclk flops.
 
@@ -292,7 +296,8 @@ that share, which leaves your grid about 2.5% at the workload's power.
 
 The block draws 66.2 mW at SS on the workload run, 105 mA on each rail, of which 39.4
 mW is in the ten macros and 6.8 mW in the clock network (``make power-report`` on the
-final layout of the run of record, runs/power_record.txt). Sign-off's own power check
+final layout of the release run, runs/power_record.txt, equal byte for byte to that of
+the run of record). Sign-off's own power check
 reads 66.2 mW. The specification, section Power, gives the power of each unit
 and the registers behind no clock gate.
 
@@ -344,7 +349,7 @@ and SDC again and requires the committed copies to be equal, with Liberty figure
 within 1%. ``make signoff`` also times each model pair in a wrapper and the flat layout
 under the same budgets (``scripts/compare_model.tcl``), and fails where a model reads
 more than 5 ps more slack than the flat layout at any port group. On the final layout
-of the run of record no model read more than 0.5 ps more slack than the flat layout at
+of the release run no model read more than 0.5 ps more slack than the flat layout at
 any of the 16 port groups (runs/compare_model_record.txt). The files in ``views/`` are
 those that the run of record wrote, and the ``[[rebuilt]]`` entries of
 ``signoff/bosham_ppu.toml`` name them.
@@ -359,10 +364,6 @@ Open items
 
    * - Item
      - State
-   * - Release run and tag
-     - Wait for a clean ``make signoff`` and ``signoff run --release`` at the release
-       commit. The run of record was made at commit 376c022, and the release notes
-       are prepared with its figures.
    * - Macro timing
      - Estimates, because the macro's Liberty view is typical-only (derated by 10%)
    * - Macro power

@@ -7,11 +7,13 @@ place sixteen times without a build of your own. It contains the frozen RTL (com
 53880a4), the flow that builds it to GDS at 943 ps, the views in ``views/`` and the
 sign-off configuration that judges them.
 
-These notes are in the candidate for release 1.0. The layout below passed sign-off
-in one clean ``make signoff`` at commit 376c022, and its views are committed. The
-candidate becomes release 1.0, with the tag ``v1.0``, once one clean ``make signoff``
-and ``signoff run --release`` on that build both pass at the candidate commit; the
-commit after it records both runs and gives their figures.
+Release 1.0 is commit 28df1ce, tagged ``v1.0``. In a clean clone of it with an empty
+build, ``make signoff`` gave SIGNOFF PASS (30 checks, lock compared, every project
+script passing) in 3 h 58 min on twelve threads, and ``signoff run --release`` on that
+build gave SIGNOFF PASS (31 checks: rebuilt 13 of 13, faults 7 of 7, record 20 of 20).
+That is the release run (runs/release_1_0.rst). Its layout, netlist, views and reports
+are byte for byte those of the run of record at commit 376c022
+(runs/signoff_record.rst), which wrote the committed views.
 
 
 Contents
@@ -45,17 +47,18 @@ Contents
 Figures
 =======
 
-The figures come from the run of record, ``make signoff`` in a clean clone at commit
-376c022 with an empty build (runs/signoff_record.rst).
+The figures come from the release run, ``make signoff`` and ``signoff run --release``
+in a clean clone at commit 28df1ce with an empty build (runs/release_1_0.rst).
 
 .. list-table::
    :header-rows: 1
    :widths: 44 56
 
    * - Figure
-     - Run of record
+     - Release run
    * - Sign-off
-     - SIGNOFF PASS, 29 checks passed, lock compared
+     - SIGNOFF PASS: 30 checks in ``make signoff``, 31 with ``--release``, lock
+       compared
    * - Setup at SS, func, 943 ps
      - +88.5 ps
    * - Hold at FF, func and shift
@@ -102,11 +105,11 @@ In a clean checkout, with ``build`` empty or a link to an empty folder, run::
    make signoff SIGNOFF_RECORD=--record
    signoff run signoff/bosham_ppu.toml --release -D run=main
 
-The first command builds the block from synthesis to GDS (about three and a half
-hours on twelve threads, in up to 30 GB of memory), writes the views into
+The first command builds the block from synthesis to GDS (about four hours on twelve
+threads, in up to 30 GB of memory), writes the views into
 ``build/flow/main/handoff/``, runs the project's scripts and the whole sign-off, and
 fails at the end if any of them failed. The detailed router's result depends on the
-thread count, and the recorded runs used twelve (``NUM_CORES`` in ``flow/backend.mk``),
+thread count, and the recorded runs, the release run among them, used twelve (``NUM_CORES`` in ``flow/backend.mk``),
 so keep it at twelve for views equal to those in ``views/``. The second command
 applies the release bars to the same build and plants the faults that need the final
 database.

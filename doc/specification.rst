@@ -739,7 +739,7 @@ shift both clocks run in phase at 100 MHz with scan_en and test_mode high. test_
 has no other load. The ICG test enable is scan_en, and the SRAM chip enables
 are held low while scan_en is high.
 
-In the final layout of the run of record (commit 376c022) the 10,744 flops form eight
+In the final layout of release 1.0 (commit 28df1ce) the 10,744 flops form eight
 chains of 1,343 flops, so one load takes 1,343 cycles, or 13.4 us at 100 MHz. The scan
 shift simulation of that layout passed on every chain, and the gated clock of each of
 the 60 clock gates followed every shift edge.
@@ -912,7 +912,7 @@ rather than on a tree of their own. The farthest sinks, in the outer channels of
 corner banks, lie about 216 um of route from the clock pin (plan outline). The tree
 is built from SLVT buffers and clock gates, counted in the SLVT share, and aims at an
 insertion delay of 300 ps against the specification's limit of 350 ps (section
-Insertion delay). In the final layout of the run of record (commit 376c022) the tree
+Insertion delay). In the final layout of release 1.0 (commit 28df1ce) the tree
 reaches the 10,664 core clock pins between 230.1 and 293.2 ps at SS on extracted
 parasitics, a skew of 63.1 ps (``scripts/clock_report.tcl``).
 
@@ -970,15 +970,15 @@ chains, so the lane now spreads its adders over the stages that only delayed the
 result. Flow run main then gave every lane stage at least 228.6 ps of setup slack at SS
 (s4 of lane 0), with the same ideal clocks.
 
-On the final layout of the run of record, ``make signoff`` at commit 376c022
-(runs/signoff_record.rst), with extracted parasitics, every stage of every lane keeps
+On the final layout of release 1.0, ``make signoff`` at commit 28df1ce
+(runs/release_1_0.rst), with extracted parasitics, every stage of every lane keeps
 at least 225.9 ps of setup slack at SS (s7 of lane 0) and 10.1 ps of hold slack at FF
 (s10 of lane 0) (``make lane-slack``, ``scripts/lane_slack.tcl``,
 runs/lane_slack_record.txt). The table gives the worst slack of the paths that end at
 each stage's registers. Lane 1 is clocked about 10 to 18 ps later than the other lanes
 at SS, which the last row shows as each lane's mean late clock arrival.
 
-.. list-table:: Lane stage slack, setup at SS / hold at FF, final layout of the run of record (ps)
+.. list-table:: Lane stage slack, setup at SS / hold at FF, final layout of release 1.0 (ps)
    :header-rows: 1
    :widths: 12 22 22 22 22
 
@@ -1111,7 +1111,7 @@ SLVT ``BUFx12f`` at SS takes 20 to 36 ps into 6 to 46 fF, so ten stages of about
 level.
 
 The clock-tree stage of flow run main measured 326.7 ps at SS and 60 ps of skew on
-placement parasitics. On the final layout of the run of record (commit 376c022), with
+placement parasitics. On the final layout of release 1.0 (commit 28df1ce), with
 extracted parasitics, the latest core clock pin is reached at 293.2 ps at SS and the
 earliest at 230.1 ps (an SRAM clock pin), and at FF at 212.5 ps and 161.4 ps
 (runs/clock_record.txt). The port budgets count from the mean of the registers'
@@ -1130,8 +1130,8 @@ about 20 mW. Of that, the clock network switches about 12 pF every cycle, which 
 the rest. About 40 mW in total is 63 mA on each rail, so the grid needs an effective
 resistance below 18.9 mV / 63 mA = 0.30 ohm from the M9 pins to the worst cell.
 
-On the final layout of the run of record, ``make signoff`` at commit 376c022
-(runs/signoff_record.rst), sign-off's power check, with the activity of the workload
+On the final layout of release 1.0, ``make signoff`` at commit 28df1ce
+(runs/release_1_0.rst), sign-off's power check, with the activity of the workload
 run (``+test=workload``), gives 66.2 mW at the signed-off period, and its static
 drop check gives 0.45% with the supplies ideal at the M9 pins. ``make power-report``
 on the same layout puts 39.4 mW of the workload's power in the macros (section Power).
@@ -1146,7 +1146,7 @@ specification limits to 28% of cells. In flow run r2 SLVT cells were 10.4% of th
 synthesized netlist and 4.2% of the 54,128 placed cells. The clock tree will add
 about 800 SLVT cells (the leaf buffers, the levels above and the repeaters).
 
-On the final layout of the run of record (commit 376c022) SLVT cells are 2,276 of
+On the final layout of release 1.0 (commit 28df1ce) SLVT cells are 2,276 of
 59,002, or 3.9% (``scripts/check_floorplan.tcl``).
 
 Power
@@ -1154,7 +1154,8 @@ Power
 
 The block draws 66.2 mW at SS (0.63 V, 100 C) on the workload run at 943 ps, 105 mA on
 each rail. The figures in this section come from ``make power-report`` on the final
-layout of the run of record at commit 376c022 (runs/power_record.txt), for which
+layout of release 1.0 at commit 28df1ce (runs/power_record.txt, the same
+report as the run of record's), for which
 sign-off's own power check reads 66.2 mW. The activity is that of the workload
 run simulated on the final netlist (28,870 ns), which annotates every pin, and the
 parasitics are the extracted ones. The ten macros take 39.4 mW, of which 20.0 mW is

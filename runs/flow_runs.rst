@@ -7,27 +7,30 @@ setup at SS and hold at FF, until a run reaches the clock tree. Overflow is
 from a global-route probe of the placed database. Area is the standard-cell
 area after placement, macros aside.
 
-======  ==============  ========  ========  =========  ========  ======  ==========  =================
-Run     Stage reached   WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC     Area (um2)  Record
-======  ==============  ========  ========  =========  ========  ======  ==========  =================
-r1      register clone  -157.5    -984.4    -16.5      0         -       9,958.6     flow_r1
-r2      register clone  -185.3    -1242.8   -16.7      0         -       8,361.9     flow_r2
-r3      register clone  -185.3    -1242.8   -16.7      -         -       8,361.9     flow_r2
-main    register clone  120.1     0.0       -16.9      -         -       8,299.9     flow_main
-main    global route    68.7      0.0       2.4        0         -       -           flow_main_backend
-main    detailed route  -         -         -          0         0       -           flow_main_route
-main    final           96.1      0.0       -6.9       -         0       8,911.3     signoff_first
-main    final           62.0      0.0       2.5        0         16,322  8,960.7     signoff_main
-main    routed repair   63.2      0.0       3.6        0         0       8,990.8     signoff_repair
-pins    register clone  108.1     0.0       -16.5      -         -       -           signoff_clean
-clean   global route    68.9      0.0       10.0       0         -       -           signoff_clean
-clean   detailed route  -         -         -          0         0       -           signoff_clean
-clean   routed repair   -         -         -          -         1,897   -           signoff_clean
-clean   final           83.9      0.0       8.8        0         0       9,129.1     signoff_clean
-record  global route    69.2      0.0       10.0       0         -       -           signoff_record
-record  detailed route  -         -         -          0         0       -           signoff_record
-record  final           88.5      0.0       9.6        0         0       9,138.4     signoff_record
-======  ==============  ========  ========  =========  ========  ======  ==========  =================
+=======  ==============  ========  ========  =========  ========  ======  ==========  =================
+Run      Stage reached   WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC     Area (um2)  Record
+=======  ==============  ========  ========  =========  ========  ======  ==========  =================
+r1       register clone  -157.5    -984.4    -16.5      0         -       9,958.6     flow_r1
+r2       register clone  -185.3    -1242.8   -16.7      0         -       8,361.9     flow_r2
+r3       register clone  -185.3    -1242.8   -16.7      -         -       8,361.9     flow_r2
+main     register clone  120.1     0.0       -16.9      -         -       8,299.9     flow_main
+main     global route    68.7      0.0       2.4        0         -       -           flow_main_backend
+main     detailed route  -         -         -          0         0       -           flow_main_route
+main     final           96.1      0.0       -6.9       -         0       8,911.3     signoff_first
+main     final           62.0      0.0       2.5        0         16,322  8,960.7     signoff_main
+main     routed repair   63.2      0.0       3.6        0         0       8,990.8     signoff_repair
+pins     register clone  108.1     0.0       -16.5      -         -       -           signoff_clean
+clean    global route    68.9      0.0       10.0       0         -       -           signoff_clean
+clean    detailed route  -         -         -          0         0       -           signoff_clean
+clean    routed repair   -         -         -          -         1,897   -           signoff_clean
+clean    final           83.9      0.0       8.8        0         0       9,129.1     signoff_clean
+record   global route    69.2      0.0       10.0       0         -       -           signoff_record
+record   detailed route  -         -         -          0         0       -           signoff_record
+record   final           88.5      0.0       9.6        0         0       9,138.4     signoff_record
+release  global route    69.2      0.0       10.0       0         -       -           release_1_0
+release  detailed route  -         -         -          0         0       -           release_1_0
+release  final           88.5      0.0       9.6        0         0       9,138.4     release_1_0
+=======  ==============  ========  ========  =========  ========  ======  ==========  =================
 
 From the final stage on, the figures are sign-off's, on extracted parasitics with
 propagated clocks: functional setup at SS and hold at FF, and DRC is the count of
@@ -46,4 +49,6 @@ violations of the detailed router, and it wrote no final layout
 The second final row of run clean is the same clone's build finished with the routed
 repair of commit df22c1b and judged at d84350a; sign-off failed it on a clock slew of
 72.0 ps at TT (runs/signoff_clean.rst). Run record is the run of record, the clean
-``make signoff`` at commit 376c022 (runs/signoff_record.rst).
+``make signoff`` at commit 376c022 (runs/signoff_record.rst). Run release is release 1.0, the
+clean ``make signoff`` and ``signoff run --release`` at commit 28df1ce
+(runs/release_1_0.rst); its layout and reports are those of run record, byte for byte.

@@ -9,9 +9,10 @@ block at 943 ps (1.06 GHz) with four pipelined multiply-add lanes, one row every
 cycles, and ten 256x64 SRAM macros. Rows enter on the west, results leave on the east,
 and the registers sit behind an APB slave on its own clock.
 
-<img src="runs/record_final.png" width="420" alt="Final layout of the run of record">
+<img src="runs/record_final.png" width="420" alt="Final layout of release 1.0">
 
-*Final layout of the run of record (commit 376c022): row banks A (south) and B (north)
+*Final layout of the release run at commit 28df1ce (byte for byte the picture of the
+run of record at 376c022): row banks A (south) and B (north)
 in the west half, coefficient stores in the east corners, lanes in the centre, M2 to M7
 signal routing, row pins on the west edge and result pins on the east.*
 
@@ -21,38 +22,44 @@ The RTL is frozen at commit 53880a4, and the outline is fixed with it: core 208.
 138.780 um, die 212.544 x 143.100 um (30,415 um2). A later RTL change needs a reason
 from a report, a review or a failing test, named in its commit.
 
-The run of record is one `make signoff SIGNOFF_RECORD=--record` in a clean clone of
-commit 376c022, with an empty build and the lock compared (runs/signoff_record.rst).
-It gave **SIGNOFF PASS**: 29 checks passed with the lock compared, and every project script passed (reset structure, floorplan and pin plan, scan shift, four-state, worst paths, and the timing models against the flat layout). The table below gives its figures. The hand-off views in `views/` were
-written by that run and committed in ab751e2, and sign-off's `rebuilt` check holds
-them equal to the views that the build writes. This commit is the candidate for
-release 1.0: it becomes release 1.0, tagged `v1.0`, once one clean `make signoff` and
-`signoff run --release` on that build both pass at it. Their records, and the README
-naming the commit, come in the commit after it.
+**Version 1.0.** The release commit is 28df1ce, tagged `v1.0`. In a clean clone of it,
+with an empty build, twelve threads and the lock compared, `make signoff
+SIGNOFF_RECORD=--record` gave **SIGNOFF PASS** (30 checks passed, every project script
+passed: reset structure, floorplan and pin plan, scan shift, four-state, worst paths,
+and the timing models against the flat layout) in 3 h 58 min, and `signoff run
+signoff/bosham_ppu.toml --release` on that build gave **SIGNOFF PASS** (31 checks,
+rebuilt 13 of 13, faults 7 of 7, record 20 of 20). That is the release run
+(runs/release_1_0.rst), and the figures below are its own. It reproduced the run of
+record (one clean `make signoff` at commit 376c022, runs/signoff_record.rst) byte for
+byte: final netlist, LEF, Liberty models, SDCs and every stage and clock report are
+equal, so the text records of that run (`runs/*_record.txt`) and its pictures stand
+for both. The hand-off views in `views/` were written by the run of record, committed
+in ab751e2, and sign-off's `rebuilt` check holds them equal to the views that the
+release build wrote.
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 943 ps, setup at SS with 5% OCV and 30 ps uncertainty | WNS +88.5 ps, TNS 0, func mode, extracted parasitics | sign-off, run of record |
-| hold at every corner in both modes, 10 ps uncertainty, 6 ps kept for the chip | func +9.6 ps FF, +30.4 ps SS; shift +9.6 ps FF, +30.4 ps SS | sign-off, run of record |
+| core clock 943 ps, setup at SS with 5% OCV and 30 ps uncertainty | WNS +88.5 ps, TNS 0, func mode, extracted parasitics | sign-off, release run |
+| hold at every corner in both modes, 10 ps uncertainty, 6 ps kept for the chip | func +9.6 ps FF, +30.4 ps SS; shift +9.6 ps FF, +30.4 ps SS | sign-off, release run |
 | sustained row rate: ceil(10/LANES) = 3 cycles at four lanes | 3.000 cycles a row over 7,678 rows in steady state | bench +test=workload |
 | lane latency at most 10, equal in every lane | 10 in every lane (min 10, max 10) | bench +test=workload |
 | schedule at every size n = 8 to 24 | 3.000 cycles a row at every n | schedule model (runs/schedule_model.rst), tree test n = 24 |
-| about 50,000 standard cells | 51,442 at synthesis, 59,002 placed and routed with the tree, repair and hold buffers (first synthesis: 67,993) | run of record |
-| starting utilization 53%, 1.5:1 wide in X | 53.0% at the frozen netlist, core 208.224 x 138.780 um; 56% in the final layout | run of record |
-| SLVT at most 28% of cells | 3.9% (2,276 of 59,002) | scripts/check_floorplan.tcl, run of record |
-| eight scan chains, full scan | 8 chains of 1,343 flops, 10,744 of 10,744 flops; the shift simulation passes every chain and every one of 60 clock gates | scripts/scan_shift.sh, run of record |
-| no control output unknown after reset | 0 unknown outputs on the RTL, the synthesized and the final netlist | scripts/four_state.sh, run of record |
-| signal routing on M1 to M7, supply pins on M9 | no net above M7, supply pins on M9, 0 router violations over the die, 0 DRC violations in the windows that sign-off checked | sign-off and check_floorplan.tcl, run of record |
-| clock insertion delay at most 350 ps | 293.2 ps at SS to every register and SRAM clock pin, skew 63.1 ps; the port budgets count from a register mean of 249.0 ps at SS and 172.9 ps at FF; worst clock pin slew 48.2 ps | scripts/clock_report.tcl (runs/clock_record.txt) and sign-off, run of record |
-| static IR drop at most 3% per rail | 0.45% (sign-off, 66.2 mW, ideal supplies along every M9 strap); the flow's own analysis at its default activity is given in the integration guide | sign-off, run of record |
-| lane stage slack | every stage of the four lanes at least +225.9 ps setup at SS (s7 of lane 0), +10.1 ps hold at FF (s10 of lane 0) | scripts/lane_slack.tcl (runs/lane_slack_record.txt), run of record |
-| sign-off (`signoff run`) | SIGNOFF PASS, 29 checks passed, lock compared; hold goal of 6 ps met at +9.6 ps; coverage 99.8% lines, 99.5% branches; mutants 93.3% and 75.0% | make signoff at 376c022, run of record |
+| about 50,000 standard cells | 51,442 at synthesis, 59,002 placed and routed with the tree, repair and hold buffers (first synthesis: 67,993) | release run |
+| starting utilization 53%, 1.5:1 wide in X | 53.0% at the frozen netlist, core 208.224 x 138.780 um; 56% in the final layout | release run |
+| SLVT at most 28% of cells | 3.9% (2,276 of 59,002) | scripts/check_floorplan.tcl, release run |
+| eight scan chains, full scan | 8 chains of 1,343 flops, 10,744 of 10,744 flops; the shift simulation passes every chain and every one of 60 clock gates | scripts/scan_shift.sh, release run |
+| no control output unknown after reset | 0 unknown outputs on the RTL, the synthesized and the final netlist | scripts/four_state.sh, release run |
+| signal routing on M1 to M7, supply pins on M9 | no net above M7, supply pins on M9, 0 router violations over the die, 0 DRC violations in the windows that sign-off checked | sign-off and check_floorplan.tcl, release run |
+| clock insertion delay at most 350 ps | 293.2 ps at SS to every register and SRAM clock pin, skew 63.1 ps; the port budgets count from a register mean of 249.0 ps at SS and 172.9 ps at FF; worst clock pin slew 48.2 ps | scripts/clock_report.tcl (runs/clock_record.txt) and sign-off, release run |
+| static IR drop at most 3% per rail | 0.45% (sign-off, 66.2 mW, ideal supplies along every M9 strap); the flow's own analysis at its default activity is given in the integration guide | sign-off, release run |
+| lane stage slack | every stage of the four lanes at least +225.9 ps setup at SS (s7 of lane 0), +10.1 ps hold at FF (s10 of lane 0) | scripts/lane_slack.tcl (runs/lane_slack_record.txt), release run |
+| sign-off (`signoff run`) | SIGNOFF PASS, 30 checks passed in `make signoff` and 31 with `--release`, lock compared; hold goal of 6 ps met at +9.6 ps; coverage 99.8% lines, 99.5% branches; mutants 93.3% and 75.0% | make signoff and --release at 28df1ce, release run |
 
 ## Sizing
 
 The specification plans about 50,000 standard cells, and the project holds itself to
 that estimate with its own count: 51,442 cells at synthesis, 59,002 in the final layout
-of the run of record with the clock tree, repair and hold buffers. The
+of the release run with the clock tree, repair and hold buffers. The
 locked `cells = 100000` is sign-off's size ceiling, set at twice the planned size
 because synthesis settings alone move the count by half, and its size check allows 1.5
 times that. It is not a miss.
@@ -76,9 +83,9 @@ n = 24), the flow through global placement with its floorplan and scan checks, a
 `signoff run --early` on the placed database. `make help` lists the other targets.
 `build/` holds every output; it may be a link to a cache folder.
 
-`make signoff` builds the block from synthesis to GDS (about three and a half hours on
-twelve threads and up to 30 GB of memory, an hour of it in the detailed route and one
-and a half in the routed repair), writes the hand-off views and runs the
+`make signoff` builds the block from synthesis to GDS (about four hours on twelve
+threads and up to 30 GB of memory, an hour of it in the detailed route and one and a
+half to one and three quarters in the routed repair), writes the hand-off views and runs the
 project's scripts (floorplan and scan targets, scan shift, four-state reset, worst
 paths, the timing models against the flat layout) and the whole `signoff run`. It runs
 every script even when one fails and fails at the end. `make handoff` alone writes the
@@ -118,17 +125,22 @@ redone when the content of its inputs changes.
 | doc/ | specification, interface, integration guide, design review and release notes |
 | runs/ | the run table and a record of each run that decided something |
 
+## Closed in 1.0
+
+- Timing at 943 ps in func and shift at every corner on the extracted layout, with the
+  6 ps hold goal and the die-area goal met; clock insertion, slew and skew within the
+  specification; 0 router violations and 0 DRC violations in the checked windows.
+- The hand-off views (LEF, Liberty per mode at SS and FF, standalone SDCs), held equal
+  to the build by sign-off's `rebuilt` check, and the model check against the flat
+  layout (at most 0.5 ps more optimistic at any port group).
+- The integration guide, the power analysis by unit and the seven faults that sign-off
+  plants and catches at a release.
+
 ## Open items
 
-- Release 1.0: the release commit needs one clean `make signoff` and then
-  `signoff run signoff/bosham_ppu.toml --release` on that build, both passing, and the
-  tag. The run of record is at commit 376c022, and the views were committed after
-  it. The release notes (doc/release_notes.rst) are prepared with its figures. A
-  trial of `--release` on the run of record's build at commit d2f59f3 gave SIGNOFF
-  PASS, 31 checks with every fault caught (runs/signoff_record.rst).
 - The routed repair routes only the nets it changed and those of the cells beside
   them, but each route still takes 40 to 50 minutes, since the router's first pass
-  visits the whole die. In the run of record the second round added 44 hold buffers
+  visits the whole die. In the release run the second round added 44 hold buffers
   and its route took as long as the first round's 382. The router did not stop with
   DRT-1231 in that run. In an earlier build it stopped on pins of cells that had no
   new neighbour, and the cause of those stops was not found; the stage now clears the
@@ -145,7 +157,7 @@ redone when the content of its inputs changes.
   pattern passes. Filling them would take about six times the simulation time.
 - The flow's final report reads the SDC before the SPEF and so picks the budgets'
   reference register on unannotated timing, which made it read setup 6.4 ps better
-  than sign-off on the layout of commit 9278793. In the run of record both read
+  than sign-off on the layout of commit 9278793. In the release run both read
   +88.5 ps, but the order is unchanged. `scripts/worst_paths.tcl` reads one corner a
   session and matches sign-off.
 - The flow checks no clock slew itself. Sign-off's clocks check found the 72.0 ps miss
