@@ -11,6 +11,7 @@
     "rtl/ppu_regs.v",
     "rtl/ppu_res_egress.v",
     "rtl/ppu_reset_sync.v",
+    "rtl/ppu_revision.v",
     "rtl/ppu_row_buffer.v",
     "rtl/ppu_row_ingress.v",
     "rtl/ppu_scheduler.v",

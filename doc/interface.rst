@@ -357,8 +357,8 @@ in LOG_ROWS, where the whole written value is checked.
    * - 0x000
      - ID
      - RO
-     - 0x00000A04
-     - [7:0] LANES (4), [15:8] LATENCY (10)
+     - 0x00100A04
+     - [7:0] LANES (4), [15:8] LATENCY (10), [23:16] REVISION (0x10)
    * - 0x004
      - CONTROL
      - WO
@@ -433,6 +433,12 @@ in LOG_ROWS, where the whole written value is checked.
 
 All other offsets are unmapped (0x018, 0x01C, 0x03C to 0x0FC, 0x160 to 0x17C and 0x1E0
 to 0xFFC).
+
+REVISION identifies the layout. Its upper nibble [23:20] is the base revision and its
+lower nibble [19:16] the metal revision, which gives base revision 1 and metal revision
+0 in release 1.1. Release 1.0 has no such field, and bits 23:16 of ID read 0 there.
+Every bit is set by a pair of tie cells, so a fix made in metal alone can flip it. Such
+a fix raises the metal revision and leaves the base revision as it is.
 
 .. list-table::
    :header-rows: 1

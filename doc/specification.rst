@@ -92,6 +92,9 @@ Units
    * - APB bridge
      - ``ppu_apb_bridge``
      - APB slave on pclk, pclk side of the crossing, irq register
+   * - Revision
+     - ``ppu_revision``
+     - Eight pairs of tie cells that give REVISION in ID[23:16]
    * - Wrappers
      - ``ppu_sram_256x64``, ``ppu_clock_gate``, ``ppu_sync``, ``ppu_reset_sync``
      - Macro with registered inputs and pin-edge capture, ICG, two-flop
@@ -101,6 +104,24 @@ The unit has four multiply-add lanes, which is the only count that sustains the
 specification's row rate (section Sizing and lane count). LANES is a parameter of the
 RTL, but any value other than 4 stops elaboration, because the static lane map below
 is defined for four lanes. The row period is ceil(10/4) = 3 cycles.
+
+Revision
+--------
+
+ID[23:16] holds REVISION, with the base revision in [23:20] and the metal revision in
+[19:16]. It reads 0x10 in release 1.1, and release 1.0 reads 0 in these bits. Every
+bit comes from its own pair of tie cells in ``ppu_revision``, a ``TIEHIx1_ASAP7_75t_L``
+and a ``TIELOx1_ASAP7_75t_L`` placed side by side. Only the cell that gives the bit's
+value drives it, and the output of the other is left open. A change of metal can
+therefore move the bit's wire to the other cell and flip it without touching the base
+layers.
+
+Both cells of every pair carry ``keep``, so that synthesis does not remove the open one.
+The value is set by ``BASE_REVISION`` and ``METAL_REVISION`` in ``ppu_revision``. A metal
+fix changes ``METAL_REVISION`` alone, and the RTL of that fix differs from the release by
+that one line. The instances are ``u_revision.g_bit[i].u_high`` and
+``u_revision.g_bit[i].u_low`` for bit i (bit 16 + i of ID). For simulation the two cells
+have a model in ``tb/models/tie_cells.v``, beside the clock gate model.
 
 
 Lanes

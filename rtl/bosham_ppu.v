@@ -53,6 +53,9 @@ module bosham_ppu #(
     wire         core_active;
     wire         irq_level;
 
+    // Identification
+    wire [7:0]   revision;
+
     // Control
     wire         start;
     wire [4:0]   log_rows;
@@ -157,6 +160,11 @@ module bosham_ppu #(
         .rst      ()
     );
 
+    // Revision tie cells
+    ppu_revision u_revision (
+        .revision (revision)
+    );
+
     // APB slave on pclk
     ppu_apb_bridge u_apb_bridge (
         .pclk            (pclk),
@@ -189,6 +197,7 @@ module bosham_ppu #(
         .clk                   (clk),
         .rst                   (rst),
         .scan_en               (scan_en),
+        .revision              (revision),
         .request               (request),
         .request_write         (request_write),
         .request_address       (request_address),

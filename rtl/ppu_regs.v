@@ -7,6 +7,7 @@ module ppu_regs #(
     input  wire        clk,
     input  wire        rst,
     input  wire        scan_en,
+    input  wire [7:0]  revision,
 
     // APB request from the pclk side
     input  wire        request,
@@ -227,7 +228,7 @@ module ppu_regs #(
 
     // Select the read data
     assign status_bits = {test_finished, command_error, range_error, done, test_busy, busy};
-    assign read_value = ({32{is_id}} & {16'd0, ID_LATENCY, ID_LANES})
+    assign read_value = ({32{is_id}} & {8'd0, revision, ID_LATENCY, ID_LANES})
                       | ({32{is_status}} & {26'd0, status_bits})
                       | ({32{is_irq_enable}} & {26'd0, irq_enable, 2'd0})
                       | ({32{is_log_rows}} & {27'd0, log_rows_register})

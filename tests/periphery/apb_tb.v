@@ -11,6 +11,8 @@ module apb_tb;
     localparam real APB_RESET_NS = 5 * 5.0;
     localparam real ACCESS_LEAD_NS = 40.0;
     localparam [31:0] PARKED_MARKER = 32'h2A5A5A5A;
+    localparam [7:0] REVISION = 8'h10;
+    localparam [31:0] ID_VALUE = 32'h00100A04;
 
     reg         clk;
     reg         pclk;
@@ -106,6 +108,7 @@ module apb_tb;
         .clk                   (clk),
         .rst                   (rst),
         .scan_en               (scan_en),
+        .revision              (REVISION),
         .request               (request),
         .request_write         (request_write),
         .request_address       (request_address),
@@ -462,7 +465,7 @@ module apb_tb;
             $display("apb: register outcomes");
 
             // Identification and control
-            apb_read(12'h000, 32'h00000A04, 1'b0);
+            apb_read(12'h000, ID_VALUE, 1'b0);
             apb_read(12'h004, 32'd0, 1'b0);
             check_status(32'd0);
 
@@ -494,7 +497,7 @@ module apb_tb;
             apb_read(12'h1E0, 32'd0, 1'b1);
             apb_write(12'h200, 32'd5, 1'b1);
             apb_read(12'hFFC, 32'd0, 1'b1);
-            apb_read(12'h002, 32'h00000A04, 1'b0);
+            apb_read(12'h002, ID_VALUE, 1'b0);
             check_status(32'd0);
 
             // Row count
@@ -657,7 +660,7 @@ module apb_tb;
                 end
             end else begin
                 data_completions = data_completions + 1;
-                if ((access_kind == 1) & (read_data != 32'h00000A04)) begin
+                if ((access_kind == 1) & (read_data != ID_VALUE)) begin
                     $display("FAIL: ID read across a core reset gave %h", read_data);
                     errors = errors + 1;
                 end
@@ -678,7 +681,7 @@ module apb_tb;
             // Access in the first cycle after the reset ends
             read_after_reset(12'h010, 32'd8);
             apb_read(12'h100 + 4 * index, (after_release & (access_kind == 0) & !read_error) ? 32'd1000 + sweep : 32'd0, 1'b0);
-            apb_read(12'h000, 32'h00000A04, 1'b0);
+            apb_read(12'h000, ID_VALUE, 1'b0);
             wait_clk(20);
             if (!after_release & (late_count != 0)) begin
                 $display("FAIL: an access before the reset was performed after it");
@@ -974,7 +977,7 @@ module apb_tb;
                 $display("FAIL: write performed %0d times across a short core reset at offset %f", write_count, delay);
                 errors = errors + 1;
             end
-            read_after_reset(12'h000, 32'h00000A04);
+            read_after_reset(12'h000, ID_VALUE);
         end
     endtask
 
