@@ -72,8 +72,8 @@ early: $(FLOW_RUN_DIR)/3_1_global_place.odb
 
 # Whole sign-off from the routed layout
 # Every script runs even when one before it fails, and the target fails at the end if any did. flow-final
-# also checks the clock insertion delay on the final database. SIGNOFF_RECORD=--record renews
-# runs/signoff.csv.
+# also checks the clock insertion delay on the final database, and the spare report checks every spare
+# cluster. SIGNOFF_RECORD=--record renews runs/signoff.csv.
 SIGNOFF_RECORD ?=
 SIGNOFF_SCAN_BUILD := build/dft/signoff_scan
 signoff: check-resets flow-final handoff
@@ -86,6 +86,7 @@ signoff: check-resets flow-final handoff
 	scripts/four_state.sh $(FLOW_RUN_DIR)/1_synth.v $(SIGNOFF_SCAN_BUILD)/netlist.v || failed="$$failed four_state"; \
 	$(MAKE) --no-print-directory worst-paths || failed="$$failed worst_paths"; \
 	$(MAKE) --no-print-directory compare-model || failed="$$failed compare_model"; \
+	$(MAKE) --no-print-directory spare-report FLOW_SPARE_STAGE=6_final || failed="$$failed spare_report"; \
 	signoff run $(SIGNOFF_CONFIG) -D run=$(FLOW_RUN) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every script passed and sign-off passed"

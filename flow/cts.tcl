@@ -190,6 +190,20 @@ unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $dont_use_cells
 set_case_analysis 0 [get_ports $scan_enable_port]
 
+# Require the spare flops unchanged
+# They stay without dont_touch: hold repair stops with RSZ-3009 on a scan link whose only load is a
+# dont_touch flop. Being fixed, they cannot move, and nothing here may resize them.
+set changed {}
+foreach inst [$block getInsts] {
+  if {[string match spare_*_flop [$inst getName]] && \
+      ([[$inst getMaster] getName] ne $spare_flop_master || [$inst getPlacementStatus] ne "FIRM")} {
+    lappend changed [$inst getName]
+  }
+}
+if {[llength $changed]} {
+  fail "repair changed [llength $changed] spare flops, first [lindex $changed 0]"
+}
+
 # Legalize
 detailed_placement
 if {[catch {check_placement -verbose -report_file_name [file join $report_dir cts_check.rpt]} message]} {

@@ -3,7 +3,6 @@
 source [file join [file dirname [info script]] backend.tcl]
 
 read_stage 5_3_eco
-read_built_constraints
 set block [ord::get_db_block]
 set gds [file join $run_dir 6_final.gds]
 file delete $gds
@@ -41,6 +40,11 @@ write_spef $spef
 foreach corner {ss ff} {
   read_spef -corner $corner $spef
 }
+
+# Read the constraints on the annotated wires
+# The port budgets take their reference register from the timing at hand when the SDC is read, so the
+# parasitics come first.
+read_built_constraints
 
 # Report timing and area
 set summary [report_stage_timing final]

@@ -153,10 +153,134 @@ tapcell -distance $tap_distance \
   -halo_width_x $macro_halo \
   -halo_width_y $macro_halo
 
+# Find the revision tie pairs
+# Each bit of the revision field has a TIEHI and a TIELO, and only one of them is connected, so that a change
+# of metal can flip the bit. The bit number is the first number in the cell's name.
+source [file join $flow_dir spares.tcl]
+set pairs [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match $revision_pattern $name]} {
+    continue
+  }
+  switch -glob [[$inst getMaster] getName] {
+    TIEHI* {set side high}
+    TIELO* {set side low}
+    default {continue}
+  }
+  if {![regexp {^u_revision\D*(\d+)} $name -> bit]} {
+    fail "revision cell $name has no bit number in its name"
+  }
+  if {[dict exists $pairs $bit $side]} {
+    fail "revision bit $bit has two $side tie cells"
+  }
+  dict set pairs $bit $side $inst
+}
+set complete 0
+dict for {bit pair} $pairs {
+  incr complete [expr {[dict exists $pair high] && [dict exists $pair low]}]
+}
+if {$complete != $revision_pairs || [dict size $pairs] != $revision_pairs} {
+  fail "found $complete complete revision tie pairs in [dict size $pairs] bits, expected $revision_pairs"
+}
+
+# Protect the revision cells and their nets
+# The tie repair below would give every load a tie cell of its own and delete the original, and repair would
+# buffer the nets. Global connection passes dont_touch cells by (ODB-0383), so their supply pins are
+# connected here first.
+set supplies [dict create]
+foreach {name type} {VDD POWER VSS GROUND} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $net setSpecial
+    $net setSigType $type
+  }
+  dict set supplies $type $net
+}
+dict for {bit pair} $pairs {
+  foreach inst [dict values $pair] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {[dict exists $supplies $type]} {
+        $iterm connect [dict get $supplies $type]
+      }
+    }
+  }
+}
+set revision_nets {}
+set revision_cells {}
+dict for {bit pair} $pairs {
+  foreach inst [dict values $pair] {
+    lappend revision_cells [$inst getName]
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} {
+        continue
+      }
+      $net setDoNotTouch 1
+      set loads [llength [$net getBTerms]]
+      foreach load [$net getITerms] {
+        incr loads [$load isInputSignal]
+      }
+      if {$loads} {
+        lappend revision_nets [$net getName]
+      }
+    }
+  }
+}
+if {[llength $revision_nets] != $revision_pairs} {
+  fail "the revision pairs drive [llength $revision_nets] loaded nets, expected one a pair"
+}
+
+# Place the revision group
+# The sixteen cells stand in one row, each pair abutting and the pairs one site apart, under the APB pins
+# where the register file is placed.
+set line {}
+foreach bit [lsort -integer [dict keys $pairs]] {
+  if {[llength $line]} {
+    lappend line 1
+  }
+  lappend line [dict get $pairs $bit high] [dict get $pairs $bit low]
+}
+set core [$block getCoreArea]
+set target_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set target_y [expr {[$core yMax] - round($revision_depth * $dbu)}]
+set spans [blocked_spans]
+set origin [find_group_place [list $line] $target_x $target_y [expr {round($revision_reach * $dbu)}] $spans]
+if {![llength $origin]} {
+  fail "no free row within $revision_reach um of the revision group's place"
+}
+place_group [list $line] {*}$origin spans
+puts [format "Placed the revision group of %d pairs at %.3f %.3f um" $revision_pairs \
+  [expr {double([lindex $origin 0]) / $dbu}] [expr {double([lindex $origin 1]) / $dbu}]]
+
 # Split tie fanout
 set tie_library [get_name [get_property [lindex [get_lib_cells TIELOx1_ASAP7_75t_L] 0] library]]
 repair_tie_fanout -separation 5 $tie_library/TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 5 $tie_library/TIEHIx1_ASAP7_75t_L/H
+
+# Require the revision group intact
+set kept 0
+foreach name $revision_cells {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [$inst getPlacementStatus] eq "FIRM" && [$inst isDoNotTouch]} {
+    incr kept
+  }
+}
+set driven 0
+foreach name $revision_nets {
+  set net [$block findNet $name]
+  set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+  if {$driver ne "NULL" && [string match $revision_pattern [[$driver getInst] getName]]} {
+    incr driven
+  }
+}
+if {$kept != 2 * $revision_pairs || $driven != $revision_pairs} {
+  fail "the tie repair left $kept revision cells fixed and $driven of their nets on them"
+}
+puts "The tie repair left the $revision_pairs revision pairs alone"
 
 # Fix the pins to the plan
 source [file join $flow_dir pins.tcl]

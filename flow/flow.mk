@@ -16,10 +16,11 @@ FLOW_OPENROAD = FLOW_RUN_DIR=$(abspath $(FLOW_RUN_DIR)) PLATFORM_DIR=$(FLOW_HOME
 
 FLOW_STAGES := $(addprefix $(FLOW_RUN_DIR)/,1_synth.v 2_1_floorplan.odb 2_2_scan.odb 2_3_pdn.odb \
   3_1_global_place.odb 3_1_shift.ok 3_2_detail_place.odb 3_3_clone.odb)
-$(FLOW_STAGES) flow-timing check-floorplan flow-image flow-congestion: SHELL := /bin/bash
-$(FLOW_STAGES) flow-timing check-floorplan flow-image flow-congestion: .SHELLFLAGS := -o pipefail -c
+$(FLOW_STAGES) flow-timing check-floorplan flow-image flow-congestion spare-report: SHELL := /bin/bash
+$(FLOW_STAGES) flow-timing check-floorplan flow-image flow-congestion spare-report: .SHELLFLAGS := -o pipefail -c
 
-.PHONY: flow-synth flow-floorplan flow-scan flow-pdn flow-place flow-detail flow-clone flow-timing check-floorplan flow-image flow-congestion flow-clean
+.PHONY: flow-synth flow-floorplan flow-scan flow-pdn flow-place flow-detail flow-clone flow-timing check-floorplan flow-image \
+  flow-congestion spare-report flow-clean
 
 flow-synth: $(FLOW_RUN_DIR)/1_synth.v
 flow-floorplan: $(FLOW_RUN_DIR)/2_1_floorplan.odb
@@ -40,11 +41,12 @@ $(FLOW_RUN_DIR)/$(1).md5: $(2) flow-force
 endef
 
 SYNTH_INPUTS := $(sort $(wildcard rtl/*.v)) flow/config.mk constraints/func.sdc
-FLOORPLAN_INPUTS := $(FLOW_RUN_DIR)/1_synth.v flow/floorplan.tcl flow/pins.tcl constraints/func.sdc $(FLOW_COMMON)
+FLOORPLAN_INPUTS := $(FLOW_RUN_DIR)/1_synth.v flow/floorplan.tcl flow/pins.tcl flow/spares.tcl constraints/func.sdc \
+  $(FLOW_COMMON)
 SCAN_INPUTS := $(FLOW_RUN_DIR)/2_1_floorplan.odb flow/scan.tcl $(FLOW_COMMON)
 PDN_INPUTS := $(FLOW_RUN_DIR)/2_2_scan.odb flow/pdn.tcl $(FLOW_COMMON)
 GLOBAL_PLACE_INPUTS := $(FLOW_RUN_DIR)/2_3_pdn.odb flow/global_place.tcl flow/pins.tcl flow/scan_chains.tcl \
-  constraints/func.sdc $(FLOW_COMMON)
+  flow/spares.tcl constraints/func.sdc $(FLOW_COMMON)
 SHIFT_CHECK_INPUTS := $(FLOW_RUN_DIR)/3_1_global_place.odb flow/check_mode.tcl constraints/shift.sdc $(FLOW_COMMON)
 DETAIL_PLACE_INPUTS := $(FLOW_RUN_DIR)/3_1_global_place.odb flow/detail_place.tcl $(FLOW_COMMON)
 CLONE_INPUTS := $(FLOW_RUN_DIR)/3_2_detail_place.odb flow/clone.tcl flow/scan_chains.tcl $(FLOW_COMMON)
@@ -121,3 +123,10 @@ flow-image: $(FLOW_RUN_DIR)/$(FLOW_IMAGE_STAGE).odb flow/layout_image.tcl
 # Global route congestion
 flow-congestion: $(FLOW_RUN_DIR)/$(FLOW_TIMING_STAGE).odb flow/congestion.tcl
 	FLOW_STAGE=$(FLOW_TIMING_STAGE) $(FLOW_OPENROAD) flow/congestion.tcl 2>&1 | tee $(FLOW_LOGS)/congestion_$(FLOW_TIMING_STAGE).log
+
+# Spare cluster report and map
+FLOW_SPARE_STAGE ?= 3_1_global_place
+spare-report: $(FLOW_RUN_DIR)/$(FLOW_SPARE_STAGE).odb scripts/spare_report.tcl flow/layout_image.tcl
+	FLOW_STAGE=$(FLOW_SPARE_STAGE) $(FLOW_OPENROAD) scripts/spare_report.tcl 2>&1 | tee $(FLOW_LOGS)/spare_report_$(FLOW_SPARE_STAGE).log
+	FLOW_STAGE=$(FLOW_SPARE_STAGE) FLOW_IMAGE_NAME=spare_map FLOW_IMAGE_HIGHLIGHT='spare_*' FLOW_IMAGE_WIDTH=$(FLOW_IMAGE_WIDTH) \
+	  QT_QPA_PLATFORM=offscreen $(FLOW_OPENROAD) flow/layout_image.tcl 2>&1 | tee $(FLOW_LOGS)/spare_map_$(FLOW_SPARE_STAGE).log

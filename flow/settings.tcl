@@ -26,6 +26,14 @@ set tap_distance 25
 set row_macro_pattern {g_bank\\?\[(\d)\\?\]\.g_macro\\?\[(\d)\\?\]}
 set coef_macro_pattern {gen_macro\\?\[(\d)\\?\]\.u_sram}
 
+# Revision group
+# The group stands 30 um below the north core edge, where the register file lands between the APB band and
+# the north macros, and may move up to 10 um from there to find free sites.
+set revision_pattern u_revision*
+set revision_pairs 8
+set revision_depth 30.0
+set revision_reach 10.0
+
 # Pins
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
@@ -62,6 +70,14 @@ set scan_out_gate_master AND2x2_ASAP7_75t_L
 set port_buffer_master BUFx2_ASAP7_75t_L
 # First stages of ppu_sync and ppu_reset_sync, which no chain may end on
 set sync_first_stage_pattern {\.stage1(\$|\\?\[)|\.stage\\?\[0\\?\]}
+
+# Spare cells
+# Two of each gate a cluster, one scan flop and one tie cell, on a grid of about 20 um.
+set spare_gates {nand2 NAND2x1_ASAP7_75t_L nor2 NOR2x1_ASAP7_75t_L aoi22 AOI22x1_ASAP7_75t_L oai22 OAI22x1_ASAP7_75t_L
+  xor2 XOR2x1_ASAP7_75t_L inv INVx2_ASAP7_75t_L buf BUFx4_ASAP7_75t_L}
+set spare_flop_master SDFHx1_ASAP7_75t_L
+set spare_tie_master TIELOx1_ASAP7_75t_L
+set spare_pitch 20.0
 
 # Placement
 set place_density 0.62

@@ -202,6 +202,116 @@ foreach row [$block getRows] {
 }
 judge [expr {$rows_without == 0}] "row taps" "$rows_without of $row_count row segments without a tap"
 
+# Revision group
+# Each bit's TIEHI and TIELO stand side by side in one row, at most a site apart, and the sixteen are fixed
+# and dont_touch in one group. The register file's cells spread over about 40 x 55 um, so a group within
+# 25 um of their centroid stands inside the register file's own area, beside the ID register's read mux.
+set site [[lindex [$block getRows] 0] getSpacing]
+set pairs [dict create]
+set sum_x 0.0
+set sum_y 0.0
+set regs_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match u_regs.* $name]} {
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr regs_cells
+    continue
+  }
+  if {![string match $revision_pattern $name] || ![regexp {^u_revision\D*(\d+)} $name -> bit]} {
+    continue
+  }
+  switch -glob [[$inst getMaster] getName] {
+    TIEHI* {dict set pairs $bit high $inst}
+    TIELO* {dict set pairs $bit low $inst}
+  }
+}
+set pair_faults {}
+set group_box {}
+dict for {bit pair} $pairs {
+  if {![dict exists $pair high] || ![dict exists $pair low]} {
+    lappend pair_faults "bit $bit has no pair"
+    continue
+  }
+  set high [dict get $pair high]
+  set low [dict get $pair low]
+  set high_box [$high getBBox]
+  set low_box [$low getBBox]
+  set gap [expr {max([$low_box xMin] - [$high_box xMax], [$high_box xMin] - [$low_box xMax])}]
+  if {[$high_box yMin] != [$low_box yMin] || $gap < 0 || $gap > $site} {
+    lappend pair_faults [format "bit %s split (TIEHI at %.3f %.3f, TIELO at %.3f %.3f)" $bit \
+      [microns [$high_box xMin]] [microns [$high_box yMin]] [microns [$low_box xMin]] [microns [$low_box yMin]]]
+  }
+  foreach inst [list $high $low] {
+    if {[$inst getPlacementStatus] ne "FIRM" || ![$inst isDoNotTouch]} {
+      lappend pair_faults "[$inst getName] is [$inst getPlacementStatus][expr {[$inst isDoNotTouch] ? {} : {, not dont_touch}}]"
+    }
+    set box [$inst getBBox]
+    if {![llength $group_box]} {
+      set group_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    lassign $group_box x0 y0 x1 y1
+    set group_box [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+      [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+  }
+}
+if {[dict size $pairs] != $revision_pairs} {
+  lappend pair_faults "[dict size $pairs] bits, expected $revision_pairs"
+}
+set distance inf
+if {[llength $group_box] && $regs_cells} {
+  lassign $group_box x0 y0 x1 y1
+  if {[microns [expr {$x1 - $x0}]] > 6.0 || [microns [expr {$y1 - $y0}]] > 0.54 + 1e-6} {
+    lappend pair_faults [format "the pairs spread over %.3f x %.3f um" [microns [expr {$x1 - $x0}]] [microns [expr {$y1 - $y0}]]]
+  }
+  set distance [microns [expr {hypot(($x0 + $x1) / 2.0 - $sum_x / $regs_cells, ($y0 + $y1) / 2.0 - $sum_y / $regs_cells)}]]
+}
+if {$distance > 25.0} {
+  lappend pair_faults [format "the group stands %.1f um from the u_regs centroid" $distance]
+}
+judge [expr {![llength $pair_faults]}] "revision group" [expr {[llength $pair_faults] ? [join [lrange $pair_faults 0 4] {; }] : \
+  [format "%d adjacent TIEHI and TIELO pairs, fixed, %.1f um from the u_regs centroid" [dict size $pairs] $distance]}]
+
+# Spare clusters
+# Every cluster has its sixteen cells fixed in two abutting rows, and every spare but the flop is dont_touch.
+set spare_masters [dict create flop $spare_flop_master tie $spare_tie_master]
+foreach {short master} $spare_gates {
+  dict set spare_masters $short $master
+}
+set cluster_size [expr {2 * ([dict size $spare_masters] - 2) + 2}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set clusters [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(spare_c\d+)_([a-z]+[0-9]*)} [$inst getName] -> cluster role]} {
+    dict lappend clusters $cluster [list $inst $role]
+  }
+}
+set spare_faults {}
+set spare_cells 0
+dict for {cluster members} $clusters {
+  set levels {}
+  foreach member $members {
+    lassign $member inst role
+    incr spare_cells
+    if {![dict exists $spare_masters $role] || [[$inst getMaster] getName] ne [dict get $spare_masters $role]} {
+      lappend spare_faults "[$inst getName] is [[$inst getMaster] getName]"
+    }
+    if {[$inst getPlacementStatus] ne "FIRM" || ($role ne "flop" && ![$inst isDoNotTouch])} {
+      lappend spare_faults "[$inst getName] is not fixed and dont_touch"
+    }
+    lappend levels [[$inst getBBox] yMin]
+  }
+  set levels [lsort -unique -integer $levels]
+  if {[llength $members] != $cluster_size || [llength $levels] > 2 || \
+      ([llength $levels] == 2 && [lindex $levels 1] - [lindex $levels 0] != $row_height)} {
+    lappend spare_faults "$cluster has [llength $members] cells in [llength $levels] rows"
+  }
+}
+judge [expr {[dict size $clusters] > 0 && ![llength $spare_faults]}] "spare clusters" \
+  "[dict size $clusters] clusters of $spare_cells cells[expr {[llength $spare_faults] ? ": [join [lrange $spare_faults 0 4] {; }]" : ""}]"
+
 # Pin sides
 set die [$block getDieArea]
 set centre [expr {([$die xMin] + [$die xMax]) / 2}]

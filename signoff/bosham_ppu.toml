@@ -162,3 +162,11 @@ command = "FLOW_STAGE=6_final FLOW_RUN_DIR=build/flow/$run PLATFORM_DIR=$FLOW_HO
 says = "FAIL signal routing layers"
 needs = ["build/flow/$run/6_final.odb"]
 release = true
+
+[[fault]]
+name = "revision_pair_split"
+build = "FLOW_RUN_DIR=build/flow/$run openroad -no_init -no_splash -threads 4 -exit tests/faults/revision_pair_split.tcl"
+command = "FLOW_STAGE=6_final FLOW_RUN_DIR=build/flow/$run PLATFORM_DIR=$FLOW_HOME/platforms/asap7 openroad -no_init -no_splash -threads 4 -exit scripts/check_floorplan.tcl"
+says = "FAIL revision group: bit 0 split"
+needs = ["build/flow/$run/6_final.odb"]
+release = true
