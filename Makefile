@@ -9,6 +9,7 @@ SIGNOFF_JOBS ?= 8
 
 include flow/flow.mk
 include flow/backend.mk
+include flow/eco.mk
 
 .PHONY: help ci check-resets check-scan check-four-state bench unit model lane-test scheduler-test periphery-test tree-test signoff-ci early signoff lane-slack worst-paths handoff
 
@@ -24,6 +25,9 @@ help:
 	@echo "                 the check of the timing models against the flat layout"
 	@echo "make views       copy the hand-off LEF, Liberty and SDC into views/ for a commit"
 	@echo "make power-report power by unit and the ungated registers, from the workload run on the final netlist"
+	@echo "make eco ECO=NAME the metal-only change in eco/NAME on the release layout, into build/flow/eco_NAME"
+	@echo "make eco-bench   the patched bench on the patched RTL, for every change in eco/ (or ECO=NAME)"
+	@echo "make base-digest write views/base_layers.digest from the release build's final database"
 
 # Reset pins reach only their synchronizers
 check-resets:
@@ -145,7 +149,7 @@ views:
 	@echo "make views: copied $(words $(COMMITTED_VIEWS)) views of flow run $(FLOW_RUN) into views/"
 
 # Continuous integration
-ci: check-resets signoff-ci unit flow-place early
+ci: check-resets signoff-ci unit eco-bench flow-place early
 
 # Power by unit and the registers behind no clock gate, from the workload run on the final netlist
 .PHONY: power-report

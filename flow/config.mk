@@ -6,7 +6,9 @@ PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 export PLATFORM = asap7
 export DESIGN_NAME = bosham_ppu
 export DESIGN_NICKNAME = bosham_ppu
-export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v))
+# A metal-only ECO synthesizes a patched copy of the RTL from its own folder.
+RTL_DIR ?= $(PROJECT_ROOT)/rtl
+export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/*.v))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
 
 # Libraries
