@@ -44,8 +44,9 @@ $(ECO_TARGETS): .SHELLFLAGS := -o pipefail -c
 define eco_step
 	@echo "make eco: $(1)"
 	@mkdir -p $(ECO_LOGS)
-	start=$$(date +%s); $(2) 2>&1 | tee $(ECO_LOGS)/$(1).log; \
-	  echo "make eco: $(1) took $$(( $$(date +%s) - start )) s" | tee -a $(ECO_LOGS)/$(1).log $(ECO_LOGS)/steps.log
+	start=$$(date +%s); $(2) 2>&1 | tee $(ECO_LOGS)/$(1).log; status=$$?; \
+	  echo "make eco: $(1) took $$(( $$(date +%s) - start )) s" | tee -a $(ECO_LOGS)/$(1).log $(ECO_LOGS)/steps.log; \
+	  exit $$status
 endef
 
 # Whole stage
@@ -126,7 +127,7 @@ endif
 # Metal-only change of the layout
 # Only the changed nets are routed. Every other net is held as special wiring in a session of the router
 # alone, and the new wires are encoded into the edited database. That layout is checked around the changed
-# nets, and a miss is blocked and routed again, three rounds at most. The result is compared wire by wire with
+# nets, and a miss is blocked and routed again, five rounds at most. The result is compared wire by wire with
 # the base.
 HELD_WIRES = python3 flow/metal_eco/held_wires.py
 ECO_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
@@ -136,7 +137,7 @@ eco-layout: eco-name
 	  $(ECO_DIR)/eco_edit.def $(ECO_DIR)/eco_held.def)
 	rm -f $(ECO_DIR)/eco_blockages.txt
 	start=$$(date +%s); \
-	for round in 1 2 3; do \
+	for round in 1 2 3 4 5; do \
 	  echo "make eco: route round $$round"; \
 	  $(ECO_OPENROAD) flow/metal_eco/route_nets.tcl 2>&1 | tee $(ECO_LOGS)/route_$$round.log || exit 1; \
 	  $(HELD_WIRES) wires --lef $(ECO_TECH_LEF) --changed $(ECO_DIR)/eco_nets.txt $(ECO_DIR)/eco_routed.def \
@@ -144,7 +145,7 @@ eco-layout: eco-name
 	  ECO_ROUND=$$round $(ECO_OPENROAD) flow/metal_eco/place_wires.tcl 2>&1 | tee $(ECO_LOGS)/place_wires_$$round.log; \
 	  status=$${PIPESTATUS[0]}; \
 	  [ $$status -eq 0 ] && break; \
-	  if [ $$status -ne 3 ] || [ $$round -eq 3 ]; then echo "make eco: the changed nets were not routed clean"; exit 1; fi; \
+	  if [ $$status -ne 3 ] || [ $$round -eq 5 ]; then echo "make eco: the changed nets were not routed clean"; exit 1; fi; \
 	done; \
 	echo "make eco: route took $$(( $$(date +%s) - start )) s in $$round rounds" | tee -a $(ECO_LOGS)/steps.log
 	$(call eco_step,compare_wires,$(HELD_WIRES) transfer --lef $(ECO_TECH_LEF) --changed $(ECO_DIR)/eco_nets.txt \

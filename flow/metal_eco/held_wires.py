@@ -273,7 +273,8 @@ def hold(arguments):
             regular.append(entry)
             continue
         if not statements:
-            if connections.count("(") > 1:
+            supply = keywords.get("USE", [""])[0] in ("POWER", "GROUND")
+            if connections.count("(") > 1 and not supply:
                 unrouted.append(name)
             regular.append(entry)
             continue

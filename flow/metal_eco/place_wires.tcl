@@ -45,8 +45,10 @@ while {[gets $file line] >= 0} {
       set bottom [expr {min($bottom, $y)}]
       set right [expr {max($right, $x)}]
       set top [expr {max($top, $y)}]
+      # Pass an extension as the third argument alone. The Tcl wrapper converts no uint32_t, so the form
+      # with a property never resolves, and three integers select addPoint(x, y, ext).
       if {[llength $words] > 3} {
-        $encoder addPoint {*}[lrange $words 1 3] 0
+        $encoder addPoint {*}[lrange $words 1 3]
       } else {
         $encoder addPoint {*}[lrange $words 1 2]
       }
