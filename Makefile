@@ -77,8 +77,11 @@ early: $(FLOW_RUN_DIR)/3_1_global_place.odb
 # Whole sign-off from the routed layout
 # Every script runs even when one before it fails, and the target fails at the end if any did. flow-final
 # also checks the clock insertion delay on the final database, and the spare report checks every spare
-# cluster. SIGNOFF_RECORD=--record renews runs/signoff.csv.
+# cluster. SIGNOFF_RECORD=--record renews runs/signoff.csv. The metal-only rehearsal is then made on the final
+# database and signed off with its own configuration.
 SIGNOFF_RECORD ?=
+SIGNOFF_ECO ?= rehearsal
+SIGNOFF_ECO_CONFIG := signoff/bosham_ppu_eco.toml
 SIGNOFF_SCAN_BUILD := build/dft/signoff_scan
 signoff: check-resets flow-final handoff
 	failed=""; \
@@ -92,6 +95,8 @@ signoff: check-resets flow-final handoff
 	$(MAKE) --no-print-directory compare-model || failed="$$failed compare_model"; \
 	$(MAKE) --no-print-directory spare-report FLOW_SPARE_STAGE=6_final || failed="$$failed spare_report"; \
 	signoff run $(SIGNOFF_CONFIG) -D run=$(FLOW_RUN) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory eco ECO=$(SIGNOFF_ECO) || failed="$$failed eco"; \
+	signoff run $(SIGNOFF_ECO_CONFIG) -D eco=$(SIGNOFF_ECO) -D base=$(FLOW_RUN) -j $(SIGNOFF_JOBS) || failed="$$failed signoff(eco)"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every script passed and sign-off passed"
 
