@@ -96,7 +96,8 @@ signoff: check-resets flow-final handoff
 	$(MAKE) --no-print-directory spare-report FLOW_SPARE_STAGE=6_final || failed="$$failed spare_report"; \
 	signoff run $(SIGNOFF_CONFIG) -D run=$(FLOW_RUN) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory eco ECO=$(SIGNOFF_ECO) || failed="$$failed eco"; \
-	signoff run $(SIGNOFF_ECO_CONFIG) -D eco=$(SIGNOFF_ECO) -D base=$(FLOW_RUN) -j $(SIGNOFF_JOBS) || failed="$$failed signoff(eco)"; \
+	signoff run $(SIGNOFF_ECO_CONFIG) -D eco=$(SIGNOFF_ECO) -D base=$(FLOW_RUN) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) \
+	  || failed="$$failed signoff(eco)"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every script passed and sign-off passed"
 

@@ -417,3 +417,80 @@ reproduced that layout and its reports byte for byte.
      - low
      - The row is removed, and the README states the sizing rule.
      - The pending list is removed, and the README's section Sizing gives the rule.
+
+Release 1.1 review
+==================
+
+The plan for release 1.1 (spare cells, a metal-programmable revision and a metal-only
+ECO path) was reviewed against the flow scripts, the testbench and sign-off's notes on
+the frozen check before any of it was built. Each finding below was shown on a
+concrete case, and the plan was fixed before the work. Results come from the flow run
+of release 1.1 at commit 63a73ad (runs/flow_1_1.rst) and the rehearsal of a metal fix
+on its layout (runs/eco_rehearsal.rst), unless a row names another run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, and result
+   * - E1
+     - The floorplan's tie repair gives every tie load a new tie cell of its own and
+       deletes the original, and synthesis drops a tie cell that drives nothing. The
+       revision pairs would end as eight loose tie cells, and no bit could be flipped
+       in metal.
+     - high
+     - Both cells of every pair carry ``keep``. The floorplan sets the sixteen cells and
+       their nets ``dont_touch`` before the tie repair and places them as one fixed
+       group beside ``u_regs``.
+     - ``scripts/check_floorplan.tcl`` on the placed and the final layout: eight
+       adjacent pairs, fixed, 11.4 um from the centre of ``u_regs``. The fault
+       ``revision_pair_split`` moves one cell away, and the check then fails with
+       ``FAIL revision group: bit 0 split``. The rehearsal moved bit 16 from its
+       TIELO to its TIEHI cell with no gate.
+   * - E2
+     - Making a sticky bit readable in STATUS[6] changes the next state of a read data
+       register whose cone is the read multiplexer over 54 sources, about a hundred
+       gates, against fourteen spare gates a cluster. Copying the cone cannot fit.
+     - high
+     - The patch is the smallest correction at the changed register's input. It keeps
+       the base cone, reuses base nets that already carry a needed term and puts only
+       the new term on spare gates (``flow/metal_eco/functional_patch.py``).
+       Equivalence with the patched RTL proves the result.
+     - The rehearsal corrected ``read_register[6]`` with three spare gates and built
+       RESULT_STALL on one spare flop and four gates, reusing seven base nets.
+       Sign-off's equivalence and RTL checks of the rehearsal are given in its record.
+   * - E3
+     - An ECO configuration that changes only ``files.synth`` compares the patched
+       layout with the old RTL, and gatesim runs the old bench, which checks ID with a
+       full mask. The rehearsal could never pass.
+     - high
+     - ``make eco`` writes a design description of the patched RTL and bench, and
+       ``signoff/bosham_ppu_eco.toml`` names it as its design.
+     - The rehearsal's sign-off judged the layout against the patched RTL and bench
+       (runs/eco_rehearsal.rst).
+   * - E4
+     - The frozen check starts from a rebuild. The route depends on the thread count
+       and the tool version, so a later rebuild can differ from the taped-out base
+       while the frozen check passes against it.
+     - high
+     - The release commits a digest of its base layers with the tool versions and the
+       thread count (``views/base_layers.digest``), and the ECO stage stops if the
+       rebuilt start differs.
+     - The fault ``base_digest_mismatch`` edits the committed thread count, and the
+       check then stops with ``threads: committed 8, built 12``. The rehearsal's base
+       matched the digest. A clean rebuild checked against it is part of the release
+       run, which has not run yet.
+   * - E5
+     - One tie that ties every spare input holds the spare flops' SE low, so in shift
+       they load 0 and break all eight chains. With every spare flop on clk, a fix in
+       the pclk domain would change the tree, which the frozen check forbids.
+     - high
+     - Spare flops take SE from ``scan_en`` and only D is tied. The cluster nearest the
+       pclk registers carries a flop on pclk.
+     - The scan shift simulation of the 1.1 layout passed all eight chains with the 58
+       spare flops in them, and all 60 clock gates. The cluster report
+       (runs/spare_report_1_1.txt) lists the pclk flop of cluster c65.

@@ -355,6 +355,42 @@ those that the run of record wrote, and the ``[[rebuilt]]`` entries of
 ``signoff/bosham_ppu.toml`` name them.
 
 
+Revision and metal fixes
+========================
+
+ID[23:16] gives the revision of the block: the base revision in [23:20] and the metal
+revision in [19:16]. Release 1.1 reads 0x10 (ID 0x00100A04), and release 1.0 reads 0.
+Software can therefore tell a metal fix from the release it was made on. Each bit
+comes from a pair of tie cells that stand side by side in a fixed group under the APB
+pins, and a fix flips a bit by moving its wire from one cell of the pair to the other.
+
+From release 1.1 the base layers also hold 58 clusters of spare cells on a grid of
+about 20 um (specification, section Spare cells and the revision group). The spare
+flops are scan flops in the chains, so the chain lengths and the flop count of the
+scan figures include them, 58 flops in all, one of them on pclk. In the flow run of
+1.1 at commit 63a73ad (runs/flow_1_1.rst) the chains held 10,802 flops, two chains of
+1,351 and six of 1,350, and the 928 spare cells were counted in the 60,442 cells of
+the final layout. Their gates have open outputs and tied inputs, so they draw only
+leakage. The map of the clusters is ``runs/spare_map_1_1.png`` and their list
+``runs/spare_report_1_1.txt``.
+
+A metal fix is made with ``make eco ECO=NAME`` on the final database of the release
+build. The change is a patch of the RTL and of the testbench in ``eco/NAME/``. The stage
+checks that the rebuilt base layers equal the released ones (``views/base_layers.digest``),
+synthesizes the patched RTL, builds the smallest correction on the spares, routes only
+the nets whose pins changed and writes a new GDS, netlist, SPEF and views into
+``build/flow/eco_NAME/``. Its sign-off configuration, ``signoff/bosham_ppu_eco.toml``,
+holds the base layers, placement, pins, outline and clock tree equal to the release
+and lists the metal and via layers that the fix may change.
+
+A rehearsal of such a fix on the 1.1 layout (runs/eco_rehearsal.rst) changed metal
+and via layers M1 to M5 and held V0 and V5 to M9, so its masks were those of M1 to M5
+and V1 to V4. When you take a metal fix into the chip, only the masks of the layers named in that
+list change. The block's outline, pins, pin order and clock tree stay as released, so
+the chip's floorplan and its clock balancing need no change. You must run again the
+chip's DRC and LVS with the new GDS, its flat timing with the new netlist and SPEF (or
+the new timing models), and its own checks of the ports that the fix touched.
+
 Open items
 ==========
 

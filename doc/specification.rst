@@ -937,6 +937,47 @@ Insertion delay). In the final layout of release 1.0 (commit 28df1ce) the tree
 reaches the 10,664 core clock pins between 230.1 and 293.2 ps at SS on extracted
 parasitics, a skew of 63.1 ps (``scripts/clock_report.tcl``).
 
+Spare cells and the revision group
+----------------------------------
+
+From release 1.1 the base layers carry spare cells, so that a late change of function
+can be made in metal alone. The flow adds them after global placement
+(``flow/spares.tcl``) in clusters of 16 cells on a grid of about 20 um (20.8 um in x,
+19.8 um in y) over every standard-cell region. A grid point that falls on a macro or
+its halo moves by up to half a pitch, so the channels between the row macros get
+clusters too. Each cluster holds two each of NAND2x1, NOR2x1, AOI22x1, OAI22x1,
+XOR2x1, INVx2 and BUFx4, one SDFHx1 scan flop and one TIELOx1, all LVT, in two
+abutting rows clear of the taps. The tie cell holds every gate input and the flop's D
+low. The outputs of the gates are open.
+
+The flow run of release 1.1 at commit 63a73ad (runs/flow_1_1.rst) placed 58 clusters
+and 928 spare cells, 1.5% of the 60,442 cells of its final layout and about 116 um2. A
+20 um grid gives a cluster within about 15 um of every register, and in that layout the
+farthest register lies 15.5 um from its nearest cluster. The
+cluster count follows from the grid, so the share of cells is higher than the 1%
+that the plan estimated, while the area is the plan's.
+
+The spare flops are scan flops like any other. SE is on ``scan_en``, and the chains
+are stitched after the spares are placed, so every spare flop sits in a chain by
+place and is counted in the chain lengths. Each flop is clocked like its nearest
+register, on ``clk``, except that the cluster nearest the pclk registers has its flop
+on ``pclk``. A fix in either clock domain then finds a flop already on its tree, and
+the clock tree stays as it is.
+
+Every spare is placed and then fixed. The gates, the tie cells and the tie nets are
+``dont_touch``, so no repair sizes or removes them. The flops are not ``dont_touch``,
+because the tree builder takes no ``dont_touch`` sink (ODB-0370) and hold repair stops
+on a scan link whose only load is a ``dont_touch`` flop (RSZ-3009). The clock tree
+stage fails if a repair has changed a spare flop, and ``scripts/spare_report.tcl``
+lists every cluster and fails if any spare is missing, moved or resized.
+
+The sixteen tie cells of ``ppu_revision`` (section Revision) are set ``dont_touch`` in
+the floorplan before the tie repair, which would otherwise give each load a tie cell
+of its own and delete the original. They stand as one fixed group of eight abutting
+TIEHI and TIELO pairs, 30 um below the north core edge under the APB pins, beside the
+register file. ``scripts/check_floorplan.tcl`` finds the eight pairs there, and fails
+if a pair is split or the group lies more than 25 um from the centre of ``u_regs``.
+
 Power grid
 ----------
 

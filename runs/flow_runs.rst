@@ -30,6 +30,10 @@ record   final           88.5      0.0       9.6        0         0       9,138.
 release  global route    69.2      0.0       10.0       0         -       -           release_1_0
 release  detailed route  -         -         -          0         0       -           release_1_0
 release  final           88.5      0.0       9.6        0         0       9,138.4     release_1_0
+1_1      global route    64.4      0.0       10.0       0         -       -           flow_1_1
+1_1      detailed route  -         -         -          0         0       -           flow_1_1
+1_1      final           88.5      0.0       9.2        0         0       9,296.6     flow_1_1
+eco      final           44.6      0.0       9.2        -         0       9,296.6     eco_rehearsal
 =======  ==============  ========  ========  =========  ========  ======  ==========  =================
 
 From the final stage on, the figures are sign-off's, on extracted parasitics with
@@ -52,3 +56,9 @@ repair of commit df22c1b and judged at d84350a; sign-off failed it on a clock sl
 ``make signoff`` at commit 376c022 (runs/signoff_record.rst). Run release is release 1.0, the
 clean ``make signoff`` and ``signoff run --release`` at commit 28df1ce
 (runs/release_1_0.rst); its layout and reports are those of run record, byte for byte.
+
+Run 1_1 is the first build of release 1.1, with spare cells and the revision group, a
+``make signoff`` in a clean clone of commit 63a73ad, restarted once at the routed repair
+(runs/flow_1_1.rst).
+Run eco is the metal-fix rehearsal made on its final database by ``make eco
+ECO=rehearsal`` in ``build/flow/eco_rehearsal`` (runs/eco_rehearsal.rst).

@@ -1,0 +1,146 @@
+Rehearsal of a metal fix on the release 1.1 layout
+===================================================
+
+The change in ``eco/rehearsal/`` was made once with ``make eco ECO=rehearsal`` on the
+final database of the 1.1 flow run at commit 63a73ad (runs/flow_1_1.rst), with the
+stage's scripts of commit 561700f and four threads. It bumps the metal revision to 1
+(ID reads 0x00110A04) and adds RESULT_STALL, a sticky bit in STATUS[6] that is set in
+every clk cycle in which res_valid is high and res_ready is low. It is a record that
+the spares and the stage work, and it is not released.
+
+The stage ran beside the sign-off of the base layout and after the flow's routed
+repair, because its layout check takes about 20 GB (runs/flow_1_1.rst).
+
+Change
+------
+
+The functional patch compared the patched RTL's netlist with the base netlist and found
+one changed register, ``u_regs.read_register[6]``, and one new register,
+``u_regs.result_stall``. It proved every correction on z3, and proved 3,803 other
+registers, outputs and macro inputs unchanged. Another 7,750 points, whose patched
+cones hold only functions that base nets carry, were compared on 16,704 simulation
+vectors, and sign-off's equivalence check proves them.
+
+=====================================  =================================================
+Item                                   Result
+=====================================  =================================================
+revision bit 16                        net ``u_revision.g_bit[0].low`` moved from the
+                                       TIELO to the TIEHI cell of its pair, no gate
+``read_register[6]``                   OR of the base input with the new term, 3 gates
+                                       (INVx2, AOI22x1 in cluster c65, NOR2x1 in c56)
+``result_stall``                       spare flop ``spare_c46_flop`` at (138.97, 91.39),
+                                       on clk, and 4 gates (INVx2, NOR2x1 in c46, OAI22x1,
+                                       NOR2x1 in c47)
+base nets reused                       7, among them ``_25515_`` (res_ready and
+                                       ``output_valid``, the stall itself) and the
+                                       STATUS decode of ``access_word``
+pin edits                              27
+nets whose pins changed                21 (20 routed, and the open TIEHI output)
+cells added, removed, moved, resized   0
+=====================================  =================================================
+
+Route
+-----
+
+Every other routed net (60,369 of them) was held as special wiring, and only the
+changed nets were routed, on M2 to M5, 490 um of wire. The router reports no
+violation against special wiring for corner spacing, so the merged layout was checked
+again around the changed nets after each round. The first round left 17 misses on
+changed nets (corner spacing and end-of-line keep-out on M2 and M3), the second 2, and
+the third none. After the route every net outside the change had exactly its base
+wires.
+
+The check also reports 250 violations between held nets alone in the same box
+(177 end-of-line keep-out, 36 metal spacing within one net, 18 corner spacing, 14
+end-of-line spacing, 5 minimum width). The flow's own detailed route ended with none,
+and they were not examined further. They are listed as open.
+
+==================  ====================================================================
+Layers              Result
+==================  ====================================================================
+touched             M1, V1, M2, V2, M3, V3, M4, V4, M5
+held                V0, V5, M6, V6, M7, V7, M8, V8, M9, V9, Pad
+==================  ====================================================================
+
+Sign-off's ``[frozen]`` check holds the layers that it lists equal to the start, so
+``signoff/bosham_ppu_eco.toml`` lists the held layers, and the touched ones are the
+rest.
+
+Time
+----
+
+=======================  ========
+Step                     Time (s)
+=======================  ========
+base-layer digest check  12
+patched copy             0
+synthesis                135
+functional patch         94
+edit                     34
+held wiring              16
+route, three rounds      1,553
+wire comparison          46
+extraction and timing    169
+whole stage              2,059
+=======================  ========
+
+Each round of the route took about 8 minutes, most of it in the router's check of the
+merged layout, which reads the whole design.
+
+Timing
+------
+
+The flow's report on the patched layout, against the base layout of the same run:
+
+=====================  ==============  ===============
+Check                  Base (ps)       Rehearsal (ps)
+=====================  ==============  ===============
+func setup at SS       +88.5           +45.5
+func hold at SS, FF    +30.2, +9.2     +30.2, +9.2
+shift hold at SS, FF   +30.2, +8.4     +30.2, +8.4
+=====================  ==============  ===============
+
+Setup fell by 43 ps because the reused stall net ``_25515_`` is driven at x = 204 um
+beside the ``res_ready`` pin and now also runs to the OAI22 in cluster c47 at x = 158
+um. Sign-off's worst setup path after the fix starts at ``res_ready`` and ends at
+``u_res_egress.count[2]``, through the NOR2 that drives that net, whose slew rose to
+199 ps under 16.2 fF. The patch chooses spares by the distance to all the pins that a
+gate connects, not by slack.
+
+Sign-off
+--------
+
+``signoff run signoff/bosham_ppu_eco.toml -D eco=rehearsal -D base=main -j 6`` judged
+the patched layout against the patched RTL and bench that ``make eco`` described. Every
+check passed but ``record``, which found no row for the configuration in
+``runs/signoff.csv``, so the verdict was **SIGNOFF FAIL** (30 passed, 1,806 s)::
+
+   PASS  equiv        6 of 6 items passed, 294 s
+   PASS  slack        36 of 36 items passed, 300 s
+   PASS  frozen       18 of 18 items passed, 317 s
+   PASS  lvs          7 of 7 items passed, 440 s
+   PASS  rtl          6 of 6 items passed, 712 s
+   PASS  gatesim      14 of 14 items passed, 1267 s
+   PASS  drc          3 of 3 items passed, 1622 s
+   SIGNOFF FAIL bosham_ppu_eco (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, levels
+
+The frozen check held the base layers, placement, pins, pin order, outline, ports,
+clock tree and the eleven listed layers with 0 changes each, and gave the figures
+``nets_rerouted`` 20, ``cells_added`` 0, ``cells_resized`` 0, ``cells_moved`` 0 and
+``cells_removed`` 1. No item failed on that one removed cell and the placement showed
+no change, and which cell it counts was not traced.
+
+=======================  ==============  ===============
+Sign-off figure          Base (1.1 run)  Rehearsal
+=======================  ==============  ===============
+setup at SS, func        +88.5 ps        +44.6 ps
+hold at FF, func         +9.2 ps         +9.2 ps
+hold at FF, shift        +8.4 ps         +8.4 ps
+hold at TT, SS, func     +17.2, +30.2    +17.2, +30.2
+cells at synthesis       51,499          51,440
+power at SS              66.4 mW         66.3 mW
+router, DRC violations   0, 0            0, 0 (66 of 330 windows)
+=======================  ==============  ===============
+
+The DRC deck checked 66 of the die's 330 windows, as for every run, and whether they
+covered the rerouted nets was not recorded.

@@ -18,9 +18,22 @@ signal routing, row pins on the west edge and result pins on the east.*
 
 ## Status
 
-The RTL is frozen at commit 53880a4, and the outline is fixed with it: core 208.224 x
-138.780 um, die 212.544 x 143.100 um (30,415 um2). A later RTL change needs a reason
-from a report, a review or a failing test, named in its commit.
+The outline is fixed: core 208.224 x 138.780 um, die 212.544 x 143.100 um (30,415 um2).
+The RTL of release 1.0 was frozen at commit 53880a4. Release 1.1 changed it once, at
+commit 05987c4, to add the metal-programmable REVISION field of ID, because no function
+of 1.0 can be changed in metal, and the RTL is frozen again there. A later RTL change
+needs a reason from a report, a review or a failing test, named in its commit. A late
+fix of a released layout is made in metal as a patch in `eco/` (section Metal fixes).
+
+**Release 1.1 in preparation.** The base layers of 1.1 carry 58 clusters of spare
+cells and the revision tie pairs (ID reads 0x00100A04). Their first build, a `make
+signoff` in a clean clone of commit 63a73ad (runs/flow_1_1.rst), gave **SIGNOFF PASS**
+(31 checks) with every project script passing: setup +88.5 ps at SS, hold +9.2 ps at
+FF in func and +8.4 ps in shift, clock insertion 297.7 ps at SS, 60,442 cells of which
+928 are spares, SLVT 3.8%, IR drop 0.45%. The rehearsal of a metal fix on that layout
+(runs/eco_rehearsal.rst) is described under Metal fixes. The release run of 1.1 (a
+clean `make signoff` and `signoff run --release` at a release commit) has not run yet,
+so 1.1 is not released, and the figures below remain those of release 1.0.
 
 **Version 1.0.** The release commit is 28df1ce, tagged `v1.0`. In a clean clone of it,
 with an empty build, twelve threads and the lock compared, `make signoff
@@ -68,7 +81,8 @@ times that. It is not a miss.
 
 The project needs the machine's `signoff` command (the sign-off; only SIGNOFF PASS is
 signed off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, Verilator,
-Icarus Verilog, KLayout, Python 3, GNU make and gcc. Only the ASAP7 kit of the flow is used.
+Icarus Verilog, KLayout, Python 3 with NumPy, Z3 (the functional patch of a metal fix),
+GNU patch, GNU make and gcc. Only the ASAP7 kit of the flow is used.
 
 ## Test
 
@@ -79,7 +93,7 @@ make ci
 This is the command that `.ci/run` calls. It checks the reset structure, runs
 `signoff run signoff/bosham_ppu.toml --only lock,design,bench,coverage,mutants`, the
 reference model and the unit benches (lane, scheduler, periphery, and the tree up to
-n = 24), the flow through global placement with its floorplan and scan checks, and
+n = 24), the patched bench of every change in `eco/` on its patched RTL, the flow through global placement with its floorplan and scan checks, and
 `signoff run --early` on the placed database. `make help` lists the other targets.
 `build/` holds every output; it may be a link to a cache folder.
 
@@ -87,8 +101,10 @@ n = 24), the flow through global placement with its floorplan and scan checks, a
 threads and up to 30 GB of memory, an hour of it in the detailed route and one and a
 half to one and three quarters in the routed repair), writes the hand-off views and runs the
 project's scripts (floorplan and scan targets, scan shift, four-state reset, worst
-paths, the timing models against the flat layout) and the whole `signoff run`. It runs
-every script even when one fails and fails at the end. `make handoff` alone writes the
+paths, the timing models against the flat layout, the spare report) and the whole
+`signoff run`, and then makes the metal-fix rehearsal on the final database and signs it
+off with `signoff/bosham_ppu_eco.toml` (about 35 and 20 minutes more). It runs every
+script even when one fails and fails at the end. `make handoff` alone writes the
 GDS, LEF, Liberty and SDC by mode at SS and FF, netlist, SPEF and the lane slack table
 to `build/flow/main/handoff/`, and `make views` copies the LEF, Liberty and SDC into
 `views/`, where sign-off holds them equal to the ones it rebuilds.
@@ -102,12 +118,33 @@ redone when the content of its inputs changes.
 |---|---|---|
 | 1_synth | flow/config.mk | ORFS synthesis at the SS corner, LVT and SLVT |
 | 2_1 to 2_3 | floorplan.tcl, pins.tcl, scan.tcl, pdn.tcl | fixed outline, macros by query, every pin fixed to the pin plan, scan flop swap, M1 to M9 grid |
-| 3_1 to 3_3 | global_place.tcl, detail_place.tcl, clone.tcl | placement, chain stitching by place, port buffers, repair, register cloning |
+| 3_1 to 3_3 | global_place.tcl, spares.tcl, detail_place.tcl, clone.tcl | placement, 58 fixed spare clusters, chain stitching by place, port buffers, repair, register cloning |
 | 4_1_cts | cts.tcl | trunk and SLVT tree, SRAM clocks on the register tree, setup and hold repair |
 | 5_1_grt | global_route.tcl | M2 to M7, repair with a 20% slew margin, hold in both modes with scan_en free |
 | 5_2_route | detail_route.tcl | detailed route to no violation |
 | 5_3_eco | eco.tcl, eco_round.tcl, eco_route.tcl, extract.tcl | routed repair in rounds: extraction in a session of its own, scan_out port buffers, slew, hold in both modes, route of the changed nets and their neighbours in a session of its own, then extraction and judgement again |
-| 6_final | final.tcl | fill, netlist, SPEF, timing and drop report, GDS, picture |
+| 6_final | final.tcl | fill, netlist, SPEF, parasitics read before the SDC, timing and drop report, GDS, picture |
+| eco | eco.mk, metal_eco/ | a metal-only change on the final database (section Metal fixes) |
+
+## Metal fixes
+
+From release 1.1 a late change of function is made in metal alone, on the spare cells
+and the revision tie pairs of the base layers. Write the change as a patch of `rtl/`
+and of the testbench with its reason in `eco/NAME/`, and run `make eco ECO=NAME`. The
+stage checks the rebuilt base against `views/base_layers.digest`, synthesizes the
+patched RTL, builds the smallest correction at the changed registers' inputs on the
+nearest spares, proving each new term on Z3, routes only the nets whose pins changed
+with every other wire held, and writes the layout, netlist, SPEF and a design
+description of the patched RTL and bench into `build/flow/eco_NAME/`. Sign it off with
+`signoff run signoff/bosham_ppu_eco.toml -D eco=NAME`, whose frozen check holds the base
+layers, placement, pins, outline, clock tree and every layer above M5.
+
+The rehearsal in `eco/rehearsal/` bumped the metal revision to 1 and added a sticky
+RESULT_STALL bit in STATUS[6] on the layout of the 1.1 run (runs/eco_rehearsal.rst). It
+took one spare flop and seven spare gates, moved bit 16 to its TIEHI cell, changed 21
+nets and the masks of M1 to M5 and V1 to V4, and ran in 34 minutes. Its sign-off passed
+every check, frozen, equivalence, RTL, gate simulation, DRC and LVS among them, but
+`record`, for which `runs/signoff.csv` had no row yet.
 
 ## Layout of the repository
 
@@ -120,8 +157,9 @@ redone when the content of its inputs changes.
 | constraints/ | SDC for the func and shift modes |
 | flow/ | synthesis settings and the OpenROAD stages |
 | scripts/ | the project's own checks (floorplan, pin plan, scan and Vt targets, reset structure, clock insertion delay, scan shift, four-state reset, lane slack, worst paths, model against layout), the view writers and the power report |
-| views/ | the hand-off views that a chip team reads without a build (LEF, Liberty by mode and corner, standalone SDCs), copied by `make views`; its README says how each is written |
-| signoff/ | the sign-off configuration and the locked limits |
+| views/ | the hand-off views that a chip team reads without a build (LEF, Liberty by mode and corner, standalone SDCs), copied by `make views`, and the base-layer digest written by `make base-digest`; its README says how each is written |
+| eco/ | metal fixes, each an RTL patch, a testbench patch and its reason; `rehearsal` is the trial of release 1.1 and is not released |
+| signoff/ | the sign-off configurations of the block and of a metal fix, and the locked limits |
 | doc/ | specification, interface, integration guide, design review and release notes |
 | runs/ | the run table and a record of each run that decided something |
 
@@ -155,11 +193,33 @@ redone when the content of its inputs changes.
   because the gated clock turns unknown; its chain data check alone still passes
   such a netlist, since the chains are never filled with known values before the
   pattern passes. Filling them would take about six times the simulation time.
-- The flow's final report reads the SDC before the SPEF and so picks the budgets'
-  reference register on unannotated timing, which made it read setup 6.4 ps better
-  than sign-off on the layout of commit 9278793. In the release run both read
-  +88.5 ps, but the order is unchanged. `scripts/worst_paths.tcl` reads one corner a
-  session and matches sign-off.
+- The flow's final report of release 1.0 read the SDC before the SPEF and so picked
+  the budgets' reference register on unannotated timing. The flow of 1.1 reads the
+  parasitics first (commit 63a73ad), and its final report and sign-off both read
+  +88.5 ps setup in the 1.1 run. Release 1.0 keeps the old order.
+- Release 1.1 has not had its release run: a clean `make signoff` and `signoff run
+  --release` at a release commit, with the rehearsal inside `make signoff`, the check
+  of the rebuilt base against the committed digest from an empty build, and the faults
+  held for a release in sign-off's own run. Until then 1.1 is not released and carries
+  no tag.
+- The spare cells are 1.5% of the cells of the 1.1 layout (928 of 60,442), above the
+  plan's estimate of about 1%, because a cluster of 16 cells on every point of a 20 um
+  grid gives 58 clusters. Their area, about 116 um2, is the plan's. Six of 10,744
+  registers lie between 15 and 15.5 um from their nearest cluster.
+- The spare flops are fixed but not `dont_touch`, because the tree builder takes no
+  `dont_touch` sink and hold repair stops on a scan link whose only load is one. The
+  clock tree stage and the spare report check that no repair changed them.
+- The ECO stage's check of the merged layout reads the whole design in the router and
+  takes about 20 GB, so a metal fix must not run beside the flow's detailed route; one
+  such run stopped the 1.1 flow for want of memory (runs/flow_1_1.rst). The check also
+  reports 250 violations between unchanged nets around the rehearsal's nets that the
+  flow's detailed route did not report; they were not examined.
+- The rehearsal's patch took its stall term from a net driven beside the `res_ready`
+  pin to a cluster 46 um away, which cost the worst setup path 43 ps (+88.5 to +44.6
+  ps at SS). The patch chooses spares by distance, not by slack.
+- Sign-off's `[frozen]` check holds the layers that `layers` lists, so the ECO
+  configuration lists the layers that a fix leaves alone (V0 and V5 to M9) rather than
+  those it changes (M1 to M5 and V1 to V4).
 - The flow checks no clock slew itself. Sign-off's clocks check found the 72.0 ps miss
   of the layout built at d84350a (runs/signoff_clean.rst), and the repeater rule in
   `flow/cts.tcl` covers only sinks farther than 60 um from their driver.
