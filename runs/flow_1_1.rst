@@ -114,3 +114,24 @@ mutants, all and control               93.3, 75.0%   93.3, 75.0%
 
 Not run here: a clean clone at a release commit with an empty build, the faults held
 for a release and the ``--release`` bars. These belong to the release run of 1.1.
+
+Release trial
+-------------
+
+``signoff run signoff/bosham_ppu.toml --release -D run=main -j 6`` on the same build
+and views, with the configuration of commit 377e60d, gave **SIGNOFF FAIL** (30 passed,
+2,111 s). Every check passed except ``faults``, in which seven of the eight faults
+were caught, the new ``revision_pair_split`` among them (``FAIL revision group: bit 0
+split``)::
+
+   ERROR faults       7 of 8 items passed, 236 s
+           error slvt_share: the fault's build failed, which is no catch ...:
+           [ERROR ODB-0368] Attempt to change master of dont_touch instance spare_c17_buf_2
+   SIGNOFF FAIL bosham_ppu (not signed off): 30 passed; failed: faults; not applicable: frozen, antenna, levels
+
+The fault ``slvt_share`` swaps LVT cells to SLVT until a third are SLVT, and the
+database refused to swap a ``dont_touch`` spare gate. The fault now skips
+``dont_touch`` cells. Run by hand on a copy of the final database, it swapped 17,875
+cells to reach 33.3% SLVT, and ``scripts/check_floorplan.tcl`` then failed with ``FAIL
+SLVT share: 33.33% (20147 of 60442 cells), at most 28%``. The faults check itself has
+not run again since.

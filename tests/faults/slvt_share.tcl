@@ -25,6 +25,7 @@ foreach inst [$block getInsts] {
 puts "slvt_share: $slvt of $counted cells are SLVT before the swap"
 
 # Swap LVT cells to their SLVT twins until a third are SLVT
+# The spare gates and the revision tie cells are dont_touch, and the database refuses to swap them.
 set target [expr {$counted / 3}]
 set swapped 0
 foreach inst [$block getInsts] {
@@ -32,7 +33,8 @@ foreach inst [$block getInsts] {
     break
   }
   set master [$inst getMaster]
-  if {[$master getType] ne "CORE" || ![regsub {_ASAP7_75t_L$} [$master getName] _ASAP7_75t_SL twin]} {
+  if {[$master getType] ne "CORE" || [$inst isDoNotTouch] || \
+      ![regsub {_ASAP7_75t_L$} [$master getName] _ASAP7_75t_SL twin]} {
     continue
   }
   set twin_master [$db findMaster $twin]
