@@ -461,8 +461,8 @@ on its layout (runs/eco_rehearsal.rst), unless a row names another run.
        the new term on spare gates (``flow/metal_eco/functional_patch.py``).
        Equivalence with the patched RTL proves the result.
      - The rehearsal corrected ``read_register[6]`` with three spare gates and built
-       RESULT_STALL on one spare flop and four gates, reusing seven base nets.
-       Sign-off's equivalence and RTL checks of the rehearsal are given in its record.
+       RESULT_STALL on one spare flop and four gates, reusing seven base nets. Its
+       sign-off passed equivalence with the patched RTL (6 of 6) and gave SIGNOFF PASS.
    * - E3
      - An ECO configuration that changes only ``files.synth`` compares the patched
        layout with the old RTL, and gatesim runs the old bench, which checks ID with a
@@ -470,8 +470,9 @@ on its layout (runs/eco_rehearsal.rst), unless a row names another run.
      - high
      - ``make eco`` writes a design description of the patched RTL and bench, and
        ``signoff/bosham_ppu_eco.toml`` names it as its design.
-     - The rehearsal's sign-off judged the layout against the patched RTL and bench
-       (runs/eco_rehearsal.rst).
+     - The rehearsal's sign-off judged the layout against the patched RTL and bench:
+       rtl 6 of 6, bench 11 of 11 and gatesim 14 of 14 passed, and the verdict was
+       SIGNOFF PASS (runs/eco_rehearsal.rst).
    * - E4
      - The frozen check starts from a rebuild. The route depends on the thread count
        and the tool version, so a later rebuild can differ from the taped-out base
@@ -481,8 +482,9 @@ on its layout (runs/eco_rehearsal.rst), unless a row names another run.
        thread count (``views/base_layers.digest``), and the ECO stage stops if the
        rebuilt start differs.
      - The fault ``base_digest_mismatch`` edits the committed thread count, and the
-       check then stops with ``threads: committed 8, built 12``. The rehearsal's base
-       matched the digest. A clean rebuild checked against it is part of the release
+       check then stops with ``threads: committed 8, built 12``. Sign-off's faults
+       check of the ECO configuration caught it. The rehearsal's base matched the
+       digest. A clean rebuild checked against it is part of the release
        run, which has not run yet.
    * - E5
      - One tie that ties every spare input holds the spare flops' SE low, so in shift

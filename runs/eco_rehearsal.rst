@@ -124,6 +124,25 @@ check passed but ``record``, which found no row for the configuration in
    PASS  drc          3 of 3 items passed, 1622 s
    SIGNOFF FAIL bosham_ppu_eco (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, levels
 
+The configuration was then run again with ``--record``, which wrote its 18 figures as
+the rows of ``bosham_ppu_eco`` in ``runs/signoff.csv``, and gave **SIGNOFF PASS** (30
+passed, 1,967 s), with the same figures::
+
+   PASS  slack        36 of 36 items passed, 284 s
+   PASS  frozen       18 of 18 items passed, 404 s
+   PASS  lvs          7 of 7 items passed, 547 s
+   PASS  equiv        6 of 6 items passed, 549 s
+   PASS  rtl          6 of 6 items passed, 746 s
+   PASS  gatesim      14 of 14 items passed, 1436 s
+   PASS  drc          3 of 3 items passed, 1775 s
+   PASS  faults       1 of 1 items passed, 38 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS bosham_ppu_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The fault ``base_digest_mismatch`` of this configuration was caught in both runs: with
+the committed digest edited to eight threads, ``make eco-base-check`` stopped with
+``threads: committed 8, built 12``.
+
 The frozen check held the base layers, placement, pins, pin order, outline, ports,
 clock tree and the eleven listed layers with 0 changes each, and gave the figures
 ``nets_rerouted`` 20, ``cells_added`` 0, ``cells_resized`` 0, ``cells_moved`` 0 and

@@ -17,3 +17,21 @@ bosham_ppu,setup_slack_ns,0.088495
 bosham_ppu,synth_cells,51442
 bosham_ppu,timed_endpoints,44668
 bosham_ppu,wire_length_um,348560
+bosham_ppu_eco,bench_lane_latency_max,10
+bosham_ppu_eco,bench_lane_latency_min,10
+bosham_ppu_eco,bench_row_interval,3
+bosham_ppu_eco,bench_row_interval_with_fill,2.875
+bosham_ppu_eco,cell_area_um2,9296.6
+bosham_ppu_eco,core_area_um2,28897.3
+bosham_ppu_eco,die_area_um2,30415
+bosham_ppu_eco,excepted_endpoints,166
+bosham_ppu_eco,exceptions,11
+bosham_ppu_eco,hold_slack_ns,0.00844
+bosham_ppu_eco,lane_latency_spread,0
+bosham_ppu_eco,max_delays_ns,0.943
+bosham_ppu_eco,period_ns,0.943
+bosham_ppu_eco,power_mw,66.3062
+bosham_ppu_eco,setup_slack_ns,0.044641
+bosham_ppu_eco,synth_cells,51440
+bosham_ppu_eco,timed_endpoints,44786
+bosham_ppu_eco,wire_length_um,353701

@@ -142,9 +142,12 @@ layers, placement, pins, outline, clock tree and every layer above M5.
 The rehearsal in `eco/rehearsal/` bumped the metal revision to 1 and added a sticky
 RESULT_STALL bit in STATUS[6] on the layout of the 1.1 run (runs/eco_rehearsal.rst). It
 took one spare flop and seven spare gates, moved bit 16 to its TIEHI cell, changed 21
-nets and the masks of M1 to M5 and V1 to V4, and ran in 34 minutes. Its sign-off passed
-every check, frozen, equivalence, RTL, gate simulation, DRC and LVS among them, but
-`record`, for which `runs/signoff.csv` had no row yet.
+nets and the masks of M1 to M5 and V1 to V4, and ran in 34 minutes. Its sign-off gave
+**SIGNOFF PASS** (30 checks) with the frozen check passing (base layers, placement,
+pins, outline, clock tree and the held layers unchanged, 20 nets rerouted), equivalence
+and the RTL and gate-level checks against the patched design, setup +44.6 ps at SS and
+hold +8.4 ps at FF. A first run had failed only `record`, for which `runs/signoff.csv`
+had no row, and the second wrote it.
 
 ## Layout of the repository
 
