@@ -1,6 +1,30 @@
+=========================
+Bosham-PPU release notes
+=========================
+
+Release 1.1 (candidate)
 =======================
-Bosham-PPU release 1.0
-=======================
+
+Release 1.1 is release 1.0 with base layers that can take a metal fix. At the same
+outline, clock, pins and pin plan it adds:
+
+- a metal-programmable REVISION field in ID [23:16] ([23:20] base revision 1, [19:16]
+  metal revision 0), read from eight kept TIEHI/TIELO pairs placed as one fixed group
+  beside the register file; ID reads 0x00100A04;
+- 58 clusters of 16 spare cells on a 20 um grid (two each of NAND2, NOR2, AOI22,
+  OAI22, XOR2, INVx2 and BUFx4, one scan flop and one tie cell), fixed after global
+  placement, with the spare flops in the scan chains;
+- ``make eco ECO=NAME``, a metal-only ECO stage on the released layout, its sign-off
+  configuration ``signoff/bosham_ppu_eco.toml`` and the committed base-layer digest
+  ``views/base_layers.digest`` that an ECO's start is checked against;
+- the final stage reads the parasitics before the SDC.
+
+This commit is the candidate for release 1.1; the release run (a clean ``make signoff
+SIGNOFF_RECORD=--record`` and ``signoff run --release``) starts from it. Until that run
+is recorded, the figures below are those of release 1.0.
+
+Release 1.0
+===========
 
 Release 1.0 hands ``bosham_ppu`` to chip integration as a hardened block that you
 place sixteen times without a build of your own. It contains the frozen RTL (commit
@@ -17,7 +41,7 @@ are byte for byte those of the run of record at commit 376c022
 
 
 Contents
-========
+--------
 
 .. list-table::
    :header-rows: 1
@@ -45,7 +69,7 @@ Contents
 
 
 Figures
-=======
+-------
 
 The figures come from the release run, ``make signoff`` and ``signoff run --release``
 in a clean clone at commit 28df1ce with an empty build (runs/release_1_0.rst).
@@ -82,7 +106,7 @@ in a clean clone at commit 28df1ce with an empty build (runs/release_1_0.rst).
 
 
 Known limits
-============
+------------
 
 - The SRAMs are black boxes. Their timing is typical-only (derated by 10%), so macro
   paths in the models are estimates, and your GDS merge must place the macro layout.
@@ -98,7 +122,7 @@ Known limits
 
 
 Rebuilding
-==========
+----------
 
 In a clean checkout, with ``build`` empty or a link to an empty folder, run::
 

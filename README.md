@@ -31,9 +31,10 @@ signoff` in a clean clone of commit 63a73ad (runs/flow_1_1.rst), gave **SIGNOFF 
 (31 checks) with every project script passing: setup +88.5 ps at SS, hold +9.2 ps at
 FF in func and +8.4 ps in shift, clock insertion 297.7 ps at SS, 60,442 cells of which
 928 are spares, SLVT 3.8%, IR drop 0.45%. The rehearsal of a metal fix on that layout
-(runs/eco_rehearsal.rst) is described under Metal fixes. The release run of 1.1 (a
-clean `make signoff` and `signoff run --release` at a release commit) has not run yet,
-so 1.1 is not released, and the figures below remain those of release 1.0.
+(runs/eco_rehearsal.rst) is described under Metal fixes. This commit is the candidate
+for release 1.1: its release run (a clean `make signoff SIGNOFF_RECORD=--record` and
+`signoff run --release` on that build) starts from it. Until that run is recorded, 1.1
+is not released, and the figures below remain those of release 1.0.
 
 **Version 1.0.** The release commit is 28df1ce, tagged `v1.0`. In a clean clone of it,
 with an empty build, twelve threads and the lock compared, `make signoff
