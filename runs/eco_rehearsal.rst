@@ -52,8 +52,11 @@ wires.
 
 The check also reports 250 violations between held nets alone in the same box
 (177 end-of-line keep-out, 36 metal spacing within one net, 18 corner spacing, 14
-end-of-line spacing, 5 minimum width). The flow's own detailed route ended with none,
-and they were not examined further. They are listed as open.
+end-of-line spacing, 5 minimum width). The flow's own detailed route ended with none.
+The same check in the same box on the unchanged base layout gives the same 250
+markers, so the fix did not make them; over the whole die the base gives 559
+(runs/router_check_1_1.rst). Whether they are real was not decided, and they are
+listed as open.
 
 ==================  ====================================================================
 Layers              Result
@@ -147,7 +150,13 @@ The frozen check held the base layers, placement, pins, pin order, outline, port
 clock tree and the eleven listed layers with 0 changes each, and gave the figures
 ``nets_rerouted`` 20, ``cells_added`` 0, ``cells_resized`` 0, ``cells_moved`` 0 and
 ``cells_removed`` 1. No item failed on that one removed cell and the placement showed
-no change, and which cell it counts was not traced.
+no change. The instance lists that the check wrote for the start and the end (name,
+master, place and orientation of every instance) are equal line for line. Its two
+netlists differ in seven new wires and the pins of eight spare cells, of the base
+register u_regs.read_register[6] and of the revision pair of bit 16, and after the fix
+one instance has no connected pin at all:
+``u_revision.g_bit[0].u_low``, the TIELO whose bit moved to its TIEHI. That cell is
+the likely subject of the count; how the check counts was not read.
 
 =======================  ==============  ===============
 Sign-off figure          Base (1.1 run)  Rehearsal

@@ -63,7 +63,7 @@ release build wrote.
 | SLVT at most 28% of cells | 3.9% (2,276 of 59,002) | scripts/check_floorplan.tcl, release run |
 | eight scan chains, full scan | 8 chains of 1,343 flops, 10,744 of 10,744 flops; the shift simulation passes every chain and every one of 60 clock gates | scripts/scan_shift.sh, release run |
 | no control output unknown after reset | 0 unknown outputs on the RTL, the synthesized and the final netlist | scripts/four_state.sh, release run |
-| signal routing on M1 to M7, supply pins on M9 | no net above M7, supply pins on M9, 0 router violations over the die, 0 DRC violations in the windows that sign-off checked | sign-off and check_floorplan.tcl, release run |
+| signal routing on M1 to M7, supply pins on M9 | no net above M7, supply pins on M9, 0 violations in the router's last pass over the die, 0 DRC violations in the windows that sign-off checked | sign-off and check_floorplan.tcl, release run |
 | clock insertion delay at most 350 ps | 293.2 ps at SS to every register and SRAM clock pin, skew 63.1 ps; the port budgets count from a register mean of 249.0 ps at SS and 172.9 ps at FF; worst clock pin slew 48.2 ps | scripts/clock_report.tcl (runs/clock_record.txt) and sign-off, release run |
 | static IR drop at most 3% per rail | 0.45% (sign-off, 66.2 mW, ideal supplies along every M9 strap); the flow's own analysis at its default activity is given in the integration guide | sign-off, release run |
 | lane stage slack | every stage of the four lanes at least +225.9 ps setup at SS (s7 of lane 0), +10.1 ps hold at FF (s10 of lane 0) | scripts/lane_slack.tcl (runs/lane_slack_record.txt), release run |
@@ -189,8 +189,9 @@ had no row, and the second wrote it.
   nets there and tries again, and routes every wire as a printed fallback.
 - Sign-off's DRC deck checks a sample of the die: 66 of its 330 windows in each run,
   by its rule for ASAP7 of 36 windows of 10 um or a fifth of a larger die. The other
-  windows were drawn and not checked. The detailed router reports no violation over
-  the whole die.
+  windows were drawn and not checked. The detailed router's last pass counts no
+  violation over the whole die, but its check run alone on the final layout reports
+  markers (see the item on the router's check run alone, below).
 - Mutants reachable only at n = 24 survive the bench, which cannot run 2^24 rows; the
   tree test covers that logic (runs/mutants.rst).
 - The scan shift simulation catches a clock gate whose test enable is lost only
@@ -215,9 +216,15 @@ had no row, and the second wrote it.
   clock tree stage and the spare report check that no repair changed them.
 - The ECO stage's check of the merged layout reads the whole design in the router and
   takes about 20 GB, so a metal fix must not run beside the flow's detailed route; one
-  such run stopped the 1.1 flow for want of memory (runs/flow_1_1.rst). The check also
-  reports 250 violations between unchanged nets around the rehearsal's nets that the
-  flow's detailed route did not report; they were not examined.
+  such run stopped the 1.1 flow for want of memory (runs/flow_1_1.rst).
+- The router's own check run alone on the final 1.1 layout (`drt::check_drc`) reports
+  markers that the router's last pass did not: 559 over the die, on M2 to M5, 501 of
+  them on one net alone (387 end-of-line keep-out, 86 metal spacing, 44 corner
+  spacing, 29 end-of-line spacing, 13 minimum width; runs/router_check_1_1.rst). The
+  250 that the rehearsal's check reported among unchanged nets are the same markers on
+  the base layout, so the fix did not make them. One was traced and lies inside drawn
+  metal; the other 558 were not examined, and whether they are real is open. Sign-off's
+  DRC deck judged none in the windows that it checked.
 - The rehearsal's patch took its stall term from a net driven beside the `res_ready`
   pin to a cluster 46 um away, which cost the worst setup path 43 ps (+88.5 to +44.6
   ps at SS). The patch chooses spares by distance, not by slack.
