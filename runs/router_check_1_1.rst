@@ -18,6 +18,9 @@ sourced as the ECO stage sources it, and four threads:
    layout, before any change.
 2. ``drt::check_drc`` with no box, over the whole die. It took 6 min 44 s and 39.0 GB
    at its peak.
+3. The places of those markers against the windows that sign-off's DRC deck checked
+   in the 1.1 run, read with KLayout's Python module from the window GDS files and
+   the marker list that sign-off wrote into its build folder.
 
 Results
 -------
@@ -45,6 +48,19 @@ The flow's detailed route and the routed repair's last route both ended with the
 router's count at 0, and sign-off's DRC deck found 0 judged violations in the 66 of
 330 windows that it checked (runs/flow_1_1.rst).
 
+Against sign-off's DRC windows
+------------------------------
+
+Sign-off's DRC deck (258 rules) ran on 66 windows of the 1.1 run's layout and judged
+no violation in any of them. Taking each window as the extent of the V2 shapes in the
+window's GDS that sign-off wrote, 246 of the 559 markers lie at least 0.3 um inside a
+checked window (177 end-of-line keep-out, 36 metal spacing, 13 corner spacing, 11
+end-of-line spacing, 9 minimum width). For 201 of them the deck placed no marker of
+any rule within 50 nm; near the other 45 it placed only markers of the rules that it
+counts as broken by stock cells too and does not judge, on via and upper layers. The
+deck, then, found nothing at nearly half of the markers, and its rules were not
+compared with the router's.
+
 One marker examined
 -------------------
 
@@ -52,5 +68,6 @@ One metal spacing marker on a single net was traced in the base layout's DEF: ne
 ``net3406``, M2, box 3.299, 67.842 to 3.307, 67.860 um. The DEF draws there one M2
 segment from (3.285, 67.851) to (3.321, 67.851), 36 nm long, between a V1 and a V2 via,
 so the 8 nm gap that the marker names lies inside drawn metal of that net. This marker
-is therefore not a gap in the layout. The other 558 markers were not examined, and
-whether the rest are real was not decided: they are listed as open in the README.
+is therefore not a gap in the layout. The other 558 markers were not traced one by one,
+and whether the 313 outside the checked windows are real was not decided: they are
+listed as open in the README.

@@ -222,9 +222,9 @@ had no row, and the second wrote it.
   them on one net alone (387 end-of-line keep-out, 86 metal spacing, 44 corner
   spacing, 29 end-of-line spacing, 13 minimum width; runs/router_check_1_1.rst). The
   250 that the rehearsal's check reported among unchanged nets are the same markers on
-  the base layout, so the fix did not make them. One was traced and lies inside drawn
-  metal; the other 558 were not examined, and whether they are real is open. Sign-off's
-  DRC deck judged none in the windows that it checked.
+  the base layout, so the fix did not make them. 246 lie inside the windows that
+  sign-off's DRC deck checked, where it judged no violation; one was traced and lies
+  inside drawn metal. Whether the 313 outside those windows are real is open.
 - The rehearsal's patch took its stall term from a net driven beside the `res_ready`
   pin to a cluster 46 um away, which cost the worst setup path 43 ps (+88.5 to +44.6
   ps at SS). The patch chooses spares by distance, not by slack.
