@@ -189,9 +189,11 @@ had no row, and the second wrote it.
   nets there and tries again, and routes every wire as a printed fallback.
 - Sign-off's DRC deck checks a sample of the die: 66 of its 330 windows in each run,
   by its rule for ASAP7 of 36 windows of 10 um or a fifth of a larger die. The other
-  windows were drawn and not checked. The detailed router's last pass counts no
-  violation over the whole die, but its check run alone on the final layout reports
-  markers (see the item on the router's check run alone, below).
+  windows were drawn and not checked. Nine more draws with `--seed` on the 1.1 layout
+  brought the windows checked to 219 of the 330, with no judged violation in any
+  (runs/router_check_1_1.rst); the other 111 were never checked. The detailed router's
+  last pass counts no violation over the whole die, but its check run alone on the
+  final layout reports markers (see the item on the router's check run alone, below).
 - Mutants reachable only at n = 24 survive the bench, which cannot run 2^24 rows; the
   tree test covers that logic (runs/mutants.rst).
 - The scan shift simulation catches a clock gate whose test enable is lost only
@@ -222,9 +224,11 @@ had no row, and the second wrote it.
   them on one net alone (387 end-of-line keep-out, 86 metal spacing, 44 corner
   spacing, 29 end-of-line spacing, 13 minimum width; runs/router_check_1_1.rst). The
   250 that the rehearsal's check reported among unchanged nets are the same markers on
-  the base layout, so the fix did not make them. 246 lie inside the windows that
-  sign-off's DRC deck checked, where it judged no violation; one was traced and lies
-  inside drawn metal. Whether the 313 outside those windows are real is open.
+  the base layout, so the fix did not make them. In ten draws of sign-off's DRC
+  windows (the run's own and nine with `--seed`, 219 of the 330 windows) the deck
+  judged no violation, and 552 of the 559 markers lie inside those windows; one was
+  traced and lies inside drawn metal. Whether the seven outside are real, and why the
+  router's check alone reports the others, is open.
 - The rehearsal's patch took its stall term from a net driven beside the `res_ready`
   pin to a cluster 46 um away, which cost the worst setup path 43 ps (+88.5 to +44.6
   ps at SS). The patch chooses spares by distance, not by slack.
