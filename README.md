@@ -191,7 +191,7 @@ had no row, and the second wrote it.
   by its rule for ASAP7 of 36 windows of 10 um or a fifth of a larger die. The other
   windows were drawn and not checked. Nine more draws with `--seed` on the 1.1 layout
   brought the windows checked to 219 of the 330, with no judged violation in any
-  (runs/router_check_1_1.rst); the other 111 were never checked. The detailed router's
+  (runs/router_check_1_1.rst); the other 111 were not checked on it. The detailed router's
   last pass counts no violation over the whole die, but its check run alone on the
   final layout reports markers (see the item on the router's check run alone, below).
 - Mutants reachable only at n = 24 survive the bench, which cannot run 2^24 rows; the
