@@ -8,7 +8,8 @@ set activity [expr {[info exists ::env(POWER_ACTIVITY)] ? $::env(POWER_ACTIVITY)
 set activity_scope bosham_ppu_tb/dut
 set limits_file [file join $project_root signoff bosham_ppu.limits.toml]
 set units {u_row_ingress u_row_buffer u_scheduler u_scheduler.lane0 u_scheduler.lane1 u_scheduler.lane2
-  u_scheduler.lane3 u_tree u_coef_store u_challenges u_regs u_apb_bridge u_res_egress u_core_reset u_apb_reset}
+  u_scheduler.lane3 u_tree u_coef_store u_challenges u_regs u_apb_bridge u_res_egress u_core_reset u_apb_reset
+  u_revision}
 
 # Require the inputs
 foreach file [list $spef $activity $limits_file] {
@@ -98,7 +99,8 @@ foreach port $clock_ports {
 }
 
 # Name each cell's unit from its instance name
-# The scan port buffers, scan-out gates and lockup latch that the flow adds are top-level cells.
+# The scan port buffers, scan-out gates and lockup latch that the flow adds are top-level cells, and the spare
+# clusters have a row of their own.
 set cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -109,8 +111,16 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[regexp {^(u_scheduler\.lane\d)\.} $name -> unit] || [regexp {^(u_[a-z_]+)\.} $name -> unit]} {
     set owner($inst) $unit
+  } elseif {[regexp {^spare_c\d+_} $name]} {
+    set owner($inst) "spare cells"
   } elseif {[regexp {^(scan_|port_buffer_)} $name]} {
     set owner($inst) "top level"
+  }
+}
+set rows [concat $units {"SRAM macros" "clock network" "spare cells" "top level"}]
+foreach inst [array names owner] {
+  if {$owner($inst) ni $rows} {
+    fail "[$inst getName] is named for unit $owner($inst), which has no row"
   }
 }
 
@@ -215,7 +225,6 @@ proc row_of {inst} {
   return "top level"
 }
 
-set rows [concat $units {"SRAM macros" "clock network" "top level"}]
 foreach row $rows {
   set cell_count($row) 0
   set power($row) {0.0 0.0 0.0 0.0}
@@ -236,7 +245,7 @@ foreach inst $cells {
 if {[llength $missing]} {
   fail "[llength $missing] cells are not in the timing network, first [join [lrange $missing 0 4] { }]"
 }
-foreach unit [concat $units {"SRAM macros" "clock network"}] {
+foreach unit [concat $units {"SRAM macros" "clock network" "spare cells"}] {
   if {$cell_count($unit) == 0} {
     fail "$unit has no cells"
   }
@@ -441,7 +450,7 @@ proc clock_gate_of {iterm} {
 # Synthesis names each register after its cell type, and $_DFFE_, $_SDFFE_ and $_SDFFCE_ mark one with a load
 # enable. The flow runs no clock-gating pass and ICG cells are don't-use, so each such enable became a hold
 # mux in front of a plain flop.
-foreach unit [concat $units {"top level"}] {
+foreach unit [concat $units {"spare cells" "top level"}] {
   foreach domain $clock_ports {
     set registers($unit,$domain) 0
     set ungated($unit,$domain) 0
@@ -495,7 +504,7 @@ foreach domain $clock_ports {
   set none 0
   set with_enable 0
   set none_power 0.0
-  foreach unit [concat $units {"top level"}] {
+  foreach unit [concat $units {"spare cells" "top level"}] {
     if {$registers($unit,$domain) == 0} {
       continue
     }
