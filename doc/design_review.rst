@@ -426,7 +426,9 @@ ECO path) was reviewed against the flow scripts, the testbench and sign-off's no
 the frozen check before any of it was built. Each finding below was shown on a
 concrete case, and the plan was fixed before the work. Results come from the flow run
 of release 1.1 at commit 63a73ad (runs/flow_1_1.rst) and the rehearsal of a metal fix
-on its layout (runs/eco_rehearsal.rst), unless a row names another run.
+on its layout (runs/eco_rehearsal.rst), unless a row names another run. The release
+run at fc62b34 (runs/release_1_1.rst) rebuilt the same layout byte for byte and made
+the rehearsal again with the same result.
 
 .. list-table::
    :header-rows: 1
@@ -484,8 +486,9 @@ on its layout (runs/eco_rehearsal.rst), unless a row names another run.
      - The fault ``base_digest_mismatch`` edits the committed thread count, and the
        check then stops with ``threads: committed 8, built 12``. Sign-off's faults
        check of the ECO configuration caught it. The rehearsal's base matched the
-       digest. A clean rebuild checked against it is part of the release
-       run, which has not run yet.
+       digest. In the release run at fc62b34 the layout rebuilt from an empty build
+       equalled the committed digest (``base_digest: PASS``), and the rehearsal made
+       on it gave SIGNOFF PASS with the frozen check passing (runs/release_1_1.rst).
    * - E5
      - One tie that ties every spare input holds the spare flops' SE low, so in shift
        they load 0 and break all eight chains. With every spare flop on clk, a fix in

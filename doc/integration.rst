@@ -9,14 +9,15 @@ eight scan chains, and it takes its supplies from M9. What the ports do is given
 the Bosham-PPU interface guide, and how the block is built in the Bosham-PPU
 specification.
 
-The figures below come from the final layout of release 1.0: ``make signoff`` and
-``signoff run --release`` at commit 28df1ce, the release run (runs/release_1_0.rst),
+The figures below come from the final layout of release 1.1: ``make signoff`` and
+``signoff run --release`` at commit fc62b34, the release run (runs/release_1_1.rst),
 unless they name another run. That run built the block from an empty build with the
 flow described here. Its layout, netlist, views and reports are byte for byte those
-of the run of record at commit 376c022 (runs/signoff_record.rst), so the report
-excerpts named ``runs/*_record.txt`` below hold the release run's reports as well,
-and the files in ``views/``, written by the run of record, equal those that the
-release run wrote.
+of the 1.1 flow run at commit 63a73ad (runs/flow_1_1.rst), so the report excerpts
+named ``runs/*_1_1.txt`` below hold the release run's reports as well, and the files
+in ``views/``, written by that flow run, equal those that the release run wrote.
+Release 1.0 (commit 28df1ce, runs/release_1_0.rst) has the same outline, pins, pin
+plan and clocks, and no spare cells.
 
 
 Outline and pins
@@ -99,7 +100,8 @@ east on the north and south edges.
 The row and result streams stand in the band between the north and south macro rows
 (y = 45.16 to 97.94 um), facing the streamer and the hash engine. The LEF gives every
 pin's shape. The picture ``runs/record_abstract.png`` shows the abstract of the run of
-record, equal to the release run's, in which all 397 pins stand where the pin plan puts them.
+record, equal byte for byte to those of the release runs of 1.0 and 1.1, in which all 397
+pins stand where the pin plan puts them.
 
 
 Clocks
@@ -139,29 +141,30 @@ registers to that arrival, measured from the ``clk`` pin of the block.
      - Earliest in the block
      - Latest in the block
    * - SS
-     - 249.0
+     - 253.8
      - +/- 20
-     - 230.1
-     - 293.2
+     - 223.3
+     - 297.7
    * - FF
-     - 172.9
+     - 175.5
      - +/- 20
-     - 161.4
-     - 212.5
+     - 153.0
+     - 210.5
 
-The tolerance is what the tightest port keeps on the final layout of the run of
-record. A neighbour's clock that arrives later than the mean takes setup from the
-block's inputs, where the row inputs keep +88.5 ps at SS in sign-off (``row_valid``
-to ``u_row_ingress.ready``, runs/worst_paths_record.txt). One that arrives earlier
-takes hold, where the row inputs keep 35.0 ps at FF on the flat layout before the
-clock uncertainty, or 25.0 ps after its 10 ps (runs/compare_model_record.txt). Hold to
-20 ps, so that both keep a margin.
+The tolerance is what the tightest port keeps on the final layout. A neighbour's
+clock that arrives later than the mean takes setup from the block's inputs, where the
+worst input path keeps +101.3 ps at SS (``res_ready`` to ``u_res_egress.count[2]``;
+the row inputs are not among the ten worst endpoints, runs/worst_paths_1_1.txt). One
+that arrives earlier takes hold, where the row inputs keep 35.3 ps at FF on the flat
+layout before the clock uncertainty, or 25.3 ps after its 10 ps
+(runs/compare_model_1_1.txt). Hold to 20 ps, so that both keep a margin.
 
 The earliest and latest figures are the late arrival at every register and SRAM clock
-pin on the final layout (``scripts/clock_report.tcl``, runs/clock_record.txt). The
+pin on the final layout (``scripts/clock_report.tcl``, runs/clock_1_1.txt). The
 earliest are SRAM clock pins. The specification's limit is 350 ps at SS to every clock
-pin. Lane 1 is clocked about 10 to 18 ps later than the other lanes at SS, and every
-lane stage still keeps the slack given in runs/lane_slack_record.txt.
+pin. Lane 1 is clocked about 8 to 22 ps later than the other lanes at SS (mean late
+arrival of its stage registers), and every lane stage still keeps the slack given in
+runs/lane_slack_1_1.txt.
 
 The two clocks meet only in a request/acknowledge crossing through two-flop
 synchronizers, so no timing between them is needed at chip level.
@@ -174,9 +177,8 @@ Sign-off holds at least 6 ps of hold slack inside the block at every corner in b
 modes, on top of the 10 ps clock uncertainty (a goal in ``signoff/bosham_ppu.toml``).
 The flow repairs hold to a 10 ps margin, and it accepts a routed repair round once hold
 reads at least 8 ps.
-In the release run the flow's own timing reads +9.6 ps at FF in both function and
-shift mode, and sign-off reads +9.6 ps in function mode and
-+9.6 ps in shift.
+In the release run the flow's own timing and sign-off both read +9.2 ps at FF in
+function mode and +8.4 ps in shift.
 
 The margin is left for the chip. Flat timing of a chip with sixteen copies reads hold
 inside a block 4 to 6 ps worse than the block alone, because the chip's own clock tree
@@ -239,9 +241,12 @@ block in both modes.
 The chains are cut by x, chain 0 in the west, and each runs from its ``scan_in`` pin
 on the south edge up through its strip of the core and back, so ``scan_in[k]`` and
 ``scan_out[k]`` stand in order either side of ``clk`` (section Outline and pins). In
-the final layout of the release run the 10,744 flops form eight chains of 1,343
-flops each, checked by ``scripts/check_floorplan.tcl``. Every chain inverts (each link
-leaves through QN), and chain 3 carries the only lockup latch, after its 90 pclk flops.
+the final layout of the release run the 10,802 flops (10,744 registers and 58 spare
+flops) form two chains of 1,351 flops (chains 0 and 1) and six of 1,350, checked by
+``scripts/check_floorplan.tcl``. Each link leaves through QN, so chains 0 and 1, of odd
+length, invert and the other six do not; release 1.0, with eight chains of 1,343,
+inverted on every chain. Chain 3 carries the only lockup latch, after its 91 pclk
+flops (one of them the spare flop of cluster c65).
 
 The scan shift simulation (``scripts/scan_shift.sh``) shifted 160 bits through every
 chain of that final layout without a mismatch. It also checks that the gated clock of
@@ -274,31 +279,30 @@ since their drops add.
      - Supply points
    * - Sign-off
      - 0.45%
-     - 66.2 mW at SS, from the workload run's activity, with 2.0 mW for each
+     - 66.4 mW at SS, from the workload run's activity, with 2.0 mW for each
        macro
      - Ideal, along every M9 strap of the rail (19 pin shapes)
    * - The flow's own (``flow/final.tcl``)
-     - 2.59% (VSS)
-     - 207 mW at SS, OpenSTA's default activity (0.1 toggles a cycle at the
+     - 2.33% (VDD)
+     - 204 mW at SS, OpenSTA's default activity (0.1 toggles a cycle at the
        inputs, propagated), no macro allowance
      - OpenROAD's own supply points on the top layer, since the flow gives no
        source file
 
 The two differ in both current and supply points. Sign-off's figure is the drop inside
 the block from its pins, at the power of real work. The flow's figure takes about
-three times the workload's current (207 mW against 66.2 mW from ``make power-report``),
-and most of the difference is in combinational logic (129 mW against 9.4 mW), because
+three times the workload's current (204 mW against 66.4 mW from ``make power-report``),
+and most of the difference is in combinational logic (127 mW against 9.4 mW), because
 the default activity toggles it far more than the workload does. The flow also takes
 its supply from its own points on the top layer, so it counts drop along the M9
 straps, which your grid feeds. The block's own share is therefore the sign-off
 figure. Keep your grid's drop up to the M9 pins below 3% of 0.63 V per rail less
 that share, which leaves your grid about 2.5% at the workload's power.
 
-The block draws 66.2 mW at SS on the workload run, 105 mA on each rail, of which 39.4
-mW is in the ten macros and 6.8 mW in the clock network (``make power-report`` on the
-final layout of the release run, runs/power_record.txt, equal byte for byte to that of
-the run of record). Sign-off's own power check
-reads 66.2 mW. The specification, section Power, gives the power of each unit
+The block draws 66.4 mW at SS on the workload run, 105 mA on each rail, of which 39.4
+mW is in the ten macros, 7.0 mW in the clock network and 0.09 mW in the spare
+clusters, whose 58 flops are clocked (``make power-report`` on the final layout of the
+release run, runs/power_1_1.txt). Sign-off's own power check reads 66.4 mW. The specification, section Power, gives the power of each unit
 and the registers behind no clock gate.
 
 
@@ -350,8 +354,8 @@ within 1%. ``make signoff`` also times each model pair in a wrapper and the flat
 under the same budgets (``scripts/compare_model.tcl``), and fails where a model reads
 more than 5 ps more slack than the flat layout at any port group. On the final layout
 of the release run no model read more than 0.5 ps more slack than the flat layout at
-any of the 16 port groups (runs/compare_model_record.txt). The files in ``views/`` are
-those that the run of record wrote, and the ``[[rebuilt]]`` entries of
+any of the 16 port groups (runs/compare_model_1_1.txt). The files in ``views/`` are
+those that the 1.1 flow run wrote, and the ``[[rebuilt]]`` entries of
 ``signoff/bosham_ppu.toml`` name them.
 
 
@@ -368,9 +372,9 @@ From release 1.1 the base layers also hold 58 clusters of spare cells on a grid 
 about 20 um (specification, section Spare cells and the revision group). The spare
 flops are scan flops in the chains, so the chain lengths and the flop count of the
 scan figures include them, 58 flops in all, one of them on pclk. In the flow run of
-1.1 at commit 63a73ad (runs/flow_1_1.rst) the chains held 10,802 flops, two chains of
-1,351 and six of 1,350, and the 928 spare cells were counted in the 60,442 cells of
-the final layout. Their gates have open outputs and tied inputs, so they draw only
+1.1 at commit 63a73ad (runs/flow_1_1.rst) and in the release run, whose layout is the
+same, the chains held 10,802 flops, two chains of 1,351 and six of 1,350, and the 928
+spare cells were counted in the 60,442 cells of the final layout. Their gates have open outputs and tied inputs, so they draw only
 leakage. The map of the clusters is ``runs/spare_map_1_1.png`` and their list
 ``runs/spare_report_1_1.txt``.
 
@@ -383,7 +387,8 @@ the nets whose pins changed and writes a new GDS, netlist, SPEF and views into
 holds the base layers, placement, pins, outline and clock tree equal to the release
 and lists the metal and via layers that the fix may change.
 
-A rehearsal of such a fix on the 1.1 layout (runs/eco_rehearsal.rst) changed metal
+A rehearsal of such a fix on the 1.1 layout (runs/eco_rehearsal.rst), made again in
+the release run with the same result (runs/release_1_1.rst), changed metal
 and via layers M1 to M5 and held V0 and V5 to M9, so its masks were those of M1 to M5
 and V1 to V4. When you take a metal fix into the chip, only the masks of the layers named in that
 list change. The block's outline, pins, pin order and clock tree stay as released, so

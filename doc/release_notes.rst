@@ -2,15 +2,15 @@
 Bosham-PPU release notes
 =========================
 
-Release 1.1 (candidate)
-=======================
+Release 1.1
+===========
 
 Release 1.1 is release 1.0 with base layers that can take a metal fix. At the same
 outline, clock, pins and pin plan it adds:
 
 - a metal-programmable REVISION field in ID [23:16] ([23:20] base revision 1, [19:16]
   metal revision 0), read from eight kept TIEHI/TIELO pairs placed as one fixed group
-  beside the register file; ID reads 0x00100A04;
+  beside the register file; ID reads 0x00100A04 (release 1.0 reads 0x00000A04);
 - 58 clusters of 16 spare cells on a 20 um grid (two each of NAND2, NOR2, AOI22,
   OAI22, XOR2, INVx2 and BUFx4, one scan flop and one tie cell), fixed after global
   placement, with the spare flops in the scan chains;
@@ -19,9 +19,97 @@ outline, clock, pins and pin plan it adds:
   ``views/base_layers.digest`` that an ECO's start is checked against;
 - the final stage reads the parasitics before the SDC.
 
-This commit is the candidate for release 1.1; the release run (a clean ``make signoff
-SIGNOFF_RECORD=--record`` and ``signoff run --release``) starts from it. Until that run
-is recorded, the figures below are those of release 1.0.
+Release 1.1 is commit fc62b34, tagged ``v1.1``. In a clean clone of it with an empty
+build, ``make signoff SIGNOFF_RECORD=--record`` ran in 3 h 24 min on twelve threads:
+every project script passed, sign-off of the block gave SIGNOFF PASS (30 checks, lock
+compared), the rebuilt base layers equalled the committed digest, and the rehearsal of
+a metal fix made on them gave SIGNOFF PASS (30 checks, frozen 18 of 18).
+``signoff run --release`` on that build gave SIGNOFF PASS (31 checks: rebuilt 13 of 13, faults 8 of 8, record 20 of 20). That is the release run
+(runs/release_1_1.rst). Its layout, netlist, views and reports are byte for byte those
+of the 1.1 flow run at commit 63a73ad (runs/flow_1_1.rst), which wrote the committed
+views and digest.
+
+What changes for integration
+----------------------------
+
+- The LEF abstract is that of 1.0: same outline, pins, pin order and blockages.
+- The Liberty models and SDCs were written again from the 1.1 layout.
+- The scan chains hold 10,802 flops, the 58 spare flops among them: chains 0 and 1 of
+  1,351 flops, which invert, and six of 1,350, which do not. In 1.0 all eight chains
+  held 1,343 flops and inverted. Chain 3 still carries the only lockup latch.
+- Software can read the revision in ID[23:16].
+- A metal fix changes only the masks of the layers that it touches (the rehearsal:
+  M1 to M5 and V1 to V4); the integration guide, section Revision and metal fixes,
+  says what the chip runs again.
+
+Figures
+-------
+
+The figures come from the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Figure
+     - Release run of 1.1
+   * - Sign-off
+     - SIGNOFF PASS: 30 checks in ``make signoff``, 31 with
+       ``--release``, lock compared
+   * - Setup at SS, func, 943 ps
+     - +88.5 ps
+   * - Hold at FF, func and shift
+     - +9.2 ps and +8.4 ps (goal 6 ps)
+   * - Clock insertion delay at SS, skew
+     - 297.7 ps (limit 350 ps), 74.5 ps
+   * - Clock arrival to match, SS and FF
+     - 253.8 ps and 175.5 ps, +/- 20 ps
+   * - Worst clock slew
+     - 42.4 ps
+   * - Cells at synthesis, placed
+     - 51,499 and 60,442 (928 spares), SLVT 3.8%
+   * - Power at SS, workload
+     - 66.4 mW
+   * - Static IR drop
+     - 0.45%
+   * - Scan
+     - 8 chains of 1,350 to 1,351 flops
+   * - Timing models against the flat layout
+     - within 0.5 ps at every port group
+   * - Spares
+     - every register within 15.5 um of a cluster, one spare flop on pclk
+   * - Metal-fix rehearsal (not released)
+     - 1 spare flop and 7 spare gates, 20 nets rerouted, setup +44.6 ps at SS, 22 min
+
+Known limits
+------------
+
+Those of 1.0 below stand, and:
+
+- The spare cells are 1.5% of the cells, above the plan's 1%, at the plan's area.
+- The spare flops are fixed but not ``dont_touch``; the clock tree stage and the spare
+  report check that no repair changed them.
+- A metal fix chooses spares by distance, not by slack: the rehearsal cost 43 ps of
+  setup.
+- The router's own check run alone on the final layout reports 559 markers that its
+  last pass did not. Ten draws of sign-off's DRC windows (219 of 330) judged no
+  violation and hold 552 of them; the other seven, and the cause, are open
+  (runs/router_check_1_1.rst).
+- Sign-off's frozen check lists the layers that a fix holds, not those it touches.
+
+Rebuilding
+----------
+
+In a clean checkout, with ``build`` empty or a link to an empty folder, run::
+
+   make signoff SIGNOFF_RECORD=--record
+   signoff run signoff/bosham_ppu.toml --release -D run=main
+
+The first command builds the block, writes the views, runs the project's scripts and
+the block's sign-off, and then makes and signs off the metal-fix rehearsal (about
+three and a half hours on twelve threads, in up to 30 GB of memory). Keep twelve
+threads (``NUM_CORES``) for a layout equal to the committed digest: the ECO stage stops
+if the rebuilt base differs.
 
 Release 1.0
 ===========

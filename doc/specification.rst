@@ -950,8 +950,9 @@ XOR2x1, INVx2 and BUFx4, one SDFHx1 scan flop and one TIELOx1, all LVT, in two
 abutting rows clear of the taps. The tie cell holds every gate input and the flop's D
 low. The outputs of the gates are open.
 
-The flow run of release 1.1 at commit 63a73ad (runs/flow_1_1.rst) placed 58 clusters
-and 928 spare cells, 1.5% of the 60,442 cells of its final layout and about 116 um2. A
+The flow run of release 1.1 at commit 63a73ad (runs/flow_1_1.rst) and the release run
+at fc62b34, whose layout is the same (runs/release_1_1.rst), placed 58 clusters and
+928 spare cells, 1.5% of the 60,442 cells of the final layout and about 116 um2. A
 20 um grid gives a cluster within about 15 um of every register, and in that layout the
 farthest register lies 15.5 um from its nearest cluster. The
 cluster count follows from the grid, so the share of cells is higher than the 1%
@@ -1223,6 +1224,13 @@ run simulated on the final netlist (28,870 ns), which annotates every pin, and t
 parasitics are the extracted ones. The ten macros take 39.4 mW, of which 20.0 mW is
 the specification's allowance of 2.0 mW a macro and 19.4 mW comes from the macro's
 Liberty, so the macro figures are estimates.
+
+On the final layout of release 1.1 (commit fc62b34, runs/power_1_1.txt) the same report
+reads 66.4 mW. Its units are those of the table below within 0.04 mW each, except the
+clock network, 7.0 mW against 6.8 mW, and two new rows: the spare clusters take 0.09
+mW (their 58 flops are clocked; the report counts 105 other cells with them by their
+connections) and the revision tie cells nothing measurable. The table keeps the figures of
+release 1.0.
 
 Most gates and buffers carry no unit in their names in the flat netlist, so each is
 counted with the unit that most of its loads belong to, and failing that, its

@@ -34,6 +34,10 @@ release  final           88.5      0.0       9.6        0         0       9,138.
 1_1      detailed route  -         -         -          0         0       -           flow_1_1
 1_1      final           88.5      0.0       9.2        0         0       9,296.6     flow_1_1
 eco      final           44.6      0.0       9.2        -         0       9,296.6     eco_rehearsal
+rel_1_1  global route    64.4      0.0       10.0       0         -       -           release_1_1
+rel_1_1  detailed route  -         -         -          0         0       -           release_1_1
+rel_1_1  final           88.5      0.0       9.2        0         0       9,296.6     release_1_1
+rel_eco  final           44.6      0.0       9.2        -         0       9,296.6     release_1_1
 =======  ==============  ========  ========  =========  ========  ======  ==========  =================
 
 From the final stage on, the figures are sign-off's, on extracted parasitics with
@@ -62,3 +66,7 @@ Run 1_1 is the first build of release 1.1, with spare cells and the revision gro
 (runs/flow_1_1.rst).
 Run eco is the metal-fix rehearsal made on its final database by ``make eco
 ECO=rehearsal`` in ``build/flow/eco_rehearsal`` (runs/eco_rehearsal.rst).
+Run rel_1_1 is release 1.1, the clean ``make signoff`` and ``signoff run --release`` at
+commit fc62b34 (runs/release_1_1.rst); its layout and reports are those of run 1_1, byte
+for byte. Run rel_eco is the rehearsal that the same ``make signoff`` made on it, equal
+to run eco.

@@ -3,20 +3,20 @@ bosham_ppu,bench_lane_latency_max,10
 bosham_ppu,bench_lane_latency_min,10
 bosham_ppu,bench_row_interval,3
 bosham_ppu,bench_row_interval_with_fill,2.875
-bosham_ppu,cell_area_um2,9138.44
+bosham_ppu,cell_area_um2,9296.6
 bosham_ppu,core_area_um2,28897.3
 bosham_ppu,die_area_um2,30415
 bosham_ppu,excepted_endpoints,166
 bosham_ppu,exceptions,11
-bosham_ppu,hold_slack_ns,0.009579
+bosham_ppu,hold_slack_ns,0.008429
 bosham_ppu,lane_latency_spread,0
 bosham_ppu,max_delays_ns,0.943
 bosham_ppu,period_ns,0.943
-bosham_ppu,power_mw,66.2113
-bosham_ppu,setup_slack_ns,0.088495
-bosham_ppu,synth_cells,51442
-bosham_ppu,timed_endpoints,44668
-bosham_ppu,wire_length_um,348560
+bosham_ppu,power_mw,66.4462
+bosham_ppu,setup_slack_ns,0.088488
+bosham_ppu,synth_cells,51499
+bosham_ppu,timed_endpoints,44784
+bosham_ppu,wire_length_um,353390
 bosham_ppu_eco,bench_lane_latency_max,10
 bosham_ppu_eco,bench_lane_latency_min,10
 bosham_ppu_eco,bench_row_interval,3

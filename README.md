@@ -9,12 +9,13 @@ block at 943 ps (1.06 GHz) with four pipelined multiply-add lanes, one row every
 cycles, and ten 256x64 SRAM macros. Rows enter on the west, results leave on the east,
 and the registers sit behind an APB slave on its own clock.
 
-<img src="runs/record_final.png" width="420" alt="Final layout of release 1.0">
+<img src="runs/flow_1_1_final.png" width="420" alt="Final layout of release 1.1">
 
-*Final layout of the release run at commit 28df1ce (byte for byte the picture of the
-run of record at 376c022): row banks A (south) and B (north)
-in the west half, coefficient stores in the east corners, lanes in the centre, M2 to M7
-signal routing, row pins on the west edge and result pins on the east.*
+*Final layout of the release run of 1.1 at commit fc62b34 (byte for byte the picture of
+the 1.1 flow run at 63a73ad): row banks A (south) and B (north) in the west half,
+coefficient stores in the east corners, lanes in the centre, M2 to M7 signal routing,
+row pins on the west edge and result pins on the east. The spare clusters are shown in
+runs/spare_map_1_1.png.*
 
 ## Status
 
@@ -25,55 +26,58 @@ of 1.0 can be changed in metal, and the RTL is frozen again there. A later RTL c
 needs a reason from a report, a review or a failing test, named in its commit. A late
 fix of a released layout is made in metal as a patch in `eco/` (section Metal fixes).
 
-**Release 1.1 in preparation.** The base layers of 1.1 carry 58 clusters of spare
-cells and the revision tie pairs (ID reads 0x00100A04). Their first build, a `make
-signoff` in a clean clone of commit 63a73ad (runs/flow_1_1.rst), gave **SIGNOFF PASS**
-(31 checks) with every project script passing: setup +88.5 ps at SS, hold +9.2 ps at
-FF in func and +8.4 ps in shift, clock insertion 297.7 ps at SS, 60,442 cells of which
-928 are spares, SLVT 3.8%, IR drop 0.45%. The rehearsal of a metal fix on that layout
-(runs/eco_rehearsal.rst) is described under Metal fixes. This commit is the candidate
-for release 1.1: its release run (a clean `make signoff SIGNOFF_RECORD=--record` and
-`signoff run --release` on that build) starts from it. Until that run is recorded, 1.1
-is not released, and the figures below remain those of release 1.0.
+**Version 1.1.** The release commit is fc62b34, tagged `v1.1`. Its base layers add
+58 clusters of spare cells (928 cells) and the revision tie pairs (ID reads
+0x00100A04) to release 1.0, at the same outline, clock, pins and pin plan, and a
+late fix is made in metal alone (section Metal fixes). In a clean clone of it, with an
+empty build, twelve threads and the lock compared, `make signoff
+SIGNOFF_RECORD=--record` ran in 3 h 24 min: every project script passed (reset
+structure, floorplan and pin plan with the revision group and the spare clusters, scan
+shift, four-state, worst paths, the timing models against the flat layout, the spare
+report), sign-off of the block gave **SIGNOFF PASS** (30 checks), the rebuilt base
+layers equalled the committed digest, and the metal-fix rehearsal made on that layout
+gave **SIGNOFF PASS** (30 checks, frozen 18 of 18). `signoff run
+signoff/bosham_ppu.toml --release` on that build then gave **SIGNOFF PASS** (31 checks, rebuilt 13 of 13, faults 8 of 8, record 20 of 20). That is the
+release run of 1.1 (runs/release_1_1.rst), and the figures below are its own. It
+reproduced the 1.1 flow run at commit 63a73ad (runs/flow_1_1.rst) byte for byte:
+final DEF and netlist, LEF, Liberty models, SDCs, stage and clock reports and the
+spare map are equal, so that run's reports in `runs/` (clock, lane slack, model check,
+spare report and map, layout picture) stand for both. The
+views in `views/` and the digest were written by that flow run and committed in
+a38a056; sign-off's `rebuilt` check holds the views equal to those that the release
+build wrote.
 
-**Version 1.0.** The release commit is 28df1ce, tagged `v1.0`. In a clean clone of it,
-with an empty build, twelve threads and the lock compared, `make signoff
-SIGNOFF_RECORD=--record` gave **SIGNOFF PASS** (30 checks passed, every project script
-passed: reset structure, floorplan and pin plan, scan shift, four-state, worst paths,
-and the timing models against the flat layout) in 3 h 58 min, and `signoff run
-signoff/bosham_ppu.toml --release` on that build gave **SIGNOFF PASS** (31 checks,
-rebuilt 13 of 13, faults 7 of 7, record 20 of 20). That is the release run
-(runs/release_1_0.rst), and the figures below are its own. It reproduced the run of
-record (one clean `make signoff` at commit 376c022, runs/signoff_record.rst) byte for
-byte: final netlist, LEF, Liberty models, SDCs and every stage and clock report are
-equal, so the text records of that run (`runs/*_record.txt`) and its pictures stand
-for both. The hand-off views in `views/` were written by the run of record, committed
-in ab751e2, and sign-off's `rebuilt` check holds them equal to the views that the
-release build wrote.
+**Version 1.0.** The release commit is 28df1ce, tagged `v1.0`; it builds from that
+commit and was not built again for 1.1. Its release run, a clean `make signoff` and `signoff run --release`
+there, gave **SIGNOFF PASS** (30 and 31 checks) with setup +88.5 ps at SS and hold
++9.6 ps at FF in both modes (runs/release_1_0.rst). Release 1.0 has no spare cells,
+and ID reads 0 in [23:16].
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 943 ps, setup at SS with 5% OCV and 30 ps uncertainty | WNS +88.5 ps, TNS 0, func mode, extracted parasitics | sign-off, release run |
-| hold at every corner in both modes, 10 ps uncertainty, 6 ps kept for the chip | func +9.6 ps FF, +30.4 ps SS; shift +9.6 ps FF, +30.4 ps SS | sign-off, release run |
+| core clock 943 ps, setup at SS with 5% OCV and 30 ps uncertainty | WNS +88.5 ps, TNS 0, func mode, extracted parasitics | sign-off, release run of 1.1 |
+| hold at every corner in both modes, 10 ps uncertainty, 6 ps kept for the chip | func +9.2 ps FF, +17.2 ps TT, +30.2 ps SS; shift +8.4 ps FF, +17.2 ps TT, +30.2 ps SS | sign-off, release run of 1.1 |
 | sustained row rate: ceil(10/LANES) = 3 cycles at four lanes | 3.000 cycles a row over 7,678 rows in steady state | bench +test=workload |
 | lane latency at most 10, equal in every lane | 10 in every lane (min 10, max 10) | bench +test=workload |
 | schedule at every size n = 8 to 24 | 3.000 cycles a row at every n | schedule model (runs/schedule_model.rst), tree test n = 24 |
-| about 50,000 standard cells | 51,442 at synthesis, 59,002 placed and routed with the tree, repair and hold buffers (first synthesis: 67,993) | release run |
-| starting utilization 53%, 1.5:1 wide in X | 53.0% at the frozen netlist, core 208.224 x 138.780 um; 56% in the final layout | release run |
-| SLVT at most 28% of cells | 3.9% (2,276 of 59,002) | scripts/check_floorplan.tcl, release run |
-| eight scan chains, full scan | 8 chains of 1,343 flops, 10,744 of 10,744 flops; the shift simulation passes every chain and every one of 60 clock gates | scripts/scan_shift.sh, release run |
-| no control output unknown after reset | 0 unknown outputs on the RTL, the synthesized and the final netlist | scripts/four_state.sh, release run |
-| signal routing on M1 to M7, supply pins on M9 | no net above M7, supply pins on M9, 0 violations in the router's last pass over the die, 0 DRC violations in the windows that sign-off checked | sign-off and check_floorplan.tcl, release run |
-| clock insertion delay at most 350 ps | 293.2 ps at SS to every register and SRAM clock pin, skew 63.1 ps; the port budgets count from a register mean of 249.0 ps at SS and 172.9 ps at FF; worst clock pin slew 48.2 ps | scripts/clock_report.tcl (runs/clock_record.txt) and sign-off, release run |
-| static IR drop at most 3% per rail | 0.45% (sign-off, 66.2 mW, ideal supplies along every M9 strap); the flow's own analysis at its default activity is given in the integration guide | sign-off, release run |
-| lane stage slack | every stage of the four lanes at least +225.9 ps setup at SS (s7 of lane 0), +10.1 ps hold at FF (s10 of lane 0) | scripts/lane_slack.tcl (runs/lane_slack_record.txt), release run |
-| sign-off (`signoff run`) | SIGNOFF PASS, 30 checks passed in `make signoff` and 31 with `--release`, lock compared; hold goal of 6 ps met at +9.6 ps; coverage 99.8% lines, 99.5% branches; mutants 93.3% and 75.0% | make signoff and --release at 28df1ce, release run |
+| about 50,000 standard cells | 51,499 at synthesis, 60,442 placed and routed with the tree, repair and hold buffers and 928 spare cells (first synthesis: 67,993) | release run of 1.1 |
+| starting utilization 53%, 1.5:1 wide in X | 53.0% at the frozen netlist, core 208.224 x 138.780 um; 56.8% in the final layout (sign-off) | release run of 1.1 |
+| SLVT at most 28% of cells | 3.8% (2,272 of 60,442) | scripts/check_floorplan.tcl, release run of 1.1 |
+| eight scan chains, full scan | 8 chains of 1,350 to 1,351 flops, 10,802 of 10,802 flops (10,744 registers and 58 spare flops); the shift simulation passes every chain and every one of 60 clock gates | scripts/scan_shift.sh, release run of 1.1 |
+| no control output unknown after reset | 0 unknown outputs on the RTL, the synthesized and the final netlist | scripts/four_state.sh, release run of 1.1 |
+| signal routing on M1 to M7, supply pins on M9 | no net above M7, supply pins on M9, 0 violations in the router's last pass over the die, 0 DRC violations in the windows that sign-off checked | sign-off and check_floorplan.tcl, release run of 1.1 |
+| clock insertion delay at most 350 ps | 297.7 ps at SS to every register and SRAM clock pin, skew 74.5 ps; the port budgets count from a register mean of 253.8 ps at SS and 175.5 ps at FF; worst clock pin slew 42.4 ps | scripts/clock_report.tcl (runs/clock_1_1.txt) and sign-off, release run of 1.1 |
+| static IR drop at most 3% per rail | 0.45% (sign-off, 66.4 mW, ideal supplies along every M9 strap); the flow's own analysis at its default activity is given in the integration guide | sign-off, release run of 1.1 |
+| lane stage slack | every stage of the four lanes at least +221.3 ps setup at SS (s4 of lane 3), +10.4 ps hold at FF (s5 and s6 of lane 0) | scripts/lane_slack.tcl (runs/lane_slack_1_1.txt), release run of 1.1 |
+| spare cells, about 1% in clusters on a grid of about 20 um | 58 clusters of 16 cells, 928 cells (1.5%), every register within 15.5 um of a cluster, one spare flop on pclk | scripts/spare_report.tcl (runs/spare_report_1_1.txt), release run of 1.1 |
+| sign-off (`signoff run`) | SIGNOFF PASS, 30 checks passed in `make signoff` and 31 with `--release`, lock compared; hold goal of 6 ps met at +8.4 ps; coverage 99.8% lines, 99.5% branches; mutants 93.3% and 75.0% | make signoff and --release at fc62b34, release run of 1.1 |
 
 ## Sizing
 
 The specification plans about 50,000 standard cells, and the project holds itself to
-that estimate with its own count: 51,442 cells at synthesis, 59,002 in the final layout
-of the release run with the clock tree, repair and hold buffers. The
+that estimate with its own count: 51,499 cells at synthesis, 60,442 in the final layout
+of the release run of 1.1 with the clock tree, repair and hold buffers and the 928
+spare cells. The
 locked `cells = 100000` is sign-off's size ceiling, set at twice the planned size
 because synthesis settings alone move the count by half, and its size check allows 1.5
 times that. It is not a miss.
@@ -98,13 +102,13 @@ n = 24), the patched bench of every change in `eco/` on its patched RTL, the flo
 `signoff run --early` on the placed database. `make help` lists the other targets.
 `build/` holds every output; it may be a link to a cache folder.
 
-`make signoff` builds the block from synthesis to GDS (about four hours on twelve
-threads and up to 30 GB of memory, an hour of it in the detailed route and one and a
-half to one and three quarters in the routed repair), writes the hand-off views and runs the
+`make signoff` builds the block from synthesis to GDS (3 h 24 min in the release run
+of 1.1 on twelve threads, in up to 30 GB of memory, of which 67 minutes in the detailed
+route and 40 in the routed repair; release 1.0 took 3 h 58 min), writes the hand-off views and runs the
 project's scripts (floorplan and scan targets, scan shift, four-state reset, worst
 paths, the timing models against the flat layout, the spare report) and the whole
 `signoff run`, and then makes the metal-fix rehearsal on the final database and signs it
-off with `signoff/bosham_ppu_eco.toml` (about 35 and 20 minutes more). It runs every
+off with `signoff/bosham_ppu_eco.toml` (22 and 16 minutes of that time in the release run). It runs every
 script even when one fails and fails at the end. `make handoff` alone writes the
 GDS, LEF, Liberty and SDC by mode at SS and FF, netlist, SPEF and the lane slack table
 to `build/flow/main/handoff/`, and `make views` copies the LEF, Liberty and SDC into
@@ -140,15 +144,16 @@ description of the patched RTL and bench into `build/flow/eco_NAME/`. Sign it of
 `signoff run signoff/bosham_ppu_eco.toml -D eco=NAME`, whose frozen check holds the base
 layers, placement, pins, outline, clock tree and every layer above M5.
 
-The rehearsal in `eco/rehearsal/` bumped the metal revision to 1 and added a sticky
-RESULT_STALL bit in STATUS[6] on the layout of the 1.1 run (runs/eco_rehearsal.rst). It
-took one spare flop and seven spare gates, moved bit 16 to its TIEHI cell, changed 21
-nets and the masks of M1 to M5 and V1 to V4, and ran in 34 minutes. Its sign-off gave
-**SIGNOFF PASS** (30 checks) with the frozen check passing (base layers, placement,
-pins, outline, clock tree and the held layers unchanged, 20 nets rerouted), equivalence
-and the RTL and gate-level checks against the patched design, setup +44.6 ps at SS and
-hold +8.4 ps at FF. A first run had failed only `record`, for which `runs/signoff.csv`
-had no row, and the second wrote it.
+The rehearsal in `eco/rehearsal/` bumps the metal revision to 1 and adds a sticky
+RESULT_STALL bit in STATUS[6] (runs/eco_rehearsal.rst). It takes one spare flop and
+seven spare gates, moves bit 16 to its TIEHI cell, and changes 21 nets and the masks of
+M1 to M5 and V1 to V4. It was first made on the layout of the 1.1 flow run in 34
+minutes, and again inside the release run of 1.1, in 22 minutes with the same patched
+layout byte for byte (runs/release_1_1.rst). Its sign-off there gave **SIGNOFF PASS**
+(30 checks) with the frozen check passing (base layers, placement, pins, outline, clock
+tree and the held layers unchanged, 20 nets rerouted), equivalence and the RTL and
+gate-level checks against the patched design, setup +44.6 ps at SS and hold +8.4 ps at
+FF. The rehearsal is not released: 1.1 is the base layout with revision 0x10.
 
 ## Layout of the repository
 
@@ -178,13 +183,29 @@ had no row, and the second wrote it.
 - The integration guide, the power analysis by unit and the seven faults that sign-off
   plants and catches at a release.
 
+## Closed in 1.1
+
+- The revision field: ID[23:16] from eight kept TIEHI/TIELO pairs in a fixed group
+  beside the register file, found by check_floorplan on the placed and the final layout
+  (fault `revision_pair_split` caught).
+- Spare cells: 58 clusters of 16 cells on a 20 um grid, fixed after global placement,
+  the spare flops in the chains, every register within 15.5 um of a cluster.
+- The metal-only ECO stage, `make eco ECO=NAME`, with the digest check of the base
+  layers (fault `base_digest_mismatch` caught, and a clean rebuild equal to the
+  committed digest in the release run), its sign-off configuration, and the rehearsal
+  signed off with the frozen check passing.
+- The final stage reads the parasitics before the SDC.
+- Every target of 1.0 met again at the same outline, clock, pins and pin plan, and the
+  views rebuilt and held equal by sign-off's `rebuilt` check.
+
 ## Open items
 
 - The routed repair routes only the nets it changed and those of the cells beside
   them, but each route still takes 40 to 50 minutes, since the router's first pass
-  visits the whole die. In the release run the second round added 44 hold buffers
-  and its route took as long as the first round's 382. The router did not stop with
-  DRT-1231 in that run. In an earlier build it stopped on pins of cells that had no
+  visits the whole die. In the release run of 1.0 the second round added 44 hold
+  buffers and its route took as long as the first round's 382; in that of 1.1 one
+  round of 522 cells (2,267 s) left nothing to repair. The router did not stop with
+  DRT-1231 in either run. In an earlier build it stopped on pins of cells that had no
   new neighbour, and the cause of those stops was not found; the stage now clears the
   nets there and tries again, and routes every wire as a printed fallback.
 - Sign-off's DRC deck checks a sample of the die: 66 of its 330 windows in each run,
@@ -203,12 +224,7 @@ had no row, and the second wrote it.
 - The flow's final report of release 1.0 read the SDC before the SPEF and so picked
   the budgets' reference register on unannotated timing. The flow of 1.1 reads the
   parasitics first (commit 63a73ad), and its final report and sign-off both read
-  +88.5 ps setup in the 1.1 run. Release 1.0 keeps the old order.
-- Release 1.1 has not had its release run: a clean `make signoff` and `signoff run
-  --release` at a release commit, with the rehearsal inside `make signoff`, the check
-  of the rebuilt base against the committed digest from an empty build, and the faults
-  held for a release in sign-off's own run. Until then 1.1 is not released and carries
-  no tag.
+  +88.5 ps setup in the release run of 1.1. Release 1.0 keeps the old order.
 - The spare cells are 1.5% of the cells of the 1.1 layout (928 of 60,442), above the
   plan's estimate of about 1%, because a cluster of 16 cells on every point of a 20 um
   grid gives 58 clusters. Their area, about 116 um2, is the plan's. Six of 10,744
@@ -229,6 +245,10 @@ had no row, and the second wrote it.
   judged no violation, and 552 of the 559 markers lie inside those windows; one was
   traced and lies inside drawn metal. Whether the seven outside are real, and why the
   router's check alone reports the others, is open.
+- The frozen check of the rehearsal counts one removed cell while every item, placement
+  included, reads 0 changes. The one instance that the fix leaves with no connected pin
+  is the revision TIELO of bit 16, whose bit moved to its TIEHI, and that is the likely
+  cause (runs/eco_rehearsal.rst); how the check counts was not read.
 - The rehearsal's patch took its stall term from a net driven beside the `res_ready`
   pin to a cluster 46 um away, which cost the worst setup path 43 ps (+88.5 to +44.6
   ps at SS). The patch chooses spares by distance, not by slack.
