@@ -92,8 +92,8 @@ Those of 1.0 below stand, and:
 - A metal fix chooses spares by distance, not by slack: the rehearsal cost 43 ps of
   setup.
 - The router's own check run alone on the final layout reports 559 markers that its
-  last pass did not. Ten draws of sign-off's DRC windows (219 of 330) judged no
-  violation and hold 552 of them; the other seven, and the cause, are open
+  last pass did not. Thirteen draws of sign-off's DRC windows (229 of 330) judged no
+  violation and hold 555 of them; the other four, and the cause, are open
   (runs/router_check_1_1.rst).
 - Sign-off's frozen check lists the layers that a fix holds, not those it touches.
 

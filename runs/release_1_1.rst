@@ -216,5 +216,5 @@ metal fix (rehearsal)       setup +44.6 ps SS, hold +9.2 / +8.4 ps FF, 20 nets
 ==========================  ========================================================
 
 Not checked here: sign-off's DRC deck checked 66 of the die's 330 windows in each
-sign-off (nine more draws on the same layout are in runs/router_check_1_1.rst); the
+sign-off (twelve more draws on the same layout are in runs/router_check_1_1.rst); the
 GDS and final database were not compared byte for byte with the 1.1 flow run's.

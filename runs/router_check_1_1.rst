@@ -64,12 +64,13 @@ compared with the router's.
 Further draws of sign-off's DRC windows
 ---------------------------------------
 
-Sign-off draws other windows with ``--seed``. Nine more draws ran on the same build,
+Sign-off draws other windows with ``--seed``. Twelve more draws ran on the same build,
 each as ``signoff run signoff/bosham_ppu.toml --only drc --seed N -j 3 -D run=main``
-with a folder of its own, for N = 11 to 19 (12 to 19 min each). Every draw checked 66
-windows and passed: 0 judged violations. The ten draws together, the run's own among
-them, checked 219 distinct windows of the 330, and 552 of the 559 markers lie at
-least 0.3 um inside one of them. The seven outside every checked window are six
+with a folder of its own, for N = 11 to 22 (11 to 19 min each). Every draw checked 66
+windows and passed: 0 judged violations. After the first nine draws (N = 11 to 19) the
+ten draws, the run's own among them, had checked 219 distinct windows of the 330, with
+552 of the 559 markers at least 0.3 um inside one of them. All thirteen draws checked
+229 windows and hold 555 markers. The four outside every checked window are three
 end-of-line keep-out markers and one metal spacing marker. These ``--only`` runs are
 no sign-off (SIGNOFF PARTIAL); they say only that the deck judged nothing in those
 windows.
@@ -86,6 +87,6 @@ One metal spacing marker on a single net was traced in the base layout's DEF: ne
 segment from (3.285, 67.851) to (3.321, 67.851), 36 nm long, between a V1 and a V2 via,
 so the 8 nm gap that the marker names lies inside drawn metal of that net. This marker
 is therefore not a gap in the layout. The other 558 markers were not traced one by one,
-and whether the seven outside every checked window are real, or why the router's
+and whether the four outside every checked window are real, or why the router's
 check run alone reports markers where the deck finds none, was not decided: both are
 listed as open in the README.

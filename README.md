@@ -210,9 +210,9 @@ FF. The rehearsal is not released: 1.1 is the base layout with revision 0x10.
   nets there and tries again, and routes every wire as a printed fallback.
 - Sign-off's DRC deck checks a sample of the die: 66 of its 330 windows in each run,
   by its rule for ASAP7 of 36 windows of 10 um or a fifth of a larger die. The other
-  windows were drawn and not checked. Nine more draws with `--seed` on the 1.1 layout
-  brought the windows checked to 219 of the 330, with no judged violation in any
-  (runs/router_check_1_1.rst); the other 111 were not checked on it. The detailed router's
+  windows were drawn and not checked. Twelve more draws with `--seed` on the 1.1 layout
+  brought the windows checked to 229 of the 330, with no judged violation in any
+  (runs/router_check_1_1.rst); the other 101 were not checked on it. The detailed router's
   last pass counts no violation over the whole die, but its check run alone on the
   final layout reports markers (see the item on the router's check run alone, below).
 - Mutants reachable only at n = 24 survive the bench, which cannot run 2^24 rows; the
@@ -240,10 +240,10 @@ FF. The rehearsal is not released: 1.1 is the base layout with revision 0x10.
   them on one net alone (387 end-of-line keep-out, 86 metal spacing, 44 corner
   spacing, 29 end-of-line spacing, 13 minimum width; runs/router_check_1_1.rst). The
   250 that the rehearsal's check reported among unchanged nets are the same markers on
-  the base layout, so the fix did not make them. In ten draws of sign-off's DRC
-  windows (the run's own and nine with `--seed`, 219 of the 330 windows) the deck
-  judged no violation, and 552 of the 559 markers lie inside those windows; one was
-  traced and lies inside drawn metal. Whether the seven outside are real, and why the
+  the base layout, so the fix did not make them. In thirteen draws of sign-off's DRC
+  windows (the run's own and twelve with `--seed`, 229 of the 330 windows) the deck
+  judged no violation, and 555 of the 559 markers lie inside those windows; one was
+  traced and lies inside drawn metal. Whether the four outside are real, and why the
   router's check alone reports the others, is open.
 - The frozen check of the rehearsal counts one removed cell while every item, placement
   included, reads 0 changes. The one instance that the fix leaves with no connected pin
