@@ -363,7 +363,8 @@ Revision and metal fixes
 ========================
 
 ID[23:16] gives the revision of the block: the base revision in [23:20] and the metal
-revision in [19:16]. Release 1.1 reads 0x10 (ID 0x00100A04), and release 1.0 reads 0.
+revision in [19:16]. Release 1.2 reads 0x20 (ID 0x00200A04), release 1.1 reads 0x10
+(ID 0x00100A04), and release 1.0 reads 0.
 Software can therefore tell a metal fix from the release it was made on. Each bit
 comes from a pair of tie cells that stand side by side in a fixed group under the APB
 pins, and a fix flips a bit by moving its wire from one cell of the pair to the other.

@@ -357,8 +357,8 @@ in LOG_ROWS, where the whole written value is checked.
    * - 0x000
      - ID
      - RO
-     - 0x00100A04
-     - [7:0] LANES (4), [15:8] LATENCY (10), [23:16] REVISION (0x10)
+     - 0x00200A04
+     - [7:0] LANES (4), [15:8] LATENCY (10), [23:16] REVISION (0x20)
    * - 0x004
      - CONTROL
      - WO
@@ -435,8 +435,9 @@ All other offsets are unmapped (0x018, 0x01C, 0x03C to 0x0FC, 0x160 to 0x17C and
 to 0xFFC).
 
 REVISION identifies the layout. Its upper nibble [23:20] is the base revision and its
-lower nibble [19:16] the metal revision, which gives base revision 1 and metal revision
-0 in release 1.1. Release 1.0 has no such field, and bits 23:16 of ID read 0 there.
+lower nibble [19:16] the metal revision. From release 1.2 they give base revision 2 and
+metal revision 0 (0x20). Release 1.1 reads 0x10 (ID 0x00100A04), and release 1.0 has no
+such field, so bits 23:16 of ID read 0 there.
 Every bit is set by a pair of tie cells, so a fix made in metal alone can flip it. Such
 a fix raises the metal revision and leaves the base revision as it is.
 

@@ -109,7 +109,8 @@ Revision
 --------
 
 ID[23:16] holds REVISION, with the base revision in [23:20] and the metal revision in
-[19:16]. It reads 0x10 in release 1.1, and release 1.0 reads 0 in these bits. Every
+[19:16]. It reads 0x20 from release 1.2, whose clock gating gives new base layers. Release
+1.1 reads 0x10, and release 1.0 reads 0 in these bits. Every
 bit comes from its own pair of tie cells in ``ppu_revision``, a ``TIEHIx1_ASAP7_75t_L``
 and a ``TIELOx1_ASAP7_75t_L`` placed side by side. Only the cell that gives the bit's
 value drives it, and the output of the other is left open. A change of metal can

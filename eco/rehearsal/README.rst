@@ -2,14 +2,14 @@
 Rehearsal of a metal fix
 ========================
 
-This change is made once on the release 1.1 layout to show that a late fix can be made in
-metal alone, with the spare cells and the revision tie pairs that the base layers carry.
-It is a record of that trial. It is not released, and release 1.1 remains the base layout
-with revision 0x10.
+This change is made on the final layout of every ``make signoff`` run to show that a late
+fix can be made in metal alone, with the spare cells and the revision tie pairs that the
+base layers carry. It was first made on the release 1.1 layout. It is never released, and
+the base layout keeps its own revision (0x20 from release 1.2, 0x10 in release 1.1).
 
 The change is of the kind that a late fix needs. The metal revision goes to 1, so ID reads
-0x00110A04, and STATUS gains one sticky bit that is set by an existing event of the result
-stream:
+0x00210A04 on the base revision of 1.2 (0x00110A04 on 1.1), and STATUS gains one sticky
+bit that is set by an existing event of the result stream:
 
 .. list-table::
    :header-rows: 1

@@ -74,7 +74,7 @@
 @@ -6,7 +6,7 @@
  
      // Revision value
-     localparam [3:0] BASE_REVISION = 4'd1;
+     localparam [3:0] BASE_REVISION = 4'd2;
 -    localparam [3:0] METAL_REVISION = 4'd0;
 +    localparam [3:0] METAL_REVISION = 4'd1;
      localparam [7:0] REVISION = {BASE_REVISION, METAL_REVISION};

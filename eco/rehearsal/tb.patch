@@ -4,9 +4,9 @@
    localparam logic [11:0] TEST_LATENCY_ADDRESS = 12'h038;
    localparam logic [11:0] BETA_ADDRESS = 12'h100;
    localparam logic [11:0] DELTA_ADDRESS = 12'h180;
--  localparam logic [31:0] ID_VALUE = 32'h0010_0A04;
-+  localparam logic [31:0] ID_VALUE = 32'h0011_0A04;
-   localparam logic [3:0] BASE_REVISION = 4'd1;
+-  localparam logic [31:0] ID_VALUE = 32'h0020_0A04;
++  localparam logic [31:0] ID_VALUE = 32'h0021_0A04;
+   localparam logic [3:0] BASE_REVISION = 4'd2;
 -  localparam logic [3:0] METAL_REVISION = 4'd0;
 +  localparam logic [3:0] METAL_REVISION = 4'd1;
    localparam int LANE_COUNT = 4;

@@ -294,7 +294,7 @@ module four_state_tb;
 
         // Set up an instance
         repeat (8) @(posedge pclk);
-        apb_check(12'h000, 32'h0010_0A04);
+        apb_check(12'h000, 32'h0020_0A04);
         apb_check(12'h008, 32'h0000_0000);
         apb_write(12'h010, LOG_ROWS);
         for (t = 0; t < LOG_ROWS; t = t + 1) begin

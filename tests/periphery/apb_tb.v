@@ -11,8 +11,8 @@ module apb_tb;
     localparam real APB_RESET_NS = 5 * 5.0;
     localparam real ACCESS_LEAD_NS = 40.0;
     localparam [31:0] PARKED_MARKER = 32'h2A5A5A5A;
-    localparam [7:0] REVISION = 8'h10;
-    localparam [31:0] ID_VALUE = 32'h00100A04;
+    localparam [7:0] REVISION = 8'h20;
+    localparam [31:0] ID_VALUE = 32'h00200A04;
 
     reg         clk;
     reg         pclk;
