@@ -25,6 +25,9 @@ help:
 	@echo "                 the check of the timing models against the flat layout"
 	@echo "make views       copy the hand-off LEF, Liberty and SDC into views/ for a commit"
 	@echo "make power-report power by unit and the ungated registers, from the workload run on the final netlist"
+	@echo "make gate-activity clock gate open shares, macro clock edges against accesses and the ungated registers,"
+	@echo "                 from the workload run on the RTL (GATE_ACTIVITY_FINAL=1: on the final netlist, with"
+	@echo "                 the setup slack of every ungated register)"
 	@echo "make eco ECO=NAME the metal-only change in eco/NAME on the release layout, into build/flow/eco_NAME"
 	@echo "make eco-bench   the patched bench on the patched RTL, for every change in eco/ (or ECO=NAME)"
 	@echo "make base-digest write views/base_layers.digest from the release build's final database"
@@ -163,3 +166,23 @@ power-report: $(FLOW_RUN_DIR)/6_final.odb $(FLOW_RUN_DIR)/6_final.spef $(FLOW_RU
 	mkdir -p $(FLOW_LOGS)
 	scripts/workload_activity.sh $(FLOW_RUN_DIR)/6_final.v 2>&1 | tee $(FLOW_LOGS)/workload_activity.log
 	$(BACKEND_OPENROAD) scripts/power_report.tcl 2>&1 | tee $(FLOW_LOGS)/power_report.log
+
+# Clock gate activity
+# On the RTL the workload runs on the flat design with counters bound to it. On the final netlist the script
+# reads the activity of power-report's workload run, and register-slack gives each ungated register's setup
+# slack at SS. Until the RTL gates every macro clock, the macro check fails.
+.PHONY: gate-activity register-slack
+GATE_ACTIVITY_FINAL ?=
+ifeq ($(GATE_ACTIVITY_FINAL),)
+gate-activity:
+	scripts/gate_activity.sh
+else
+gate-activity: register-slack
+	@if [ ! -f $(FLOW_RUN_DIR)/activity/workload.saif ]; then echo "make gate-activity: run make power-report first"; exit 1; fi
+	GATE_ACTIVITY_BUILD=$(FLOW_RUN_DIR)/gate_activity GATE_ACTIVITY_SLACK=$(FLOW_RUN_DIR)/reports/register_slack_6_final.tsv \
+	  scripts/gate_activity.sh $(FLOW_RUN_DIR)/6_final.v
+endif
+
+register-slack: $(FLOW_RUN_DIR)/6_final.odb $(FLOW_RUN_DIR)/6_final.spef
+	mkdir -p $(FLOW_LOGS)
+	$(BACKEND_OPENROAD) scripts/register_slack.tcl 2>&1 | tee $(FLOW_LOGS)/register_slack.log

@@ -1,0 +1,609 @@
+#!/usr/bin/env python3
+# Clock gate and macro clock activity
+
+import argparse
+import json
+import re
+import sys
+from collections import OrderedDict
+
+FLOP_TYPES = {"$dff", "$dffe", "$sdff", "$sdffe", "$sdffce", "$adff", "$adffe", "$aldff", "$aldffe", "$dffsr",
+              "$dffsre"}
+GATE_PREFIX = "ICG"
+MACRO_TYPE = "fakeram_256x64"
+ROOT_CLOCKS = ("clk", "pclk")
+
+
+def log(message):
+    print(f"gate_activity: {message}", flush=True)
+
+
+def fail(message):
+    print(f"gate_activity: FAIL {message}", flush=True)
+    sys.exit(1)
+
+
+# Give each RTL module its file, its instances and its registers
+def read_sources(paths):
+    modules = {}
+    for path in paths:
+        text = re.sub(r"//[^\n]*", "", open(path).read())
+        name = re.search(r"\bmodule\s+(\w+)", text).group(1)
+        modules[name] = {"file": path, "instances": {}, "registers": set()}
+        for declaration in re.findall(r"\breg\b([^;]*);", text):
+            declaration = re.sub(r"\[[^\]]*\]", "", declaration)
+            modules[name]["registers"].update(re.findall(r"\b([A-Za-z_]\w*)\b", declaration))
+    names = "|".join(sorted(modules))
+    pattern = re.compile(r"\b(" + names + r")\s*(?:#\s*\((?:[^()]|\([^()]*\))*\))?\s*(\w+)\s*\(")
+    for name, module in modules.items():
+        text = re.sub(r"//[^\n]*", "", open(module["file"]).read())
+        for child, instance in pattern.findall(text):
+            if instance != child:
+                module["instances"][instance] = child
+    return modules
+
+
+# Follow a flat scope down the instance tree; generate blocks keep the module they are in
+def scope_module(scope, modules, top):
+    module = top
+    for part in re.split(r"\.(?![^\[]*\])", scope) if scope else []:
+        module = modules[module]["instances"].get(part, module)
+    return module
+
+
+# Tell whether a flat net is a register of its module, and of the flop's own file where that is known
+def own_net(name, holder, modules, top):
+    scope, _, leaf = name.rpartition(".")
+    module = scope_module(scope, modules, top)
+    leaf = re.sub(r"\[\d+\]$", "", leaf)
+    return modules[module]["file"] == (holder or modules[module]["file"]) and leaf in modules[module]["registers"]
+
+
+# Name every bit by the best net that carries it
+# Public names come first and then the shortest. Given the RTL modules, a flop's output bit is named after
+# the register of the module that holds the flop.
+def bit_names(module, modules=None, top=None):
+    names = {}
+    for name, net in module["netnames"].items():
+        private = name.startswith("$") or name.startswith("ga_net_")
+        offset = net.get("offset", 0)
+        width = len(net["bits"])
+        for position, bit in enumerate(net["bits"]):
+            if not isinstance(bit, int):
+                continue
+            index = offset + (width - 1 - position if net.get("upto") else position)
+            names.setdefault(bit, []).append(((private, len(name)), name, index if width > 1 else None))
+    chosen = {bit: min(candidates)[1:] for bit, candidates in names.items()}
+    if modules is None:
+        return chosen, {}
+    register = {}
+    for cell_name, cell in module["cells"].items():
+        if cell["type"] not in FLOP_TYPES:
+            continue
+        holder = cell["attributes"].get("src", "").split(":")[0]
+        for bit in cell["connections"]["Q"]:
+            own = [candidate for candidate in names[bit]
+                   if not candidate[0][0] and own_net(candidate[1], holder, modules, top)]
+            if not own:
+                fail(f"flop {cell_name} ({holder}) drives no register of its own module")
+            register[bit] = min(own)[1:]
+    return chosen, register
+
+
+# Write one bit as a Verilog expression in the flat module
+def reference(names, bit):
+    if bit in ("0", "1"):
+        return f"1'b{bit}"
+    if not isinstance(bit, int) or bit not in names:
+        fail(f"bit {bit} has no net name")
+    name, index = names[bit]
+    text = name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", name) else f"\\{name} "
+    return text if index is None else f"{text}[{index}]"
+
+
+# Strip the word index of an array
+def group_name(name):
+    return re.sub(r"\[\d+\]$", "", name)
+
+
+def drivers(module):
+    found = {}
+    for name, port in module["ports"].items():
+        if port["direction"] == "input":
+            for bit in port["bits"]:
+                found[bit] = ("port", name, None)
+    for name, cell in module["cells"].items():
+        for pin, direction in cell.get("port_directions", {}).items():
+            if direction == "output":
+                for bit in cell["connections"][pin]:
+                    found[bit] = ("cell", name, pin)
+    return found
+
+
+# Follow a clock pin back to a clock gate or a root clock port
+def clock_source(found, cells, bit, what):
+    if bit not in found:
+        fail(f"the clock of {what} has no driver")
+    kind, name, pin = found[bit]
+    if kind == "port":
+        if name not in ROOT_CLOCKS:
+            fail(f"the clock of {what} comes from port {name}, which is no clock")
+        return name
+    if cells[name]["type"].startswith(GATE_PREFIX) and pin == "GCLK":
+        return name
+    fail(f"the clock of {what} comes from {cells[name]['type']} {name}, which is neither a gate nor a port")
+
+
+# Give the flop's load condition as Verilog, or None when it loads in every cycle
+def load_condition(cell, names):
+    parameters = cell["parameters"]
+    connections = cell["connections"]
+    terms = []
+    if "EN" in connections:
+        active = int(parameters["EN_POLARITY"], 2)
+        terms.append(("" if active else "!") + reference(names, connections["EN"][0]))
+    if "SRST" in connections and cell["type"] != "$sdffce" and terms:
+        active = int(parameters["SRST_POLARITY"], 2)
+        terms.append(("" if active else "!") + reference(names, connections["SRST"][0]))
+    return " | ".join(terms) if terms else None
+
+
+def build_monitor(arguments):
+    design = json.load(open(arguments.json))
+    module = design["modules"][arguments.top]
+    cells = module["cells"]
+    names, register_names = bit_names(module, read_sources(arguments.rtl), arguments.top)
+    found = drivers(module)
+    ports = {name: port["bits"][0] for name, port in module["ports"].items() if name in ROOT_CLOCKS + ("scan_en",)}
+    for name in ROOT_CLOCKS + ("scan_en",):
+        if name not in ports:
+            fail(f"the design has no port {name}")
+
+    # Trace every gate, macro and flop clock
+    gates = OrderedDict()
+    macros = OrderedDict()
+    groups = OrderedDict()
+    for name in sorted(cells):
+        cell = cells[name]
+        if cell["type"].startswith(GATE_PREFIX):
+            gates[name] = {"source": clock_source(found, cells, cell["connections"]["CLK"][0], name),
+                           "gclk": reference(names, cell["connections"]["GCLK"][0]),
+                           "enable": reference(names, cell["connections"]["ENA"][0]),
+                           "bits": 0, "macros": 0, "gates": 0}
+    for name in sorted(cells):
+        cell = cells[name]
+        if cell["type"] == MACRO_TYPE:
+            source = clock_source(found, cells, cell["connections"]["clk"][0], name)
+            macros[name] = {"source": source, "clock": reference(names, cell["connections"]["clk"][0]),
+                            "enable": reference(names, cell["connections"]["ce_in"][0])}
+            if source in gates:
+                gates[source]["macros"] += 1
+        elif cell["type"].startswith(GATE_PREFIX):
+            source = gates[name]["source"]
+            if source in gates:
+                gates[source]["gates"] += 1
+        elif cell["type"] in FLOP_TYPES:
+            source = clock_source(found, cells, cell["connections"]["CLK"][0], name)
+            if source in gates:
+                gates[source]["bits"] += len(cell["connections"]["Q"])
+                continue
+            condition = load_condition(cell, names)
+            for bit in cell["connections"]["Q"]:
+                net, _ = register_names[bit]
+                key = group_name(net)
+                group = groups.setdefault(key, {"source": source, "q": [], "conditions": [], "always": False})
+                if group["source"] != source:
+                    fail(f"register {key} has bits on {group['source']} and on {source}")
+                group["q"].append(reference(names, bit))
+                if condition is None:
+                    group["always"] = True
+                elif condition not in group["conditions"]:
+                    group["conditions"].append(condition)
+    log(f"traced {len(gates)} clock gates, {len(macros)} macros and {len(groups)} register groups behind no gate")
+
+    # Write the counters
+    # The monitor reads the flat design only through the ports of its bind, which are evaluated in the
+    # design's own scope.
+    ports = ["input wire clk", "input wire pclk", "input wire scan_en"]
+    connections = [".clk(clk)", ".pclk(pclk)", ".scan_en(scan_en)"]
+    declarations = ["  longint cycles [2];", "  longint shift_cycles;"]
+    clears = ["    cycles = '{0, 0};", "    shift_cycles = 0;"]
+    body = ["  always @(posedge clk) begin",
+            "    cycles[0] <= cycles[0] + 1;",
+            "    if (scan_en) shift_cycles <= shift_cycles + 1;",
+            "  end",
+            "",
+            "  always @(posedge pclk) cycles[1] <= cycles[1] + 1;"]
+    report = ['    $display("GATE_ACTIVITY cycles %0d %0d %0d", cycles[0], cycles[1], shift_cycles);']
+    for index, gate in enumerate(gates.values()):
+        ports.append(f"input wire gate_clock_{index}")
+        connections.append(f".gate_clock_{index}({gate['gclk']})")
+        declarations.append(f"  longint gate_open_{index};")
+        clears.append(f"    gate_open_{index} = 0;")
+        body.append(f"  always @(posedge gate_clock_{index}) gate_open_{index} <= gate_open_{index} + 1;")
+        report.append(f'    $display("GATE_ACTIVITY gate {index} %0d", gate_open_{index});')
+    for index, macro in enumerate(macros.values()):
+        ports.append(f"input wire macro_clock_{index}")
+        ports.append(f"input wire macro_enable_{index}")
+        connections.append(f".macro_clock_{index}({macro['clock']})")
+        connections.append(f".macro_enable_{index}({macro['enable']})")
+        declarations.append(f"  longint macro_edges_{index}, macro_function_edges_{index}, macro_accesses_{index};")
+        clears.append(f"    macro_edges_{index} = 0;")
+        clears.append(f"    macro_function_edges_{index} = 0;")
+        clears.append(f"    macro_accesses_{index} = 0;")
+        body.append("")
+        body.append(f"  always @(posedge macro_clock_{index}) begin")
+        body.append(f"    macro_edges_{index} <= macro_edges_{index} + 1;")
+        body.append(f"    if (!scan_en) macro_function_edges_{index} <= macro_function_edges_{index} + 1;")
+        body.append(f"    if (macro_enable_{index}) macro_accesses_{index} <= macro_accesses_{index} + 1;")
+        body.append("  end")
+        report.append(f'    $display("GATE_ACTIVITY macro {index} %0d %0d %0d", macro_edges_{index}, '
+                      f'macro_function_edges_{index}, macro_accesses_{index});')
+    for index, group in enumerate(groups.values()):
+        width = len(group["q"])
+        ports.append(f"input wire [{width - 1}:0] group_value_{index}")
+        ports.append(f"input wire group_load_{index}")
+        connections.append(f".group_value_{index}({{{', '.join(reversed(group['q']))}}})")
+        if group["always"] or not group["conditions"]:
+            connections.append(f".group_load_{index}(1'b1)")
+        else:
+            connections.append(f".group_load_{index}({' | '.join(f'({term})' for term in group['conditions'])})")
+        declarations.append(f"  longint group_loads_{index}, group_changes_{index};")
+        declarations.append(f"  logic [{width - 1}:0] group_last_{index};")
+        clears.append(f"    group_loads_{index} = 0;")
+        clears.append(f"    group_changes_{index} = 0;")
+        clears.append(f"    group_last_{index} = '0;")
+        clock = group["source"]
+        body.append("")
+        body.append(f"  always @(posedge {clock}) begin")
+        body.append(f"    if (group_load_{index}) group_loads_{index} <= group_loads_{index} + 1;")
+        body.append(f"    if (group_value_{index} != group_last_{index}) group_changes_{index} <= group_changes_{index} + 1;")
+        body.append(f"    group_last_{index} <= group_value_{index};")
+        body.append("  end")
+        report.append(f'    $display("GATE_ACTIVITY group {index} %0d %0d", group_loads_{index}, '
+                      f'group_changes_{index});')
+    report.append('    $display("GATE_ACTIVITY end");')
+    lines = ["// Gate activity counters", "// Written by scripts/gate_activity.py from the flat design", "",
+             "module gate_activity_monitor (", "  " + ",\n  ".join(ports), ");", ""]
+    lines += declarations + ["", "  // Clear the counters", "  initial begin"] + clears + ["  end", ""]
+    lines += ["  // Count at every edge"] + body + ["", "  // Print the counts", "  final begin"] + report + ["  end",
+              "", "endmodule", "", f"bind {arguments.top} gate_activity_monitor u_gate_activity (",
+              "  " + ",\n  ".join(connections), ");"]
+    with open(arguments.monitor, "w") as file:
+        file.write("\n".join(lines) + "\n")
+
+    # Keep the map for the report
+    table = {"gates": [{"name": name, "source": gate["source"], "bits": gate["bits"], "macros": gate["macros"],
+                        "gates": gate["gates"]} for name, gate in gates.items()],
+             "macros": [{"name": name, "source": macro["source"]} for name, macro in macros.items()],
+             "groups": [{"name": name, "source": group["source"], "bits": len(group["q"]),
+                         "condition": bool(group["conditions"]) and not group["always"]}
+                        for name, group in groups.items()]}
+    with open(arguments.map, "w") as file:
+        json.dump(table, file, indent=1)
+    log(f"wrote {arguments.monitor} and {arguments.map}")
+
+
+def share(count, total):
+    return f"{100.0 * count / total:5.1f}%" if total else "  n/a"
+
+
+def write_report(arguments):
+    table = json.load(open(arguments.map))
+    counts = {"gate": {}, "macro": {}, "group": {}}
+    cycles = None
+    finished = False
+    for line in open(arguments.log):
+        if not line.startswith("GATE_ACTIVITY"):
+            continue
+        fields = line.split()
+        if fields[1] == "cycles":
+            cycles = [int(field) for field in fields[2:5]]
+        elif fields[1] == "end":
+            finished = True
+        elif fields[1] in counts:
+            counts[fields[1]][int(fields[2])] = [int(field) for field in fields[3:]]
+        else:
+            fail(f"unparsed line in {arguments.log}: {line.strip()}")
+    if not finished or cycles is None:
+        fail(f"the run printed no complete count in {arguments.log}")
+    for kind, plural in (("gate", "gates"), ("macro", "macros"), ("group", "groups")):
+        if sorted(counts[kind]) != list(range(len(table[plural]))):
+            fail(f"the run printed {len(counts[kind])} of {len(table[plural])} {kind} counts")
+    if cycles[0] == 0:
+        fail("the run counted no core clock cycle")
+    totals = {"clk": cycles[0], "pclk": cycles[1]}
+
+    out = []
+    out.append(f"Written by scripts/gate_activity.py ({arguments.title})")
+    out.append(f"Workload run: {cycles[0]} clk cycles, {cycles[1]} pclk cycles, scan_en high in {cycles[2]} clk "
+               f"cycles")
+
+    # Clock gates
+    out.append("")
+    out.append(f"Clock gates ({len(table['gates'])}), open share of their clock's cycles")
+    out.append(f"{'gate':60s} {'clock':>5s} {'bits':>6s} {'macros':>6s} {'open':>8s} {'share':>7s}")
+    for index, gate in enumerate(table["gates"]):
+        opened = counts["gate"][index][0]
+        total = totals.get(gate["source"], totals["clk"])
+        out.append(f"{gate['name']:60s} {gate['source'][:5]:>5s} {gate['bits']:6d} {gate['macros']:6d} "
+                   f"{opened:8d} {share(opened, total):>7s}")
+
+    # Macros
+    out.append("")
+    out.append(f"Macro clock pins ({len(table['macros'])}), rising edges against accesses (chip enable high at "
+               f"the edge)")
+    out.append(f"{'macro':52s} {'clock source':44s} {'edges':>7s} {'function':>8s} {'access':>7s} {'extra':>7s} "
+               f"check")
+    failed = []
+    for index, macro in enumerate(table["macros"]):
+        edges, function_edges, accesses = counts["macro"][index]
+        extra = function_edges - accesses
+        verdict = "PASS" if extra <= 0 else "FAIL"
+        if extra > 0:
+            failed.append(macro["name"])
+        out.append(f"{macro['name']:52s} {macro['source']:44s} {edges:7d} {function_edges:8d} {accesses:7d} "
+                   f"{extra:7d} {verdict}")
+
+    # Ungated registers
+    for clock in ROOT_CLOCKS:
+        groups = sorted(((index, group) for index, group in enumerate(table["groups"]) if group["source"] == clock),
+                        key=lambda item: item[1]["name"])
+        bits = sum(group["bits"] for _, group in groups)
+        enabled = sum(group["bits"] for _, group in groups if group["condition"])
+        out.append("")
+        out.append(f"Registers on {clock} behind no gate: {len(groups)} groups, {bits} bits, {enabled} bits with a "
+                   f"load condition")
+        out.append(f"{'register':60s} {'bits':>5s} {'condition':>9s} {'loads':>7s} {'changes':>7s}")
+        for index, group in groups:
+            loads, changes = counts["group"][index]
+            condition = "yes" if group["condition"] else "no"
+            load_share = share(loads, totals[clock]) if group["condition"] else "every"
+            out.append(f"{group['name']:60s} {group['bits']:5d} {condition:>9s} {load_share:>7s} "
+                       f"{share(changes, totals[clock]):>7s}")
+
+    out.append("")
+    if failed:
+        out.append(f"Macro check: FAIL, {len(failed)} of {len(table['macros'])} macro clock pins see more rising "
+                   f"edges than accesses outside scan shift")
+    else:
+        out.append(f"Macro check: PASS, no macro clock pin sees more rising edges than accesses outside scan shift")
+    with open(arguments.out, "w") as file:
+        file.write("\n".join(out) + "\n")
+    for line in out[:2] + out[-1:]:
+        log(line)
+    log(f"wrote {arguments.out}")
+    sys.exit(1 if failed else 0)
+
+
+CLOCK_BUFFERS = ("BUF", "INV", "CKINV", "HB")
+
+
+# Read the toggle count and time high of every net of one instance of a SAIF file
+def read_saif(path, scope):
+    nets = {}
+    duration = None
+    entry = re.compile(r"^\s*\((\S+) \(T0 (\d+)\) \(T1 (\d+)\).*\(TC (\d+)\)\)\s*$")
+    depth = []
+    reading = False
+    for line in open(path):
+        if duration is None and "(DURATION" in line:
+            duration = int(re.search(r"\(DURATION (\d+)\)", line).group(1))
+        match = re.match(r"^\s*\(INSTANCE (\S+)", line)
+        if match:
+            indent = len(line) - len(line.lstrip())
+            depth = [item for item in depth if item[0] < indent] + [(indent, match.group(1))]
+            reading = [name for _, name in depth] == scope
+            continue
+        if reading:
+            match = entry.match(line)
+            if match:
+                nets[match.group(1)] = (int(match.group(3)), int(match.group(4)))
+    if duration is None or not nets:
+        fail(f"{path} holds no nets of {'/'.join(scope)}")
+    return duration, nets
+
+
+def netlist_report(arguments):
+    design = json.load(open(arguments.json))
+    module = design["modules"][arguments.top]
+    cells = module["cells"]
+    duration, saif = read_saif(arguments.saif, arguments.scope.split("/"))
+    period = round(arguments.period_ns * 1000)
+    log(f"read {len(saif)} nets of {arguments.scope} over {duration} ps")
+
+    # Name the SAIF entry of every bit
+    keys = {}
+    for name, net in module["netnames"].items():
+        width = len(net["bits"])
+        offset = net.get("offset", 0)
+        for position, bit in enumerate(net["bits"]):
+            if isinstance(bit, int):
+                index = offset + (width - 1 - position if net.get("upto") else position)
+                key = name if width == 1 else f"{name}\\[{index}\\]"
+                if key in saif:
+                    keys.setdefault(bit, key)
+
+    def activity(bit, what):
+        if bit not in keys:
+            fail(f"the activity file has no net for {what}")
+        return saif[keys[bit]]
+
+    def rising(bit, what):
+        return (activity(bit, what)[1] + 1) // 2
+
+    # Trace clocks through the tree's buffers
+    found = drivers(module)
+
+    def source(bit, what):
+        while True:
+            if bit not in found:
+                fail(f"the clock of {what} has no driver")
+            kind, name, pin = found[bit]
+            if kind == "port":
+                if name not in ROOT_CLOCKS:
+                    fail(f"the clock of {what} comes from port {name}, which is no clock")
+                return name
+            if cells[name]["type"].startswith(GATE_PREFIX) and pin == "GCLK":
+                return name
+            if not cells[name]["type"].startswith(CLOCK_BUFFERS):
+                fail(f"the clock of {what} passes {cells[name]['type']} {name}")
+            bit = cells[name]["connections"]["A"][0]
+
+    ports = {name: port["bits"][0] for name, port in module["ports"].items()}
+    cycles = {clock: rising(ports[clock], f"port {clock}") for clock in ROOT_CLOCKS}
+    shift_time = activity(ports["scan_en"], "port scan_en")[0]
+    if shift_time:
+        fail(f"scan_en is high for {shift_time} ps of the run, and the netlist's activity cannot part shift from "
+             f"function")
+    names = {}
+    for name, net in module["netnames"].items():
+        if not re.match(r"(_|net\d|scan_link|clknet|split|place|rebuffer|hold|sram_clock)", name):
+            for position, bit in enumerate(net["bits"]):
+                names.setdefault(bit, name)
+    loads = {}
+    for name, cell in cells.items():
+        for pin, direction in cell.get("port_directions", {}).items():
+            if direction == "input":
+                for bit in cell["connections"][pin]:
+                    loads.setdefault(bit, []).append(name)
+
+    # Take the setup slack of every flop where a table of it is given
+    slack = {}
+    if arguments.slack:
+        for line in open(arguments.slack):
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] in ("register", "clock_gate") and fields[5] != "untimed":
+                slack[fields[1]] = (float(fields[5]), fields[6])
+        log(f"read the setup slack of {len(slack)} flops and gates from {arguments.slack}")
+
+    gates = OrderedDict()
+    for name in sorted(cells):
+        if cells[name]["type"].startswith(GATE_PREFIX):
+            gclk = cells[name]["connections"]["GCLK"][0]
+            gates[name] = {"source": source(cells[name]["connections"]["CLK"][0], name),
+                           "open": rising(gclk, f"gate {name}"), "bits": 0, "macros": 0}
+    macros = OrderedDict()
+    groups = OrderedDict()
+    latches = 0
+    for name in sorted(cells):
+        cell = cells[name]
+        if cell["type"] == MACRO_TYPE:
+            clock = cell["connections"]["clk"][0]
+            origin = source(clock, name)
+            high = activity(cell["connections"]["ce_in"][0], f"the chip enable of {name}")[0]
+            macros[name] = {"source": origin, "edges": rising(clock, f"the clock pin of {name}"),
+                            "accesses": round(high / period)}
+            if origin in gates:
+                gates[origin]["macros"] += 1
+        elif cell["type"].startswith("DLL"):
+            latches += 1
+        elif cell["type"].startswith(("SDF", "DFF")):
+            origin = source(cell["connections"]["CLK"][0], name)
+            if origin in gates:
+                gates[origin]["bits"] += 1
+                continue
+            output = cell["connections"]["QN"][0]
+            match = re.fullmatch(r"(.+?)(?:\[\d+\])?\$_\w+_", name)
+            net = match.group(1) if match else names.get(output)
+            for load in loads.get(output, []):
+                if net is None and cells[load]["type"].startswith(("INV", "BUF")):
+                    net = names.get(cells[load]["connections"]["Y"][0])
+            if name.startswith("spare_"):
+                key = "spare flops"
+            elif net is None:
+                key = "flops not named in the netlist"
+            else:
+                key = group_name(net)
+            group = groups.setdefault((origin, key), {"bits": 0, "busiest": 0, "toggles": 0, "slack": None})
+            group["bits"] += 1
+            if arguments.slack and not name.startswith("spare_"):
+                if name not in slack:
+                    fail(f"the slack table has no row for flop {name}")
+                if group["slack"] is None or slack[name][0] < group["slack"][0]:
+                    group["slack"] = slack[name]
+            toggles = activity(output, f"the output of flop {name}")[1]
+            group["busiest"] = max(group["busiest"], toggles)
+            group["toggles"] += toggles
+    log(f"traced {len(gates)} clock gates, {len(macros)} macros and "
+        f"{sum(group['bits'] for group in groups.values())} flops behind no gate")
+
+    out = [f"Written by scripts/gate_activity.py ({arguments.title})",
+           f"Workload run: {cycles['clk']} clk cycles, {cycles['pclk']} pclk cycles, scan_en low throughout; "
+           f"accesses are the chip enable's time high over the {period} ps period"]
+    out.append("")
+    out.append(f"Clock gates ({len(gates)}), open share of their clock's cycles")
+    out.append(f"{'gate':60s} {'clock':>5s} {'flops':>6s} {'macros':>6s} {'open':>8s} {'share':>7s}")
+    for name, gate in gates.items():
+        total = cycles.get(gate["source"], cycles["clk"])
+        out.append(f"{name:60s} {gate['source'][:5]:>5s} {gate['bits']:6d} {gate['macros']:6d} {gate['open']:8d} "
+                   f"{share(gate['open'], total):>7s}")
+    out.append("")
+    out.append(f"Macro clock pins ({len(macros)}), rising edges against accesses (chip enable high at the edge)")
+    out.append(f"{'macro':52s} {'clock source':44s} {'edges':>7s} {'access':>7s} {'extra':>7s} check")
+    failed = []
+    for name, macro in macros.items():
+        extra = macro["edges"] - macro["accesses"]
+        if extra > 0:
+            failed.append(name)
+        out.append(f"{name:52s} {macro['source']:44s} {macro['edges']:7d} {macro['accesses']:7d} {extra:7d} "
+                   f"{'PASS' if extra <= 0 else 'FAIL'}")
+    for clock in ROOT_CLOCKS:
+        rows = sorted((key, group) for (origin, key), group in groups.items() if origin == clock)
+        out.append("")
+        out.append(f"Flops on {clock} behind no gate: {sum(group['bits'] for _, group in rows)}, by the RTL name "
+                   f"that the netlist keeps on the flop or its output; the RTL run gives the load conditions")
+        heading = f"{'register':60s} {'flops':>5s} {'busiest bit':>11s} {'mean bit':>8s}"
+        out.append(heading + (f" {'setup':>7s}  worst path from" if arguments.slack else ""))
+        for key, group in rows:
+            line = (f"{key:60s} {group['bits']:5d} {share(group['busiest'], cycles[clock]):>11s} "
+                    f"{share(group['toggles'] / group['bits'], cycles[clock]):>8s}")
+            if arguments.slack and group["slack"]:
+                line += f" {group['slack'][0]:7.1f}  {group['slack'][1]}"
+            out.append(line)
+    if latches:
+        out.append("")
+        out.append(f"Scan lockup latches, not counted above: {latches}")
+    out.append("")
+    if failed:
+        out.append(f"Macro check: FAIL, {len(failed)} of {len(macros)} macro clock pins see more rising edges than "
+                   f"accesses outside scan shift")
+    else:
+        out.append("Macro check: PASS, no macro clock pin sees more rising edges than accesses outside scan shift")
+    with open(arguments.out, "w") as file:
+        file.write("\n".join(out) + "\n")
+    for line in out[:2] + out[-1:]:
+        log(line)
+    log(f"wrote {arguments.out}")
+    sys.exit(1 if failed else 0)
+
+
+parser = argparse.ArgumentParser()
+commands = parser.add_subparsers(dest="command", required=True)
+monitor = commands.add_parser("monitor")
+monitor.add_argument("--json", required=True)
+monitor.add_argument("--rtl", nargs="+", required=True)
+monitor.add_argument("--top", default="bosham_ppu")
+monitor.add_argument("--monitor", required=True)
+monitor.add_argument("--map", required=True)
+report = commands.add_parser("report")
+report.add_argument("--map", required=True)
+report.add_argument("--log", required=True)
+report.add_argument("--out", required=True)
+report.add_argument("--title", required=True)
+netlist = commands.add_parser("netlist")
+netlist.add_argument("--json", required=True)
+netlist.add_argument("--top", default="bosham_ppu")
+netlist.add_argument("--saif", required=True)
+netlist.add_argument("--scope", default="bosham_ppu_tb/dut")
+netlist.add_argument("--period-ns", type=float, default=0.943)
+netlist.add_argument("--slack")
+netlist.add_argument("--out", required=True)
+netlist.add_argument("--title", required=True)
+arguments = parser.parse_args()
+if arguments.command == "monitor":
+    build_monitor(arguments)
+elif arguments.command == "report":
+    write_report(arguments)
+else:
+    netlist_report(arguments)
