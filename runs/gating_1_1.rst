@@ -69,7 +69,7 @@ gate in 1.0%.
 ================================  =============  ===============================
 Registers behind no gate          RTL run        final netlist
 ================================  =============  ===============================
-on clk                            234 groups,    3,655 flops (57 of them spare
+on clk                            227 groups,    3,655 flops (57 of them spare
                                   3,610 bits     flops, 3 with no RTL name)
 on clk, with a load condition     2,185 bits     not visible in the netlist
 on pclk                           18 groups,     91 flops (1 spare flop)

@@ -30,7 +30,7 @@ def read_sources(paths):
         text = re.sub(r"//[^\n]*", "", open(path).read())
         name = re.search(r"\bmodule\s+(\w+)", text).group(1)
         modules[name] = {"file": path, "instances": {}, "registers": set()}
-        for declaration in re.findall(r"\breg\b([^;]*);", text):
+        for declaration in re.findall(r"^\s*(?:output\s+)?reg\b([^;,\n]*(?:,[^;\n]*)?)[;,]?\s*$", text, re.M):
             declaration = re.sub(r"\[[^\]]*\]", "", declaration)
             modules[name]["registers"].update(re.findall(r"\b([A-Za-z_]\w*)\b", declaration))
     names = "|".join(sorted(modules))
