@@ -803,6 +803,1285 @@ Clock gating is explicit in the RTL through ``ppu_clock_gate``, which instantiat
 
 Flow run r2 counts the same 60 clock gates in the synthesized netlist.
 
+Clock gating plan of release 1.2
+--------------------------------
+
+Release 1.2 gates the clocks that run in 1.1 while nothing is loaded, with no change of
+function, row rate, lane latency, outline, clock or pins. Its target is sign-off's
+power_mw of at most 58.0 mW at SS with the macro allowance, on the same workload run
+(66.4 mW in release 1.1). The plan below starts from the gate activity of the 1.1 RTL
+(runs/gating_1_1.txt), the same script on the 1.1 layout with each register's setup
+slack at SS (runs/gating_1_1_layout.txt) and the power report of the 1.1 layout
+(runs/power_1_1.txt). No gating RTL has been written against it yet.
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+The macros' Liberty charges 1.345 pJ for each clock transition whatever the chip
+enable, so a macro on a free-running clock draws about 2.85 mW. In 1.1 each row bank
+gate opens for the request, macro-edge and capture cycles of every access, and the two
+coefficient macros sit on the free-running clock. On the workload run every macro clock
+pin sees more rising edges than accesses, 99,888 extra edges in all.
+
+Each ``ppu_sram_256x64`` gets a clock gate of its own for its macro clock pin. It is
+opened by the registered request ``macro_enable``, a register with nothing between it
+and the gate, so the pin sees exactly one rising edge for each read or write. The
+wrapper's registers then load as follows.
+
+.. list-table:: Wrapper registers in release 1.2
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Register
+     - Loads in the cycles in which
+   * - ``macro_enable``, ``read_pending``
+     - ``request_enable`` is high or ``macro_enable`` is high, so that both flags clear
+       in the cycle after an access (design review, G1)
+   * - ``macro_write``, ``macro_address``, ``macro_data``
+     - ``request_enable`` is high
+   * - ``capture``
+     - ``read_pending`` is high, the cycle after a read
+   * - the macro clock pin
+     - ``macro_enable`` is high
+
+A flag that loaded on a request alone would keep its 1 after the last access, and the
+macro would then repeat that access in every cycle at the full clock power. The gate
+activity script fails on any macro pin with more rising edges than accesses outside
+scan shift, and joins ``make ci`` and ``make signoff`` with the gated RTL.
+
+The macro clock pin is 25 fF and its transition limit at SS is 227 ps. An
+``ICGx1_ASAP7_75t_SL`` on it takes 133 ps with a 281 ps transition at SS (Liberty, at a
+40 ps input transition and 28 fF), so the macro gate is the flow's clock gate master,
+``ICGx4_ASAP7_75t_SL``, placed beside the macro's clock pin: 51 ps with a 75 ps
+transition. That is the stage's budget of about 50 ps at SS, and it puts the macro pins
+at about 270 to 305 ps against the insertion delay limit of 350 ps. The macro clock
+then arrives later at FF as well, so hold at the 740 macro inputs is judged again on
+the 1.2 layout. In scan shift every gate is open through its test enable on
+``scan_en`` while the chip enable stays low, as in 1.1. The two row bank gates of 1.1
+gate only the four wrappers of their bank, so they go.
+
+Register gates
+~~~~~~~~~~~~~~
+
+Every register group with a load condition is placed behind a ``ppu_clock_gate``, and
+groups with the same condition share one. The gate's enable is ORed with the reset of
+its domain where the group is reset, so that the reset reaches it at the first gated
+edge. A group takes one of four decisions.
+
+- **exact.** The enable is the group's own load condition and the feedback multiplexer
+  goes, so that any change of the enable is seen at the ports. A gate's clock pin is
+  earlier than its sinks by the gate-to-sink latency, which is 59 to 146 ps on the
+  clock gates of the 1.1 layout, so the condition must arrive that much earlier than
+  at the register. The plan takes an exact enable where the group's worst setup slack
+  at its D pins on the 1.1 layout is at least 150 ps.
+- **superset.** Where the condition cannot meet that, the gate opens on a registered
+  superset of it, and the register keeps its own multiplexer. The table names the path
+  that rules the exact condition out.
+- **valid.** A data group that loads in every cycle, but whose value is read only with a
+  valid, is gated by that valid.
+- **ungated.** Synchronizer and reset stages, groups of one to three bits, groups whose
+  condition is true in more than 75% of the cycles, and the spare flops stay on the
+  free clock.
+
+A valid-gated data register keeps its value from reset until its first valid load, so
+in a four-state simulation it stays unknown until then. Every reader of such a register
+is qualified by the same valid, and no gate enable depends on it.
+
+A stuck-open mutant of a superset or valid enable changes only power, and the control
+draw of 1.1 passes with one mutant to spare (design review, G3). Such an enable is
+therefore used only where it saves at least 40 uW on the estimate below, and the
+mutants check runs on the gated RTL before any layout of it. Should that check fail,
+the valid and superset enables are withdrawn in the order of their saving, smallest
+first, because the target is met without them. The draw is never moved.
+
+The saving of a gated register is estimated at 1.8 uW for every cycle in which its
+gate stays closed. That is 1.12 uW for the clock pin (the 57 spare flops, which never
+change, draw 0.064 mW) and 0.7 uW for the leaf branch below the gate, 80% of the
+0.89 uW per sink of the clock branches that reach no gate (3.25 mW). A new gate costs
+about 1.6 uW (the 60 gates of 1.1 draw 0.096 mW). These figures come from
+runs/power_1_1.txt and are estimates.
+
+Plan by register group
+~~~~~~~~~~~~~~~~~~~~~~
+
+The tables list every register group that reaches no gate in 1.1, by RTL name within
+its unit. Bits and load shares are those of runs/gating_1_1.txt (RTL bits, after
+constant bits are removed), and "every cycle" marks a group with no load condition.
+The D slacks quoted are the worst setup slack at the group's D pins at SS in mode func
+on the 1.1 layout. A group of a generate loop is listed once for all its instances.
+
+.. list-table:: u_row_ingress
+   :header-rows: 1
+   :widths: 24 6 30 9 31
+
+   * - Register group
+     - Bits
+     - Load condition
+     - Load share
+     - Gate in 1.2
+   * - ``accepted``
+     - 25
+     - ``start`` or ``pushed`` (the registered push, so ``row_valid`` is not on the path), reset by ``rst``
+     - 27.0%
+     - exact: ``rst | start | pushed``
+   * - ``accepting``
+     - 1
+     - none, ``accepting_next`` every cycle
+     - every cycle
+     - ungated: one bit, D path from the port row_valid
+   * - ``count``
+     - 2
+     - none, ``count_next`` from ``push`` and ``pop``
+     - every cycle
+     - ungated: two bits, D path from row_valid
+   * - ``entry0``
+     - 248
+     - ``ready & ~write_pointer``: loads ``columns_in`` in every cycle in which row_ready is high and the write pointer selects it, whether or not ``row_valid`` is high; both terms are registers, so the row stream handshake is not in it
+     - 13.4%
+     - exact: ``ready & ~write_pointer`` (group not reset); the 256.4 ps path is row_data[240] to D, not the condition
+   * - ``entry1``
+     - 248
+     - ``ready & write_pointer``, as ``entry0``, not the handshake
+     - 13.4%
+     - exact: ``ready & write_pointer`` (group not reset); the 253.6 ps path is row_data[23] to D
+   * - ``pushed``
+     - 1
+     - none, ``push & ~start`` every cycle, where ``push = row_valid & ready``
+     - every cycle
+     - ungated: one bit, D path from row_valid
+   * - ``range_flag``
+     - 1
+     - none, ``pop & (|column_over)`` every cycle
+     - every cycle
+     - ungated: one bit
+   * - ``read_pointer``
+     - 1
+     - ``pop = write_valid & write_ready``, reset by ``rst``
+     - 27.0%
+     - ungated: one bit, same condition as u_row_buffer.write_address
+   * - ``ready``
+     - 1
+     - none, ``accepting_next & (count_next != 2)`` every cycle, reset by ``port_rst``
+     - every cycle
+     - ungated: one bit, the row_ready port register, D path from row_valid
+   * - ``remaining``
+     - 25
+     - ``start`` or ``pushed``, reset by ``rst``
+     - 27.0%
+     - exact: ``rst | start | pushed``
+   * - ``write_pointer``
+     - 1
+     - ``push = row_valid & ready``, reset by ``rst``
+     - 27.0%
+     - ungated: one bit, and the condition is the port row_valid
+
+.. list-table:: u_row_buffer
+   :header-rows: 1
+   :widths: 24 6 30 9 31
+
+   * - Register group
+     - Bits
+     - Load condition
+     - Load share
+     - Gate in 1.2
+   * - ``bank_full``
+     - 2
+     - none, set after the last write and cleared after the last read of a bank
+     - every cycle
+     - ungated: two bits
+   * - ``captured``
+     - 1
+     - ``read_second[0] | read_second[1]`` or ``move``, reset by ``rst``
+     - 53.7%
+     - ungated: one bit
+   * - ``captured_bank``
+     - 1
+     - ``read_second[0] | read_second[1]``, reset by ``rst``
+     - 27.0%
+     - ungated: one bit
+   * - ``read_address``
+     - 8
+     - ``read_fire = bank_full[read_bank] & (stored - row_take != 2)``, reset by ``rst``; registers only, the worst path is this condition from ``row_valid``
+     - 27.0%
+     - exact: ``read_fire | rst``
+   * - ``read_bank``
+     - 1
+     - ``read_fire & (read_address == 255)``, reset by ``rst``
+     - 0.3%
+     - ungated: one bit
+   * - ``read_first``
+     - 2
+     - none, ``bank_request & ~bank_write`` every cycle
+     - every cycle
+     - ungated: two bits
+   * - ``read_second``
+     - 2
+     - none, delays ``read_first``
+     - every cycle
+     - ungated: two bits
+   * - ``request_delayed``
+     - 2
+     - none, delays ``bank_request``
+     - every cycle
+     - ungated: two bits
+   * - ``row_register``
+     - 248
+     - ``move = captured & (~row_valid | row_take)``, with ``row_take = phase[0] & row_valid & (row_odd | level1_slot_free)``; five registers (``captured``, ``row_valid``, gate evaluator ``phase`` and ``row_odd``, u_tree ``child_slot_free``), no port; the worst path is this condition from ``row_valid``
+     - 26.8%
+     - exact: ``move`` (group not reset); about 90 ps remain with the gate's clock 146 ps ahead
+   * - ``row_valid``
+     - 1
+     - ``move`` or ``row_take``, reset by ``rst``
+     - 27.0%
+     - ungated: one bit
+   * - ``stored``
+     - 2
+     - none, ``stored_after_take + read_fire`` every cycle
+     - every cycle
+     - ungated: two bits
+   * - ``write_address``
+     - 8
+     - ``write_fire = write_valid & ~bank_full[write_bank]``, where ``write_valid`` is ingress ``count != 0``, reset by ``rst``
+     - 27.0%
+     - exact: ``write_fire | rst``
+   * - ``write_bank``
+     - 1
+     - ``write_fire & (write_address == 255)``, reset by ``rst``
+     - 0.3%
+     - ungated: one bit
+
+.. list-table:: u_scheduler
+   :header-rows: 1
+   :widths: 24 6 30 9 31
+
+   * - Register group
+     - Bits
+     - Load condition
+     - Load share
+     - Gate in 1.2
+   * - ``gate.leaf_even``
+     - 31
+     - ``f_return & ~leaf_odd_next``, with ``f_return = lane0_valid & phase[0]`` and ``lane0_valid`` the lane 0 result valid masked by ``test_active & test_select[0]``; registers only
+     - 13.4%
+     - exact: ``f_return & ~leaf_odd_next`` (group not reset)
+   * - ``gate.leaf_odd``
+     - 31
+     - ``f_return & leaf_odd_next``
+     - 13.4%
+     - exact: ``f_return & leaf_odd_next`` (group not reset)
+   * - ``gate.leaf_odd_next``
+     - 1
+     - ``f_return``, reset by ``rst``
+     - 27.0%
+     - ungated: one bit
+   * - ``gate.out0_issue``
+     - 1
+     - none, ``f_return & leaf_odd_next`` every cycle
+     - every cycle
+     - ungated: one bit
+   * - ``gate.out0_result``
+     - 31
+     - none, ``lane1_result`` every cycle; read only in ``level1_word`` when out1 returns (``level1_write``), one cycle after out0 returns at phase 2
+     - every cycle
+     - valid: ``lane1.s10_valid & phase[2]`` (out0 return, about 13.4% of cycles, the pulse share of ``out0_issue``); ``s10_valid`` alone is high about 54%
+   * - ``gate.out1_issue``
+     - 1
+     - none, delays ``out0_issue``
+     - every cycle
+     - ungated: one bit
+   * - ``gate.phase``
+     - 3
+     - none, rotates every cycle, reset by ``rst``
+     - every cycle
+     - ungated: three bits, changes in every cycle
+   * - ``gate.row_odd``
+     - 1
+     - ``row_take``, reset by ``rst``
+     - 27.0%
+     - ungated: one bit
+   * - ``test_active``
+     - 1
+     - ``test_go`` or ``test_return``, reset by ``rst``
+     - 0.3%
+     - ungated: one bit
+   * - ``test_count``
+     - 8
+     - ``|test_issue`` or ``test_active``
+     - 0.3%
+     - exact: ``(|test_issue) | test_active`` (group not reset)
+   * - ``test_done``
+     - 1
+     - none, ``test_return`` every cycle
+     - every cycle
+     - ungated: one bit
+   * - ``test_issue``
+     - 4
+     - none, ``{4{test_go}} & test_lane_decode`` every cycle, reset by ``rst``
+     - every cycle
+     - ungated: no load condition, and a control pulse, not a data group for a valid enable
+   * - ``test_latency``
+     - 8
+     - ``test_return = test_active & |(lane_out_valid & test_select)``, reset by ``rst``
+     - 0.2%
+     - exact: ``test_return | rst``
+   * - ``test_result``
+     - 31
+     - ``test_return``, reset by ``rst``
+     - 0.2%
+     - exact: ``test_return | rst``
+   * - ``test_select``
+     - 4
+     - ``test_go`` (u_regs ``go_pulse``)
+     - 0.0%
+     - exact: ``test_go`` (group not reset), saves about 5.6 uW
+
+.. list-table:: u_tree
+   :header-rows: 1
+   :widths: 24 6 30 9 31
+
+   * - Register group
+     - Bits
+     - Load condition
+     - Load share
+     - Gate in 1.2
+   * - ``buffer_count``
+     - 2
+     - every cycle (``rst``, else the count of buffered pairs)
+     - every cycle
+     - ungated: two bits
+   * - ``buffer_first``
+     - 2
+     - entry ``buffer_write`` on ``pair_push`` (``tag_valid[3] & ~tag_egress[3] & tag_side[3]``)
+     - 22.3%
+     - exact: entry w opens on ``pair_push & (buffer_write == w)``, joins the entry gate
+   * - ``buffer_index``
+     - 8
+     - entry ``buffer_write`` on ``pair_push`` (``tag_valid[3] & ~tag_egress[3] & tag_side[3]``)
+     - 22.3%
+     - exact: entry w opens on ``pair_push & (buffer_write == w)``
+   * - ``buffer_last``
+     - 2
+     - entry ``buffer_write`` on ``pair_push`` (``tag_valid[3] & ~tag_egress[3] & tag_side[3]``)
+     - 22.3%
+     - exact: entry w opens on ``pair_push & (buffer_write == w)``, joins the entry gate
+   * - ``buffer_left``
+     - 124
+     - entry ``buffer_write`` on ``pair_push`` (``tag_valid[3] & ~tag_egress[3] & tag_side[3]``)
+     - 22.3%
+     - exact: entry w opens on ``pair_push & (buffer_write == w)``
+   * - ``buffer_level``
+     - 10
+     - entry ``buffer_write`` on ``pair_push`` (``tag_valid[3] & ~tag_egress[3] & tag_side[3]``)
+     - 22.3%
+     - exact: entry w opens on ``pair_push & (buffer_write == w)``
+   * - ``buffer_parent_base``
+     - 16
+     - entry ``buffer_write`` on ``pair_push`` (``tag_valid[3] & ~tag_egress[3] & tag_side[3]``)
+     - 22.3%
+     - exact: entry w opens on ``pair_push & (buffer_write == w)``
+   * - ``buffer_parent_id``
+     - 14
+     - entry ``buffer_write`` on ``pair_push`` (``tag_valid[3] & ~tag_egress[3] & tag_side[3]``)
+     - 22.3%
+     - exact: entry w opens on ``pair_push & (buffer_write == w)``
+   * - ``buffer_read``
+     - 1
+     - ``rst`` or ``take_buffered``
+     - 8.5%
+     - ungated: one bit
+   * - ``buffer_right``
+     - 124
+     - entry ``buffer_write`` on ``pair_push`` (``tag_valid[3] & ~tag_egress[3] & tag_side[3]``)
+     - 22.3%
+     - exact: entry w opens on ``pair_push & (buffer_write == w)``
+   * - ``buffer_write``
+     - 1
+     - ``rst`` or ``pair_push & ~take_arriving``
+     - 8.5%
+     - ungated: one bit
+   * - ``busy``
+     - 1
+     - ``rst``, ``start`` or ``root_release``
+     - 0.2%
+     - ungated: one bit
+   * - ``child_reserve_slot``
+     - 5
+     - ``rst``, ``start`` or ``child_reserve`` (``level1_reserve``)
+     - 13.6%
+     - exact: ``rst | start | child_reserve``
+   * - ``child_slot_free``
+     - 1
+     - every cycle
+     - every cycle
+     - ungated: one bit
+   * - ``child_write_base``
+     - 8
+     - register ``child_write_base``, on ``rst``, ``start`` or ``child_done`` (``child_write``, which is ``level1_write``, with ``child_index`` tied to 0)
+     - 13.6%
+     - exact: ``rst | start | child_done``
+   * - ``child_write_slot``
+     - 5
+     - ``rst``, ``start`` or ``child_done``
+     - 13.6%
+     - exact: ``rst | start | child_done``
+   * - ``coef_data``
+     - 31
+     - ``coef_load`` (``~coef_valid | coef_ready``, where ``coef_ready`` is the egress register ``ready``) in ``EGRESS_LOW``, ``EGRESS_HIGH`` or ``EGRESS_TOP``
+     - 0.0%
+     - exact: ``coef_load & coef_emit``
+   * - ``coef_last``
+     - 1
+     - ``rst``, ``start`` or ``coef_load``, which holds whenever ``coef_valid`` is low
+     - 100.0%
+     - ungated: one bit, loads in 100% of cycles
+   * - ``coef_valid``
+     - 1
+     - ``rst``, ``start`` or ``coef_load``
+     - 100.0%
+     - ungated: one bit, loads in 100% of cycles
+   * - ``credits_full``
+     - 1
+     - every cycle
+     - every cycle
+     - ungated: one bit
+   * - ``credits_used``
+     - 3
+     - every cycle
+     - every cycle
+     - ungated: three bits
+   * - ``egress_address``
+     - 8
+     - ``egress_state == EGRESS_IDLE`` (reloads ``root_base`` in every idle cycle) or ``egress_next_word``
+     - 99.9%
+     - ungated: loads in 99.9% of cycles
+   * - ``egress_state``
+     - 3
+     - ``rst``, ``start`` or a change of state
+     - 0.3%
+     - ungated: three bits
+   * - ``egress_top``
+     - 31
+     - ``egress_return & (egress_word == 0)``, where ``egress_return`` is ``tag_valid[3] & tag_egress[3]``
+     - 0.0%
+     - exact: ``egress_return & (egress_word == 0)``
+   * - ``egress_word``
+     - 4
+     - ``egress_state == EGRESS_IDLE`` (reloads 0) or ``egress_next_word``
+     - 99.9%
+     - ungated: loads in 99.9% of cycles
+   * - ``fetch_active``
+     - 1
+     - ``rst``, ``start``, ``fetch_load`` or ``fetch_granted``
+     - 49.2%
+     - ungated: one bit
+   * - ``fetch_address``
+     - 8
+     - ``fetch_load`` or ``fetch_granted``
+     - 48.9%
+     - ungated: the exact condition has 149.7 ps from ``egress_state[2]``, and its superset ``fetch_active | sel_valid`` (about 63%) saves under 40 uW
+   * - ``fetch_last_pair``
+     - 4
+     - ``fetch_load`` (``sel_valid & (~fetch_active | fetch_granted & fetch_side & fetch_final)``)
+     - 13.4%
+     - superset: ``sel_valid`` (set in 33.8% of cycles), the path from ``egress_state[2]`` at 127.2 ps (``fetch_step``) rules out ``fetch_load``
+   * - ``fetch_left_id``
+     - 7
+     - ``fetch_load`` (``sel_valid & (~fetch_active | fetch_granted & fetch_side & fetch_final)``)
+     - 13.4%
+     - superset: ``sel_valid``, its own 168.6 ps would allow ``fetch_load`` but the shared gate is ruled by ``fetch_step`` at 127.2 ps
+   * - ``fetch_level``
+     - 5
+     - ``fetch_load`` (``sel_valid & (~fetch_active | fetch_granted & fetch_side & fetch_final)``)
+     - 13.4%
+     - superset: ``sel_valid`` (set in 33.8% of cycles), the path from ``egress_state[2]`` at 127.2 ps (``fetch_step``) rules out ``fetch_load``
+   * - ``fetch_pair``
+     - 4
+     - ``fetch_load`` or ``fetch_granted & fetch_side``
+     - 26.7%
+     - exact: ``fetch_load | fetch_granted & fetch_side``
+   * - ``fetch_parent_base``
+     - 8
+     - ``fetch_load`` (``sel_valid & (~fetch_active | fetch_granted & fetch_side & fetch_final)``)
+     - 13.4%
+     - superset: ``sel_valid`` (set in 33.8% of cycles), the path from ``egress_state[2]`` at 127.2 ps (``fetch_step``) rules out ``fetch_load``
+   * - ``fetch_parent_id``
+     - 7
+     - ``fetch_load`` (``sel_valid & (~fetch_active | fetch_granted & fetch_side & fetch_final)``)
+     - 13.4%
+     - superset: ``sel_valid`` (set in 33.8% of cycles), the path from ``egress_state[2]`` at 127.2 ps (``fetch_step``) rules out ``fetch_load``
+   * - ``fetch_side``
+     - 1
+     - ``rst``, ``start``, ``fetch_load`` or ``fetch_granted``
+     - 49.2%
+     - ungated: one bit
+   * - ``fetch_step``
+     - 8
+     - ``fetch_load`` (``sel_valid & (~fetch_active | fetch_granted & fetch_side & fetch_final)``)
+     - 13.4%
+     - superset: ``sel_valid`` (33.8%), the path from ``egress_state[2]`` at 127.2 ps rules out ``fetch_load``
+   * - ``first_b``
+     - 31
+     - every cycle (``op_b``), read by lane 2 only with ``first_valid``
+     - every cycle
+     - exact: ``head_valid``, on the gate of ``previous_right`` (read only with ``first_valid``)
+   * - ``first_c``
+     - 31
+     - every cycle (``op_c``), read by lane 2 only with ``first_valid``
+     - every cycle
+     - exact: ``head_valid``, on the gate of ``previous_right``
+   * - ``first_use_beta``
+     - 1
+     - every cycle (``op_is_first``), read by lane 2 only with ``first_valid``
+     - every cycle
+     - exact: ``head_valid``, on the gate of ``previous_right``
+   * - ``gen_level[2..24].ready``
+     - 23
+     - every cycle (``ready_next``)
+     - every cycle
+     - ungated: one bit each
+   * - ``gen_level[2].node_index``
+     - 4
+     - ``rst``, ``start`` or ``select_level[0]`` (``gen_level[2].ready & ~sel_valid``)
+     - 6.9%
+     - exact: ``rst | start | gen_level[2].ready & ~sel_valid``
+   * - ``gen_level[3..4].node_index``
+     - 4
+     - ``rst``, ``start`` or the level's ``select_level``
+     - 1.9% to 3.6%
+     - ungated: two bits each
+   * - ``gen_level[5..24].node_index``
+     - 20
+     - ``rst``, ``start`` or the level's ``select_level``
+     - 0.2% to 1.1%
+     - ungated: one bit each
+   * - ``head_first``
+     - 1
+     - ``head_load`` (``head_free & (~buffer_empty | pair_push)``)
+     - 22.3%
+     - exact: ``head_load``, joins the head gate
+   * - ``head_index``
+     - 4
+     - ``head_load`` (``head_free & (~buffer_empty | pair_push)``)
+     - 22.3%
+     - exact: ``head_load``
+   * - ``head_last``
+     - 1
+     - ``head_load`` (``head_free & (~buffer_empty | pair_push)``)
+     - 22.3%
+     - exact: ``head_load``, joins the head gate
+   * - ``head_left``
+     - 62
+     - ``head_load`` (``head_free & (~buffer_empty | pair_push)``)
+     - 22.3%
+     - exact: ``head_load``
+   * - ``head_level``
+     - 5
+     - ``head_load`` (``head_free & (~buffer_empty | pair_push)``)
+     - 22.3%
+     - exact: ``head_load``
+   * - ``head_parent_base``
+     - 8
+     - ``head_load`` (``head_free & (~buffer_empty | pair_push)``)
+     - 22.3%
+     - exact: ``head_load``
+   * - ``head_parent_id``
+     - 7
+     - ``head_load`` (``head_free & (~buffer_empty | pair_push)``)
+     - 22.3%
+     - exact: ``head_load``
+   * - ``head_right``
+     - 62
+     - ``head_load`` (``head_free & (~buffer_empty | pair_push)``)
+     - 22.3%
+     - exact: ``head_load``
+   * - ``head_valid``
+     - 1
+     - ``rst`` or ``head_free``
+     - 68.8%
+     - ungated: one bit
+   * - ``instance_levels``
+     - 5
+     - ``rst`` or ``start``
+     - 0.2%
+     - exact: ``rst | start``
+   * - ``left_hold``
+     - 62
+     - ``tag_valid[3] & ~tag_egress[3] & ~tag_side[3]`` (a left word returns)
+     - 22.3%
+     - exact: ``tag_valid[3] & ~tag_egress[3] & ~tag_side[3]``
+   * - ``line_address``
+     - 88
+     - every cycle, stages 0 to 9, read at stage 10 by a middle op (``wave_address[11]``) or an end op (``word0_address``)
+     - every cycle
+     - valid: stage k: ``line_middle[k-1] | line_end[k-1]``, stage 0: ``head_valid & ~op_is_first``, one gate a stage for the whole line (40.1%)
+   * - ``line_end``
+     - 11
+     - stages 0 to 9, ``rst`` or shift in every cycle
+     - 100.0%
+     - ungated: valid line, loads in every cycle
+   * - ``line_first``
+     - 11
+     - stages 0 to 10, ``rst`` or shift in every cycle
+     - 100.0%
+     - ungated: valid line, loads in every cycle
+   * - ``line_high``
+     - 11
+     - every cycle, stages 0 to 10, read only at stage 10 by a middle op (``wave_high[11]``)
+     - every cycle
+     - valid: stage k: ``line_middle[k-1] | line_end[k-1]``, stage 0: ``head_valid & ~op_is_first``, one gate a stage for the whole line (40.1%)
+   * - ``line_last``
+     - 11
+     - every cycle, stages 0 to 10, read only at stage 10 by a middle op (``wave_last[11]``)
+     - every cycle
+     - valid: stage k: ``line_middle[k-1] | line_end[k-1]``, stage 0: ``head_valid & ~op_is_first``, one gate a stage for the whole line (40.1%)
+   * - ``line_level``
+     - 55
+     - every cycle, stages 0 to 9 and ``line_level[10][4:1]`` (no reader), read at stage 9 by a middle op (``second_level_next``) and at stage 10 bit 0 by a middle or end op
+     - every cycle
+     - valid: stage k: ``line_middle[k-1] | line_end[k-1]``, stage 0: ``head_valid & ~op_is_first``, one gate a stage for the whole line (40.1%)
+   * - ``line_middle``
+     - 11
+     - stages 0 to 9, ``rst`` or shift in every cycle
+     - 100.0%
+     - ungated: valid line, loads in every cycle
+   * - ``line_parent_id``
+     - 77
+     - every cycle, stages 0 to 10, read at stage 10 by a middle op (``wave_parent_id[11]``) and by the check on ``word0_push``
+     - every cycle
+     - valid: stage k: ``line_middle[k-1] | line_end[k-1]``, stage 0: ``head_valid & ~op_is_first``, one gate a stage for the whole line (40.1%)
+   * - ``line_right``
+     - 341
+     - every cycle, stages 0 to 9, read only as ``second_b`` with ``second_valid``
+     - every cycle
+     - valid: stage k: ``line_middle[k-1] | line_end[k-1]``, stage 0: ``head_valid & ~op_is_first``, one gate a stage for the whole line (40.1%)
+   * - ``middle_hold``
+     - 31
+     - ``wave_valid[20] & ~wave_high[20]``
+     - 17.8%
+     - exact: ``wave_valid[20] & ~wave_high[20]``
+   * - ``op_state``
+     - 2
+     - ``rst`` or ``head_valid``
+     - 53.7%
+     - ungated: two bits
+   * - ``previous_right``
+     - 31
+     - ``head_valid``
+     - 53.5%
+     - exact: ``head_valid``
+   * - ``root_base``
+     - 8
+     - ``start``
+     - 0.0%
+     - exact: ``start``
+   * - ``root_id``
+     - 7
+     - ``start``
+     - 0.0%
+     - exact: ``start``
+   * - ``root_last_word``
+     - 4
+     - ``start``
+     - 0.0%
+     - exact: ``start``
+   * - ``root_ready``
+     - 1
+     - every cycle
+     - every cycle
+     - ungated: one bit
+   * - ``sel_left_base``
+     - 8
+     - ``|select_level`` (lowest ready level while ``sel_valid`` is low)
+     - 13.4%
+     - ungated: the exact condition has 88.5 ps from ``gen_level[5].ready``, and the superset ``~sel_valid`` (66.2%) saves about 20 uW, under 40 uW
+   * - ``sel_left_id``
+     - 7
+     - ``|select_level`` (lowest ready level while ``sel_valid`` is low)
+     - 13.4%
+     - ungated: the exact condition has 88.5 ps from ``gen_level[5].ready``, and the superset ``~sel_valid`` (66.2%) saves about 20 uW, under 40 uW
+   * - ``sel_level``
+     - 5
+     - ``|select_level`` (lowest ready level while ``sel_valid`` is low)
+     - 13.4%
+     - ungated: the exact condition has 88.5 ps from ``gen_level[5].ready``, and the superset ``~sel_valid`` (66.2%) saves about 20 uW, under 40 uW
+   * - ``sel_parent_base``
+     - 8
+     - ``|select_level`` (lowest ready level while ``sel_valid`` is low)
+     - 13.4%
+     - ungated: the exact condition has 88.5 ps from ``gen_level[5].ready``, and the superset ``~sel_valid`` (66.2%) saves about 20 uW, under 40 uW
+   * - ``sel_parent_id``
+     - 7
+     - ``|select_level`` (lowest ready level while ``sel_valid`` is low)
+     - 13.4%
+     - ungated: the exact condition has 88.5 ps from ``gen_level[5].ready``, and the superset ``~sel_valid`` (66.2%) saves about 20 uW, under 40 uW
+   * - ``sel_valid``
+     - 1
+     - ``rst``, ``start``, ``|select_level`` or ``fetch_load``
+     - 27.0%
+     - ungated: one bit
+   * - ``slot_reserved``
+     - 88
+     - every cycle, each bit set by ``reserve_hit`` and cleared by ``release_hit``
+     - every cycle
+     - ungated: no registered superset under 75%, ``~sel_valid | fetch_active`` is high in about 96% of cycles
+   * - ``slot_valid``
+     - 88
+     - every cycle, each bit set by ``valid_hit`` and cleared by ``release_hit`` or ``claim_hit``
+     - every cycle
+     - ungated: no registered superset under 75%, ``~sel_valid | fetch_active`` is high in about 96% of cycles
+   * - ``tag_egress``
+     - 3
+     - every cycle, stages 1 to 3, read only with ``tag_valid[3]`` (``pair_push``, ``left_hold``, ``egress_return``)
+     - every cycle
+     - ungated: read only with ``tag_valid[3]``, but a valid gate a stage saves about 26 uW, under 40 uW
+   * - ``tag_first``
+     - 3
+     - every cycle, stages 1 to 3, read only with ``tag_valid[3]`` (``pair_push``, ``left_hold``, ``egress_return``)
+     - every cycle
+     - ungated: read only with ``tag_valid[3]``, but a valid gate a stage saves about 26 uW, under 40 uW
+   * - ``tag_last``
+     - 3
+     - every cycle, stages 1 to 3, read only with ``tag_valid[3]`` (``pair_push``, ``left_hold``, ``egress_return``)
+     - every cycle
+     - ungated: read only with ``tag_valid[3]``, but a valid gate a stage saves about 26 uW, under 40 uW
+   * - ``tag_level``
+     - 15
+     - every cycle, stages 1 to 3, read only with ``tag_valid[3]`` (``pair_push``, ``left_hold``, ``egress_return``)
+     - every cycle
+     - ungated: read only with ``tag_valid[3]``, but a valid gate a stage saves about 26 uW, under 40 uW
+   * - ``tag_pair``
+     - 12
+     - every cycle, stages 1 to 3, read only with ``tag_valid[3]`` (``pair_push``, ``left_hold``, ``egress_return``)
+     - every cycle
+     - ungated: read only with ``tag_valid[3]``, but a valid gate a stage saves about 26 uW, under 40 uW
+   * - ``tag_parent_base``
+     - 24
+     - every cycle, stages 1 to 3, read only with ``tag_valid[3]`` (``pair_push``, ``left_hold``, ``egress_return``)
+     - every cycle
+     - ungated: read only with ``tag_valid[3]``, but a valid gate a stage saves about 26 uW, under 40 uW
+   * - ``tag_parent_id``
+     - 21
+     - every cycle, stages 1 to 3, read only with ``tag_valid[3]`` (``pair_push``, ``left_hold``, ``egress_return``)
+     - every cycle
+     - ungated: read only with ``tag_valid[3]``, but a valid gate a stage saves about 26 uW, under 40 uW
+   * - ``tag_side``
+     - 3
+     - every cycle, stages 1 to 3, read only with ``tag_valid[3]`` (``pair_push``, ``left_hold``, ``egress_return``)
+     - every cycle
+     - ungated: read only with ``tag_valid[3]``, but a valid gate a stage saves about 26 uW, under 40 uW
+   * - ``tag_valid``
+     - 3
+     - stages 1 to 3, ``rst`` or shift in every cycle
+     - 100.0%
+     - ungated: three bits, valid line
+   * - ``top_left``
+     - 31
+     - ``head_valid & op_is_first``
+     - 13.4%
+     - exact: ``head_valid & op_is_first``
+   * - ``top_right``
+     - 31
+     - ``head_valid & op_is_first``
+     - 13.4%
+     - exact: ``head_valid & op_is_first``
+   * - ``wave_address``
+     - 80
+     - every cycle, stages 11 to 19, read only at stage 20 with ``wave_valid[20]``
+     - every cycle
+     - ungated: read only with ``wave_valid``, but a valid gate a stage saves about 22 uW, under 40 uW
+   * - ``wave_high``
+     - 10
+     - every cycle, stages 11 to 20, read only at stage 20 with ``wave_valid[20]``
+     - every cycle
+     - ungated: read only with ``wave_valid``, but a valid gate a stage saves about 22 uW, under 40 uW
+   * - ``wave_last``
+     - 10
+     - every cycle, stages 11 to 20, read only at stage 20 with ``wave_valid[20]``
+     - every cycle
+     - ungated: read only with ``wave_valid``, but a valid gate a stage saves about 22 uW, under 40 uW
+   * - ``wave_macro``
+     - 10
+     - every cycle, stages 11 to 19, read only at stage 20 with ``wave_valid[20]``
+     - every cycle
+     - ungated: read only with ``wave_valid``, but a valid gate a stage saves about 22 uW, under 40 uW
+   * - ``wave_parent_id``
+     - 70
+     - every cycle, stages 11 to 20, read only at stage 20 with ``wave_valid[20]``
+     - every cycle
+     - ungated: read only with ``wave_valid``, but a valid gate a stage saves about 22 uW, under 40 uW
+   * - ``wave_valid``
+     - 10
+     - stages 11 to 20, ``rst`` or shift in every cycle
+     - 100.0%
+     - ungated: valid line, loads in every cycle
+   * - ``word0_hold``
+     - 31
+     - register ``word0_hold``, on ``line_first[10]``
+     - 13.4%
+     - exact: ``line_first[10]``
+
+.. list-table:: u_challenges
+   :header-rows: 1
+   :widths: 24 6 30 9 31
+
+   * - Register group
+     - Bits
+     - Load condition
+     - Load share
+     - Gate in 1.2
+   * - ``challenge_range_error``
+     - 1
+     - none, loads ``challenge_write & (challenge_data >= P)`` every cycle, reset by ``rst``
+     - every cycle
+     - ungated: one bit
+   * - ``pair_beta``
+     - 31
+     - none, reloaded every cycle from the 24-to-1 selection (``pair_select``: the level ``first_level_next`` while ``first_level_next_valid``, else ``challenge_read_index`` for APB reads)
+     - every cycle
+     - ungated: does not pay as valid: ``first_level_next_valid`` (u_tree ``head_valid``) is high in about 53.7% of cycles, and APB challenge reads use the pair too
+   * - ``pair_delta``
+     - 31
+     - none, as ``pair_beta``
+     - every cycle
+     - ungated: does not pay as valid: ``head_valid`` high in about 53.7% of cycles, APB reads use it
+   * - ``second_beta``
+     - 31
+     - ``second_level_next_valid``, which is u_tree ``line_middle[9]``, a register
+     - 26.7%
+     - exact: ``second_level_next_valid`` (group not reset)
+
+.. list-table:: u_coef_store
+   :header-rows: 1
+   :widths: 24 6 30 9 31
+
+   * - Register group
+     - Bits
+     - Load condition
+     - Load share
+     - Gate in 1.2
+   * - ``gen_macro[0..1].busy``
+     - 2
+     - none, ``busy <= count_next != 0`` every cycle, reset by ``rst``
+     - every cycle
+     - ungated: one bit per macro
+   * - ``gen_macro[0..1].count``
+     - 6
+     - none, ``count <= count + push_total - pop`` every cycle, reset by ``rst``
+     - every cycle
+     - ungated: three bits per macro
+   * - ``gen_macro[0..1].read_pointer``
+     - 4
+     - none, ``read_pointer + pop`` every cycle (``pop`` is ``busy``), reset by ``rst``
+     - every cycle
+     - ungated: two bits per macro
+   * - ``gen_macro[0..1].u_sram.capture``
+     - 128
+     - ``read_pending``
+     - 20.8% to 23.8%
+     - macro wrapper (G1): covered by the macro clock gates
+   * - ``gen_macro[0..1].u_sram.macro_address``
+     - 16
+     - none, ``request_address`` every cycle
+     - every cycle
+     - macro wrapper (G1): covered by the macro clock gates
+   * - ``gen_macro[0..1].u_sram.macro_data``
+     - 124
+     - none, ``request_data`` every cycle
+     - every cycle
+     - macro wrapper (G1): covered by the macro clock gates
+   * - ``gen_macro[0..1].u_sram.macro_enable``
+     - 2
+     - none, ``request_enable`` every cycle
+     - every cycle
+     - macro wrapper (G1): covered by the macro clock gates
+   * - ``gen_macro[0..1].u_sram.macro_write``
+     - 2
+     - none, ``request_write`` every cycle
+     - every cycle
+     - macro wrapper (G1): covered by the macro clock gates
+   * - ``gen_macro[0..1].u_sram.read_pending``
+     - 2
+     - none, ``chip_enable & ~macro_write`` every cycle
+     - every cycle
+     - macro wrapper (G1): covered by the macro clock gates
+   * - ``gen_macro[0..1].write_pointer``
+     - 4
+     - none, ``write_pointer + push_total`` every cycle, reset by ``rst``
+     - every cycle
+     - ungated: two bits per macro
+   * - ``read_macro_1``
+     - 1
+     - none, delays ``read_macro`` by one cycle
+     - every cycle
+     - ungated: one bit
+   * - ``read_macro_2``
+     - 1
+     - none, delays ``read_macro_1``
+     - every cycle
+     - ungated: one bit
+   * - ``read_macro_3``
+     - 1
+     - none, delays ``read_macro_2``
+     - every cycle
+     - ungated: one bit
+
+.. list-table:: u_res_egress
+   :header-rows: 1
+   :widths: 24 6 30 9 31
+
+   * - Register group
+     - Bits
+     - Load condition
+     - Load share
+     - Gate in 1.2
+   * - ``count``
+     - 3
+     - none, ``count_next`` from ``push`` and ``pop``, where ``pop`` carries ``res_ready``
+     - every cycle
+     - ungated: three bits, D path from the port res_ready
+   * - ``done``
+     - 1
+     - none, ``output_valid & res_ready & output_last`` every cycle
+     - every cycle
+     - ungated: one bit, D path from res_ready
+   * - ``entry``
+     - 128
+     - word i on ``push & (write_pointer == i)``, with ``push = coef_valid & ready`` (u_tree ``coef_valid`` and the egress ``ready``, both registers, so ``res_ready`` is not in it)
+     - 0.0%
+     - exact: ``coef_valid & ready & (write_pointer == i)``, one gate of 32 bits per word (group not reset)
+   * - ``read_pointer``
+     - 2
+     - ``pop = (res_ready | ~output_valid) & (count != 0)``, reset by ``rst``
+     - 0.3%
+     - ungated: two bits, and the condition comes from the port res_ready (143.5 ps), which would rule out an exact enable
+   * - ``ready``
+     - 1
+     - none, ``count_next != DEPTH`` every cycle
+     - every cycle
+     - ungated: one bit, D path from res_ready
+   * - ``write_pointer``
+     - 2
+     - ``push``, reset by ``rst``
+     - 0.3%
+     - ungated: two bits
+
+.. list-table:: u_regs
+   :header-rows: 1
+   :widths: 24 6 30 9 31
+
+   * - Register group
+     - Bits
+     - Load condition
+     - Load share
+     - Gate in 1.2
+   * - ``acknowledge``
+     - 1
+     - ``perform`` or ``~request_sync``, reset by ``rst``
+     - 92.6%
+     - ungated: one bit, load share above 75%
+   * - ``active``
+     - 1
+     - none, ``~rst`` every cycle
+     - every cycle
+     - ungated: one bit, the core-in-reset level
+   * - ``busy``
+     - 1
+     - ``do_start`` or ``result_done``, reset by ``rst``
+     - 0.2%
+     - ungated: one bit
+   * - ``busy_at_capture``
+     - 1
+     - ``capture``, reset by ``rst``
+     - 0.6%
+     - ungated: one bit
+   * - ``challenge_pulse``
+     - 1
+     - none, ``do_challenge`` every cycle
+     - every cycle
+     - ungated: one bit
+   * - ``command_error``
+     - 1
+     - none, sticky set by ``perform & refuse_command``, cleared by a STATUS write
+     - every cycle
+     - ungated: one bit
+   * - ``done``
+     - 1
+     - none, sticky set by ``result_done``
+     - every cycle
+     - ungated: one bit
+   * - ``go_pulse``
+     - 1
+     - none, ``do_go`` every cycle
+     - every cycle
+     - ungated: one bit
+   * - ``interrupt``
+     - 1
+     - none, ``|(irq_enable & status_bits[5:2])`` every cycle
+     - every cycle
+     - ungated: one bit
+   * - ``range_error``
+     - 1
+     - none, sticky set by ``row_range_error | challenge_range_error``
+     - every cycle
+     - ungated: one bit
+   * - ``request_seen_low``
+     - 1
+     - ``~request_sync`` or ``capture``, reset by ``rst``
+     - 92.6%
+     - ungated: one bit, load share above 75%
+   * - ``stage``
+     - 3
+     - none, shifts ``capture`` every cycle
+     - every cycle
+     - ungated: three bits
+   * - ``start_pulse``
+     - 1
+     - none, ``do_start`` every cycle
+     - every cycle
+     - ungated: one bit
+   * - ``test_finished``
+     - 1
+     - none, sticky set by ``test_done``
+     - every cycle
+     - ungated: one bit
+   * - ``u_request_sync.stage1``
+     - 1
+     - none, samples ``request`` (pclk)
+     - every cycle
+     - ungated: synchronizer
+   * - ``u_request_sync.stage2``
+     - 1
+     - none, samples ``stage1``
+     - every cycle
+     - ungated: synchronizer
+
+.. list-table:: u_core_reset
+   :header-rows: 1
+   :widths: 24 6 30 9 31
+
+   * - Register group
+     - Bits
+     - Load condition
+     - Load share
+     - Gate in 1.2
+   * - ``core_reset``
+     - 1
+     - none, ``~stage[2]`` every cycle
+     - every cycle
+     - ungated: reset stage, source of ``rst`` in every gate enable
+   * - ``stage``
+     - 3
+     - none, shifts ``reset_n`` every cycle
+     - every cycle
+     - ungated: reset synchronizer
+
+.. list-table:: u_apb_bridge
+   :header-rows: 1
+   :widths: 24 6 30 9 31
+
+   * - Register group
+     - Bits
+     - Load condition
+     - Load share
+     - Gate in 1.2
+   * - ``enable``
+     - 1
+     - none, samples ``apb_penable``
+     - every cycle
+     - ungated: one bit
+   * - ``error``
+     - 1
+     - none, response error or zero every cycle
+     - every cycle
+     - ungated: one bit
+   * - ``held_address``
+     - 10
+     - ``~pending & ~open_request``: follows the bus in every idle cycle and holds only while a request is open
+     - 90.0%
+     - ungated: load share above 75%
+   * - ``held_wdata``
+     - 32
+     - ``~pending & ~open_request``
+     - 90.0%
+     - ungated: load share above 75%
+   * - ``held_write``
+     - 1
+     - ``~pending & ~open_request``
+     - 90.0%
+     - ungated: one bit, load share above 75%
+   * - ``interrupt``
+     - 1
+     - none, ``irq_sync`` every cycle
+     - every cycle
+     - ungated: one bit
+   * - ``pending``
+     - 1
+     - ``open_request``, ``pending & ack_sync`` or ``(pending | access) & ~active_sync``, reset by ``prst``
+     - 4.6%
+     - ungated: one bit
+   * - ``read_data``
+     - 32
+     - none, ``response_rdata`` on ``pending & ack_sync`` and zero in every other cycle, reset by ``prst``
+     - every cycle
+     - ungated: a valid enable (``pending | ready``) would save about 10 uW at 200 MHz, under 40 uW
+   * - ``ready``
+     - 1
+     - none, every cycle
+     - every cycle
+     - ungated: one bit
+   * - ``ready_delayed``
+     - 1
+     - none, delays ``ready``
+     - every cycle
+     - ungated: one bit
+   * - ``select``
+     - 1
+     - none, samples ``apb_psel``
+     - every cycle
+     - ungated: one bit
+   * - ``u_ack_sync.stage1``
+     - 1
+     - none, samples ``ack`` (clk)
+     - every cycle
+     - ungated: synchronizer
+   * - ``u_ack_sync.stage2``
+     - 1
+     - none, samples ``stage1``
+     - every cycle
+     - ungated: synchronizer
+   * - ``u_active_sync.stage1``
+     - 1
+     - none, samples ``core_active`` (clk)
+     - every cycle
+     - ungated: synchronizer
+   * - ``u_active_sync.stage2``
+     - 1
+     - none, samples ``stage1``
+     - every cycle
+     - ungated: synchronizer
+   * - ``u_irq_sync.stage1``
+     - 1
+     - none, samples ``irq_level`` (clk)
+     - every cycle
+     - ungated: synchronizer
+   * - ``u_irq_sync.stage2``
+     - 1
+     - none, samples ``stage1``
+     - every cycle
+     - ungated: synchronizer
+
+.. list-table:: u_apb_reset
+   :header-rows: 1
+   :widths: 24 6 30 9 31
+
+   * - Register group
+     - Bits
+     - Load condition
+     - Load share
+     - Gate in 1.2
+   * - ``stage``
+     - 3
+     - none, shifts ``prst_n`` every cycle
+     - every cycle
+     - ungated: reset synchronizer
+
+
+Gate count and enables
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: New enables of release 1.2
+   :header-rows: 1
+   :widths: 34 12 12 42
+
+   * - Kind
+     - Gates
+     - Bits
+     - A stuck-open mutant
+   * - Exact register gates
+     - 32
+     - 1,924
+     - is seen at the ports
+   * - Exact wrapper capture gates
+     - 10
+     - 640
+     - is seen at the ports
+   * - Macro clock pin gates (``macro_enable``)
+     - 10
+     - 10 macros
+     - changes only power, and fails the gate activity script
+   * - Wrapper flag and request gates
+     - 20
+     - 730
+     - changes only power
+   * - Superset gate (``sel_valid``, the fetch groups)
+     - 1
+     - 39
+     - changes only power
+   * - Valid gates (the line stages of u_tree, ``out0_result``)
+     - 12
+     - 614
+     - changes only power
+
+Three of the exact gates cannot show a stuck-open mutant either: ``root_*`` and
+``instance_levels`` of u_tree load from LOG_ROWS, which cannot change while an instance
+runs, and the high half of ``middle_hold`` always follows its low half in the next
+cycle.
+
+The gate count grows from 60 to 143: the 60 of 1.1 less the two row bank gates, and 85
+new ones. Of the 3,701 bits in the tables, 850 stay ungated: 169 in groups of one to
+three bits, 15 in synchronizer and reset stages, 277 whose condition is true in most
+cycles (the valid lines that shift in every cycle, ``egress_address``, ``egress_word``,
+``slot_reserved``, ``slot_valid`` and the APB hold registers among them), and 389 where
+a superset or valid gate would save less than 40 uW (the ``wave_*`` and ``tag_*`` lines,
+``sel_*``, ``fetch_address``, ``pair_beta``, ``pair_delta`` and the APB read data). The
+58 spare flops stay on the free clock as well.
+
+Clock latency
+~~~~~~~~~~~~~
+
+The streamer and the hash engine are built to the block's clock latency, and the
+integration guide gives the register mean of 1.1 (253.8 ps at SS, 175.5 ps at FF) with
+a tolerance that rests on the row input's hold margin. Sign-off counts the port budgets
+from each layout's own mean, so it cannot see a shift of the mean. The 1.2 tree keeps
+the register mean within 5 ps of the figures of 1.1 at SS and FF, and the row and
+result port registers keep their 1.1 margins against it, although the row data port
+registers (``entry0`` and ``entry1`` of ``u_row_ingress``, 496 flops) move behind new
+gates. The clock report prints both and fails otherwise (design review, G4).
+
+Estimate
+~~~~~~~~
+
+.. list-table:: Saving of release 1.2 at SS on the workload run, estimated
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Part
+     - mW
+     - Basis
+   * - Macro clock pins, one edge per access
+     - 9.3
+     - 99,888 extra edges x 2 x 1.345 pJ over 28.87 us, on the macros' Liberty
+   * - Wrapper registers
+     - 0.9
+     - request share 26.8% (row banks) and 41.6 to 47.6% (coefficients), reads half
+       of it, against the bank gate's 53.7% and the free clock
+   * - Exact register gates
+     - 2.8
+     - 1,924 bits at their load shares, less 32 gates
+   * - Superset gate
+     - 0.04
+     - 39 bits at 33.8%
+   * - Valid gates
+     - 0.66
+     - 583 line bits at 40.1% and 31 bits at 13.4%, less 12 gates
+   * - Total
+     - 13.7
+     - 66.4 mW less 13.7 mW gives about 52.7 mW against the target of 58.0 mW
+
+The macro part is an estimate because it rests on the macros' Liberty, and so is the
+rest, which rests on the per-bit figure above. The target holds with 5.3 mW to spare
+on the estimate, and without the valid and superset gates with 4.6 mW.
+
 
 Floorplan
 =========
