@@ -499,3 +499,76 @@ the rehearsal again with the same result.
      - The scan shift simulation of the 1.1 layout passed all eight chains with the 58
        spare flops in them, and all 60 clock gates. The cluster report
        (runs/spare_report_1_1.txt) lists the pclk flop of cluster c65.
+
+
+Release 1.2 review
+==================
+
+The plan for release 1.2 (clock gating of the macro clocks and of every register group
+with a load condition, with no change of function, row rate, lane latency, outline,
+clock or pins) was reviewed against the 1.1 layout, the macros' Liberty and the
+mutants check before any gating RTL was written. Each finding was shown on a concrete
+case. The findings are open: the fixes are part of the gating work, and the tests and
+runs named below are planned and have not been run on a gated design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Planned test or run, and status
+   * - G1
+     - If the macro's request, address and data registers all load only on a request
+       and the macro gate opens on the registered request, one write in cycle k with
+       none in k+1 leaves the request flag at 1. The gate and the chip enable stay open
+       and the macro repeats its last access in every cycle, so all ten macros see a
+       free-running clock (28.5 mW against 18.0 mW in 1.1) and the block draws about
+       74 mW. The testbench cannot see it, because a repeated write of the same word
+       changes nothing.
+     - high
+     - The request and read flags load in every cycle in which a request is made or
+       was made in the cycle before. Only the write flag, the address and the data load
+       on a request alone, and the capture register only in the cycle after a read.
+     - ``scripts/gate_activity.sh`` on the workload run fails where a macro clock pin
+       sees more rising edges than accesses outside scan shift. It fails on the 1.1
+       RTL, where every macro clock pin does (runs/gating_1_1.txt). It must also be
+       seen to fail on a gated RTL with a sticky request flag. Open.
+   * - G2
+     - An ``ICGx1_ASAP7_75t_SL`` driving a macro clock pin (25 fF) takes about 125 ps
+       at SS with a 265 ps output transition, over the macro's limit of 227 ps, and
+       puts the macro pins at about 355 to 385 ps against the 350 ps insertion limit.
+       At FF the macro clock moves about 60 ps later, while hold at the 740 macro
+       inputs relies on the macro pins arriving 20 to 35 ps before their registers.
+     - high
+     - The macro gate is a larger ICG or drives one clock buffer, budgeted at about
+       50 ps at SS, and hold at the macro inputs is judged again with the later macro
+       clock.
+     - The clock report (insertion by branch and at the macro pins) and sign-off's slew
+       and hold checks at FF on the 1.2 layout. Open.
+   * - G3
+     - A stuck-open mutant of a superset enable, or of a valid enable on a register that
+       loaded in every cycle in 1.1, changes only power. The control draw of 1.1
+       catches 15 of 20 against a bar of 14, and 1.2 edits every unit, so a draw that
+       lands on two such enables fails the mutants check on every landing.
+     - medium
+     - Exact enables wherever they meet the gate's setup, with the feedback multiplexer
+       removed, so that an enable mutant is seen at the ports. Superset and valid
+       enables only where the power estimate shows that they pay, and counted. The
+       mutants check runs on the gated RTL before any layout of it, and the draw is
+       never moved to avoid a survivor.
+     - The mutants check in CI on the gated RTL. Open.
+   * - G4
+     - The streamer and the hash engine are built to the block's clock latency, and the
+       integration guide's tolerance at the row input rests on 25.3 ps of hold margin
+       at a register mean of 175.5 ps at FF. A gate stage of 12 to 30 ps under the port
+       registers moves the mean. Sign-off counts the port budgets from each layout's
+       own mean, so it passes while the chip loses that margin in all sixteen
+       instances.
+     - high
+     - The 1.2 tree keeps the register mean within 5 ps of 1.1 (253.8 ps at SS,
+       175.5 ps at FF), and the row and result port registers keep their 1.1 margins.
+       The clock report prints both and fails otherwise.
+     - The clock report on the 1.2 layout, seen to fail once on a shifted mean. Open.

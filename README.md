@@ -26,6 +26,15 @@ of 1.0 can be changed in metal, and the RTL is frozen again there. A later RTL c
 needs a reason from a report, a review or a failing test, named in its commit. A late
 fix of a released layout is made in metal as a patch in `eco/` (section Metal fixes).
 
+**Main, on the way to 1.2.** Release 1.2 recovers power by clock gating, with no
+change of function, row rate, lane latency, outline, clock or pins (specification,
+section Clock gating). Main has the base revision 2 (ID reads 0x00200A04), the gate
+activity script and the baseline of 1.1 (runs/gating_1_1.rst), and the gating plan.
+The gating RTL is not written yet. Release 1.1 stays at fc62b34 with the figures below.
+`make signoff` of main is not a release run until 1.2: the revision bit changes the
+base layers, so the rebuilt layout no longer matches the committed digest of 1.1
+(`views/base_layers.digest`), and the metal-fix rehearsal stops at its base check.
+
 **Version 1.1.** The release commit is fc62b34, tagged `v1.1`. Its base layers add
 58 clusters of spare cells (928 cells) and the revision tie pairs (ID reads
 0x00100A04) to release 1.0, at the same outline, clock, pins and pin plan, and a
