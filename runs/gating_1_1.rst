@@ -97,3 +97,17 @@ The script's passing case and its failure on a gated RTL with a sticky request f
 (design review, G1) wait for the gating RTL. The load shares of the netlist report are
 per bit (the busiest bit and the mean), because the netlist does not show a group's
 load condition.
+
+Testbench for the power work
+----------------------------
+
+The testbench is held unchanged from base revision 2 (commit cd96437) for the gating
+work, so it was read again for what that work needs from it. It reaches the design
+only through its ports, so gating inside cannot break a reference in it. The workload
+run gives the activity of both the power check and this script, and both take it from
+outside ``tb/`` (a bound trace module and bound counters). The bench builds every file
+of ``tb/models`` by glob, so a model for a cell that the gated RTL may instantiate (a
+clock gate of larger drive for a macro pin, design review G2) can be added there as a
+new file. The plan keeps ``ppu_clock_gate`` on ``ICGx1_ASAP7_75t_SL`` and leaves the
+sizing to the flow, which needs no new model. Sign-off's own bench writes models for
+the cells that the RTL instantiates (it wrote those of the ICG and the tie cells).

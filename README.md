@@ -271,3 +271,15 @@ FF. The rehearsal is not released: 1.1 is the base layout with revision 0x10.
   schedule model shows that three lanes cannot sustain their own rate of four cycles a
   row (4.31 to 4.50), and five cannot sustain two (2.13 to 2.72). The specification's
   section on sizing gives the figures.
+- Release 1.2 is planned, not built. The gate activity script's macro check has only
+  been seen to fail (on 1.1, its failing case); its passing case and its failure on a
+  gated RTL with a sticky request flag wait for the gating RTL. Its netlist form counts
+  a macro access from the chip enable's time high, one more than the RTL counters give
+  for each row bank macro, and it gives the load shares of ungated flops per bit,
+  because the netlist does not show a load condition.
+- The saving of 13.7 mW in the gating plan, and so the 52.7 mW it expects against the
+  target of 58.0 mW, is an estimate: the macro part rests on the macros' Liberty and
+  the rest on a per-bit figure taken from the 1.1 power report. The plan adds 43
+  enables whose stuck-open mutants change only power (specification, section Gate
+  count and enables), and the mutants check on the gated RTL decides whether the valid
+  and superset ones stay.
