@@ -169,6 +169,7 @@ module bosham_ppu #(
     ppu_apb_bridge u_apb_bridge (
         .pclk            (pclk),
         .prst            (apb_rst),
+        .scan_en         (scan_en),
         .apb_psel        (apb_psel),
         .apb_penable     (apb_penable),
         .apb_pwrite      (apb_pwrite),
@@ -236,6 +237,7 @@ module bosham_ppu #(
         .clk           (clk),
         .rst           (rst),
         .port_rst      (port_rst),
+        .scan_en       (scan_en),
         .start         (start),
         .log_rows      (log_rows),
         .row_valid     (row_valid),
@@ -326,6 +328,7 @@ module bosham_ppu #(
     ppu_tree u_tree (
         .clk                     (clk),
         .rst                     (rst),
+        .scan_en                 (scan_en),
         .start                   (start),
         .log_rows                (log_rows),
         .child_reserve           (level1_reserve),

@@ -3,6 +3,7 @@
 module ppu_apb_bridge (
     input  wire        pclk,
     input  wire        prst,
+    input  wire        scan_en,
 
     // APB port
     input  wire        apb_psel,

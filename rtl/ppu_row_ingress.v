@@ -4,6 +4,7 @@ module ppu_row_ingress (
     input  wire         clk,
     input  wire         rst,
     input  wire         port_rst,
+    input  wire         scan_en,
     input  wire         start,
     input  wire [4:0]   log_rows,
     input  wire         row_valid,

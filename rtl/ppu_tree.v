@@ -5,6 +5,7 @@ module ppu_tree #(
 ) (
     input  wire        clk,
     input  wire        rst,
+    input  wire        scan_en,
     input  wire        start,
     input  wire [4:0]  log_rows,
 

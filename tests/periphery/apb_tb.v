@@ -84,6 +84,7 @@ module apb_tb;
     ppu_apb_bridge u_bridge (
         .pclk            (pclk),
         .prst            (prst),
+        .scan_en         (scan_en),
         .apb_psel        (psel),
         .apb_penable     (penable),
         .apb_pwrite      (pwrite),

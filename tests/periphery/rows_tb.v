@@ -57,6 +57,7 @@ module rows_tb;
         .clk           (clk),
         .rst           (rst),
         .port_rst      (port_rst),
+        .scan_en       (scan_en),
         .start         (start),
         .log_rows      (log_rows),
         .row_valid     (row_valid),

@@ -68,6 +68,7 @@ module tree_tb;
     ppu_tree #(.FIRST_LEVEL(FIRST_LEVEL)) u_tree (
         .clk                     (clk),
         .rst                     (rst),
+        .scan_en                 (1'b0),
         .start                   (start),
         .log_rows                (log_rows),
         .child_reserve           (child_reserve),
