@@ -97,6 +97,8 @@ signoff: check-resets flow-final handoff
 	$(MAKE) --no-print-directory worst-paths || failed="$$failed worst_paths"; \
 	$(MAKE) --no-print-directory compare-model || failed="$$failed compare_model"; \
 	$(MAKE) --no-print-directory spare-report FLOW_SPARE_STAGE=6_final || failed="$$failed spare_report"; \
+	$(MAKE) --no-print-directory power-report || failed="$$failed power_report"; \
+	$(MAKE) --no-print-directory gate-activity GATE_ACTIVITY_FINAL=1 || failed="$$failed gate_activity"; \
 	signoff run $(SIGNOFF_CONFIG) -D run=$(FLOW_RUN) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory eco ECO=$(SIGNOFF_ECO) || failed="$$failed eco"; \
 	signoff run $(SIGNOFF_ECO_CONFIG) -D eco=$(SIGNOFF_ECO) -D base=$(FLOW_RUN) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) \
@@ -158,7 +160,7 @@ views:
 	@echo "make views: copied $(words $(COMMITTED_VIEWS)) views of flow run $(FLOW_RUN) into views/"
 
 # Continuous integration
-ci: check-resets signoff-ci unit eco-bench flow-place early
+ci: check-resets signoff-ci unit eco-bench gate-activity flow-place early
 
 # Power by unit and the registers behind no clock gate, from the workload run on the final netlist
 .PHONY: power-report
@@ -170,7 +172,7 @@ power-report: $(FLOW_RUN_DIR)/6_final.odb $(FLOW_RUN_DIR)/6_final.spef $(FLOW_RU
 # Clock gate activity
 # On the RTL the workload runs on the flat design with counters bound to it. On the final netlist the script
 # reads the activity of power-report's workload run, and register-slack gives each ungated register's setup
-# slack at SS. Until the RTL gates every macro clock, the macro check fails.
+# slack at SS. make ci runs the RTL form and make signoff the netlist form.
 .PHONY: gate-activity register-slack
 GATE_ACTIVITY_FINAL ?=
 ifeq ($(GATE_ACTIVITY_FINAL),)

@@ -8,6 +8,7 @@
     "rtl/ppu_coef_store.v",
     "rtl/ppu_gate_eval.v",
     "rtl/ppu_mac_lane.v",
+    "rtl/ppu_macro_clock_gate.v",
     "rtl/ppu_regs.v",
     "rtl/ppu_res_egress.v",
     "rtl/ppu_reset_sync.v",

@@ -812,7 +812,8 @@ power_mw of at most 58.0 mW at SS with the macro allowance, on the same workload
 (66.4 mW in release 1.1). The plan below starts from the gate activity of the 1.1 RTL
 (runs/gating_1_1.txt), the same script on the 1.1 layout with each register's setup
 slack at SS (runs/gating_1_1_layout.txt) and the power report of the 1.1 layout
-(runs/power_1_1.txt). No gating RTL has been written against it yet.
+(runs/power_1_1.txt). The RTL of release 1.2 follows it, and where the RTL differs from
+a table, the table says so with the reason.
 
 Macro clock gates
 ~~~~~~~~~~~~~~~~~
@@ -823,10 +824,12 @@ gate opens for the request, macro-edge and capture cycles of every access, and t
 coefficient macros sit on the free-running clock. On the workload run every macro clock
 pin sees more rising edges than accesses, 99,888 extra edges in all.
 
-Each ``ppu_sram_256x64`` gets a clock gate of its own for its macro clock pin. It is
-opened by the registered request ``macro_enable``, a register with nothing between it
-and the gate, so the pin sees exactly one rising edge for each read or write. The
-wrapper's registers then load as follows.
+Each ``ppu_sram_256x64`` gets a clock gate of its own for its macro clock pin
+(``macro_clock_gate``, a ``ppu_macro_clock_gate``). It is opened by the registered
+request ``macro_enable``, a register with nothing between it and the gate, so the pin
+sees exactly one rising edge for each read or write. The wrapper's registers then load
+as follows, each group behind a gate of its own (``flag_gate``, ``request_gate`` and
+``capture_gate``).
 
 .. list-table:: Wrapper registers in release 1.2
    :header-rows: 1
@@ -835,8 +838,10 @@ wrapper's registers then load as follows.
    * - Register
      - Loads in the cycles in which
    * - ``macro_enable``, ``read_pending``
-     - ``request_enable`` is high or ``macro_enable`` is high, so that both flags clear
-       in the cycle after an access (design review, G1)
+     - ``request_enable``, ``macro_enable`` or ``read_pending`` is high, so that each flag
+       clears in the cycle after it was set (design review, G1). The plan named only the
+       first two, but ``read_pending`` is set in the cycle in which ``macro_enable`` falls
+       and would then keep its 1, and the capture gate with it.
    * - ``macro_write``, ``macro_address``, ``macro_data``
      - ``request_enable`` is high
    * - ``capture``
@@ -846,13 +851,15 @@ wrapper's registers then load as follows.
 
 A flag that loaded on a request alone would keep its 1 after the last access, and the
 macro would then repeat that access in every cycle at the full clock power. The gate
-activity script fails on any macro pin with more rising edges than accesses outside
-scan shift, and joins ``make ci`` and ``make signoff`` with the gated RTL.
+activity script counts an access in each cycle in which the wrapper's request gate is
+enabled, which is the request itself, fails on any macro pin with more rising edges than
+accesses outside scan shift, and runs in ``make ci`` on the RTL and in ``make signoff``
+on the final netlist.
 
 The macro clock pin is 25 fF and its transition limit at SS is 227 ps. An
 ``ICGx1_ASAP7_75t_SL`` on it takes 133 ps with a 281 ps transition at SS (Liberty, at a
-40 ps input transition and 28 fF), so the macro gate is the flow's clock gate master,
-``ICGx4_ASAP7_75t_SL``, placed beside the macro's clock pin: 51 ps with a 75 ps
+40 ps input transition and 28 fF), so the macro gate instantiates the flow's clock gate
+master, ``ICGx4_ASAP7_75t_SL``, in the RTL, placed beside the macro's clock pin: 51 ps with a 75 ps
 transition. That is the stage's budget of about 50 ps at SS, and it puts the macro pins
 at about 270 to 305 ps against the insertion delay limit of 350 ps. The macro clock
 then arrives later at FF as well, so hold at the 740 macro inputs is judged again on
@@ -890,9 +897,9 @@ is qualified by the same valid, and no gate enable depends on it.
 A stuck-open mutant of a superset or valid enable changes only power, and the control
 draw of 1.1 passes with one mutant to spare (design review, G3). Such an enable is
 therefore used only where it saves at least 40 uW on the estimate below, and the
-mutants check runs on the gated RTL before any layout of it. Should that check fail,
-the valid and superset enables are withdrawn in the order of their saving, smallest
-first, because the target is met without them. The draw is never moved.
+mutants check runs on the gated RTL before any layout of it. A mutant that survives is
+answered by a better test. No enable is withdrawn to remove one, and the draw is never
+moved.
 
 The saving of a gated register is estimated at 1.8 uW for every cycle in which its
 gate stays closed. That is 1.12 uW for the clock pin (the 57 spare flops, which never
@@ -1023,7 +1030,7 @@ on the 1.1 layout. A group of a generate loop is listed once for all its instanc
      - 2
      - none, delays ``bank_request``
      - every cycle
-     - ungated: two bits
+     - removed: it only held a row bank gate open for the macro edge, and those gates go with the wrapper gates
    * - ``row_register``
      - 248
      - ``move = captured & (~row_valid | row_take)``, with ``row_take = phase[0] & row_valid & (row_odd | level1_slot_free)``; five registers (``captured``, ``row_valid``, gate evaluator ``phase`` and ``row_odd``, u_tree ``child_slot_free``), no port; the worst path is this condition from ``row_valid``
@@ -1083,7 +1090,7 @@ on the 1.1 layout. A group of a generate loop is listed once for all its instanc
      - 31
      - none, ``lane1_result`` every cycle; read only in ``level1_word`` when out1 returns (``level1_write``), one cycle after out0 returns at phase 2
      - every cycle
-     - valid: ``lane1.s10_valid & phase[2]`` (out0 return, about 13.4% of cycles, the pulse share of ``out0_issue``); ``s10_valid`` alone is high about 54%
+     - valid: ``lane1_valid & phase[2]`` (out0 return, about 13.4% of cycles, the pulse share of ``out0_issue``), where ``lane1_valid`` is lane 1's ``s10_valid`` masked by the diagnostic, the valid that the gate evaluator already has and that ``level1_write`` uses; ``s10_valid`` alone is high about 54%
    * - ``gate.out1_issue``
      - 1
      - none, delays ``out0_issue``
@@ -1108,7 +1115,7 @@ on the 1.1 layout. A group of a generate loop is listed once for all its instanc
      - 8
      - ``|test_issue`` or ``test_active``
      - 0.3%
-     - exact: ``(|test_issue) | test_active`` (group not reset)
+     - exact: ``test_active`` (group not reset); ``test_issue`` is nonzero only in the first cycle of ``test_active``, so a ``|test_issue`` term in the enable would be one that no port can see
    * - ``test_done``
      - 1
      - none, ``test_return`` every cycle
@@ -1648,7 +1655,7 @@ on the 1.1 layout. A group of a generate loop is listed once for all its instanc
      - 31
      - ``second_level_next_valid``, which is u_tree ``line_middle[9]``, a register
      - 26.7%
-     - exact: ``second_level_next_valid`` (group not reset)
+     - valid: ``second_level_next_valid`` (group not reset). Lane 3 reads the group only with ``second_valid`` (``line_middle[10]``, the next stage of the same line), so a stuck-open enable changes only power and the gate is not exact. The gate stays although it saves about 39 uW, just under 40 uW, because it replaces the load condition of 1.1, whose stuck-true mutant could not be seen at the ports either
 
 .. list-table:: u_coef_store
    :header-rows: 1
@@ -1748,7 +1755,7 @@ on the 1.1 layout. A group of a generate loop is listed once for all its instanc
      - 128
      - word i on ``push & (write_pointer == i)``, with ``push = coef_valid & ready`` (u_tree ``coef_valid`` and the egress ``ready``, both registers, so ``res_ready`` is not in it)
      - 0.0%
-     - exact: ``coef_valid & ready & (write_pointer == i)``, one gate of 32 bits per word (group not reset)
+     - exact: ``coef_valid & ready & (write_pointer == i)``, one gate of 32 bits per word (``gen_entry[i].entry_gate``, group not reset). Each word becomes a register of its own, ``gen_entry[i].entry``, because one array cannot be written on four gated clocks
    * - ``read_pointer``
      - 2
      - ``pop = (res_ready | ~output_valid) & (count != 0)``, reset by ``rst``

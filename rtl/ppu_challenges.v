@@ -40,6 +40,7 @@ module ppu_challenges (
   wire [23:0] delta_clk;
   wire [23:0] pair_select;
   wire [23:0] second_select;
+  wire        second_beta_clock;
   reg  [30:0] pair_beta_next;
   reg  [30:0] pair_delta_next;
   reg  [30:0] second_beta_next;
@@ -125,9 +126,16 @@ module ppu_challenges (
     pair_delta <= pair_delta_next;
   end
 
-  always @(posedge clk) begin
-    if (second_level_next_valid)
-      second_beta <= second_beta_next;
+  // Load the second beta on its level valid
+  ppu_clock_gate second_beta_gate (
+    .clk         (clk),
+    .enable      (second_level_next_valid),
+    .test_enable (scan_en),
+    .gated_clk   (second_beta_clock)
+  );
+
+  always @(posedge second_beta_clock) begin
+    second_beta <= second_beta_next;
   end
 
   assign beta0 = beta[30:0];

@@ -59,6 +59,10 @@ module ppu_gate_eval (
   wire        row_line_clk;
   wire        u_line_clk;
   wire        f_return;
+  wire        out0_return;
+  wire        leaf_even_clk;
+  wire        leaf_odd_clk;
+  wire        out0_result_clk;
 
   // Rotate the one-hot issue phase
   always @(posedge clk) begin
@@ -156,14 +160,26 @@ module ppu_gate_eval (
       leaf_odd_next <= ~leaf_odd_next;
   end
 
-  always @(posedge clk) begin
-    if (f_return & ~leaf_odd_next)
-      leaf_even <= lane0_result;
+  ppu_clock_gate leaf_even_gate (
+    .clk         (clk),
+    .enable      (f_return & ~leaf_odd_next),
+    .test_enable (scan_en),
+    .gated_clk   (leaf_even_clk)
+  );
+
+  ppu_clock_gate leaf_odd_gate (
+    .clk         (clk),
+    .enable      (f_return & leaf_odd_next),
+    .test_enable (scan_en),
+    .gated_clk   (leaf_odd_clk)
+  );
+
+  always @(posedge leaf_even_clk) begin
+    leaf_even <= lane0_result;
   end
 
-  always @(posedge clk) begin
-    if (f_return & leaf_odd_next)
-      leaf_odd <= lane0_result;
+  always @(posedge leaf_odd_clk) begin
+    leaf_odd <= lane0_result;
   end
 
   // Issue out0 and out1 of the level-1 node after its odd leaf
@@ -177,9 +193,19 @@ module ppu_gate_eval (
     end
   end
 
-  // Keep lane 1's previous result
-  // out0 returns at phase 2 exactly one cycle before out1, so no enable is needed.
-  always @(posedge clk) begin
+  // Keep out0 for the cycle in which out1 returns
+  // out0 returns at phase 2 exactly one cycle before out1, so out0_result is read only under
+  // level1_write. It stays unknown from reset until the first out0.
+  assign out0_return = lane1_valid & phase[2];
+
+  ppu_clock_gate out0_result_gate (
+    .clk         (clk),
+    .enable      (out0_return),
+    .test_enable (scan_en),
+    .gated_clk   (out0_result_clk)
+  );
+
+  always @(posedge out0_result_clk) begin
     out0_result <= lane1_result;
   end
 

@@ -18,7 +18,7 @@ module ppu_res_egress (
 
     localparam DEPTH = 4;
 
-    reg  [31:0] entry [0:DEPTH-1];
+    wire [31:0] entry_word [0:DEPTH-1];
     reg  [1:0]  write_pointer;
     reg  [1:0]  read_pointer;
     reg  [2:0]  count;
@@ -33,15 +33,33 @@ module ppu_res_egress (
     wire [2:0]  count_next;
     wire [31:0] head;
     wire        output_clock;
+    wire [DEPTH-1:0] entry_clock;
 
     // Buffer the coefficient words
     assign push = coef_valid & ready;
 
-    always @(posedge clk) begin
-        if (push) begin
-            entry[write_pointer] <= {coef_last, coef_data};
+    // Clock each word on its own push
+    genvar word;
+    generate
+        for (word = 0; word < DEPTH; word = word + 1) begin : gen_entry
+            localparam [1:0] PLACE = word;
+
+            reg [31:0] entry;
+
+            ppu_clock_gate entry_gate (
+                .clk         (clk),
+                .enable      (push & (write_pointer == PLACE)),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clock[word])
+            );
+
+            always @(posedge entry_clock[word]) begin
+                entry <= {coef_last, coef_data};
+            end
+
+            assign entry_word[word] = entry;
         end
-    end
+    endgenerate
 
     assign count_next = count + {2'd0, push} - {2'd0, pop};
 
@@ -66,7 +84,7 @@ module ppu_res_egress (
     // Load the output register when the port word is taken or absent
     assign load = res_ready | ~output_valid;
     assign pop = load & (count != 3'd0);
-    assign head = entry[read_pointer];
+    assign head = entry_word[read_pointer];
 
     ppu_clock_gate u_output_gate (
         .clk         (clk),

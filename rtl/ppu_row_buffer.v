@@ -18,7 +18,6 @@ module ppu_row_buffer (
     reg          read_bank;
     reg  [7:0]   read_address;
     reg  [1:0]   stored;
-    reg  [1:0]   request_delayed;
     reg  [1:0]   read_first;
     reg  [1:0]   read_second;
     reg          captured;
@@ -32,8 +31,9 @@ module ppu_row_buffer (
     wire [1:0]   bank_request;
     wire [1:0]   bank_write;
     wire [7:0]   bank_address [0:1];
-    wire [1:0]   bank_clock_enable;
-    wire [1:0]   bank_clock;
+    wire         write_address_clock;
+    wire         read_address_clock;
+    wire         row_register_clock;
     wire [255:0] write_words;
     wire [255:0] bank_words [0:1];
     wire [247:0] selected_columns;
@@ -48,12 +48,23 @@ module ppu_row_buffer (
     always @(posedge clk) begin
         if (rst) begin
             write_bank <= 1'b0;
+        end else if (write_fire & (write_address == 8'd255)) begin
+            write_bank <= ~write_bank;
+        end
+    end
+
+    ppu_clock_gate write_address_gate (
+        .clk         (clk),
+        .enable      (write_fire | rst),
+        .test_enable (scan_en),
+        .gated_clk   (write_address_clock)
+    );
+
+    always @(posedge write_address_clock) begin
+        if (rst) begin
             write_address <= 8'd0;
-        end else if (write_fire) begin
+        end else begin
             write_address <= write_address + 8'd1;
-            if (write_address == 8'd255) begin
-                write_bank <= ~write_bank;
-            end
         end
     end
 
@@ -64,16 +75,27 @@ module ppu_row_buffer (
     always @(posedge clk) begin
         if (rst) begin
             read_bank <= 1'b0;
-            read_address <= 8'd0;
             stored <= 2'd0;
         end else begin
-            if (read_fire) begin
-                read_address <= read_address + 8'd1;
-                if (read_address == 8'd255) begin
-                    read_bank <= ~read_bank;
-                end
+            if (read_fire & (read_address == 8'd255)) begin
+                read_bank <= ~read_bank;
             end
             stored <= stored_after_take + {1'b0, read_fire};
+        end
+    end
+
+    ppu_clock_gate read_address_gate (
+        .clk         (clk),
+        .enable      (read_fire | rst),
+        .test_enable (scan_en),
+        .gated_clk   (read_address_clock)
+    );
+
+    always @(posedge read_address_clock) begin
+        if (rst) begin
+            read_address <= 8'd0;
+        end else begin
+            read_address <= read_address + 8'd1;
         end
     end
 
@@ -104,29 +126,13 @@ module ppu_row_buffer (
     // Follow each read to its capture register
     always @(posedge clk) begin
         if (rst) begin
-            request_delayed <= 2'd0;
             read_first <= 2'd0;
             read_second <= 2'd0;
         end else begin
-            request_delayed <= bank_request;
             read_first <= bank_request & ~bank_write;
             read_second <= read_first;
         end
     end
-
-    // Open a bank clock for the request, the macro edge and the capture
-    generate
-        for (b = 0; b < 2; b = b + 1) begin : g_gate
-            assign bank_clock_enable[b] = rst | bank_request[b] | request_delayed[b] | read_second[b];
-
-            ppu_clock_gate u_bank_gate (
-                .clk         (clk),
-                .enable      (bank_clock_enable[b]),
-                .test_enable (scan_en),
-                .gated_clk   (bank_clock[b])
-            );
-        end
-    endgenerate
 
     // Place columns 2j and 2j+1 in macro j
     generate
@@ -141,7 +147,7 @@ module ppu_row_buffer (
         for (b = 0; b < 2; b = b + 1) begin : g_bank
             for (j = 0; j < 4; j = j + 1) begin : g_macro
                 ppu_sram_256x64 u_sram (
-                    .clk             (bank_clock[b]),
+                    .clk             (clk),
                     .scan_en         (scan_en),
                     .request_enable  (bank_request[b]),
                     .request_write   (bank_write[b]),
@@ -181,10 +187,15 @@ module ppu_row_buffer (
         end
     end
 
-    always @(posedge clk) begin
-        if (move) begin
-            row_register <= selected_columns;
-        end
+    ppu_clock_gate row_register_gate (
+        .clk         (clk),
+        .enable      (move),
+        .test_enable (scan_en),
+        .gated_clk   (row_register_clock)
+    );
+
+    always @(posedge row_register_clock) begin
+        row_register <= selected_columns;
     end
 
     assign row_avail = row_valid;

@@ -39,6 +39,9 @@ module ppu_row_ingress (
     wire         accepting_next;
     wire [247:0] columns_in;
     wire [7:0]   column_over;
+    wire         entry0_clock;
+    wire         entry1_clock;
+    wire         window_clock;
 
     genvar j;
 
@@ -53,16 +56,26 @@ module ppu_row_ingress (
     assign pop = write_valid & write_ready;
 
     // Load the free entry whenever ready is high so that row_valid steers only the pointers
-    always @(posedge clk) begin
-        if (ready & ~write_pointer) begin
-            entry0 <= columns_in;
-        end
+    ppu_clock_gate entry0_gate (
+        .clk         (clk),
+        .enable      (ready & ~write_pointer),
+        .test_enable (scan_en),
+        .gated_clk   (entry0_clock)
+    );
+
+    ppu_clock_gate entry1_gate (
+        .clk         (clk),
+        .enable      (ready & write_pointer),
+        .test_enable (scan_en),
+        .gated_clk   (entry1_clock)
+    );
+
+    always @(posedge entry0_clock) begin
+        entry0 <= columns_in;
     end
 
-    always @(posedge clk) begin
-        if (ready & write_pointer) begin
-            entry1 <= columns_in;
-        end
+    always @(posedge entry1_clock) begin
+        entry1 <= columns_in;
     end
 
     // Track occupancy
@@ -96,18 +109,29 @@ module ppu_row_ingress (
         if (rst) begin
             accepting <= 1'b0;
             pushed <= 1'b0;
-            accepted <= 25'd0;
-            remaining <= 25'd0;
         end else begin
             accepting <= accepting_next;
             pushed <= push & ~start;
-            if (start) begin
-                accepted <= 25'd0;
-                remaining <= row_total;
-            end else if (pushed) begin
-                accepted <= accepted + 25'd1;
-                remaining <= remaining - 25'd1;
-            end
+        end
+    end
+
+    ppu_clock_gate window_gate (
+        .clk         (clk),
+        .enable      (rst | start | pushed),
+        .test_enable (scan_en),
+        .gated_clk   (window_clock)
+    );
+
+    always @(posedge window_clock) begin
+        if (rst) begin
+            accepted <= 25'd0;
+            remaining <= 25'd0;
+        end else if (start) begin
+            accepted <= 25'd0;
+            remaining <= row_total;
+        end else begin
+            accepted <= accepted + 25'd1;
+            remaining <= remaining - 25'd1;
         end
     end
 

@@ -105,6 +105,9 @@ module ppu_scheduler #(
   wire [3:0]  test_lane_decode;
   wire        test_return;
   wire [30:0] test_lane_result;
+  wire        test_select_clk;
+  wire        test_count_clk;
+  wire        test_capture_clk;
 
   // Gate evaluator
   ppu_gate_eval gate (
@@ -233,9 +236,15 @@ module ppu_scheduler #(
       test_issue <= {4{test_go}} & test_lane_decode;
   end
 
-  always @(posedge clk) begin
-    if (test_go)
-      test_select <= test_lane_decode;
+  ppu_clock_gate test_select_gate (
+    .clk         (clk),
+    .enable      (test_go),
+    .test_enable (scan_en),
+    .gated_clk   (test_select_clk)
+  );
+
+  always @(posedge test_select_clk) begin
+    test_select <= test_lane_decode;
   end
 
   assign test_return = test_active & |(lane_out_valid & test_select);
@@ -252,21 +261,36 @@ module ppu_scheduler #(
   assign test_busy = test_active;
 
   // Count cycles from issue to result
-  always @(posedge clk) begin
+  // The gate opens on test_active alone, since test_issue is nonzero only in the first cycle of test_active.
+  ppu_clock_gate test_count_gate (
+    .clk         (clk),
+    .enable      (test_active),
+    .test_enable (scan_en),
+    .gated_clk   (test_count_clk)
+  );
+
+  always @(posedge test_count_clk) begin
     if (|test_issue)
       test_count <= 8'd1;
-    else if (test_active)
+    else
       test_count <= test_count + 8'd1;
   end
 
   // Capture the diagnostic result and latency
   assign test_lane_result = ({31{test_select[0]}} & lane0_result) | ({31{test_select[1]}} & lane1_result) | ({31{test_select[2]}} & lane2_result) | ({31{test_select[3]}} & lane3_result);
 
-  always @(posedge clk) begin
+  ppu_clock_gate test_capture_gate (
+    .clk         (clk),
+    .enable      (test_return | rst),
+    .test_enable (scan_en),
+    .gated_clk   (test_capture_clk)
+  );
+
+  always @(posedge test_capture_clk) begin
     if (rst) begin
       test_result <= 31'd0;
       test_latency <= 8'd0;
-    end else if (test_return) begin
+    end else begin
       test_result <= test_lane_result;
       test_latency <= test_count;
     end

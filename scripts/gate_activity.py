@@ -43,6 +43,18 @@ def read_sources(paths):
     return modules
 
 
+# Find the gate that clocks a wrapper's request registers
+# It opens on the wrapper's request alone, so its enable counts the accesses that the macro was asked for. A
+# flag that stays high after an access repeats it at the macro, and the chip enable would count that too.
+def request_gate(cells, macro):
+    wrapper = macro.rpartition(".")[0]
+    found = [name for name, cell in cells.items()
+             if cell["type"].startswith(GATE_PREFIX) and name.startswith(wrapper + ".request_gate")]
+    if len(found) > 1:
+        fail(f"the wrapper of {macro} has {len(found)} request gates")
+    return found[0] if found else None
+
+
 # Follow a flat scope down the instance tree; generate blocks keep the module they are in
 def scope_module(scope, modules, top):
     module = top
@@ -174,8 +186,10 @@ def build_monitor(arguments):
         cell = cells[name]
         if cell["type"] == MACRO_TYPE:
             source = clock_source(found, cells, cell["connections"]["clk"][0], name)
+            request = request_gate(cells, name)
+            basis = cells[request]["connections"]["ENA"][0] if request else cell["connections"]["ce_in"][0]
             macros[name] = {"source": source, "clock": reference(names, cell["connections"]["clk"][0]),
-                            "enable": reference(names, cell["connections"]["ce_in"][0])}
+                            "enable": reference(names, basis), "basis": "request" if request else "chip enable"}
             if source in gates:
                 gates[source]["macros"] += 1
         elif cell["type"].startswith(GATE_PREFIX):
@@ -235,7 +249,12 @@ def build_monitor(arguments):
         body.append(f"  always @(posedge macro_clock_{index}) begin")
         body.append(f"    macro_edges_{index} <= macro_edges_{index} + 1;")
         body.append(f"    if (!scan_en) macro_function_edges_{index} <= macro_function_edges_{index} + 1;")
-        body.append(f"    if (macro_enable_{index}) macro_accesses_{index} <= macro_accesses_{index} + 1;")
+        if macro["basis"] == "request":
+            body.append("  end")
+            body.append(f"  always @(posedge clk) begin")
+            body.append(f"    if (!scan_en && macro_enable_{index}) macro_accesses_{index} <= macro_accesses_{index} + 1;")
+        else:
+            body.append(f"    if (macro_enable_{index}) macro_accesses_{index} <= macro_accesses_{index} + 1;")
         body.append("  end")
         report.append(f'    $display("GATE_ACTIVITY macro {index} %0d %0d %0d", macro_edges_{index}, '
                       f'macro_function_edges_{index}, macro_accesses_{index});')
@@ -275,7 +294,8 @@ def build_monitor(arguments):
     # Keep the map for the report
     table = {"gates": [{"name": name, "source": gate["source"], "bits": gate["bits"], "macros": gate["macros"],
                         "gates": gate["gates"]} for name, gate in gates.items()],
-             "macros": [{"name": name, "source": macro["source"]} for name, macro in macros.items()],
+             "macros": [{"name": name, "source": macro["source"], "basis": macro["basis"]}
+                        for name, macro in macros.items()],
              "groups": [{"name": name, "source": group["source"], "bits": len(group["q"]),
                          "condition": bool(group["conditions"]) and not group["always"]}
                         for name, group in groups.items()]}
@@ -331,10 +351,10 @@ def write_report(arguments):
 
     # Macros
     out.append("")
-    out.append(f"Macro clock pins ({len(table['macros'])}), rising edges against accesses (chip enable high at "
-               f"the edge)")
+    out.append(f"Macro clock pins ({len(table['macros'])}), rising edges against accesses (cycles with the "
+               f"wrapper's request gate enabled, else with the chip enable high at the edge)")
     out.append(f"{'macro':52s} {'clock source':44s} {'edges':>7s} {'function':>8s} {'access':>7s} {'extra':>7s} "
-               f"check")
+               f"check basis")
     failed = []
     for index, macro in enumerate(table["macros"]):
         edges, function_edges, accesses = counts["macro"][index]
@@ -343,7 +363,7 @@ def write_report(arguments):
         if extra > 0:
             failed.append(macro["name"])
         out.append(f"{macro['name']:52s} {macro['source']:44s} {edges:7d} {function_edges:8d} {accesses:7d} "
-                   f"{extra:7d} {verdict}")
+                   f"{extra:7d} {verdict:5s} {macro['basis']}")
 
     # Ungated registers
     for clock in ROOT_CLOCKS:
@@ -491,9 +511,13 @@ def netlist_report(arguments):
         if cell["type"] == MACRO_TYPE:
             clock = cell["connections"]["clk"][0]
             origin = source(clock, name)
-            high = activity(cell["connections"]["ce_in"][0], f"the chip enable of {name}")[0]
+            request = request_gate(cells, name)
+            if request:
+                high = activity(cells[request]["connections"]["ENA"][0], f"the enable of {request}")[0]
+            else:
+                high = activity(cell["connections"]["ce_in"][0], f"the chip enable of {name}")[0]
             macros[name] = {"source": origin, "edges": rising(clock, f"the clock pin of {name}"),
-                            "accesses": round(high / period)}
+                            "accesses": round(high / period), "basis": "request" if request else "chip enable"}
             if origin in gates:
                 gates[origin]["macros"] += 1
         elif cell["type"].startswith("DLL"):
@@ -530,7 +554,8 @@ def netlist_report(arguments):
 
     out = [f"Written by scripts/gate_activity.py ({arguments.title})",
            f"Workload run: {cycles['clk']} clk cycles, {cycles['pclk']} pclk cycles, scan_en low throughout; "
-           f"accesses are the chip enable's time high over the {period} ps period"]
+           f"accesses are the time high of the request gate's enable, else of the chip enable, over the "
+           f"{period} ps period"]
     out.append("")
     out.append(f"Clock gates ({len(gates)}), open share of their clock's cycles")
     out.append(f"{'gate':60s} {'clock':>5s} {'flops':>6s} {'macros':>6s} {'open':>8s} {'share':>7s}")
@@ -539,15 +564,16 @@ def netlist_report(arguments):
         out.append(f"{name:60s} {gate['source'][:5]:>5s} {gate['bits']:6d} {gate['macros']:6d} {gate['open']:8d} "
                    f"{share(gate['open'], total):>7s}")
     out.append("")
-    out.append(f"Macro clock pins ({len(macros)}), rising edges against accesses (chip enable high at the edge)")
-    out.append(f"{'macro':52s} {'clock source':44s} {'edges':>7s} {'access':>7s} {'extra':>7s} check")
+    out.append(f"Macro clock pins ({len(macros)}), rising edges against accesses (cycles with the wrapper's request "
+               f"gate enabled, else with the chip enable high)")
+    out.append(f"{'macro':52s} {'clock source':44s} {'edges':>7s} {'access':>7s} {'extra':>7s} check basis")
     failed = []
     for name, macro in macros.items():
         extra = macro["edges"] - macro["accesses"]
         if extra > 0:
             failed.append(name)
         out.append(f"{name:52s} {macro['source']:44s} {macro['edges']:7d} {macro['accesses']:7d} {extra:7d} "
-                   f"{'PASS' if extra <= 0 else 'FAIL'}")
+                   f"{'PASS' if extra <= 0 else 'FAIL':5s} {macro['basis']}")
     for clock in ROOT_CLOCKS:
         rows = sorted((key, group) for (origin, key), group in groups.items() if origin == clock)
         out.append("")

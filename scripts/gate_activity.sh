@@ -58,7 +58,7 @@ echo "gate_activity: reading ${#sources[@]} RTL files from $rtl_dir"
 # flops of their own, read registers stay apart from the arrays, and the constant write enables of
 # arrays that shift in every cycle are folded away.
 cat > "$build/flat.ys" <<EOF
-read_verilog -lib tb/models/fakeram_256x64.v tb/models/icg_cell.v tb/models/tie_cells.v
+read_verilog -lib tb/models/fakeram_256x64.v tb/models/icg_cell.v tb/models/icg_x4_cell.v tb/models/tie_cells.v
 read_slang ${sources[*]} --top bosham_ppu
 hierarchy -top bosham_ppu
 proc

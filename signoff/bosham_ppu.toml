@@ -44,6 +44,14 @@ workload = "test=workload"
 figure = "hold_slack_ns"
 min = 0.006
 
+# Power at SS on the workload run
+# Release 1.2 gates the macro clocks to one edge per access and the enabled registers with their leaf branches,
+# against 66.4 mW in release 1.1 on the same held workload run at 943 ps (specification, section Clock gating
+# plan of release 1.2).
+[[goal]]
+figure = "power_mw"
+max = 58.0
+
 # Hand-off views
 # The LEF, the timing models and the standalone SDCs in views/ are copies of those that make handoff writes
 # from the final layout (make views); each must equal the one just built.
@@ -132,6 +140,12 @@ command = "make check-scan FLOW_RUN=$run"
 says = "scan_shift: clock gate u_res_egress.u_output_gate.u_icg on clk, FAIL"
 needs = ["build/flow/$run/6_final.odb"]
 release = true
+
+[[fault]]
+name = "sticky_macro_enable"
+patch = "tests/faults/sticky_macro_enable.patch"
+command = "make gate-activity"
+says = "gate_activity: Macro check: FAIL, 10 of 10 macro clock pins see more rising edges than accesses"
 
 [[fault]]
 name = "result_data_reset"

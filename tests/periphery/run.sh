@@ -5,7 +5,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${PERIPHERY_BUILD:-$root/build/periphery}
-models="$root/tb/models/icg_cell.v $root/tb/models/fakeram_256x64.v"
+models="$root/tb/models/icg_cell.v $root/tb/models/icg_x4_cell.v $root/tb/models/fakeram_256x64.v"
 failures=0
 
 mkdir -p "$build" || exit 1
@@ -63,7 +63,7 @@ compile apb "$root/tests/periphery/apb_tb.v" "$root/rtl/ppu_apb_bridge.v" "$root
 }
 
 compile rows "$root/tests/periphery/rows_tb.v" "$root/rtl/ppu_row_ingress.v" "$root/rtl/ppu_row_buffer.v" \
-    "$root/rtl/ppu_sram_256x64.v" "$root/rtl/ppu_reset_sync.v" "$root/rtl/ppu_clock_gate.v" $models && {
+    "$root/rtl/ppu_sram_256x64.v" "$root/rtl/ppu_macro_clock_gate.v" "$root/rtl/ppu_reset_sync.v" "$root/rtl/ppu_clock_gate.v" $models && {
     for seed in 1 2 3; do
         run rows +seed=$seed
     done
