@@ -534,8 +534,13 @@ runs named below are planned and have not been run on a gated design.
        on a request alone, and the capture register only in the cycle after a read.
      - ``scripts/gate_activity.sh`` on the workload run fails where a macro clock pin
        sees more rising edges than accesses outside scan shift. It fails on the 1.1
-       RTL, where every macro clock pin does (runs/gating_1_1.txt). It must also be
-       seen to fail on a gated RTL with a sticky request flag. Open.
+       RTL, where every macro clock pin does (runs/gating_1_1.txt). On the gated RTL it
+       passes, with edges equal to requests at all ten macros, and with
+       ``macro_enable`` loading on a request alone (fault ``sticky_macro_enable``) it
+       fails at all ten; it counts an access as a cycle with the wrapper's request gate
+       enabled, since a repeated access raises the chip enable too. The flag rule of
+       the fix also covers ``read_pending``, which the plan had left out. Open until
+       the netlist form passes on the 1.2 layout.
    * - G2
      - An ``ICGx1_ASAP7_75t_SL`` driving a macro clock pin (25 fF) takes about 125 ps
        at SS with a 265 ps output transition, over the macro's limit of 227 ps, and
@@ -559,7 +564,9 @@ runs named below are planned and have not been run on a gated design.
        enables only where the power estimate shows that they pay, and counted. The
        mutants check runs on the gated RTL before any layout of it, and the draw is
        never moved to avoid a survivor.
-     - The mutants check in CI on the gated RTL. Open.
+     - The mutants check in CI on the gated RTL: 28 of 30 and 15 of 20, as in 1.1,
+       with two new survivors in the exact ``left_hold_gate`` enable that change only
+       power (runs/mutants_1_2.rst). Closed on the RTL.
    * - G4
      - The streamer and the hash engine are built to the block's clock latency, and the
        integration guide's tolerance at the row input rests on 25.3 ps of hold margin

@@ -770,38 +770,57 @@ Clock gating
 ------------
 
 Clock gating is explicit in the RTL through ``ppu_clock_gate``, which instantiates
-``ICGx1_ASAP7_75t_SL`` (pins CLK, ENA, SE and GCLK). There are 60 gates.
+``ICGx1_ASAP7_75t_SL`` (pins CLK, ENA, SE and GCLK), and for the ten macro clock pins
+through ``ppu_macro_clock_gate``, which instantiates ``ICGx4_ASAP7_75t_SL``. Release 1.1
+has 60 gates. Release 1.2 has 143, built to the plan below, and 848 register bits stay
+on the free clocks, each group with its reason in the plan's tables.
 
-.. list-table::
+.. list-table:: Clock gates of release 1.2 by unit (gate activity script on the RTL)
    :header-rows: 1
-   :widths: 34 10 56
+   :widths: 22 8 10 60
 
-   * - Group
+   * - Unit
      - Gates
-     - Enable, besides reset
-   * - Lanes
-     - 4
-     - An operation entering or inside the lane's pipeline
-   * - Row banks
-     - 2
-     - A request to the bank, the macro edge after it and the capture of a read
-   * - Operand delay lines
-     - 2
-     - The shift cycles of the a, b and qR lines, and of the u line
-   * - Challenge registers
-     - 48
-     - A write to the register
-   * - Coefficient write queues
-     - 2
-     - A push into the queue
-   * - Egress output register
+     - Bits
+     - Enables, besides reset
+   * - u_row_ingress
+     - 3
+     - 546
+     - The row entry that ready and the write pointer select, and the row window counts
+   * - u_row_buffer
+     - 35
+     - 1,360
+     - Its address counters and row read register, and four gates in each of its eight
+       SRAM wrappers (flags, request, capture and the macro clock pin)
+   * - u_scheduler
+     - 12
+     - 4,078
+     - The four lanes, the operand delay lines, the leaf and out0 registers and the
+       diagnostic registers
+   * - u_challenges
+     - 49
+     - 1,519
+     - A write to each of the 48 challenge registers, and the level select of lane 3
+   * - u_tree
+     - 28
+     - 1,464
+     - Pair buffer entries, head, op generator and hold registers, the eleven line
+       stages, slot counters, the fetch registers and the result word
+   * - u_coef_store
+     - 10
+     - 834
+     - A push into each write queue, and four gates in each of its two SRAM wrappers
+   * - u_res_egress
+     - 5
+     - 161
+     - A push into each of the four words, and the output register's load
+   * - u_regs
      - 1
-     - Its load enable (res_ready or not res_valid)
-   * - Register block
-     - 1
+     - 180
      - Capture and perform of an APB access
 
-Flow run r2 counts the same 60 clock gates in the synthesized netlist.
+The bits are register bits behind each unit's gates. Flow run r2 counted the 60 clock
+gates of 1.1 in the synthesized netlist.
 
 Clock gating plan of release 1.2
 --------------------------------
@@ -2005,8 +2024,8 @@ Gate count and enables
      - Bits
      - A stuck-open mutant
    * - Exact register gates
-     - 32
-     - 1,924
+     - 31
+     - 1,893
      - is seen at the ports
    * - Exact wrapper capture gates
      - 10
@@ -2024,18 +2043,21 @@ Gate count and enables
      - 1
      - 39
      - changes only power
-   * - Valid gates (the line stages of u_tree, ``out0_result``)
-     - 12
-     - 614
+   * - Valid gates (the line stages of u_tree, ``out0_result``, ``second_beta``)
+     - 13
+     - 645
      - changes only power
 
 Three of the exact gates cannot show a stuck-open mutant either: ``root_*`` and
 ``instance_levels`` of u_tree load from LOG_ROWS, which cannot change while an instance
 runs, and the high half of ``middle_hold`` always follows its low half in the next
-cycle.
+cycle. ``second_beta`` of u_challenges was planned as an exact gate, but lane 3 reads it
+only with ``second_valid``, one cycle after the load, so its enable is a valid one (its
+table row gives the reason).
 
 The gate count grows from 60 to 143: the 60 of 1.1 less the two row bank gates, and 85
-new ones. Of the 3,701 bits in the tables, 850 stay ungated: 169 in groups of one to
+new ones. ``request_delayed`` of u_row_buffer (2 bits) served only the row bank gates
+and is removed. Of the 3,701 bits in the tables, 848 stay ungated: 167 in groups of one to
 three bits, 15 in synchronizer and reset stages, 277 whose condition is true in most
 cycles (the valid lines that shift in every cycle, ``egress_address``, ``egress_word``,
 ``slot_reserved``, ``slot_valid`` and the APB hold registers among them), and 389 where

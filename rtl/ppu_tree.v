@@ -156,7 +156,6 @@ module ppu_tree #(
     integer tag_stage;
     integer tag_data_stage;
     integer line_stage;
-    integer line_data_stage;
     integer wave_stage;
     integer wave_data_stage;
     integer candidate;
@@ -229,6 +228,8 @@ module ppu_tree #(
     reg  [4:0]          head_level;
     reg  [ID_BITS-1:0]  head_parent_id;
     reg  [7:0]          head_parent_base;
+
+    // Pair buffer, one clock gate an entry
     reg  [61:0]         buffer_left [0:BUFFER_DEPTH-1];
     reg  [61:0]         buffer_right [0:BUFFER_DEPTH-1];
     reg                 buffer_first [0:BUFFER_DEPTH-1];
@@ -283,12 +284,20 @@ module ppu_tree #(
     reg                 root_ready;
 
     // Latch the instance size
-    always @(posedge clk) begin
-        if (rst) begin
+    wire instance_levels_clock;
+
+    ppu_clock_gate instance_levels_gate (
+        .clk         (clk),
+        .enable      (rst | start),
+        .test_enable (scan_en),
+        .gated_clk   (instance_levels_clock)
+    );
+
+    always @(posedge instance_levels_clock) begin
+        if (rst)
             instance_levels <= 5'd0;
-        end else if (start) begin
+        else
             instance_levels <= log_rows;
-        end
     end
 
     // Engine levels
@@ -359,11 +368,31 @@ module ppu_tree #(
             // Neither the count nor the level is bounded by the instance size. Level t-1 completes exactly
             // 2^(n-t+1) nodes, so no pair of valid children appears after the last node of level t, and none at
             // all above level n.
-            always @(posedge clk) begin
-                if (rst | start)
-                    node_index <= {INDEX_BITS{1'b0}};
-                else if (select_level[POSITION])
-                    node_index <= node_index + INDEX_ONE;
+            if (POSITION == 0) begin : gen_lowest_index
+                wire node_index_clock;
+
+                // Gate the lowest level's index, the only one that turns over often
+                ppu_clock_gate node_index_gate (
+                    .clk         (clk),
+                    .enable      (rst | start | select_level[POSITION]),
+                    .test_enable (scan_en),
+                    .gated_clk   (node_index_clock)
+                );
+
+                // Clear the index at every gated edge without a selection, as the child counts below
+                always @(posedge node_index_clock) begin
+                    if (select_level[POSITION] & ~(rst | start))
+                        node_index <= node_index + INDEX_ONE;
+                    else
+                        node_index <= {INDEX_BITS{1'b0}};
+                end
+            end else begin : gen_upper_index
+                always @(posedge clk) begin
+                    if (rst | start)
+                        node_index <= {INDEX_BITS{1'b0}};
+                    else if (select_level[POSITION])
+                        node_index <= node_index + INDEX_ONE;
+                end
             end
 
             // Register readiness
@@ -458,21 +487,52 @@ module ppu_tree #(
 
     always @(posedge clk) begin
         if (fetch_load) begin
-            fetch_pair <= 4'd0;
-            fetch_last_pair <= sel_level[4:1] - {3'd0, ~sel_level[0]};
             fetch_address <= sel_left_base;
+        end else if (fetch_granted) begin
+            if (fetch_side)
+                fetch_address <= fetch_address - fetch_step + 8'd1;
+            else
+                fetch_address <= fetch_address + fetch_step;
+        end
+    end
+
+    // Count the pairs of the node
+    wire fetch_pair_clock;
+
+    ppu_clock_gate fetch_pair_gate (
+        .clk         (clk),
+        .enable      (fetch_load | fetch_granted & fetch_side),
+        .test_enable (scan_en),
+        .gated_clk   (fetch_pair_clock)
+    );
+
+    always @(posedge fetch_pair_clock) begin
+        if (fetch_load)
+            fetch_pair <= 4'd0;
+        else
+            fetch_pair <= fetch_pair + 4'd1;
+    end
+
+    // Take the selected node
+    // The gate opens on sel_valid, a register that covers every fetch_load, because fetch_load itself
+    // arrives too late for the gate through fetch_granted. The registers keep their own load enable.
+    wire fetch_node_clock;
+
+    ppu_clock_gate fetch_node_gate (
+        .clk         (clk),
+        .enable      (sel_valid),
+        .test_enable (scan_en),
+        .gated_clk   (fetch_node_clock)
+    );
+
+    always @(posedge fetch_node_clock) begin
+        if (fetch_load) begin
+            fetch_last_pair <= sel_level[4:1] - {3'd0, ~sel_level[0]};
             fetch_step <= {4'd0, sel_level[4:1]} + {7'd0, sel_level[0]};
             fetch_level <= sel_level;
             fetch_parent_id <= sel_parent_id;
             fetch_parent_base <= sel_parent_base;
             fetch_left_id <= sel_left_id;
-        end else if (fetch_granted) begin
-            if (fetch_side) begin
-                fetch_pair <= fetch_pair + 4'd1;
-                fetch_address <= fetch_address - fetch_step + 8'd1;
-            end else begin
-                fetch_address <= fetch_address + fetch_step;
-            end
         end
     end
 
@@ -531,9 +591,17 @@ module ppu_tree #(
     wire [61:0] read_pair = {read_data[62:32], read_data[30:0]};
     wire        pair_push = tag_valid[3] & ~tag_egress[3] & tag_side[3];
 
-    always @(posedge clk) begin
-        if (tag_valid[3] & ~tag_egress[3] & ~tag_side[3])
-            left_hold <= read_pair;
+    wire left_hold_clock;
+
+    ppu_clock_gate left_hold_gate (
+        .clk         (clk),
+        .enable      (tag_valid[3] & ~tag_egress[3] & ~tag_side[3]),
+        .test_enable (scan_en),
+        .gated_clk   (left_hold_clock)
+    );
+
+    always @(posedge left_hold_clock) begin
+        left_hold <= read_pair;
     end
 
     // Write every arriving pair into the buffer, so that its write enables never wait for the op generator
@@ -545,18 +613,32 @@ module ppu_tree #(
     wire take_arriving = pair_push & buffer_empty & head_free;
     wire take_buffered = head_free & ~buffer_empty;
 
-    always @(posedge clk) begin
-        if (pair_push) begin
-            buffer_left[buffer_write] <= left_hold;
-            buffer_right[buffer_write] <= read_pair;
-            buffer_first[buffer_write] <= tag_first[3];
-            buffer_last[buffer_write] <= tag_last[3];
-            buffer_index[buffer_write] <= tag_pair[3];
-            buffer_level[buffer_write] <= tag_level[3];
-            buffer_parent_id[buffer_write] <= tag_parent_id[3];
-            buffer_parent_base[buffer_write] <= tag_parent_base[3];
+    genvar entry_gen;
+    generate
+        for (entry_gen = 0; entry_gen < BUFFER_DEPTH; entry_gen = entry_gen + 1) begin : gen_entry
+            localparam [0:0] ENTRY = entry_gen;
+            wire buffer_entry_clock;
+
+            // Clock each entry on its own push
+            ppu_clock_gate buffer_entry_gate (
+                .clk         (clk),
+                .enable      (pair_push & (buffer_write == ENTRY)),
+                .test_enable (scan_en),
+                .gated_clk   (buffer_entry_clock)
+            );
+
+            always @(posedge buffer_entry_clock) begin
+                buffer_left[entry_gen] <= left_hold;
+                buffer_right[entry_gen] <= read_pair;
+                buffer_first[entry_gen] <= tag_first[3];
+                buffer_last[entry_gen] <= tag_last[3];
+                buffer_index[entry_gen] <= tag_pair[3];
+                buffer_level[entry_gen] <= tag_level[3];
+                buffer_parent_id[entry_gen] <= tag_parent_id[3];
+                buffer_parent_base[entry_gen] <= tag_parent_base[3];
+            end
         end
-    end
+    endgenerate
 
     always @(posedge clk) begin
         if (rst) begin
@@ -583,17 +665,24 @@ module ppu_tree #(
             head_valid <= ~buffer_empty | pair_push;
     end
 
-    always @(posedge clk) begin
-        if (head_load) begin
-            head_left <= buffer_empty ? left_hold : buffer_left[buffer_read];
-            head_right <= buffer_empty ? read_pair : buffer_right[buffer_read];
-            head_first <= buffer_empty ? tag_first[3] : buffer_first[buffer_read];
-            head_last <= buffer_empty ? tag_last[3] : buffer_last[buffer_read];
-            head_index <= buffer_empty ? tag_pair[3] : buffer_index[buffer_read];
-            head_level <= buffer_empty ? tag_level[3] : buffer_level[buffer_read];
-            head_parent_id <= buffer_empty ? tag_parent_id[3] : buffer_parent_id[buffer_read];
-            head_parent_base <= buffer_empty ? tag_parent_base[3] : buffer_parent_base[buffer_read];
-        end
+    wire head_clock;
+
+    ppu_clock_gate head_gate (
+        .clk         (clk),
+        .enable      (head_load),
+        .test_enable (scan_en),
+        .gated_clk   (head_clock)
+    );
+
+    always @(posedge head_clock) begin
+        head_left <= buffer_empty ? left_hold : buffer_left[buffer_read];
+        head_right <= buffer_empty ? read_pair : buffer_right[buffer_read];
+        head_first <= buffer_empty ? tag_first[3] : buffer_first[buffer_read];
+        head_last <= buffer_empty ? tag_last[3] : buffer_last[buffer_read];
+        head_index <= buffer_empty ? tag_pair[3] : buffer_index[buffer_read];
+        head_level <= buffer_empty ? tag_level[3] : buffer_level[buffer_read];
+        head_parent_id <= buffer_empty ? tag_parent_id[3] : buffer_parent_id[buffer_read];
+        head_parent_base <= buffer_empty ? tag_parent_base[3] : buffer_parent_base[buffer_read];
     end
 
     // Generate first-wave ops from the head pair
@@ -659,16 +748,40 @@ module ppu_tree #(
             op_state <= op_state_next;
     end
 
-    always @(posedge clk) begin
-        if (head_valid & op_is_first) begin
-            top_left <= head_left[61:31];
-            top_right <= head_right[61:31];
-        end
-        if (head_valid)
-            previous_right <= op_right;
+    // Keep the top words of the first pair
+    wire top_clock;
+
+    ppu_clock_gate top_gate (
+        .clk         (clk),
+        .enable      (head_valid & op_is_first),
+        .test_enable (scan_en),
+        .gated_clk   (top_clock)
+    );
+
+    always @(posedge top_clock) begin
+        top_left <= head_left[61:31];
+        top_right <= head_right[61:31];
     end
 
     // Load the lane 2 operand registers
+    // The b, c and beta select operands are read only with first_valid, which is head_valid a cycle
+    // later, so they share the gate of previous_right.
+    wire first_operand_clock;
+
+    ppu_clock_gate first_operand_gate (
+        .clk         (clk),
+        .enable      (head_valid),
+        .test_enable (scan_en),
+        .gated_clk   (first_operand_clock)
+    );
+
+    always @(posedge first_operand_clock) begin
+        previous_right <= op_right;
+        first_use_beta <= op_is_first;
+        first_b <= op_b;
+        first_c <= op_c;
+    end
+
     always @(posedge clk) begin
         if (rst) begin
             line_first[0] <= 1'b0;
@@ -681,10 +794,34 @@ module ppu_tree #(
         end
     end
 
-    always @(posedge clk) begin
-        first_use_beta <= op_is_first;
-        first_b <= op_b;
-        first_c <= op_c;
+    assign first_valid = line_first[0] | line_middle[0] | line_end[0];
+
+    // Gate each tag stage on the middle and end ops entering it
+    // A first op reads none of the tag data, so its stages stay closed. The data of a stage is read only
+    // with line_middle or line_end of that stage, and holds its last op's values, or an unknown value
+    // before the first op, at every other time.
+    wire [10:0] line_load;
+    wire [10:0] line_clock;
+
+    assign line_load[0] = head_valid & ~op_is_first;
+
+    genvar line_gen;
+    generate
+        for (line_gen = 0; line_gen <= 10; line_gen = line_gen + 1) begin : gen_line
+            if (line_gen > 0) begin : gen_load
+                assign line_load[line_gen] = line_middle[line_gen-1] | line_end[line_gen-1];
+            end
+
+            ppu_clock_gate line_stage_gate (
+                .clk         (clk),
+                .enable      (line_load[line_gen]),
+                .test_enable (scan_en),
+                .gated_clk   (line_clock[line_gen])
+            );
+        end
+    endgenerate
+
+    always @(posedge line_clock[0]) begin
         line_right[0] <= op_right;
         line_level[0] <= head_level;
         line_address[0] <= head_parent_base + {4'd0, op_word};
@@ -692,8 +829,6 @@ module ppu_tree #(
         line_high[0] <= (op_state == OP_HIGH) | ((op_state == OP_TOP) & head_level[0]);
         line_last[0] <= (op_state == OP_TOP);
     end
-
-    assign first_valid = line_first[0] | line_middle[0] | line_end[0];
 
     // Carry op tags and right coefficients to the lane 2 result
     always @(posedge clk) begin
@@ -712,16 +847,18 @@ module ppu_tree #(
         end
     end
 
-    always @(posedge clk) begin
-        for (line_data_stage = 1; line_data_stage <= 10; line_data_stage = line_data_stage + 1) begin
-            line_right[line_data_stage] <= line_right[line_data_stage-1];
-            line_level[line_data_stage] <= line_level[line_data_stage-1];
-            line_address[line_data_stage] <= line_address[line_data_stage-1];
-            line_parent_id[line_data_stage] <= line_parent_id[line_data_stage-1];
-            line_high[line_data_stage] <= line_high[line_data_stage-1];
-            line_last[line_data_stage] <= line_last[line_data_stage-1];
+    generate
+        for (line_gen = 1; line_gen <= 10; line_gen = line_gen + 1) begin : gen_line_data
+            always @(posedge line_clock[line_gen]) begin
+                line_right[line_gen] <= line_right[line_gen-1];
+                line_level[line_gen] <= line_level[line_gen-1];
+                line_address[line_gen] <= line_address[line_gen-1];
+                line_parent_id[line_gen] <= line_parent_id[line_gen-1];
+                line_high[line_gen] <= line_high[line_gen-1];
+                line_last[line_gen] <= line_last[line_gen-1];
+            end
         end
-    end
+    endgenerate
 
     // Issue the second wave ten cycles after each middle op
     assign second_valid = line_middle[10];
@@ -756,9 +893,17 @@ module ppu_tree #(
     end
 
     // Pair word 0 from lane 2 ops 0 and t
-    always @(posedge clk) begin
-        if (line_first[10])
-            word0_hold <= lane2_result;
+    wire word0_hold_clock;
+
+    ppu_clock_gate word0_hold_gate (
+        .clk         (clk),
+        .enable      (line_first[10]),
+        .test_enable (scan_en),
+        .gated_clk   (word0_hold_clock)
+    );
+
+    always @(posedge word0_hold_clock) begin
+        word0_hold <= lane2_result;
     end
 
     assign word0_push = line_end[10];
@@ -767,9 +912,17 @@ module ppu_tree #(
     assign word0_data = {1'b0, lane2_result, 1'b0, word0_hold};
 
     // Pair middle words from lane 3
-    always @(posedge clk) begin
-        if (wave_valid[20] & ~wave_high[20])
-            middle_hold <= lane3_result;
+    wire middle_hold_clock;
+
+    ppu_clock_gate middle_hold_gate (
+        .clk         (clk),
+        .enable      (wave_valid[20] & ~wave_high[20]),
+        .test_enable (scan_en),
+        .gated_clk   (middle_hold_clock)
+    );
+
+    always @(posedge middle_hold_clock) begin
+        middle_hold <= lane3_result;
     end
 
     assign middle_push = wave_valid[20] & (wave_high[20] | wave_last[20]);
@@ -787,21 +940,43 @@ module ppu_tree #(
     assign child_address = child_write_base + {4'd0, child_index};
     assign child_data = child_word;
 
-    always @(posedge clk) begin
-        if (rst | start) begin
+    wire child_reserve_clock;
+    wire child_write_clock;
+
+    ppu_clock_gate child_reserve_gate (
+        .clk         (clk),
+        .enable      (rst | start | child_reserve),
+        .test_enable (scan_en),
+        .gated_clk   (child_reserve_clock)
+    );
+
+    ppu_clock_gate child_write_gate (
+        .clk         (clk),
+        .enable      (rst | start | child_done),
+        .test_enable (scan_en),
+        .gated_clk   (child_write_clock)
+    );
+
+    // Step each count on its own event and clear it at every other gated edge
+    // Those other edges are rst or start, so the count is the same. The form also holds where start
+    // changes with the clock edge, as in the unit testbench, and the gate opens a cycle after it.
+    always @(posedge child_reserve_clock) begin
+        if (child_reserve & ~(rst | start))
+            child_reserve_slot <= child_reserve_slot + CHILD_ONE;
+        else
             child_reserve_slot <= {CHILD_SLOT_BITS{1'b0}};
+    end
+
+    always @(posedge child_write_clock) begin
+        if (child_done & ~(rst | start)) begin
+            child_write_slot <= child_write_slot + CHILD_ONE;
+            if (child_write_slot == CHILD_LAST_SLOT)
+                child_write_base <= CHILD_BASE;
+            else
+                child_write_base <= child_write_base + CHILD_WORDS;
+        end else begin
             child_write_slot <= {CHILD_SLOT_BITS{1'b0}};
             child_write_base <= CHILD_BASE;
-        end else begin
-            if (child_reserve)
-                child_reserve_slot <= child_reserve_slot + CHILD_ONE;
-            if (child_done) begin
-                child_write_slot <= child_write_slot + CHILD_ONE;
-                if (child_write_slot == CHILD_LAST_SLOT)
-                    child_write_base <= CHILD_BASE;
-                else
-                    child_write_base <= child_write_base + CHILD_WORDS;
-            end
         end
     end
 
@@ -878,12 +1053,19 @@ module ppu_tree #(
         end
     end
 
-    always @(posedge clk) begin
-        if (start) begin
-            root_id <= root_selected[ID_BITS+11 -: ID_BITS];
-            root_base <= root_selected[11:4];
-            root_last_word <= root_selected[3:0];
-        end
+    wire root_clock;
+
+    ppu_clock_gate root_gate (
+        .clk         (clk),
+        .enable      (start),
+        .test_enable (scan_en),
+        .gated_clk   (root_clock)
+    );
+
+    always @(posedge root_clock) begin
+        root_id <= root_selected[ID_BITS+11 -: ID_BITS];
+        root_base <= root_selected[11:4];
+        root_last_word <= root_selected[3:0];
     end
 
     always @(posedge clk) begin
@@ -957,9 +1139,17 @@ module ppu_tree #(
         end
     end
 
-    always @(posedge clk) begin
-        if (egress_return && egress_word == 4'd0)
-            egress_top <= read_data[62:32];
+    wire egress_top_clock;
+
+    ppu_clock_gate egress_top_gate (
+        .clk         (clk),
+        .enable      (egress_return & (egress_word == 4'd0)),
+        .test_enable (scan_en),
+        .gated_clk   (egress_top_clock)
+    );
+
+    always @(posedge egress_top_clock) begin
+        egress_top <= read_data[62:32];
     end
 
     // Drive the coefficient output register
@@ -975,12 +1165,21 @@ module ppu_tree #(
         end
     end
 
-    always @(posedge clk) begin
-        if (coef_load && egress_state == EGRESS_LOW)
+    wire coef_data_clock;
+
+    ppu_clock_gate coef_data_gate (
+        .clk         (clk),
+        .enable      (coef_load & coef_emit),
+        .test_enable (scan_en),
+        .gated_clk   (coef_data_clock)
+    );
+
+    always @(posedge coef_data_clock) begin
+        if (egress_state == EGRESS_LOW)
             coef_data <= read_data[30:0];
-        else if (coef_load && egress_state == EGRESS_HIGH)
+        else if (egress_state == EGRESS_HIGH)
             coef_data <= read_data[62:32];
-        else if (coef_load && egress_state == EGRESS_TOP)
+        else
             coef_data <= egress_top;
     end
 

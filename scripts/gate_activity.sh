@@ -56,10 +56,12 @@ echo "gate_activity: reading ${#sources[@]} RTL files from $rtl_dir"
 # Yosys gives every register's load condition as the enable of its flop. Private nets are given public
 # names, so that the simulation of the flat design can show them to the counters. Array words become
 # flops of their own, read registers stay apart from the arrays, and the constant write enables of
-# arrays that shift in every cycle are folded away.
+# arrays that shift in every cycle are folded away. The RTL is read by Yosys's own frontend, as in the
+# flow's synthesis, because slang keeps arrays whose words load on gates of their own as memories that
+# Yosys cannot map to flops.
 cat > "$build/flat.ys" <<EOF
 read_verilog -lib tb/models/fakeram_256x64.v tb/models/icg_cell.v tb/models/icg_x4_cell.v tb/models/tie_cells.v
-read_slang ${sources[*]} --top bosham_ppu
+read_verilog -sv ${sources[*]}
 hierarchy -top bosham_ppu
 proc
 flatten

@@ -29,8 +29,12 @@ fix of a released layout is made in metal as a patch in `eco/` (section Metal fi
 **Main, on the way to 1.2.** Release 1.2 recovers power by clock gating, with no
 change of function, row rate, lane latency, outline, clock or pins (specification,
 section Clock gating). Main has the base revision 2 (ID reads 0x00200A04), the gate
-activity script and the baseline of 1.1 (runs/gating_1_1.rst), and the gating plan.
-The gating RTL is not written yet. Release 1.1 stays at fc62b34 with the figures below.
+activity script and the baseline of 1.1 (runs/gating_1_1.rst), the gating plan, and
+the gated RTL: 143 clock gates (60 in 1.1), each macro clocked once per access, 848
+register bits left on the free clocks with their reasons in the plan. On that RTL the
+held testbench passes 7 of 7, the unit benches, the four-state run and the gate
+activity script pass, and mutants and coverage pass (runs/mutants_1_2.rst). It has no
+layout yet. Release 1.1 stays at fc62b34 with the figures below.
 `make signoff` of main is not a release run until 1.2: the revision bit changes the
 base layers, so the rebuilt layout no longer matches the committed digest of 1.1
 (`views/base_layers.digest`), and the metal-fix rehearsal stops at its base check.
@@ -271,15 +275,19 @@ FF. The rehearsal is not released: 1.1 is the base layout with revision 0x10.
   schedule model shows that three lanes cannot sustain their own rate of four cycles a
   row (4.31 to 4.50), and five cannot sustain two (2.13 to 2.72). The specification's
   section on sizing gives the figures.
-- Release 1.2 is planned, not built. The gate activity script's macro check has only
-  been seen to fail (on 1.1, its failing case); its passing case and its failure on a
-  gated RTL with a sticky request flag wait for the gating RTL. Its netlist form counts
-  a macro access from the chip enable's time high, one more than the RTL counters give
-  for each row bank macro, and it gives the load shares of ungated flops per bit,
-  because the netlist does not show a load condition.
+- Release 1.2 has its gated RTL and no layout yet. The gate activity script passes on
+  the gated RTL and fails on it with a sticky request flag (fault
+  `sticky_macro_enable`); its netlist form has run only on the 1.1 layout, and its
+  count of accesses in that form, the time high of the request gate's enable, is not
+  yet checked against the RTL counters on a gated netlist. It gives the load shares of
+  ungated flops per bit, because the netlist does not show a load condition.
 - The saving of 13.7 mW in the gating plan, and so the 52.7 mW it expects against the
   target of 58.0 mW, is an estimate: the macro part rests on the macros' Liberty and
-  the rest on a per-bit figure taken from the 1.1 power report. The plan adds 43
-  enables whose stuck-open mutants change only power (specification, section Gate
-  count and enables), and the mutants check on the gated RTL decides whether the valid
-  and superset ones stay.
+  the rest on a per-bit figure taken from the 1.1 power report. No power has been
+  measured on a gated layout.
+- Mutants on the gated RTL pass at 28 of 30 and 15 of 20, as in 1.1, but sign-off's
+  prover can no longer model the design (the gated arrays of u_tree read as `$mem_v2`),
+  so no survivor could be replaced by a proof. Two new survivors, stuck-at-1 terms of
+  the `left_hold_gate` enable, change only power; they stand as listed misses of the
+  held testbench (runs/mutants_1_2.rst). Branch coverage reads 99.42%, below the
+  99.47% of 1.1, because the exact gates removed covered multiplexer branches.
