@@ -2284,9 +2284,13 @@ lists every cluster and fails if any spare is missing, moved or resized.
 The sixteen tie cells of ``ppu_revision`` (section Revision) are set ``dont_touch`` in
 the floorplan before the tie repair, which would otherwise give each load a tie cell
 of its own and delete the original. They stand as one fixed group of eight abutting
-TIEHI and TIELO pairs, 30 um below the north core edge under the APB pins, beside the
-register file. ``scripts/check_floorplan.tcl`` finds the eight pairs there, and fails
-if a pair is split or the group lies more than 25 um from the centre of ``u_regs``.
+TIEHI and TIELO pairs beside the register file. The floorplan stands the group 30 um
+below the north core edge under the APB pins, where the register file of 1.1 was
+placed. From release 1.2 the group moves after global placement to the centre of the
+register file's cells, in the same order and spacing, since the gated netlist draws
+the register file about 26 um south. ``scripts/check_floorplan.tcl`` finds the eight
+pairs, and fails if a pair is split or the group lies more than 25 um from the centre
+of ``u_regs``.
 
 Power grid
 ----------

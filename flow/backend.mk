@@ -50,10 +50,11 @@ $(eval $(call content_stamp,6_final_clock,$(FLOW_RUN_DIR)/6_final.gds $(CLOCK_CH
 backend-force:
 
 # Run one stage and time it
+# The stage's own status is kept past the timing line, so that a failed stage or check stops make.
 define run_stage
 	mkdir -p $(FLOW_LOGS)
-	start=$$(date +%s); $(3) $(BACKEND_OPENROAD) $(2) 2>&1 | tee $(FLOW_LOGS)/$(1).log; \
-	  echo "Stage $(1) took $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_LOGS)/$(1).log
+	start=$$(date +%s); $(3) $(BACKEND_OPENROAD) $(2) 2>&1 | tee $(FLOW_LOGS)/$(1).log; status=$$?; \
+	  echo "Stage $(1) took $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_LOGS)/$(1).log; exit $$status
 endef
 
 # Clock tree

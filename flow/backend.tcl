@@ -19,6 +19,17 @@ set clock_gate_master ICGx4_ASAP7_75t_SL
 set clock_sink_cluster {-sink_clustering_size 30 -sink_clustering_max_diameter 40}
 set clock_gate_cluster {-macro_clustering_size 16 -macro_clustering_max_diameter 60}
 
+# Release 1.1 clock figures
+# The register mean and the row and result port margins of the 1.1 release build, read by the clock report at
+# the end of clock tree synthesis and on the final layout. Setup is at SS and hold at FF, after the clock
+# uncertainty. The chip's neighbours are built to the final mean.
+set clock_release_1_1 {
+  4_1_cts {mean {ss 271.9 ff 187.0}
+           margins {row_in {ss 76.1 ff 8.5} row_out {ss 255.4 ff 98.0} result_in {ss 121.4 ff 15.9} result_out {ss 283.1 ff 53.6}}}
+  6_final {mean {ss 253.8 ff 175.5}
+           margins {row_in {ss 122.6 ff 9.6} row_out {ss 246.6 ff 104.8} result_in {ss 101.3 ff 18.2} result_out {ss 286.2 ff 51.4}}}
+}
+
 # Repair margins
 # Sign-off must read at least 6 ps of hold in both modes at every corner, because a chip's flat timing reads
 # hold inside a block 4 to 6 ps worse than the block alone. Repair aims 4 ps above that for the change from

@@ -169,6 +169,108 @@ foreach inst $candidates {
 }
 puts "Cloned [llength $clones] registers"
 
+# Find the sinks of a clock gate
+proc gate_sinks {inst} {
+  set sinks {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  return $sinks
+}
+
+# Measure the half-perimeter of the sinks' box
+proc sink_span {sinks} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [expr {double($span) / [[ord::get_db_block] getDefUnits]}]
+}
+
+# Split sinks by place
+# Each group is halved by k-means until it spans at most the given width or is too small to halve.
+proc split_sinks {sinks span smallest} {
+  set pending [list $sinks]
+  set groups {}
+  while {[llength $pending]} {
+    set pending [lassign $pending group]
+    set halves {}
+    if {[sink_span $group] > $span && [llength $group] >= 2 * $smallest} {
+      set halves [lmap part [group_loads $group 2] {lindex $part 1}]
+    }
+    if {[llength $halves] < 2} {
+      lappend groups $group
+    } else {
+      lappend pending {*}$halves
+    }
+  }
+  return $groups
+}
+
+# Clone the register clock gates by place
+# A gate whose sinks span more than 80 um, as the half-perimeter of their box, is split until each copy's
+# sinks span 80 um or fewer than 60 sinks are left to halve. That is twice the tree builder's leaf cluster
+# diameter and twice its cluster size. Below a single gate the tree builder carries the gated clock across the
+# unit through extra buffer levels, and that branch then comes late against the registers around it. Each copy
+# has the gate's master and its CLK, ENA and SE nets, so no scan chain changes, and stands at the centre of its
+# sinks. The group nearest the gate stays on it, and the gate moves to that group's centre. The macro clock
+# gates have one sink and are never split.
+set gate_clone_span 80.0
+set gate_clone_sinks 30
+set gate_clones {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match ICG* [$master getName]] || [[$inst findITerm GCLK] getNet] eq "NULL"} {
+    continue
+  }
+  set sinks [gate_sinks $inst]
+  if {![llength $sinks]} {
+    continue
+  }
+  set span [sink_span $sinks]
+  if {$span <= $gate_clone_span} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set groups {}
+  foreach members [split_sinks $sinks $gate_clone_span $gate_clone_sinks] {
+    set cx [expr {round([tcl::mathop::+ {*}[lmap sink $members {lindex $sink 1}]] / double([llength $members]))}]
+    set cy [expr {round([tcl::mathop::+ {*}[lmap sink $members {lindex $sink 2}]] / double([llength $members]))}]
+    lappend groups [list [expr {abs($cx - $x) + abs($cy - $y)}] [list $cx $cy] $members]
+  }
+  if {[llength $groups] < 2} {
+    continue
+  }
+  set groups [lmap group [lsort -integer -index 0 $groups] {lrange $group 1 end}]
+  $inst setLocation {*}[lindex $groups 0 0]
+  set name [$inst getName]
+  set made {}
+  foreach group [lrange $groups 1 end] {
+    lassign $group centre members
+    set copy [odb::dbInst_create $block $master ${name}_clone[expr {[llength $made] + 1}]]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block [$copy getName]_clock]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach sink $members {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $copy setLocation {*}$centre
+    $copy setPlacementStatus PLACED
+    lappend made $copy
+  }
+  set parts [lmap part [concat [list $inst] $made] {list [llength [gate_sinks $part]] [sink_span [gate_sinks $part]]}]
+  lappend gate_clones [list $name [llength $sinks] $span $parts]
+  puts [format "Cloned clock gate %s: %d sinks over %.1f um, %d copies" $name [llength $sinks] $span [llength $parts]]
+}
+puts "Cloned [llength $gate_clones] clock gates"
+
 # Restitch, repair and legalize
 # The chains are stitched again from scratch so that the copies join them and the chains stay equal. Their new
 # links are then repaired with scan_en free, as in detailed placement, and scan_en is held low again for the
@@ -209,6 +311,15 @@ puts $record "\nCandidates with the least slack"
 puts $record [format "%-64s %6s %9s" register sinks slack]
 foreach row [lrange [lsort -real -index 2 $considered] 0 19] {
   puts $record [format "%-64s %6d %9.1f" {*}$row]
+}
+puts $record "\nCloned clock gates (sinks and span of each copy, the gate first, um)"
+puts $record [format "%-64s %6s %7s %s" gate sinks span copies]
+foreach clone $gate_clones {
+  lassign $clone name sinks span parts
+  puts $record [format "%-64s %6d %7.1f %s" $name $sinks $span [join [lmap part $parts {format "%d/%.1f" {*}$part}] " "]]
+}
+if {![llength $gate_clones]} {
+  puts $record "none: no clock gate has sinks over $gate_clone_span um"
 }
 close $record
 

@@ -9,17 +9,20 @@ read_mode_constraints func
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Unhook the SRAM clock pins
-# The tree builder would give the macros a tree of their own, clocked well before the registers. Each pin
-# is hung on the register tree of its own clock, the port or a bank gate, once that tree is built.
-set macro_roots {}
+# Find the macro clock gates
+# Each macro clock pin is driven by its own macro clock gate, placed beside the pin. That net is kept as it is,
+# with no buffer, and the gate's CLK pin is a sink of the register tree like any other clock gate.
+set macro_gates {}
 foreach inst [find_macros] {
-  set pin [$inst findITerm clk]
-  set net [$pin getNet]
-  dict set macro_roots [$inst getName] [expr {[llength [$net getBTerms]] ? "" : [$net getName]}]
-  $pin disconnect
+  set net [[$inst findITerm clk] getNet]
+  set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]] || [$net getITermCount] != 2} {
+    fail "the clock pin of [$inst getName] is not driven by a macro clock gate alone"
+  }
+  $net setSigType CLOCK
+  dict set macro_gates [$inst getName] [[$driver getInst] getName]
 }
-puts "Unhooked [dict size $macro_roots] SRAM clock pins"
+puts "Found [dict size $macro_gates] macro clock gates"
 
 # Place the trunk driver
 # One SLVT buffer on the clk pin drives the trunk up the centre line to the tree's root. The port's own driver
@@ -60,74 +63,20 @@ set_dont_use $dont_use_cells
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable {*}$clock_sink_cluster {*}$clock_gate_cluster -repair_clock_nets
 
-# List the leaf buffers below a root net
-# Tree buffers are followed down from the root. A leaf buffer is one that drives a register clock pin. The
-# tree builder's dummy loads are buffers with an open output, and are passed by.
-proc leaf_buffers {root} {
-  set leaves {}
-  set queue [list $root]
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    if {$net eq "NULL"} {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set master [[[$iterm getInst] getMaster] getName]
-      if {[string match BUF* $master]} {
-        lappend queue [[[$iterm getInst] findITerm Y] getNet]
-      } elseif {[string match SDF* $master] && $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        lappend leaves [$driver getInst]
-      }
-    }
-  }
-  return [lsort -unique $leaves]
-}
-
-# Hang the SRAMs on the register tree
-# Each macro gets a copy of the leaf buffer nearest its clock pin, driven from the tree one level above that
-# leaf. The macro is then clocked about a buffer ahead of the registers at its pin edge, which takes part of
-# the macro's 50 ps hold time off its input paths, where setup has hundreds of picoseconds to spare.
-set index 0
-foreach {name root} $macro_roots {
+# Require each macro pin on its gate alone
+# The tree builder skips a net with one sink, and a buffer here would only add a stage ahead of the pin.
+foreach {name gate} $macro_gates {
   set macro [$block findInst $name]
   set pin [$macro findITerm clk]
+  set driver [[$pin getNet] getFirstOutput]
+  if {$driver eq "NULL" || [[$driver getInst] getName] ne $gate || [[$pin getNet] getITermCount] != 2} {
+    fail "the tree builder changed the clock net of $name"
+  }
   lassign [$pin getAvgXY] found pin_x pin_y
-  set root_net [expr {$root eq "" ? $trunk_net : [$block findNet $root]}]
-  set best ""
-  set best_distance inf
-  foreach leaf [leaf_buffers $root_net] {
-    set box [$leaf getBBox]
-    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    fail "no leaf buffer below [$root_net getName] for $name"
-  }
-  set source [[$best findITerm A] getNet]
-  set driver [[$source getFirstOutput] getInst]
-  if {[string match BUF* [[$driver getMaster] getName]]} {
-    set source [[$driver findITerm A] getNet]
-  }
-  set buffer [odb::dbInst_create $block [$best getMaster] sram_clock_buffer_$index]
-  set net [odb::dbNet_create $block sram_clock_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $source
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  $buffer setLocation {*}[$best getLocation]
-  $buffer setPlacementStatus PLACED
-  puts [format "Hung %s on %s, beside %s, %.1f um from its clock pin" $name [$source getName] [$best getName] \
-    [expr {$best_distance / [$block getDefUnits]}]]
-  incr index
+  lassign [$driver getAvgXY] found gate_x gate_y
+  puts [format "Macro %s clocked by %s, %.1f um from its clock pin" $name $gate \
+    [expr {double(abs($pin_x - $gate_x) + abs($pin_y - $gate_y)) / [$block getDefUnits]}]]
 }
-puts "Hung $index SRAM clock pins on the register tree"
 
 # Repeat the clock to outlying sinks
 # The tree builder can leave a register that lies far from every cluster on a net of the tree's upper levels.
@@ -173,6 +122,57 @@ puts "Repeated the clock to $repeated outlying sinks"
 # Time the built tree
 read_built_constraints
 estimate_parasitics -placement
+
+# Match the register mean of release 1.1
+# The neighbours' port registers are built to the register mean of 1.1, and a gated tree can come out earlier
+# than that. Buffers then go in series ahead of the trunk driver, one at a time and each of the size that
+# brings the SS mean nearest the 1.1 figure of this stage, so that every sink moves by the same stage. The
+# chain stops when no buffer brings it nearer. A later tree gets nothing, and the clock report fails on it.
+set mean_target [dict get $clock_release_1_1 4_1_cts mean ss]
+set mean [mean_clock_arrival clk ss]
+puts [format "Register mean %.1f ps at SS against %.1f ps of release 1.1" $mean $mean_target]
+set delay_masters {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set delays 0
+while {$mean < $mean_target} {
+  set buffer [odb::dbInst_create $block [$db findMaster [lindex $delay_masters 0]] clock_mean_delay_$delays]
+  set net [odb::dbNet_create $block clock_mean_delay_$delays]
+  $net setSigType CLOCK
+  set input [$trunk findITerm A]
+  set source [$input getNet]
+  $input disconnect
+  $input connect $net
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  lassign [$trunk getLocation] x y
+  $buffer setLocation [expr {$x - ($delays + 1) * [[$buffer getMaster] getWidth]}] $y
+  $buffer setPlacementStatus PLACED
+  set best ""
+  set best_mean $mean
+  foreach master $delay_masters {
+    $buffer swapMaster [$db findMaster $master]
+    estimate_parasitics -placement
+    set trial [mean_clock_arrival clk ss]
+    if {abs($trial - $mean_target) < abs($best_mean - $mean_target)} {
+      set best $master
+      set best_mean $trial
+    }
+  }
+  if {$best eq ""} {
+    $input disconnect
+    $input connect $source
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    estimate_parasitics -placement
+    break
+  }
+  $buffer swapMaster [$db findMaster $best]
+  estimate_parasitics -placement
+  set mean $best_mean
+  puts [format "Added %s ahead of the trunk driver, register mean %.1f ps at SS" $best $mean]
+  incr delays
+}
+puts [format "Added %d trunk delay buffers, register mean %.1f ps at SS and %.1f ps at FF" $delays $mean \
+  [mean_clock_arrival clk ff]]
 set summary [report_stage_timing cts_built]
 
 # Repair setup

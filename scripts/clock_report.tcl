@@ -66,7 +66,8 @@ proc clock_arrival {pin clock corner side} {
 }
 
 # Name the branch of a sink
-# Sinks are grouped by the clock gate above them, and the challenge gates are taken together.
+# Sinks are grouped by the clock gate above them, with a gate's clones under the gate itself, and the challenge
+# gates are taken together.
 proc branch_of {iterm} {
   set net [$iterm getNet]
   while {$net ne "NULL" && ![llength [$net getBTerms]]} {
@@ -80,7 +81,7 @@ proc branch_of {iterm} {
       break
     }
     if {[string match ICG* [[$inst getMaster] getName]]} {
-      set name [regsub {\.u_icg$} [$inst getName] {}]
+      set name [regsub {\.u_icg$} [regsub {_clone\d+$} [$inst getName] {}] {}]
       return [regsub {entry\\\[\d+\\\]\.(beta|delta)_gate} $name {entry gates}]
     }
     set net [[$inst findITerm A] getNet]
@@ -186,12 +187,168 @@ lappend lines "The port budgets count from the register mean, taken over the $re
   "between its early and late arrival."
 lassign [dict get $summary ss] earliest latest skew
 lappend lines [format "Insertion delay %.1f ps at SS against a limit of %.1f ps, skew %.1f ps" $latest $limit $skew]
+set failures {}
+if {$latest > $limit} {
+  lappend failures [format "core clock insertion delay %.1f ps at SS is over the limit of %.1f ps" $latest $limit]
+}
+
+# Report the macro clock gates
+# Each macro clock pin is driven by its own gate. The stage delay is the late rising arrival at the driver's
+# output less that at its clock input, and the transition is the late rising one at the output, both at SS.
+# A macro on a clock buffer, as in release 1.1, is listed with that buffer.
+proc ss_slew {pin} {
+  set vertex [lindex [[sta::find_pin $pin] vertices] 0]
+  return [string trim [$vertex slew_scenes_string rise [list [sta::find_scene ss]] max 0 1]]
+}
+
+set dbu [$block getDefUnits]
+lappend lines "" "Macro clock drivers (ps, um)" \
+  [format "%-64s %-20s %7s %7s %10s %6s %7s %7s" driver cell "in SS" "stage" transition wire "pin SS" "pin FF"]
+foreach macro [find_macros] {
+  set pin [$macro findITerm clk]
+  set driver [[$pin getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    fail "the clock pin of [$macro getName] has no driver"
+  }
+  set inst [$driver getInst]
+  set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+  set name [$inst getName]
+  set output $name/[[$driver getMTerm] getName]
+  set driver_in [clock_arrival [sta::find_pin $name/[[$input getMTerm] getName]] clk ss max]
+  set driver_out [clock_arrival [sta::find_pin $output] clk ss max]
+  set pin_ss [clock_arrival [sta::find_pin [$macro getName]/clk] clk ss max]
+  set pin_ff [clock_arrival [sta::find_pin [$macro getName]/clk] clk ff max]
+  if {$driver_in eq "" || $driver_out eq "" || $pin_ss eq "" || $pin_ff eq ""} {
+    fail "the clock of [$macro getName] has no propagated arrival through $name"
+  }
+  lassign [$pin getAvgXY] found pin_x pin_y
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set wire [expr {double(abs($pin_x - $driver_x) + abs($pin_y - $driver_y)) / $dbu}]
+  lappend lines [format "%-64s %-20s %7.1f %7.1f %10s %6.1f %7.1f %7.1f" $name [[$inst getMaster] getName] $driver_in \
+    [expr {$driver_out - $driver_in}] [ss_slew $output] $wire $pin_ss $pin_ff]
+}
+lappend lines "The wire is the Manhattan distance from the driver's output to the macro's clock pin."
+
+# Check the register mean and the port margins against release 1.1
+# The streamer and the hash engine are built to the register mean of 1.1, while the SDC counts every port
+# budget from this layout's own mean. A margin against the 1.1 mean is the slack as timed, moved by the shift of
+# the mean: a later mean takes hold from the inputs and setup from the outputs, and gives the other back. The
+# 1.1 figures in clock_release_1_1 are this report's own on the 1.1 release build, at the same stage, since
+# placement parasitics read the tree about 18 ps later than extraction. They are typed to 0.1 ps, so a margin
+# within 0.05 ps of its figure keeps it.
+set mean_tolerance 5.0
+set port_groups {
+  row_in {input {row_valid row_data[*]} "row inputs"}
+  row_out {output {row_ready} "row output"}
+  result_in {input {res_ready} "result input"}
+  result_out {output {res_valid res_data[*] res_last} "result outputs"}
+}
+
+proc port_slack {direction ports side corner} {
+  set side_flag [expr {$side eq "setup" ? "max" : "min"}]
+  set from_to [expr {$direction eq "input" ? "-from" : "-to"}]
+  set paths [find_timing_paths $from_to [get_ports $ports] -path_delay $side_flag -scenes $corner -group_path_count 1]
+  if {![llength $paths]} {
+    fail "no $side path [expr {$direction eq {input} ? {from} : {to}}] $ports at [string toupper $corner]"
+  }
+  return [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
+}
+
+if {![dict exists $clock_release_1_1 $stage]} {
+  fail "no release 1.1 figures for stage $stage"
+}
+set reference [dict get $clock_release_1_1 $stage]
+lappend lines "" "Register mean against release 1.1 (ps, within $mean_tolerance ps)" \
+  [format "%-6s %12s %8s %8s %6s" corner "this layout" "1.1" shift result]
+foreach corner $corners {
+  set own [lindex [dict get $summary $corner] 3]
+  set old [dict get $reference mean $corner]
+  set shift($corner) [expr {$own - $old}]
+  set pass [expr {abs($shift($corner)) <= $mean_tolerance}]
+  lappend lines [format "%-6s %12.1f %8.1f %+8.1f %6s" [string toupper $corner] $own $old $shift($corner) \
+    [expr {$pass ? "PASS" : "FAIL"}]]
+  if {!$pass} {
+    lappend failures [format "register mean %.1f ps at %s is %+.1f ps from the 1.1 figure of %.1f ps" $own \
+      [string toupper $corner] $shift($corner) $old]
+  }
+}
+lappend lines "" "Port margins against the 1.1 mean (ps): setup at SS, hold at FF, after the clock uncertainty" \
+  [format "%-16s %-6s %10s %14s %8s %6s" ports check "as timed" "at 1.1 mean" "1.1" result]
+foreach {key group} $port_groups {
+  lassign $group direction ports label
+  foreach side {setup hold} corner {ss ff} {
+    set timed [port_slack $direction $ports $side $corner]
+    set sign [expr {($direction eq "input") == ($side eq "setup") ? 1 : -1}]
+    set margin [expr {$timed + $sign * $shift($corner)}]
+    set old [dict get $reference margins $key $corner]
+    set pass [expr {$margin >= $old - 0.05}]
+    lappend lines [format "%-16s %-6s %10.1f %14.1f %8.1f %6s" $label $side $timed $margin $old [expr {$pass ? "PASS" : "FAIL"}]]
+    if {!$pass} {
+      lappend failures [format "%s %s margin %.1f ps against the 1.1 mean is under the 1.1 figure of %.1f ps" $label $side \
+        $margin $old]
+    }
+  }
+}
+
+# Report hold at the macro inputs
+# Each macro is clocked through its own gate, later against its input registers than on the leaf buffers of
+# 1.1, so hold at every macro input is read at FF in both modes. An input with no hold path must be tied, as the unused top data bit of each half word is. Shift
+# timing is read last, because it replaces the functional constraints for the session.
+proc macro_hold {macro mode} {
+  set pins [get_pins [$macro getName]/*_in*]
+  set worst ""
+  set timed {}
+  foreach path [find_timing_paths -to $pins -path_delay min -scenes ff -endpoint_path_count 1 -group_path_count 1000] {
+    set slack [get_property $path slack]
+    set worst [expr {$worst eq "" ? $slack : min($worst, $slack)}]
+    lappend timed [get_full_name [get_property $path endpoint]]
+  }
+  set tied 0
+  foreach pin $pins {
+    if {[get_full_name $pin] in $timed} {
+      continue
+    }
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+      fail "[get_full_name $pin] has no hold path at FF in mode $mode and is not tied"
+    }
+    incr tied
+  }
+  if {$worst eq ""} {
+    fail "no hold path to the inputs of [$macro getName] at FF in mode $mode"
+  }
+  return [list $worst [llength $timed] $tied]
+}
+
+set macro_rows {}
+foreach macro [find_macros] {
+  dict set macro_rows [$macro getName] func [macro_hold $macro func]
+}
+read_shift_timing
+foreach macro [find_macros] {
+  dict set macro_rows [$macro getName] shift [macro_hold $macro shift]
+}
+lappend lines "" "Hold at the macro inputs at FF (ps, worst per macro)" \
+  [format "%-56s %8s %8s %6s %5s" macro func shift timed tied]
+set counts [dict create timed 0 tied 0]
+dict for {name modes} $macro_rows {
+  lassign [dict get $modes func] func timed tied
+  lassign [dict get $modes shift] shift_hold
+  dict incr counts timed $timed
+  dict incr counts tied $tied
+  lappend lines [format "%-56s %8.1f %8.1f %6d %5d" $name $func $shift_hold $timed $tied]
+}
+lappend lines [format "Macro inputs: %d timed in both modes, %d tied" [dict get $counts timed] [dict get $counts tied]]
+
 puts [join $lines "\n"]
 set file [open [file join $report_dir clock_$stage.rpt] w]
 puts $file [join $lines "\n"]
 close $file
 
-if {$latest > $limit} {
-  fail [format "core clock insertion delay %.1f ps at SS is over the limit of %.1f ps" $latest $limit]
+if {[llength $failures]} {
+  foreach failure $failures {
+    puts "FAIL: $failure"
+  }
+  exit 1
 }
-puts "Core clock insertion delay is within the limit"
+puts "Core clock insertion delay is within the limit, and the register mean and port margins keep their 1.1 figures"

@@ -162,6 +162,14 @@ needs = ["build/flow/$run/6_final.odb", "build/flow/$run/6_final.spef"]
 release = true
 
 [[fault]]
+name = "clock_mean_shift"
+build = "FLOW_RUN_DIR=build/flow/$run openroad -no_init -no_splash -threads 4 -exit tests/faults/clock_mean_shift.tcl"
+command = "FLOW_STAGE=6_final FLOW_RUN_DIR=build/flow/$run PLATFORM_DIR=$FLOW_HOME/platforms/asap7 NUM_CORES=4 openroad -no_init -no_splash -threads 4 -exit scripts/clock_report.tcl"
+says = "FAIL: register mean"
+needs = ["build/flow/$run/6_final.odb", "build/flow/$run/6_final.spef"]
+release = true
+
+[[fault]]
 name = "slvt_share"
 build = "FLOW_RUN_DIR=build/flow/$run openroad -no_init -no_splash -threads 4 -exit tests/faults/slvt_share.tcl"
 command = "FLOW_STAGE=6_final FLOW_RUN_DIR=build/flow/$run PLATFORM_DIR=$FLOW_HOME/platforms/asap7 openroad -no_init -no_splash -threads 4 -exit scripts/check_floorplan.tcl"
