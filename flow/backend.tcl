@@ -71,6 +71,30 @@ proc read_built_constraints {} {
   read_mode_constraints func
 }
 
+# Repair setup with the port margins of release 1.1
+# The streamer and the hash engine are built to 1.1 (design review G4), so setup repair works the row and result
+# ports against their budgets raised by the setup margins that they kept in 1.1 at the given stage. The raised
+# budgets live only around the repair; the SDC and every report keep the specification's budgets. Hold is
+# left to the stock margin, since a port's hold margin trades against its setup through the same path.
+proc repair_setup_with_port_margins {stage margin} {
+  set outside [at_mean_arrival clk]
+  set margins [dict get $::clock_release_1_1 $stage margins]
+  set groups {
+    row_in input {row_valid row_data[*]} 425
+    row_out output {row_ready} 425
+    result_in input {res_ready} 470
+    result_out output {res_valid res_data[*] res_last} 470
+  }
+  foreach {key direction ports budget} $groups {
+    set raised [expr {$budget + [dict get $margins $key ss]}]
+    set_${direction}_delay {*}$outside -max $raised [get_ports $ports]
+  }
+  repair_timing -setup -setup_margin $margin
+  foreach {key direction ports budget} $groups {
+    set_${direction}_delay {*}$outside -max $budget [get_ports $ports]
+  }
+}
+
 # Read the overflow of a routing pass
 # The router's final congestion table ends with a total line, whose last figure is the total overflow.
 proc route_overflow {messages} {

@@ -177,7 +177,7 @@ set summary [report_stage_timing cts_built]
 
 # Repair setup
 # scan_en stays at 0 here, so the functional paths are the ones repaired.
-repair_timing -setup -setup_margin $setup_margin
+repair_setup_with_port_margins 4_1_cts $setup_margin
 lappend summary {*}[report_stage_timing cts_setup]
 
 # Repair hold with LVT buffers

@@ -107,7 +107,7 @@ if {$drv_count > 0} {
   set_dont_use $dont_use_cells
 }
 if {$function_setup < $setup_margin} {
-  repair_timing -setup -setup_margin $setup_margin
+  repair_setup_with_port_margins 6_final $setup_margin
 }
 set added_design [expr {[count_added] - $added_ports}]
 

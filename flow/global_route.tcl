@@ -23,7 +23,7 @@ set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_design -slew_margin $route_slew_margin
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $dont_use_cells
-repair_timing -setup -setup_margin $setup_margin
+repair_setup_with_port_margins 6_final $setup_margin
 
 # Repair hold in function, then in shift
 # Functional slack is taken before shift is read, and the stage ends in shift.
