@@ -699,8 +699,10 @@ after the rise and the rest at the 5th. A first flop that resolves late adds one
 to every count. Both clocks must run during any reset.
 
 The logic flops take their reset synchronously, because ASAP7 has no scan flop with
-an asynchronous reset. Each ``ppu_clock_gate`` enable is ORed with the reset of its
-domain, so the reset reaches the flops behind a closed gate at the first gated edge.
+an asynchronous reset. The enable of each ``ppu_clock_gate`` whose registers are reset
+is ORed with the reset of its domain, so the reset reaches the flops behind a closed
+gate at the first gated edge. The gates of groups with no reset (77 of the 143 in
+release 1.2, all 60 of 1.1 had a reset term) take no reset term.
 The read-data crossing register and its error bit are not reset. They change only
 when a new request is served, so a core reset cannot change a read that the bridge
 is completing. The SRAM contents are not cleared either, and are never read before
@@ -911,7 +913,11 @@ edge. A group takes one of four decisions.
 
 A valid-gated data register keeps its value from reset until its first valid load, so
 in a four-state simulation it stays unknown until then. Every reader of such a register
-is qualified by the same valid, and no gate enable depends on it.
+is qualified by the same valid, and a gate enable depends on it only behind a reset
+register that masks it in every cycle: ``middle_hold_gate`` of u_tree takes
+``wave_high[20]``, a copy of ``line_high[10]``, under ``wave_valid[20]``, and the queue
+gates of u_coef_store take ``word0_macro`` and ``middle_macro``, from ``line_level[10]``,
+under ``word0_push`` and ``middle_push``.
 
 A stuck-open mutant of a superset or valid enable changes only power, and the control
 draw of 1.1 passes with one mutant to spare (design review, G3). Such an enable is
@@ -1349,7 +1355,7 @@ on the 1.1 layout. A group of a generate loop is listed once for all its instanc
      - 31
      - every cycle (``op_b``), read by lane 2 only with ``first_valid``
      - every cycle
-     - exact: ``head_valid``, on the gate of ``previous_right`` (read only with ``first_valid``)
+     - exact: ``head_valid``, on the gate of ``previous_right`` (read only with ``first_valid``); as it loaded in every cycle in 1.1, the gate acts as a valid gate here, and the register is unknown from reset to the first ``head_valid``, as are ``first_c`` and ``first_use_beta``
    * - ``first_c``
      - 31
      - every cycle (``op_c``), read by lane 2 only with ``first_valid``

@@ -291,3 +291,5 @@ FF. The rehearsal is not released: 1.1 is the base layout with revision 0x10.
   the `left_hold_gate` enable, change only power; they stand as listed misses of the
   held testbench (runs/mutants_1_2.rst). Branch coverage reads 99.42%, below the
   99.47% of 1.1, because the exact gates removed covered multiplexer branches.
+- `ppu_apb_bridge` has a `scan_en` input with no load: it was added with the ports of
+  the gated units, and the plan leaves every bridge register on the free pclk.
