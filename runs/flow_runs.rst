@@ -38,6 +38,10 @@ rel_1_1  global route    64.4      0.0       10.0       0         -       -     
 rel_1_1  detailed route  -         -         -          0         0       -           release_1_1
 rel_1_1  final           88.5      0.0       9.2        0         0       9,296.6     release_1_1
 rel_eco  final           44.6      0.0       9.2        -         0       9,296.6     release_1_1
+1_2      clock tree      103.6     0.0       -0.0       -         -       -           flow_1_2
+1_2      global route    72.4      0.0       10.0       0         -       -           flow_1_2
+1_2      detailed route  -         -         -          0         0       -           flow_1_2
+1_2      routed repair   101.0     0.0       7.2        0         0       -           flow_1_2
 =======  ==============  ========  ========  =========  ========  ======  ==========  =================
 
 From the final stage on, the figures are sign-off's, on extracted parasitics with
@@ -70,3 +74,7 @@ Run rel_1_1 is release 1.1, the clean ``make signoff`` and ``signoff run --relea
 commit fc62b34 (runs/release_1_1.rst); its layout and reports are those of run 1_1, byte
 for byte. Run rel_eco is the rehearsal that the same ``make signoff`` made on it, equal
 to run eco.
+
+Run 1_2 is the first layout of the gated RTL of release 1.2 in the working checkout
+(runs/flow_1_2.rst); its routed repair row is that of the second round, which did not
+yet accept hold.

@@ -33,8 +33,12 @@ activity script and the baseline of 1.1 (runs/gating_1_1.rst), the gating plan, 
 the gated RTL: 143 clock gates (60 in 1.1), each macro clocked once per access, 848
 register bits left on the free clocks with their reasons in the plan. On that RTL the
 held testbench passes 7 of 7, the unit benches, the four-state run and the gate
-activity script pass, and mutants and coverage pass (runs/mutants_1_2.rst). It has no
-layout yet. Release 1.1 stays at fc62b34 with the figures below.
+activity script pass, and mutants and coverage pass (runs/mutants_1_2.rst). Its first
+layout (runs/flow_1_2.rst) reached the routed repair with setup +101.0 ps at SS, no
+overflow and 0 router violations, the register mean of 1.1 within 2 ps after two trunk
+delay buffers, and the macro gates at 44.8 to 48.0 ps with 70.7 to 72.9 ps transitions;
+it has no final layout, sign-off or power figure yet. Release 1.1 stays at fc62b34 with
+the figures below.
 `make signoff` of main is not a release run until 1.2: the revision bit changes the
 base layers, so the rebuilt layout no longer matches the committed digest of 1.1
 (`views/base_layers.digest`), and the metal-fix rehearsal stops at its base check.
@@ -291,5 +295,12 @@ FF. The rehearsal is not released: 1.1 is the base layout with revision 0x10.
   the `left_hold_gate` enable, change only power; they stand as listed misses of the
   held testbench (runs/mutants_1_2.rst). Branch coverage reads 99.42%, below the
   99.47% of 1.1, because the exact gates removed covered multiplexer branches.
+- The first 1.2 tree needed 9,524 hold buffers (2,874 in 1.1), most of them on scan
+  links between flops behind different gates, because the chains are stitched by
+  place alone. They cost area and, switching with the flops that drive the links,
+  power. Stitching by clock branch is not done.
+- The placed utilization of the gated netlist is 51.68%, under the 53% target: the
+  outline is fixed since the RTL freeze of 1.0, and gating removed about a tenth of the
+  cells. `scripts/check_floorplan.tcl` prints the miss and judges only the upper bound.
 - `ppu_apb_bridge` has a `scan_en` input with no load: it was added with the ports of
   the gated units, and the plan leaves every bridge register on the free pclk.
