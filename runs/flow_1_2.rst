@@ -5,8 +5,10 @@ This run builds the gated RTL of release 1.2 (commit d0490ba, with the flow of c
 ccf5f54 and 2903296) in ``build/flow/main`` of the working checkout, on twelve threads.
 Synthesis, floorplan and placement ran as ``make flow-place``, the clock tree as ``make
 flow-cts``, global route as its own target, and the rest as ``make flow-final``. It is
-a development run, not a clean ``make signoff``. This record covers it up to the second
-round of the routed repair, which was still running when the record was written.
+a development run, not a clean ``make signoff``. The flow reached the final layout, and
+``make flow-final`` then failed on the clock report's port margins (section Clock tree
+below). The checks after it ran on that final layout with the clock report's stamp
+taken as made (``make -o``); their results are in runs/signoff_1_2.rst.
 
 Stages
 ------
@@ -24,12 +26,20 @@ clock tree          273       2 trunk delay buffers bring the register mean to 2
 global route        352       no overflow; setup +72.4 ps SS; hold +10.0 ps FF in func
                               and +9.8 ps in shift
 detailed route      4,040     0 violations
-routed repair       -         round 1: setup +101.2 ps SS, hold -3.4 ps FF in func and
+routed repair       9,187     round 1: setup +101.2 ps SS, hold -3.4 ps FF in func and
                               -0.4 ps in shift, repaired and rerouted (4,634/1,261/1,107/
                               .../0 violations, about 80 minutes); round 2: setup +101.0
                               ps, hold +7.2 ps FF in func, under the 8 ps that the repair
-                              accepts, so a third round runs
+                              accepts, repaired (63 cells) and rerouted (1,595/661/644/0,
+                              about 55 minutes); round 3 judged clean: setup +101.9 ps,
+                              hold +9.2 ps FF in both modes
+final               295       59,889 cells, SLVT 3,139 (5.2%), setup +101.9 ps SS, hold
+                              +9.2 ps FF, static drop 1.95% at the flow's default activity
 ==================  ========  =============================================================
+
+The routed repair took 2 h 33 min against 48 minutes in 1.1: each round reroutes the
+changed nets and their neighbours over the whole die, and this run needed three rounds
+where 1.1 needed two.
 
 Clock tree
 ----------
@@ -86,6 +96,48 @@ flops on a few branches. Stitching each chain by clock branch first would remove
 of them; that is not done in this run. These buffers switch with the flop output that
 drives the link, so they cost power in function mode too.
 
+Final clock
+-----------
+
+The clock report on the final layout (runs/clock_1_2.txt, extracted parasitics) against
+the final layout of 1.1:
+
+========================================  ==============  ==============
+Figure                                    1.1             This run
+========================================  ==============  ==============
+insertion delay at SS                     297.7 ps        313.1 ps
+skew at SS                                74.5 ps         63.1 ps
+register mean at SS and FF                253.8, 175.5    257.2, 175.2
+macro gate stage delay at SS              -               44.5 to 47.2 ps
+macro gate output transition at SS        -               70.8 to 72.5 ps
+macro clock pins at SS                    223.3 to 253.4  277.0 to 304.8 ps
+worst hold at the 720 timed macro inputs  -               +10.1 ps at FF, both modes
+========================================  ==============  ==============
+
+The mean keeps the 1.1 figure within 5 ps at both corners (+3.4 and -0.3 ps), but two
+port margins miss, so the report fails (design review G4):
+
+=================  ======  ================  ==========  ======
+Ports              Check   At the 1.1 mean   1.1         Result
+=================  ======  ================  ==========  ======
+row inputs         setup   137.4             122.6       pass
+row inputs         hold    10.1              9.6         pass
+row output         setup   272.7             246.6       pass
+row output         hold    89.2              104.8       FAIL
+result input       setup   118.1             101.3       pass
+result input       hold    19.8              18.2        pass
+result outputs     setup   279.4             286.2       FAIL
+result outputs     hold    55.0              51.4        pass
+=================  ======  ================  ==========  ======
+
+``row_ready`` gained 26 ps of setup and lost 15.6 ps of hold: its output path is shorter
+than in 1.1, and hold repair works to a 10 ps margin only. The result outputs' setup,
+which the port-margin repair brought to 279.8 ps after the tree, read 279.4 ps on the
+extracted layout, 1.8 ps under the 5 ps tolerance; the routed repair rounds repair setup
+only where a path fails. Both are fixes for a scripted ECO on the routed database: hold
+repair of ``row_ready`` against its 1.1 margin, and setup repair of the result outputs
+against theirs.
+
 Worst paths
 -----------
 
@@ -96,4 +148,5 @@ repair setup reads +101.2 ps at SS against +88.5 ps on the final layout of 1.1.
 Layout
 ------
 
-``runs/flow_1_2_placement.png`` is the placed database after gate cloning (3_3_clone).
+``runs/flow_1_2_placement.png`` is the placed database after gate cloning (3_3_clone),
+and ``runs/flow_1_2_final.png`` the final layout.

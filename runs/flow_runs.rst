@@ -41,7 +41,8 @@ rel_eco  final           44.6      0.0       9.2        -         0       9,296.
 1_2      clock tree      103.6     0.0       -0.0       -         -       -           flow_1_2
 1_2      global route    72.4      0.0       10.0       0         -       -           flow_1_2
 1_2      detailed route  -         -         -          0         0       -           flow_1_2
-1_2      routed repair   101.0     0.0       7.2        0         0       -           flow_1_2
+1_2      routed repair   101.9     0.0       9.2        0         0       -           flow_1_2
+1_2      final           101.9     0.0       9.2        -         0       -           flow_1_2
 =======  ==============  ========  ========  =========  ========  ======  ==========  =================
 
 From the final stage on, the figures are sign-off's, on extracted parasitics with
@@ -76,5 +77,5 @@ for byte. Run rel_eco is the rehearsal that the same ``make signoff`` made on it
 to run eco.
 
 Run 1_2 is the first layout of the gated RTL of release 1.2 in the working checkout
-(runs/flow_1_2.rst); its routed repair row is that of the second round, which did not
-yet accept hold.
+(runs/flow_1_2.rst); its routed repair row is that of the third round, which accepted
+hold. Its final layout fails the clock report's port margins (G4).

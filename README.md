@@ -34,11 +34,13 @@ the gated RTL: 143 clock gates (60 in 1.1), each macro clocked once per access, 
 register bits left on the free clocks with their reasons in the plan. On that RTL the
 held testbench passes 7 of 7, the unit benches, the four-state run and the gate
 activity script pass, and mutants and coverage pass (runs/mutants_1_2.rst). Its first
-layout (runs/flow_1_2.rst) reached the routed repair with setup +101.0 ps at SS, no
-overflow and 0 router violations, the register mean of 1.1 within 2 ps after two trunk
-delay buffers, and the macro gates at 44.8 to 48.0 ps with 70.7 to 72.9 ps transitions;
-it has no final layout, sign-off or power figure yet. Release 1.1 stays at fc62b34 with
-the figures below.
+layout (runs/flow_1_2.rst, a development run) reached the final layout with setup
++101.9 ps at SS, hold +9.2 ps at FF, 0 router violations, insertion 313.1 ps, the
+register mean within 3.4 ps of 1.1 after two trunk delay buffers, and the macro gates
+at 44.5 to 47.2 ps with transitions of 70.8 to 72.5 ps. Its clock report fails two
+port margins of design review G4 (row_ready hold 89.2 ps against 104.8, the result
+outputs' setup 279.4 ps against 286.2). Release 1.1 stays at fc62b34 with the figures
+below.
 `make signoff` of main is not a release run until 1.2: the revision bit changes the
 base layers, so the rebuilt layout no longer matches the committed digest of 1.1
 (`views/base_layers.digest`), and the metal-fix rehearsal stops at its base check.
