@@ -755,8 +755,10 @@ Scan
 ----
 
 Scan is full, in eight chains of equal length (``scan_in[7:0]``, ``scan_out[7:0]``)
-that the flow stitches by placement after global placement. In the RTL, scan_out is
-tied low. The pclk flops lead the chain that covers them and are followed by a lockup
+that the flow stitches by placement after global placement. Within each chain the flops
+behind one clock gate follow each other, so that few scan links join two gated branches
+whose clocks arrive apart, which hold repair would pad. In the RTL, scan_out is tied
+low. The pclk flops lead the chain that covers them and are followed by a lockup
 latch on pclk, so every chain ends on a clk flop. Each chain end passes an AND gate
 with test_mode on its way to scan_out, so scan_out is low outside test mode. In scan
 shift both clocks run in phase at 100 MHz with scan_en and test_mode high. test_mode

@@ -128,6 +128,8 @@ estimate_parasitics -placement
 # than that. Buffers then go in series ahead of the trunk driver, one at a time and each of the size that
 # brings the SS mean nearest the 1.1 figure of this stage, so that every sink moves by the same stage. The
 # chain stops when no buffer brings it nearer. A later tree gets nothing, and the clock report fails on it.
+# Each net takes a name apart from its buffer's, since a Verilog netlist cannot give a net and an instance
+# one name (Verilator refused the first netlist that did).
 set mean_target [dict get $clock_release_1_1 4_1_cts mean ss]
 set mean [mean_clock_arrival clk ss]
 puts [format "Register mean %.1f ps at SS against %.1f ps of release 1.1" $mean $mean_target]
@@ -135,7 +137,7 @@ set delay_masters {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx
 set delays 0
 while {$mean < $mean_target} {
   set buffer [odb::dbInst_create $block [$db findMaster [lindex $delay_masters 0]] clock_mean_delay_$delays]
-  set net [odb::dbNet_create $block clock_mean_delay_$delays]
+  set net [odb::dbNet_create $block clock_mean_delay_net_$delays]
   $net setSigType CLOCK
   set input [$trunk findITerm A]
   set source [$input getNet]

@@ -34,6 +34,39 @@ proc clock_source {iterm} {
   return ""
 }
 
+# Find the clock gate that drives a pin
+# The walk passes buffers back to the first clock gate, or to the port for an ungated register. A gate's
+# copies from cloning are branches of their own.
+proc clock_branch {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    if {[info exists ::clock_branch_of($net)]} {
+      return $::clock_branch_of($net)
+    }
+    foreach bterm [$net getBTerms] {
+      set ::clock_branch_of($net) [$bterm getName]
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set ::clock_branch_of($net) [$inst getName]
+      return [$inst getName]
+    }
+    set next "NULL"
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} {
+        set next [$input getNet]
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
 # Order flops in a snake
 # The group is split at its median x. The west half is walked upward and the east half downward, each in bands
 # that alternate direction, so the chain starts and ends near the south edge.
@@ -55,6 +88,50 @@ proc snake_order {flops} {
     foreach item $sorted {
       lappend order [lindex $item 2]
     }
+  }
+  return $order
+}
+
+# Order flops by clock branch
+# The flops behind one clock gate follow each other, in snake order, so that a scan link rarely joins two
+# branches whose clocks arrive tens of ps apart after the tree, which hold repair would pad with buffers.
+# The branches follow each other by their mean position along the snake, and each is walked in the
+# direction that starts nearer the end of the branch before it.
+proc branch_order {flops} {
+  set position 0
+  set place [dict create]
+  foreach inst [snake_order $flops] {
+    dict set place $inst [incr position]
+  }
+  set members [dict create]
+  foreach flop $flops {
+    lassign $flop inst x y branch
+    dict lappend members $branch [list [dict get $place $inst] $inst $x $y]
+  }
+  set branches {}
+  dict for {branch group} $members {
+    set sum 0
+    foreach member $group {
+      incr sum [lindex $member 0]
+    }
+    lappend branches [list [expr {double($sum) / [llength $group]}] [lsort -integer -index 0 $group]]
+  }
+  set order {}
+  set end {}
+  foreach branch [lsort -real -index 0 $branches] {
+    set group [lindex $branch 1]
+    if {[llength $end]} {
+      lassign $end ex ey
+      lassign [lrange [lindex $group 0] 2 3] fx fy
+      lassign [lrange [lindex $group end] 2 3] lx ly
+      if {abs($lx - $ex) + abs($ly - $ey) < abs($fx - $ex) + abs($fy - $ey)} {
+        set group [lreverse $group]
+      }
+    }
+    foreach member $group {
+      lappend order [lindex $member 1]
+    }
+    set end [lrange [lindex $group end] 2 3]
   }
   return $order
 }
@@ -175,11 +252,13 @@ proc net_of {iterm name} {
 }
 
 # Stitch the chains
-# Flops are cut into equal chains by x, chain 0 in the west. The pclk flops lead the chain that covers them,
-# followed by a lockup latch on pclk, so every chain ends on a clk flop.
+# Flops are cut into equal chains by x, chain 0 in the west, and ordered by clock branch within each chain.
+# The pclk flops lead the chain that covers them, followed by a lockup latch on pclk, so every chain ends on a
+# clk flop.
 proc stitch_scan_chains {} {
   set block [ord::get_db_block]
   array unset ::clock_source_of
+  array unset ::clock_branch_of
 
   # Clear earlier stitching
   # Repair buffers on the old links go with them.
@@ -227,7 +306,7 @@ proc stitch_scan_chains {} {
       fail "[$inst getName] is clocked from '$source'"
     }
     lassign [$inst getLocation] x y
-    dict lappend flops $source [list $inst $x $y]
+    dict lappend flops $source [list $inst $x $y [clock_branch [$inst findITerm CLK]]]
   }
   set clk_flops [dict get $flops clk]
   set pclk_flops [dict get $flops pclk]
@@ -277,7 +356,7 @@ proc stitch_scan_chains {} {
   set start 0
   for {set k 0} {$k < $chains} {incr k} {
     set count [lindex $lengths $k]
-    set order [snake_order [lrange $by_x $start [expr {$start + $count - 1}]]]
+    set order [branch_order [lrange $by_x $start [expr {$start + $count - 1}]]]
     incr start $count
 
     # Keep a synchronizer's first stage off the chain end
@@ -296,7 +375,7 @@ proc stitch_scan_chains {} {
 
     set links {}
     if {$k == $mixed} {
-      set head [snake_order $pclk_flops]
+      set head [branch_order $pclk_flops]
       set latch [odb::dbInst_create $block [[ord::get_db] findMaster $::lockup_master] scan_lockup_$k]
       set tail [lindex $head end]
       [$latch findITerm CLK] connect [[$tail findITerm CLK] getNet]
@@ -310,7 +389,14 @@ proc stitch_scan_chains {} {
     # Connect the chain
     set in_net [buffered_port_net [lindex $scan_in_pins $k]]
     set previous ""
+    set branch ""
+    set crossings 0
     foreach inst $order {
+      if {![string match scan_lockup_* [$inst getName]]} {
+        set next_branch [clock_branch [$inst findITerm CLK]]
+        incr crossings [expr {$branch ne "" && $next_branch ne $branch}]
+        set branch $next_branch
+      }
       set input [expr {[string match scan_lockup_* [$inst getName]] ? "D" : "SI"}]
       if {$previous eq ""} {
         [$inst findITerm SI] connect $in_net
@@ -350,7 +436,7 @@ proc stitch_scan_chains {} {
     if {$old ne $out_net} {
       prune_dead_drivers $old
     }
-    puts "Chain $k: [[lindex $scan_in_pins $k] getName] to [$out_pin getName], [llength $order] cells"
+    puts "Chain $k: [[lindex $scan_in_pins $k] getName] to [$out_pin getName], [llength $order] cells, $crossings links between clock branches"
   }
   close $record
   global_connect

@@ -96,6 +96,14 @@ flops on a few branches. Stitching each chain by clock branch first would remove
 of them; that is not done in this run. These buffers switch with the flop output that
 drives the link, so they cost power in function mode too.
 
+A later flow stitches each chain by clock branch. Run through the clock tree on the
+same placement (four threads, in a build folder of its own), it left 318 links between
+branches instead of 4,648, and the tree step inserted 4,747 hold buffers instead of
+9,524 (564 of them on scan links, against 5,662), with setup +102.1 ps at SS and the
+same tree. The scan links are 36.9 mm long against 16.6 mm, since branches overlap in a
+chain's strip. Whether the longer links cost back what the buffers saved was not
+measured.
+
 Final clock
 -----------
 

@@ -298,9 +298,12 @@ FF. The rehearsal is not released: 1.1 is the base layout with revision 0x10.
   held testbench (runs/mutants_1_2.rst). Branch coverage reads 99.42%, below the
   99.47% of 1.1, because the exact gates removed covered multiplexer branches.
 - The first 1.2 tree needed 9,524 hold buffers (2,874 in 1.1), most of them on scan
-  links between flops behind different gates, because the chains are stitched by
+  links between flops behind different gates, because the chains were stitched by
   place alone. They cost area and, switching with the flops that drive the links,
-  power. Stitching by clock branch is not done.
+  power. The flow now stitches each chain by clock branch; on the same placement that
+  left 318 links between branches instead of 4,648 and 4,747 hold buffers from the
+  tree, but 36.9 mm of scan link wire against 16.6 mm. It was measured through the
+  clock tree only, and no layout has been routed with it.
 - The placed utilization of the gated netlist is 51.68%, under the 53% target: the
   outline is fixed since the RTL freeze of 1.0, and gating removed about a tenth of the
   cells. `scripts/check_floorplan.tcl` prints the miss and judges only the upper bound.
