@@ -552,7 +552,11 @@ runs named below are planned and have not been run on a gated design.
        50 ps at SS, and hold at the macro inputs is judged again with the later macro
        clock.
      - The clock report (insertion by branch and at the macro pins) and sign-off's slew
-       and hold checks at FF on the 1.2 layout. Open.
+       and hold checks at FF on the 1.2 layout. On the first 1.2 layout the macro gates
+       (ICGx4 beside the pin) take 44.5 to 47.2 ps with 70.8 to 72.5 ps transitions at
+       SS, the macro pins arrive at 277.0 to 304.8 ps, hold at the 720 timed macro
+       inputs keeps +10.1 ps at FF in both modes, and sign-off's clocks and hold pass
+       (runs/clock_1_2.txt, runs/signoff_1_2.rst). Open until the release layout.
    * - G3
      - A stuck-open mutant of a superset enable, or of a valid enable on a register that
        loaded in every cycle in 1.1, changes only power. The control draw of 1.1
@@ -578,4 +582,8 @@ runs named below are planned and have not been run on a gated design.
      - The 1.2 tree keeps the register mean within 5 ps of 1.1 (253.8 ps at SS,
        175.5 ps at FF), and the row and result port registers keep their 1.1 margins.
        The clock report prints both and fails otherwise.
-     - The clock report on the 1.2 layout, seen to fail once on a shifted mean. Open.
+     - The clock report on the 1.2 layout, seen to fail once on a shifted mean (fault
+       ``clock_mean_shift``, a weak trunk driver, on a copy of the 1.1 layout: +18.5 ps
+       at SS). On the first 1.2 layout the mean keeps +3.4 and -0.3 ps, but row_ready's
+       hold (89.2 against 104.8 ps) and the result outputs' setup (279.4 against 286.2
+       ps) miss their 1.1 margins (runs/flow_1_2.rst). Open.

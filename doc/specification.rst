@@ -2119,6 +2119,13 @@ The macro part is an estimate because it rests on the macros' Liberty, and so is
 rest, which rests on the per-bit figure above. The target holds with 5.3 mW to spare
 on the estimate, and without the valid and superset gates with 4.6 mW.
 
+The project's power report on the first layout of the gated RTL (flow run main of
+release 1.2, runs/gating_1_2.rst) reads 54.1 mW, a saving of 12.3 mW. The macro part
+came out as estimated (9.28 mW) and the registers saved 2.68 mW, but the clock network
+rose by 0.58 mW where the estimate expected its leaf branches to save: each gate drives
+a tree of its own, balanced to the free branches. The combinational logic, which the
+estimate left out, saved 0.91 mW. Sign-off has not yet measured power on a 1.2 layout.
+
 
 Floorplan
 =========

@@ -39,8 +39,10 @@ layout (runs/flow_1_2.rst, a development run) reached the final layout with setu
 register mean within 3.4 ps of 1.1 after two trunk delay buffers, and the macro gates
 at 44.5 to 47.2 ps with transitions of 70.8 to 72.5 ps. Its clock report fails two
 port margins of design review G4 (row_ready hold 89.2 ps against 104.8, the result
-outputs' setup 279.4 ps against 286.2). Release 1.1 stays at fc62b34 with the figures
-below.
+outputs' setup 279.4 ps against 286.2). The project's power report on it reads 54.1 mW
+at SS with the macro allowance, against 66.4 mW for 1.1 (runs/gating_1_2.rst); sign-off
+measured no power on it (runs/signoff_1_2.rst). Release 1.1 stays at fc62b34 with the
+figures below.
 `make signoff` of main is not a release run until 1.2: the revision bit changes the
 base layers, so the rebuilt layout no longer matches the committed digest of 1.1
 (`views/base_layers.digest`), and the metal-fix rehearsal stops at its base check.
@@ -281,12 +283,12 @@ FF. The rehearsal is not released: 1.1 is the base layout with revision 0x10.
   schedule model shows that three lanes cannot sustain their own rate of four cycles a
   row (4.31 to 4.50), and five cannot sustain two (2.13 to 2.72). The specification's
   section on sizing gives the figures.
-- Release 1.2 has its gated RTL and no layout yet. The gate activity script passes on
-  the gated RTL and fails on it with a sticky request flag (fault
-  `sticky_macro_enable`); its netlist form has run only on the 1.1 layout, and its
-  count of accesses in that form, the time high of the request gate's enable, is not
-  yet checked against the RTL counters on a gated netlist. It gives the load shares of
-  ungated flops per bit, because the netlist does not show a load condition.
+- The gate activity script passes on the gated RTL and fails on it with a sticky
+  request flag (fault `sticky_macro_enable`). Its netlist form on the first 1.2 layout
+  counts one rising edge more than requests at every macro pin, so it fails there
+  (runs/gating_1_2.rst); the cause, a power-up edge or the rounding of the enable's
+  time high, is not settled. It gives the load shares of ungated flops per bit,
+  because the netlist does not show a load condition.
 - The saving of 13.7 mW in the gating plan, and so the 52.7 mW it expects against the
   target of 58.0 mW, is an estimate: the macro part rests on the macros' Liberty and
   the rest on a per-bit figure taken from the 1.1 power report. No power has been
@@ -297,6 +299,13 @@ FF. The rehearsal is not released: 1.1 is the base layout with revision 0x10.
   the `left_hold_gate` enable, change only power; they stand as listed misses of the
   held testbench (runs/mutants_1_2.rst). Branch coverage reads 99.42%, below the
   99.47% of 1.1, because the exact gates removed covered multiplexer branches.
+- Sign-off of the first 1.2 layout failed (runs/signoff_1_2.rst): its netlist gave a
+  trunk delay buffer and its net one name, so every check that reads the final netlist
+  stopped and sign-off measured no power; the flow names them apart from commit
+  72e93bb, which no layout has used yet. Timing, DRC, LVS, clocks and the project's
+  scan, four-state and model checks passed on it. Its clock report misses two G4 port
+  margins (row_ready hold, result output setup), to be repaired by a routed ECO. Its
+  routed repair needed three rounds and 2 h 33 min.
 - The first 1.2 tree needed 9,524 hold buffers (2,874 in 1.1), most of them on scan
   links between flops behind different gates, because the chains were stitched by
   place alone. They cost area and, switching with the flops that drive the links,
