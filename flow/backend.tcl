@@ -22,12 +22,13 @@ set clock_gate_cluster {-macro_clustering_size 16 -macro_clustering_max_diameter
 # Release 1.1 clock figures
 # The register mean and the row and result port margins of the 1.1 release build, read by the clock report at
 # the end of clock tree synthesis and on the final layout. Setup is at SS and hold at FF, after the clock
-# uncertainty. The chip's neighbours are built to the final mean.
+# uncertainty, with the SDC read on the stage's parasitics as sign-off reads it. The chip's neighbours are built
+# to the final mean.
 set clock_release_1_1 {
   4_1_cts {mean {ss 271.9 ff 187.0}
-           margins {row_in {ss 76.1 ff 8.5} row_out {ss 255.4 ff 98.0} result_in {ss 121.4 ff 15.9} result_out {ss 283.1 ff 53.6}}}
+           margins {row_in {ss 74.8 ff 11.5} row_out {ss 258.6 ff 94.0} result_in {ss 120.1 ff 19.0} result_out {ss 285.8 ff 49.8}}}
   6_final {mean {ss 253.8 ff 175.5}
-           margins {row_in {ss 122.6 ff 9.6} row_out {ss 246.6 ff 104.8} result_in {ss 101.3 ff 18.2} result_out {ss 286.2 ff 51.4}}}
+           margins {row_in {ss 123.8 ff 11.3} row_out {ss 245.5 ff 103.1} result_in {ss 102.4 ff 20.0} result_out {ss 285.0 ff 49.7}}}
 }
 
 # Repair margins
@@ -71,28 +72,94 @@ proc read_built_constraints {} {
   read_mode_constraints func
 }
 
+# Row and result port groups of design review G4
+# Each group names its direction, its ports and its budget in the specification (ps).
+set port_groups {
+  row_in input {row_valid row_data[*]} 425
+  row_out output {row_ready} 425
+  result_in input {res_ready} 470
+  result_out output {res_valid res_data[*] res_last} 470
+}
+
+# Port margin floors
+# A port margin against the 1.1 register mean may fall short of its 1.1 figure by the 5 ps that the mean may
+# move, except the row inputs' hold, on which the integration guide's tolerance rests. Repair aims 3 ps above
+# each floor.
+set port_allowance 5.0
+set port_cushion 3.0
+set port_shift_measured 1
+
+# Find the floor and the mean shift of a port margin
+# A margin against the 1.1 mean is the slack as timed, moved by the shift of this layout's register mean: a later
+# mean takes hold from the inputs and setup from the outputs, and gives the other back.
+proc port_floor {stage key side} {
+  set corner [expr {$side eq "max" ? "ss" : "ff"}]
+  set figure [dict get $::clock_release_1_1 $stage margins $key $corner]
+  if {$key eq "row_in" && $side eq "min"} {
+    return [expr {$figure - 0.05}]
+  }
+  return [expr {$figure - $::port_allowance}]
+}
+proc port_shift {stage direction side} {
+  if {!$::port_shift_measured} {
+    return 0.0
+  }
+  set corner [expr {$side eq "max" ? "ss" : "ff"}]
+  set shift [expr {[mean_clock_arrival clk $corner] - [dict get $::clock_release_1_1 $stage mean $corner]}]
+  set sign [expr {($direction eq "input") == ($side eq "max") ? 1 : -1}]
+  return [expr {$sign * $shift}]
+}
+
+# Set the row and result port budgets
+# Raised, each group's setup budget and hold requirement take up the margin that keeps it the cushion above its
+# floor against the 1.1 mean, the hold requirement less the stock hold margin that repair adds to it. The
+# reference register is picked again on the parasitics of the moment. The raised budgets live only around a
+# repair; the SDC and every report keep the specification's.
+proc set_port_budgets {stage raised} {
+  set outside [at_mean_arrival clk]
+  foreach {key direction ports budget} $::port_groups {
+    set setup_raise 0.0
+    set hold_raise 0.0
+    if {$raised} {
+      set setup_raise [expr {[port_floor $stage $key max] + $::port_cushion - [port_shift $stage $direction max]}]
+      set hold_raise [expr {max(0.0, [port_floor $stage $key min] + $::port_cushion - \
+        [port_shift $stage $direction min] - $::hold_margin)}]
+    }
+    set_${direction}_delay {*}$outside -max [expr {$budget + $setup_raise}] [get_ports $ports]
+    set_${direction}_delay {*}$outside -min [expr {-$hold_raise}] [get_ports $ports]
+  }
+}
+
 # Repair setup with the port margins of release 1.1
 # The streamer and the hash engine are built to 1.1 (design review G4), so setup repair works the row and result
-# ports against their budgets raised by the setup margins that they kept in 1.1 at the given stage. The raised
-# budgets live only around the repair; the SDC and every report keep the specification's budgets. Hold is
-# left to the stock margin, since a port's hold margin trades against its setup through the same path.
+# ports against their raised budgets.
 proc repair_setup_with_port_margins {stage margin} {
-  set outside [at_mean_arrival clk]
-  set margins [dict get $::clock_release_1_1 $stage margins]
-  set groups {
-    row_in input {row_valid row_data[*]} 425
-    row_out output {row_ready} 425
-    result_in input {res_ready} 470
-    result_out output {res_valid res_data[*] res_last} 470
-  }
-  foreach {key direction ports budget} $groups {
-    set raised [expr {$budget + [dict get $margins $key ss]}]
-    set_${direction}_delay {*}$outside -max $raised [get_ports $ports]
-  }
+  set_port_budgets $stage 1
   repair_timing -setup -setup_margin $margin
-  foreach {key direction ports budget} $groups {
-    set_${direction}_delay {*}$outside -max $budget [get_ports $ports]
+  set_port_budgets $stage 0
+}
+
+# Find the port groups short of their floors
+# Each group's worst slack as timed, setup at SS and hold at FF, from paths that start at an input or end at an
+# output, is moved to the 1.1 mean and compared with the floor plus the given headroom.
+proc short_port_groups {stage side headroom} {
+  set corner [expr {$side eq "max" ? "ss" : "ff"}]
+  set short {}
+  foreach {key direction ports budget} $::port_groups {
+    set from_to [expr {$direction eq "input" ? "-from" : "-to"}]
+    set paths [find_timing_paths $from_to [get_ports $ports] -path_delay $side -scenes $corner -group_path_count 1]
+    if {![llength $paths]} {
+      fail "no $side path at [string toupper $corner] for the $key ports"
+    }
+    set timed [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
+    set margin [expr {$timed + [port_shift $stage $direction $side]}]
+    set floor [port_floor $stage $key $side]
+    if {$margin < $floor + $headroom} {
+      lappend short [format "%s %s %.1f ps against the 1.1 mean, floor %.1f" $key \
+        [expr {$side eq "max" ? "setup" : "hold"}] $margin $floor]
+    }
   }
+  return $short
 }
 
 # Read the overflow of a routing pass
@@ -123,10 +190,14 @@ proc require_no_overflow {messages step stage} {
 
 # Repair functional hold with LVT buffers
 # scan_en is left free, which covers the scan links too.
-proc repair_function_hold {margin} {
+# The row and result ports are held to their 1.1 margins at the given stage, setup as well, so that hold repair
+# neither leaves their hold short nor spends their setup margin.
+proc repair_function_hold {margin stage} {
   set_dont_use [get_lib_cells *_ASAP7_75t_SL]
   free_scan_enable
+  set_port_budgets $stage 1
   repair_timing -hold -hold_margin $margin
+  set_port_budgets $stage 0
   set_case_analysis 0 [get_ports $::scan_enable_port]
   unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
   set_dont_use $::dont_use_cells

@@ -185,9 +185,12 @@ lappend summary {*}[report_stage_timing cts_setup]
 # Repair hold with LVT buffers
 # scan_en is freed so that the scan links get hold repair as well. Hold buffers stay LVT and leave the SLVT share
 # to setup repair.
+# The row and result ports are held to their 1.1 margins here, as in repair_function_hold.
 free_scan_enable
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_port_budgets 4_1_cts 1
 repair_timing -hold -hold_margin $hold_margin
+set_port_budgets 4_1_cts 0
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $dont_use_cells
 set_case_analysis 0 [get_ports $scan_enable_port]

@@ -7,10 +7,12 @@ set last $::env(ECO_LAST)
 set started [clock seconds]
 read_stage $::env(ECO_INPUT)
 set_placement_models
-read_built_constraints
 foreach corner {ss ff} {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
+# The SDC is read on the extracted parasitics, as sign-off reads it, so that the port budgets count from the
+# register that is nearest the mean on this route.
+read_built_constraints
 set block [ord::get_db_block]
 
 # Read the worst slack of both corners
@@ -38,6 +40,15 @@ set function_setup [worst_slack max]
 set function_hold [worst_slack min]
 set drv_count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 lappend summary "Slew and capacitance violations: $drv_count"
+
+# Find the row and result ports near their floors
+# A group within 1 ps of its floor against the 1.1 mean is repaired. The clock report judges the margins on the
+# final layout.
+set port_setup_short [short_port_groups 6_final max 1.0]
+set port_hold_short [short_port_groups 6_final min 1.0]
+foreach line [concat $port_setup_short $port_hold_short] {
+  lappend summary "Port margin short: $line"
+}
 
 # Find scan outputs without a port buffer
 # Each scan_out gate is constant under the functional case analysis, so buffer_ports passed its port by and
@@ -106,14 +117,14 @@ if {$drv_count > 0} {
   unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
   set_dont_use $dont_use_cells
 }
-if {$function_setup < $setup_margin} {
+if {$function_setup < $setup_margin || [llength $port_setup_short]} {
   repair_setup_with_port_margins 6_final $setup_margin
 }
 set added_design [expr {[count_added] - $added_ports}]
 
 # Repair functional hold
-if {$function_hold < $hold_accept} {
-  repair_function_hold $hold_margin
+if {$function_hold < $hold_accept || [llength $port_hold_short]} {
+  repair_function_hold $hold_margin 6_final
 }
 set added_function [expr {[count_added] - $added_ports - $added_design}]
 

@@ -7,6 +7,11 @@ set_placement_models
 set_clock_wire_model
 read_built_constraints
 
+# Leave the mean shift out of the port budgets
+# Global-route parasitics read the tree later than extraction, and release 1.1 has no mean at this stage to
+# compare with, so the budgets take the final mean as equal to 1.1's and the cushion covers the rest.
+set port_shift_measured 0
+
 # Route signals on M2 to M7
 # M8 and M9 carry only the power mesh. M1 holds the cell pins and the rails.
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
@@ -27,7 +32,7 @@ repair_setup_with_port_margins 6_final $setup_margin
 
 # Repair hold in function, then in shift
 # Functional slack is taken before shift is read, and the stage ends in shift.
-repair_function_hold $hold_margin
+repair_function_hold $hold_margin 6_final
 lappend summary {*}[report_stage_timing grt_function]
 tee -variable function_paths {report_checks -path_delay max -scenes ss -group_path_count 20 -format end}
 repair_shift_hold $hold_margin

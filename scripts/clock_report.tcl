@@ -8,7 +8,6 @@ set limit [expr {[info exists ::env(CLOCK_LATENCY_LIMIT)] ? $::env(CLOCK_LATENCY
 read_stage $stage
 set_placement_models
 set_clock_wire_model
-read_built_constraints
 set block [ord::get_db_block]
 
 # Pick the parasitics the stage has
@@ -39,6 +38,12 @@ if {$routed} {
   estimate_parasitics -placement
   set parasitics placement
 }
+
+# Read the constraints on the stage's parasitics
+# The port budgets count from the register nearest the mean clock arrival, which the SDC picks as it is read.
+# Sign-off reads the SDC after the SPEF, and so does this report: read before them, the pick follows the
+# unannotated tree (on run main's first gated layout, a register 14 ps off the mean at SS).
+read_built_constraints
 puts "Timing $stage with $parasitics parasitics"
 report_worst_slack -max
 
@@ -236,8 +241,8 @@ lappend lines "The wire is the Manhattan distance from the driver's output to th
 # 1.1 figures in clock_release_1_1 are this report's own on the 1.1 release build, at the same stage, since
 # placement parasitics read the tree about 18 ps later than extraction. A margin may fall short of its 1.1
 # figure by the 5 ps that the mean itself may move, since a port's setup and hold margins trade against each
-# other through one path (row_ready kept 255.4 and 98.0 ps in 1.1 with 0.3 ps of play between them). The row
-# inputs' hold, on which the integration guide's tolerance rests, keeps its figure to 0.05 ps.
+# other through one path. The row inputs' hold, on which the integration guide's tolerance rests, keeps its
+# figure to 0.05 ps.
 set mean_tolerance 5.0
 set port_groups {
   row_in {input {row_valid row_data[*]} "row inputs"}
