@@ -180,7 +180,9 @@ gate-activity:
 	scripts/gate_activity.sh
 else
 gate-activity: register-slack
-	@if [ ! -f $(FLOW_RUN_DIR)/activity/workload.saif ]; then echo "make gate-activity: run make power-report first"; exit 1; fi
+	@for file in workload.saif workload_reset.saif; do \
+	  if [ ! -f $(FLOW_RUN_DIR)/activity/$$file ]; then echo "make gate-activity: run make power-report first"; exit 1; fi; \
+	done
 	GATE_ACTIVITY_BUILD=$(FLOW_RUN_DIR)/gate_activity GATE_ACTIVITY_SLACK=$(FLOW_RUN_DIR)/reports/register_slack_6_final.tsv \
 	  scripts/gate_activity.sh $(FLOW_RUN_DIR)/6_final.v
 endif

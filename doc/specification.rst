@@ -877,7 +877,12 @@ macro would then repeat that access in every cycle at the full clock power. The 
 activity script counts an access in each cycle in which the wrapper's request gate is
 enabled, which is the request itself, fails on any macro pin with more rising edges than
 accesses outside scan shift, and runs in ``make ci`` on the RTL and in ``make signoff``
-on the final netlist.
+on the final netlist. It judges the run from the first rise of ``rst_n``. ``macro_enable``
+has no reset, so a flag that powers up at 1 opens the macro gate for the first clock
+edge, inside the reset, before the flag gate loads it (and a coefficient store whose
+``busy`` powers up at 1 adds one request). The reset synchronizers act on clock edges
+and cannot prevent that edge. The script prints the macro edges of the reset window
+and does not judge them.
 
 The macro clock pin is 25 fF and its transition limit at SS is 227 ps. An
 ``ICGx1_ASAP7_75t_SL`` on it takes 133 ps with a 281 ps transition at SS (Liberty, at a

@@ -166,8 +166,9 @@ def build_monitor(arguments):
     cells = module["cells"]
     names, register_names = bit_names(module, read_sources(arguments.rtl), arguments.top)
     found = drivers(module)
-    ports = {name: port["bits"][0] for name, port in module["ports"].items() if name in ROOT_CLOCKS + ("scan_en",)}
-    for name in ROOT_CLOCKS + ("scan_en",):
+    ports = {name: port["bits"][0] for name, port in module["ports"].items()
+             if name in ROOT_CLOCKS + ("scan_en", "rst_n")}
+    for name in ROOT_CLOCKS + ("scan_en", "rst_n"):
         if name not in ports:
             fail(f"the design has no port {name}")
 
@@ -217,18 +218,29 @@ def build_monitor(arguments):
 
     # Write the counters
     # The monitor reads the flat design only through the ports of its bind, which are evaluated in the
-    # design's own scope.
-    ports = ["input wire clk", "input wire pclk", "input wire scan_en"]
-    connections = [".clk(clk)", ".pclk(pclk)", ".scan_en(scan_en)"]
-    declarations = ["  longint cycles [2];", "  longint shift_cycles;"]
-    clears = ["    cycles = '{0, 0};", "    shift_cycles = 0;"]
+    # design's own scope. Macro edges and accesses are judged from the first rise of rst_n, because the
+    # flops without a reset power up at any value and may open a macro gate before the reset has cleared it.
+    ports = ["input wire clk", "input wire pclk", "input wire scan_en", "input wire rst_n"]
+    connections = [".clk(clk)", ".pclk(pclk)", ".scan_en(scan_en)", ".rst_n(rst_n)"]
+    declarations = ["  longint cycles [2];", "  longint shift_cycles;", "  logic reset_done;", "  longint reset_rises;",
+                    "  realtime first_rise;"]
+    clears = ["    cycles = '{0, 0};", "    shift_cycles = 0;", "    reset_done = 1'b0;", "    reset_rises = 0;",
+              "    first_rise = 0.0;"]
     body = ["  always @(posedge clk) begin",
             "    cycles[0] <= cycles[0] + 1;",
             "    if (scan_en) shift_cycles <= shift_cycles + 1;",
             "  end",
             "",
-            "  always @(posedge pclk) cycles[1] <= cycles[1] + 1;"]
-    report = ['    $display("GATE_ACTIVITY cycles %0d %0d %0d", cycles[0], cycles[1], shift_cycles);']
+            "  always @(posedge pclk) cycles[1] <= cycles[1] + 1;",
+            "",
+            "  always @(posedge rst_n) begin",
+            "    if (!reset_done) first_rise = $realtime;",
+            "    reset_done = 1'b1;",
+            "    reset_rises = reset_rises + 1;",
+            "  end",
+            ""]
+    report = ['    $display("GATE_ACTIVITY cycles %0d %0d %0d", cycles[0], cycles[1], shift_cycles);',
+              '    $display("GATE_ACTIVITY reset %0d %0.3f", reset_rises, first_rise);']
     for index, gate in enumerate(gates.values()):
         ports.append(f"input wire gate_clock_{index}")
         connections.append(f".gate_clock_{index}({gate['gclk']})")
@@ -241,23 +253,24 @@ def build_monitor(arguments):
         ports.append(f"input wire macro_enable_{index}")
         connections.append(f".macro_clock_{index}({macro['clock']})")
         connections.append(f".macro_enable_{index}({macro['enable']})")
-        declarations.append(f"  longint macro_edges_{index}, macro_function_edges_{index}, macro_accesses_{index};")
-        clears.append(f"    macro_edges_{index} = 0;")
-        clears.append(f"    macro_function_edges_{index} = 0;")
-        clears.append(f"    macro_accesses_{index} = 0;")
+        counters = ("edges", "reset_edges", "function_edges", "accesses", "reset_accesses")
+        declarations.append("  longint " + ", ".join(f"macro_{counter}_{index}" for counter in counters) + ";")
+        clears += [f"    macro_{counter}_{index} = 0;" for counter in counters]
         body.append("")
         body.append(f"  always @(posedge macro_clock_{index}) begin")
         body.append(f"    macro_edges_{index} <= macro_edges_{index} + 1;")
-        body.append(f"    if (!scan_en) macro_function_edges_{index} <= macro_function_edges_{index} + 1;")
+        body.append(f"    if (!reset_done) macro_reset_edges_{index} <= macro_reset_edges_{index} + 1;")
+        body.append(f"    else if (!scan_en) macro_function_edges_{index} <= macro_function_edges_{index} + 1;")
         if macro["basis"] == "request":
             body.append("  end")
             body.append(f"  always @(posedge clk) begin")
-            body.append(f"    if (!scan_en && macro_enable_{index}) macro_accesses_{index} <= macro_accesses_{index} + 1;")
-        else:
-            body.append(f"    if (macro_enable_{index}) macro_accesses_{index} <= macro_accesses_{index} + 1;")
+        body.append(f"    if (!scan_en && macro_enable_{index}) begin")
+        body.append(f"      if (reset_done) macro_accesses_{index} <= macro_accesses_{index} + 1;")
+        body.append(f"      else macro_reset_accesses_{index} <= macro_reset_accesses_{index} + 1;")
+        body.append("    end")
         body.append("  end")
-        report.append(f'    $display("GATE_ACTIVITY macro {index} %0d %0d %0d", macro_edges_{index}, '
-                      f'macro_function_edges_{index}, macro_accesses_{index});')
+        report.append(f'    $display("GATE_ACTIVITY macro {index} ' + " ".join(["%0d"] * len(counters)) + '", ' +
+                      ", ".join(f"macro_{counter}_{index}" for counter in counters) + ");")
     for index, group in enumerate(groups.values()):
         width = len(group["q"])
         ports.append(f"input wire [{width - 1}:0] group_value_{index}")
@@ -312,6 +325,7 @@ def write_report(arguments):
     table = json.load(open(arguments.map))
     counts = {"gate": {}, "macro": {}, "group": {}}
     cycles = None
+    reset = None
     finished = False
     for line in open(arguments.log):
         if not line.startswith("GATE_ACTIVITY"):
@@ -319,23 +333,28 @@ def write_report(arguments):
         fields = line.split()
         if fields[1] == "cycles":
             cycles = [int(field) for field in fields[2:5]]
+        elif fields[1] == "reset":
+            reset = (int(fields[2]), float(fields[3]))
         elif fields[1] == "end":
             finished = True
         elif fields[1] in counts:
             counts[fields[1]][int(fields[2])] = [int(field) for field in fields[3:]]
         else:
             fail(f"unparsed line in {arguments.log}: {line.strip()}")
-    if not finished or cycles is None:
+    if not finished or cycles is None or reset is None:
         fail(f"the run printed no complete count in {arguments.log}")
     for kind, plural in (("gate", "gates"), ("macro", "macros"), ("group", "groups")):
         if sorted(counts[kind]) != list(range(len(table[plural]))):
             fail(f"the run printed {len(counts[kind])} of {len(table[plural])} {kind} counts")
     if cycles[0] == 0:
         fail("the run counted no core clock cycle")
+    if reset[0] == 0:
+        fail("rst_n never rose in the run, so the macro check has no window")
     totals = {"clk": cycles[0], "pclk": cycles[1]}
 
     out = []
-    out.append(f"Written by scripts/gate_activity.py ({arguments.title})")
+    out.append(f"Written by scripts/gate_activity.py ({arguments.title}; macro clocks judged from the first rise of "
+               f"rst_n at {reset[1]:.3f} ns)")
     out.append(f"Workload run: {cycles[0]} clk cycles, {cycles[1]} pclk cycles, scan_en high in {cycles[2]} clk "
                f"cycles")
 
@@ -353,17 +372,26 @@ def write_report(arguments):
     out.append("")
     out.append(f"Macro clock pins ({len(table['macros'])}), rising edges against accesses (cycles with the "
                f"wrapper's request gate enabled, else with the chip enable high at the edge)")
-    out.append(f"{'macro':52s} {'clock source':44s} {'edges':>7s} {'function':>8s} {'access':>7s} {'extra':>7s} "
-               f"check basis")
+    out.append(f"Edges are counted over the whole run, in reset before the first rise of rst_n at {reset[1]:.3f} ns, "
+               f"and in function after it outside scan shift, where they are judged; rst_n rose "
+               f"{'once' if reset[0] == 1 else f'{reset[0]} times'} in the run")
+    out.append(f"{'macro':52s} {'clock source':44s} {'edges':>7s} {'reset':>7s} {'reset access':>12s} "
+               f"{'function':>8s} {'access':>7s} {'extra':>7s} check basis")
     failed = []
+    reset_edges = 0
     for index, macro in enumerate(table["macros"]):
-        edges, function_edges, accesses = counts["macro"][index]
+        if len(counts["macro"][index]) != 5:
+            fail(f"the run printed {len(counts['macro'][index])} of 5 counts for macro {index}")
+        edges, in_reset, function_edges, accesses, reset_accesses = counts["macro"][index]
+        reset_edges += in_reset
         extra = function_edges - accesses
         verdict = "PASS" if extra <= 0 else "FAIL"
         if extra > 0:
             failed.append(macro["name"])
-        out.append(f"{macro['name']:52s} {macro['source']:44s} {edges:7d} {function_edges:8d} {accesses:7d} "
-                   f"{extra:7d} {verdict:5s} {macro['basis']}")
+        out.append(f"{macro['name']:52s} {macro['source']:44s} {edges:7d} {in_reset:7d} {reset_accesses:12d} "
+                   f"{function_edges:8d} {accesses:7d} {extra:7d} {verdict:5s} {macro['basis']}")
+    window = (f"Reset window: {reset_edges} macro clock edges before the first rise of rst_n at {reset[1]:.3f} ns, "
+              f"not judged")
 
     # Ungated registers
     for clock in ROOT_CLOCKS:
@@ -383,14 +411,16 @@ def write_report(arguments):
                        f"{share(changes, totals[clock]):>7s}")
 
     out.append("")
+    out.append(window)
     if failed:
         out.append(f"Macro check: FAIL, {len(failed)} of {len(table['macros'])} macro clock pins see more rising "
-                   f"edges than accesses outside scan shift")
+                   f"edges than accesses outside scan shift after the first rise of rst_n")
     else:
-        out.append(f"Macro check: PASS, no macro clock pin sees more rising edges than accesses outside scan shift")
+        out.append(f"Macro check: PASS, no macro clock pin sees more rising edges than accesses outside scan shift "
+                   f"after the first rise of rst_n")
     with open(arguments.out, "w") as file:
         file.write("\n".join(out) + "\n")
-    for line in out[:2] + out[-1:]:
+    for line in out[:2] + out[-2:]:
         log(line)
     log(f"wrote {arguments.out}")
     sys.exit(1 if failed else 0)
@@ -431,6 +461,8 @@ def netlist_report(arguments):
     duration, saif = read_saif(arguments.saif, arguments.scope.split("/"))
     period = round(arguments.period_ns * 1000)
     log(f"read {len(saif)} nets of {arguments.scope} over {duration} ps")
+    reset_end, reset_saif = read_saif(arguments.reset_saif, arguments.scope.split("/"))
+    log(f"read {len(reset_saif)} nets of {arguments.scope} up to the first rise of rst_n at {reset_end} ps")
 
     # Name the SAIF entry of every bit
     keys = {}
@@ -444,13 +476,13 @@ def netlist_report(arguments):
                 if key in saif:
                     keys.setdefault(bit, key)
 
-    def activity(bit, what):
-        if bit not in keys:
-            fail(f"the activity file has no net for {what}")
-        return saif[keys[bit]]
+    def activity(bit, what, source=saif):
+        if bit not in keys or keys[bit] not in source:
+            fail(f"the activity file {'' if source is saif else 'of the reset window '}has no net for {what}")
+        return source[keys[bit]]
 
-    def rising(bit, what):
-        return (activity(bit, what)[1] + 1) // 2
+    def rising(bit, what, source=saif):
+        return (activity(bit, what, source)[1] + 1) // 2
 
     # Trace clocks through the tree's buffers
     found = drivers(module)
@@ -476,6 +508,21 @@ def netlist_report(arguments):
     if shift_time:
         fail(f"scan_en is high for {shift_time} ps of the run, and the netlist's activity cannot part shift from "
              f"function")
+
+    # Check that the reset window is the start of the same run
+    # The reset window's activity comes from a second run of the same bench, stopped at the first rise of rst_n,
+    # so rst_n must rise there from low and the whole run's rst_n must stay low up to that time.
+    rise_high, rise_toggles = activity(ports["rst_n"], "port rst_n", reset_saif)
+    if (rise_high, rise_toggles) != (0, 1):
+        fail(f"the reset window's rst_n is high for {rise_high} ps with {rise_toggles} toggles, where it must rise "
+             f"once at the window's end")
+    run_high, run_toggles = activity(ports["rst_n"], "port rst_n")
+    reset_rises = (run_toggles + 1) // 2
+    if reset_rises == 0:
+        fail("rst_n never rises in the workload run, so the macro check has no window")
+    if duration - run_high < reset_end or (run_toggles == 1 and duration - run_high != reset_end):
+        fail(f"rst_n is low for {duration - run_high} ps of the whole run, which does not fit a first rise at "
+             f"{reset_end} ps in the reset window, so the two runs differ")
     names = {}
     for name, net in module["netnames"].items():
         if not re.match(r"(_|net\d|scan_link|clknet|split|place|rebuffer|hold|sram_clock)", name):
@@ -513,11 +560,19 @@ def netlist_report(arguments):
             origin = source(clock, name)
             request = request_gate(cells, name)
             if request:
-                high = activity(cells[request]["connections"]["ENA"][0], f"the enable of {request}")[0]
+                enable, what = cells[request]["connections"]["ENA"][0], f"the enable of {request}"
             else:
-                high = activity(cell["connections"]["ce_in"][0], f"the chip enable of {name}")[0]
-            macros[name] = {"source": origin, "edges": rising(clock, f"the clock pin of {name}"),
-                            "accesses": round(high / period), "basis": "request" if request else "chip enable"}
+                enable, what = cell["connections"]["ce_in"][0], f"the chip enable of {name}"
+            high = activity(enable, what)[0]
+            reset_high = activity(enable, what, reset_saif)[0]
+            edges = rising(clock, f"the clock pin of {name}")
+            reset_edges = rising(clock, f"the clock pin of {name}", reset_saif)
+            if reset_edges > edges or reset_high > high:
+                fail(f"{name} sees more activity in the reset window than in the whole run, so the two runs differ")
+            macros[name] = {"source": origin, "edges": edges, "reset_edges": reset_edges,
+                            "reset_accesses": round(reset_high / period), "function_edges": edges - reset_edges,
+                            "accesses": round((high - reset_high) / period),
+                            "basis": "request" if request else "chip enable"}
             if origin in gates:
                 gates[origin]["macros"] += 1
         elif cell["type"].startswith("DLL"):
@@ -552,7 +607,8 @@ def netlist_report(arguments):
     log(f"traced {len(gates)} clock gates, {len(macros)} macros and "
         f"{sum(group['bits'] for group in groups.values())} flops behind no gate")
 
-    out = [f"Written by scripts/gate_activity.py ({arguments.title})",
+    out = [f"Written by scripts/gate_activity.py ({arguments.title}; macro clocks judged from the first rise of "
+           f"rst_n at {reset_end} ps)",
            f"Workload run: {cycles['clk']} clk cycles, {cycles['pclk']} pclk cycles, scan_en low throughout; "
            f"accesses are the time high of the request gate's enable, else of the chip enable, over the "
            f"{period} ps period"]
@@ -566,13 +622,18 @@ def netlist_report(arguments):
     out.append("")
     out.append(f"Macro clock pins ({len(macros)}), rising edges against accesses (cycles with the wrapper's request "
                f"gate enabled, else with the chip enable high)")
-    out.append(f"{'macro':52s} {'clock source':44s} {'edges':>7s} {'access':>7s} {'extra':>7s} check basis")
+    out.append(f"Edges are counted over the whole run, in reset up to the first rise of rst_n at {reset_end} ps (from "
+               f"{arguments.reset_saif}), and in function after it, where they are judged; rst_n rose "
+               f"{'once' if reset_rises == 1 else f'{reset_rises} times'} in the run")
+    out.append(f"{'macro':52s} {'clock source':44s} {'edges':>7s} {'reset':>7s} {'reset access':>12s} "
+               f"{'function':>8s} {'access':>7s} {'extra':>7s} check basis")
     failed = []
     for name, macro in macros.items():
-        extra = macro["edges"] - macro["accesses"]
+        extra = macro["function_edges"] - macro["accesses"]
         if extra > 0:
             failed.append(name)
-        out.append(f"{name:52s} {macro['source']:44s} {macro['edges']:7d} {macro['accesses']:7d} {extra:7d} "
+        out.append(f"{name:52s} {macro['source']:44s} {macro['edges']:7d} {macro['reset_edges']:7d} "
+                   f"{macro['reset_accesses']:12d} {macro['function_edges']:8d} {macro['accesses']:7d} {extra:7d} "
                    f"{'PASS' if extra <= 0 else 'FAIL':5s} {macro['basis']}")
     for clock in ROOT_CLOCKS:
         rows = sorted((key, group) for (origin, key), group in groups.items() if origin == clock)
@@ -591,14 +652,17 @@ def netlist_report(arguments):
         out.append("")
         out.append(f"Scan lockup latches, not counted above: {latches}")
     out.append("")
+    out.append(f"Reset window: {sum(macro['reset_edges'] for macro in macros.values())} macro clock edges before the "
+               f"first rise of rst_n at {reset_end} ps, not judged")
     if failed:
         out.append(f"Macro check: FAIL, {len(failed)} of {len(macros)} macro clock pins see more rising edges than "
-                   f"accesses outside scan shift")
+                   f"accesses outside scan shift after the first rise of rst_n")
     else:
-        out.append("Macro check: PASS, no macro clock pin sees more rising edges than accesses outside scan shift")
+        out.append("Macro check: PASS, no macro clock pin sees more rising edges than accesses outside scan shift "
+                   "after the first rise of rst_n")
     with open(arguments.out, "w") as file:
         file.write("\n".join(out) + "\n")
-    for line in out[:2] + out[-1:]:
+    for line in out[:2] + out[-2:]:
         log(line)
     log(f"wrote {arguments.out}")
     sys.exit(1 if failed else 0)
@@ -621,6 +685,7 @@ netlist = commands.add_parser("netlist")
 netlist.add_argument("--json", required=True)
 netlist.add_argument("--top", default="bosham_ppu")
 netlist.add_argument("--saif", required=True)
+netlist.add_argument("--reset-saif", required=True)
 netlist.add_argument("--scope", default="bosham_ppu_tb/dut")
 netlist.add_argument("--period-ns", type=float, default=0.943)
 netlist.add_argument("--slack")

@@ -12,11 +12,13 @@ mkdir -p "$build"
 rm -f "$build"/flat.* "$build"/netlist.* "$build"/monitor.sv "$build"/map.json "$build"/*.log "$out"
 
 # Read a netlist's activity
-# The workload run of scripts/workload_activity.sh leaves the SAIF file and the cell models beside the
-# netlist, and the gates, macros and ungated flops are read from those.
+# The workload run of scripts/workload_activity.sh leaves the SAIF files and the cell models beside the
+# netlist, and the gates, macros and ungated flops are read from those. The macro check also reads the
+# activity up to the first rise of rst_n and judges the macro clocks after it.
 if [ -n "$netlist" ]; then
     activity=${ACTIVITY_BUILD:-$(dirname "$netlist")/activity}
-    for file in "$netlist" "$activity/workload.saif" "$activity/cells.v" "$activity/icg.v"; do
+    for file in "$netlist" "$activity/workload.saif" "$activity/workload_reset.saif" "$activity/cells.v" \
+            "$activity/icg.v"; do
         if [ ! -f "$file" ]; then
             echo "gate_activity: FAIL no such file: $file (run scripts/workload_activity.sh on the netlist first)"
             exit 1
@@ -34,7 +36,8 @@ if [ -n "$netlist" ]; then
         slack=(--slack "$GATE_ACTIVITY_SLACK")
     fi
     python3 scripts/gate_activity.py netlist --json "$build/netlist.json" --saif "$activity/workload.saif" \
-        "${slack[@]}" --out "$out" --title "${GATE_ACTIVITY_TITLE:-$netlist, workload activity}"
+        --reset-saif "$activity/workload_reset.saif" "${slack[@]}" --out "$out" \
+        --title "${GATE_ACTIVITY_TITLE:-$netlist, workload activity}"
     code=$?
     echo "gate_activity: $([ "$code" -eq 0 ] && echo PASS || echo FAIL) in $(( $(date +%s) - start )) s"
     exit "$code"
@@ -98,8 +101,12 @@ fi
 echo "gate_activity: built the bench in $(( $(date +%s) - start )) s"
 
 # Run the workload at the signed-off period
+# GATE_ACTIVITY_PLUSARGS adds run options, for example +verilator+rand+reset+1 to start the flops without a
+# reset at ones.
+read -r -a plusargs <<< "${GATE_ACTIVITY_PLUSARGS:-}"
 log=$build/run.log
-"$build/obj/bench" +verilator+seed+1 +test=workload +period_ns=0.943 > "$log" 2>&1
+echo "gate_activity: running the workload${plusargs[*]:+ with ${plusargs[*]}}"
+"$build/obj/bench" +verilator+seed+1 +test=workload +period_ns=0.943 "${plusargs[@]}" > "$log" 2>&1
 code=$?
 grep -h '^FIGURE' "$log" | sed 's/^/gate_activity: /'
 verdict=$(grep -v -E '^- |^FIGURE |^GATE_ACTIVITY |^$' "$log" | tail -n 1)
@@ -112,7 +119,7 @@ echo "gate_activity: workload run passed in $(( $(date +%s) - start )) s"
 
 # Write the report
 python3 scripts/gate_activity.py report --map "$build/map.json" --log "$log" --out "$out" \
-    --title "${GATE_ACTIVITY_TITLE:-RTL in $rtl_dir, workload run}"
+    --title "${GATE_ACTIVITY_TITLE:-RTL in $rtl_dir, workload run${plusargs[*]:+ with ${plusargs[*]}}}"
 code=$?
 echo "gate_activity: $([ "$code" -eq 0 ] && echo PASS || echo FAIL) in $(( $(date +%s) - start )) s"
 exit "$code"

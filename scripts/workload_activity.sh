@@ -6,6 +6,7 @@ cd "$(dirname "$0")/.."
 netlist=${1:-build/flow/main/6_final.v}
 build=${ACTIVITY_BUILD:-$(dirname "$netlist")/activity}
 saif=$build/workload.saif
+reset_saif=$build/workload_reset.saif
 start=$(date +%s)
 
 elapsed() {
@@ -17,7 +18,7 @@ if [ ! -f "$netlist" ]; then
     exit 1
 fi
 mkdir -p "$build"
-rm -rf "$saif" "$build/obj" "$build"/*.log
+rm -rf "$saif" "$reset_saif" "$build/obj" "$build"/*.log
 echo "workload_activity: simulating $netlist in $build"
 
 # Build cell models from Liberty
@@ -27,14 +28,21 @@ tests/scan/cell_models.sh "$netlist" "$build" | sed 's/^cell_models:/workload_ac
 }
 
 # Dump the design under the bench
-# The bench itself writes no file, so a bound module opens the SAIF, and only in the workload run.
+# The bench itself writes no file, so a bound module opens the SAIF, and only in the workload run. With
+# +reset_window it dumps from time 0 to the first rise of rst_n and stops the run there.
 cat > "$build/trace.sv" <<EOF
 module workload_trace;
   string test_name = "workload";
 
   initial begin
     void'(\$value\$plusargs("test=%s", test_name));
-    if (test_name == "workload") begin
+    if (test_name == "workload" && \$test\$plusargs("reset_window")) begin
+      \$dumpfile("$reset_saif");
+      \$dumpvars(0, bosham_ppu_tb.dut);
+      @(posedge bosham_ppu_tb.dut.rst_n);
+      \$display("workload_trace: first rise of rst_n at %0.3f ns", \$realtime);
+      \$finish;
+    end else if (test_name == "workload") begin
       \$dumpfile("$saif");
       \$dumpvars(0, bosham_ppu_tb.dut);
     end
@@ -76,4 +84,24 @@ if [ ! -s "$saif" ]; then
     echo "workload_activity: FAIL the run wrote no activity file"
     exit 1
 fi
-echo "workload_activity: PASS, $saif ($(du -h "$saif" | cut -f1)) in $(elapsed) s"
+echo "workload_activity: wrote $saif ($(du -h "$saif" | cut -f1)) in $(elapsed) s"
+
+# Run the reset window again
+# The netlist's flops without a reset power up at any value, so the macro clocks are judged only after
+# the first rise of rst_n. Verilator's SAIF writer counts a toggle on every net that is high when a late
+# $dumpvars starts, so that window is not dumped by itself but taken as the whole run less this one, which
+# is the same run up to the rise.
+log=$build/reset_run.log
+"$build/obj/bench" +verilator+seed+1 +test=workload +period_ns=0.943 +reset_window > "$log" 2>&1
+code=$?
+if [ "$code" -ne 0 ] || ! grep -q '^workload_trace: first rise of rst_n' "$log" || grep -q -E '^ERROR|%Error|Assertion failed' "$log"; then
+    grep -m 3 -E '^ERROR|%Error' "$log" | sed 's/^/    /'
+    echo "workload_activity: FAIL the run to the first rise of rst_n did not end there, see $log"
+    exit 1
+fi
+if [ ! -s "$reset_saif" ]; then
+    echo "workload_activity: FAIL the reset window run wrote no activity file"
+    exit 1
+fi
+grep -h '^workload_trace:' "$log" | sed 's/^workload_trace:/workload_activity:/'
+echo "workload_activity: PASS, $saif and $reset_saif ($(du -h "$reset_saif" | cut -f1)) in $(elapsed) s"
