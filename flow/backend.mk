@@ -16,10 +16,9 @@ CTS_INPUTS := $(FLOW_RUN_DIR)/3_3_clone.odb flow/cts.tcl $(BACKEND_COMMON)
 GRT_INPUTS := $(FLOW_RUN_DIR)/4_1_cts.odb flow/global_route.tcl $(BACKEND_COMMON)
 DRT_INPUTS := $(FLOW_RUN_DIR)/5_1_grt.odb flow/detail_route.tcl $(BACKEND_COMMON)
 ECO_INPUTS := $(FLOW_RUN_DIR)/5_2_route.odb flow/eco.tcl flow/eco_round.tcl flow/eco_route.tcl flow/extract.tcl $(BACKEND_COMMON)
-PORTS_INPUTS := $(FLOW_RUN_DIR)/5_3_eco.odb flow/port_balance.tcl flow/eco_route.tcl flow/extract.tcl $(BACKEND_COMMON)
-FINAL_INPUTS := $(FLOW_RUN_DIR)/5_4_ports.odb flow/final.tcl $(BACKEND_COMMON)
+FINAL_INPUTS := $(FLOW_RUN_DIR)/5_3_eco.odb flow/final.tcl $(BACKEND_COMMON)
 
-BACKEND_TARGETS := $(addprefix $(FLOW_RUN_DIR)/,4_1_cts.odb 4_1_cts_clock.ok 5_1_grt.odb 5_2_route.odb 5_3_eco.odb 5_4_ports.odb 6_final.gds \
+BACKEND_TARGETS := $(addprefix $(FLOW_RUN_DIR)/,4_1_cts.odb 4_1_cts_clock.ok 5_1_grt.odb 5_2_route.odb 5_3_eco.odb 6_final.gds \
   6_final_clock.ok)
 $(BACKEND_TARGETS): SHELL := /bin/bash
 $(BACKEND_TARGETS): .SHELLFLAGS := -o pipefail -c
@@ -29,7 +28,7 @@ $(BACKEND_TARGETS): .SHELLFLAGS := -o pipefail -c
 flow-cts: $(FLOW_RUN_DIR)/4_1_cts.odb $(FLOW_RUN_DIR)/4_1_cts_clock.ok
 flow-route: flow-cts $(FLOW_RUN_DIR)/5_2_route.odb
 flow-eco: flow-route $(FLOW_RUN_DIR)/5_3_eco.odb
-flow-final: flow-eco $(FLOW_RUN_DIR)/5_4_ports.odb $(FLOW_RUN_DIR)/6_final.gds $(FLOW_RUN_DIR)/6_final_clock.ok
+flow-final: flow-eco $(FLOW_RUN_DIR)/6_final.gds $(FLOW_RUN_DIR)/6_final_clock.ok
 
 # Content stamps
 # A stage is redone when the md5 of its inputs changes, not their dates. The stamp is rewritten only when the
@@ -45,7 +44,6 @@ $(eval $(call content_stamp,4_1_cts_clock,$(FLOW_RUN_DIR)/4_1_cts.odb $(CLOCK_CH
 $(eval $(call content_stamp,5_1_grt,$(GRT_INPUTS)))
 $(eval $(call content_stamp,5_2_route,$(DRT_INPUTS)))
 $(eval $(call content_stamp,5_3_eco,$(ECO_INPUTS)))
-$(eval $(call content_stamp,5_4_ports,$(PORTS_INPUTS)))
 $(eval $(call content_stamp,6_final,$(FINAL_INPUTS)))
 $(eval $(call content_stamp,6_final_clock,$(FLOW_RUN_DIR)/6_final.gds $(CLOCK_CHECK_INPUTS)))
 
@@ -77,12 +75,6 @@ $(FLOW_RUN_DIR)/5_2_route.odb: $(FLOW_RUN_DIR)/5_2_route.md5
 # Routed hold repair
 $(FLOW_RUN_DIR)/5_3_eco.odb: $(FLOW_RUN_DIR)/5_3_eco.md5
 	$(call run_stage,5_3_eco,flow/eco.tcl)
-
-# Port margin balance
-# A row or result port group left under its floor against the 1.1 register mean (design review G4) has the
-# buffers and inverters of its path resized, and those are routed again.
-$(FLOW_RUN_DIR)/5_4_ports.odb: $(FLOW_RUN_DIR)/5_4_ports.md5
-	$(call run_stage,5_4_ports,flow/port_balance.tcl)
 
 # Final database, netlist and GDS
 $(FLOW_RUN_DIR)/6_final.gds: $(FLOW_RUN_DIR)/6_final.md5

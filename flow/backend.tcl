@@ -162,6 +162,140 @@ proc short_port_groups {stage side headroom} {
   return $short
 }
 
+# Read a port group's headroom above its floor
+# The worst slack as timed, setup at SS or hold at FF, moved to the 1.1 mean by the given shift, less the floor.
+proc port_headroom {stage key side shift} {
+  set corner [expr {$side eq "max" ? "ss" : "ff"}]
+  foreach {name direction ports budget} $::port_groups {
+    if {$name ne $key} {
+      continue
+    }
+    set from_to [expr {$direction eq "input" ? "-from" : "-to"}]
+    set paths [find_timing_paths $from_to [get_ports $ports] -path_delay $side -scenes $corner -group_path_count 1]
+    if {![llength $paths]} {
+      fail "no $side path at [string toupper $corner] for the $key ports"
+    }
+    set timed [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
+    return [expr {$timed + $shift - [port_floor $stage $key $side]}]
+  }
+  fail "no port group $key"
+}
+
+# Find the buffers and inverters of a single output port
+# The chain from the port back to its register, through cells of one input, is what the port's setup and hold
+# share. Groups of several ports or of inputs have none.
+proc port_chain {key} {
+  set block [ord::get_db_block]
+  foreach {name direction ports budget} $::port_groups {
+    if {$name eq $key} {
+      break
+    }
+  }
+  if {$direction ne "output" || [llength [get_ports $ports]] != 1} {
+    return {}
+  }
+  set net [[$block findBTerm $ports] getNet]
+  set chain {}
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV)x} [[$driver getMaster] getName]]} {
+      break
+    }
+    lappend chain $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $chain
+}
+
+# List the masters that a chain cell may take
+# The same function at sizes 1 to 4 in either threshold flavour, none that the flow bars.
+proc chain_masters {inst} {
+  regexp {^(BUF|INV)x} [[$inst getMaster] getName] -> function
+  set masters {}
+  foreach size {1 2 3 4} {
+    foreach flavour {L SL} {
+      set name ${function}x${size}_ASAP7_75t_$flavour
+      set barred 0
+      foreach pattern $::dont_use_cells {
+        if {[string match $pattern $name]} {
+          set barred 1
+        }
+      }
+      if {!$barred && [llength [get_lib_cells -quiet */$name]]} {
+        lappend masters $name
+      }
+    }
+  }
+  return $masters
+}
+
+# Balance the row and result ports
+# A group under its floor on either side has every choice of one or two cells on its chain timed, and the
+# choice whose worse side stands highest above its floor is kept if it beats the present one. Setup and hold
+# repair trade one side of such a port for the other across rounds; resizing its chain weighs both at once.
+# Returns the lines for the round's report.
+proc balance_port_groups {stage} {
+  set lines {}
+  foreach {key direction ports budget} $::port_groups {
+    set shift(max) [port_shift $stage $direction max]
+    set shift(min) [port_shift $stage $direction min]
+    set setup [port_headroom $stage $key max $shift(max)]
+    set hold [port_headroom $stage $key min $shift(min)]
+    if {min($setup, $hold) >= 0} {
+      continue
+    }
+    set chain [port_chain $key]
+    if {![llength $chain]} {
+      lappend lines [format "Port balance: %s is %+.1f ps in setup and %+.1f ps in hold from its floors, with no chain to resize" \
+        $key $setup $hold]
+      continue
+    }
+    set original [lmap inst $chain {[$inst getMaster] getName}]
+    set best_score [expr {min($setup, $hold)}]
+    set best $original
+    set tried 0
+    for {set first 0} {$first < [llength $chain]} {incr first} {
+      for {set second $first} {$second < [llength $chain]} {incr second} {
+        set others [expr {$first == $second ? [list ""] : [chain_masters [lindex $chain $second]]}]
+        foreach master_a [chain_masters [lindex $chain $first]] {
+          foreach master_b $others {
+            set trial $original
+            lset trial $first $master_a
+            if {$master_b ne ""} {
+              lset trial $second $master_b
+            }
+            foreach inst $chain master $trial {
+              replace_cell [get_cells [$inst getName]] $master
+            }
+            incr tried
+            set score [expr {min([port_headroom $stage $key max $shift(max)], [port_headroom $stage $key min $shift(min)])}]
+            if {$score > $best_score} {
+              set best_score $score
+              set best $trial
+            }
+          }
+        }
+      }
+    }
+    foreach inst $chain master $best {
+      replace_cell [get_cells [$inst getName]] $master
+    }
+    foreach inst $chain before $original after $best {
+      if {$before ne $after} {
+        lappend lines "Port balance: $key, [$inst getName] from $before to $after"
+      }
+    }
+    lappend lines [format "Port balance: %s from %+.1f and %+.1f ps to %+.1f and %+.1f ps above its setup and hold floors, %d choices timed" \
+      $key $setup $hold [port_headroom $stage $key max $shift(max)] [port_headroom $stage $key min $shift(min)] $tried]
+  }
+  return $lines
+}
+
 # Read the overflow of a routing pass
 # The router's final congestion table ends with a total line, whose last figure is the total overflow.
 proc route_overflow {messages} {

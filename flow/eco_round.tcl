@@ -42,8 +42,8 @@ set drv_count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vio
 lappend summary "Slew and capacitance violations: $drv_count"
 
 # Find the row and result ports near their floors
-# A group within 1 ps of its floor against the 1.1 mean is repaired. The clock report judges the margins on the
-# final layout.
+# A group within 1 ps of its floor against the 1.1 mean is listed, and one under it is balanced below. The clock
+# report judges the margins on the final layout.
 set port_setup_short [short_port_groups 6_final max 1.0]
 set port_hold_short [short_port_groups 6_final min 1.0]
 foreach line [concat $port_setup_short $port_hold_short] {
@@ -117,16 +117,21 @@ if {$drv_count > 0} {
   unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
   set_dont_use $dont_use_cells
 }
-if {$function_setup < $setup_margin || [llength $port_setup_short]} {
+if {$function_setup < $setup_margin} {
   repair_setup_with_port_margins 6_final $setup_margin
 }
 set added_design [expr {[count_added] - $added_ports}]
 
 # Repair functional hold
-if {$function_hold < $hold_accept || [llength $port_hold_short]} {
+if {$function_hold < $hold_accept} {
   repair_function_hold $hold_margin 6_final
 }
 set added_function [expr {[count_added] - $added_ports - $added_design}]
+
+# Balance the row and result ports
+# A group under its floor has the cells of its path resized here. Setup and hold repair traded row_ready's
+# setup and hold across three rounds of the second gated layout, each with a route of its own.
+lappend summary {*}[balance_port_groups 6_final]
 
 # Repair shift hold with the gated registers timed
 read_shift_timing

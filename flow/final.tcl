@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] backend.tcl]
 
-read_stage 5_4_ports
+read_stage 5_3_eco
 set block [ord::get_db_block]
 set gds [file join $run_dir 6_final.gds]
 file delete $gds

@@ -33,6 +33,7 @@ repair_setup_with_port_margins 6_final $setup_margin
 # Repair hold in function, then in shift
 # Functional slack is taken before shift is read, and the stage ends in shift.
 repair_function_hold $hold_margin 6_final
+lappend summary {*}[balance_port_groups 6_final]
 lappend summary {*}[report_stage_timing grt_function]
 tee -variable function_paths {report_checks -path_delay max -scenes ss -group_path_count 20 -format end}
 repair_shift_hold $hold_margin
