@@ -540,7 +540,13 @@ runs named below are planned and have not been run on a gated design.
        fails at all ten; it counts an access as a cycle with the wrapper's request gate
        enabled, since a repeated access raises the chip enable too. The flag rule of
        the fix also covers ``read_pending``, which the plan had left out. Open until
-       the netlist form passes on the 1.2 layout.
+       the netlist form passes on the 1.2 layout. The netlist form on the first 1.2 layout
+       counted one edge more than requests at every macro: a VCD showed it at the first
+       clock edge, inside the reset, from a ``macro_enable`` that powers up at 1. Both
+       forms now judge the run from the first rise of ``rst_n`` and print the reset
+       window's edges; on the second 1.2 layout the netlist form passes, with 12 edges
+       in the reset window (runs/gating_1_2_second_layout.txt). Open until the release
+       layout.
    * - G2
      - An ``ICGx1_ASAP7_75t_SL`` driving a macro clock pin (25 fF) takes about 125 ps
        at SS with a 265 ps output transition, over the macro's limit of 227 ps, and
@@ -556,7 +562,10 @@ runs named below are planned and have not been run on a gated design.
        (ICGx4 beside the pin) take 44.5 to 47.2 ps with 70.8 to 72.5 ps transitions at
        SS, the macro pins arrive at 277.0 to 304.8 ps, hold at the 720 timed macro
        inputs keeps +10.1 ps at FF in both modes, and sign-off's clocks and hold pass
-       (runs/clock_1_2.txt, runs/signoff_1_2.rst). Open until the release layout.
+       (runs/clock_1_2.txt, runs/signoff_1_2.rst). On the second 1.2 layout the gates
+       take 44.7 to 47.3 ps with 70.9 to 73.1 ps transitions, the macro pins arrive at
+       277.8 to 308.2 ps and macro input hold keeps +10.0 ps at FF in both modes
+       (runs/clock_1_2_second.txt). Open until the release layout.
    * - G3
      - A stuck-open mutant of a superset enable, or of a valid enable on a register that
        loaded in every cycle in 1.1, changes only power. The control draw of 1.1
@@ -586,4 +595,10 @@ runs named below are planned and have not been run on a gated design.
        ``clock_mean_shift``, a weak trunk driver, on a copy of the 1.1 layout: +18.5 ps
        at SS). On the first 1.2 layout the mean keeps +3.4 and -0.3 ps, but row_ready's
        hold (89.2 against 104.8 ps) and the result outputs' setup (279.4 against 286.2
-       ps) miss their 1.1 margins (runs/flow_1_2.rst). Open.
+       ps) miss their 1.1 margins (runs/flow_1_2.rst). Those margins were timed
+       against a reference register picked before the parasitics were read; read after
+       them, as sign-off reads them, the 1.1 figures are row_ready hold 103.1 ps and the
+       result outputs' setup 285.0 ps (runs/clock_1_1_reread.txt). On the second 1.2
+       layout the mean keeps +4.6 and +0.6 ps and every port margin is at or above its
+       floor, row_ready at 103.1 ps hold and 241.6 ps setup after the port balance
+       (runs/flow_1_2_second.rst). Open until the release layout.

@@ -44,8 +44,18 @@ register that the SDC picked before the parasitics were read, 14 ps off the mean
 after them, as sign-off reads it, the 1.1 release build gives row_ready hold 103.1 ps and
 the result outputs' setup 285.0 ps (runs/clock_1_1_reread.txt), and the first 1.2 layout
 84.1 ps and 283.8 ps: row_ready's hold misses its floor by 14 ps, the result outputs pass.
-A second layout with the port margins held in repair, and a port balance stage after the
-routed repair, is being built. The project's power report on it reads 54.1 mW
+A second layout (runs/flow_1_2_second.rst, a development run at commit 285cea0) passes
+the clock report: register mean +4.6 and +0.6 ps from 1.1, every port margin at or above
+its floor after a port balance stage resized row_ready's inverter and output buffer,
+insertion 308.2 ps, setup +95.8 ps. Sign-off on it (runs/signoff_1_2_second.rst) reads
+**53.94 mW** at SS against 66.45 mW for 1.1 and passes the 58.0 mW goal, hold +8.8 ps,
+DRC, LVS, IR, gatesim and equiv; it fails crossings (the scan stitch left a synchronizer
+first stage feeding the mixed chain's lockup latch, fixed in the flow after that run), and
+rebuilt and record, which only a release build renews. The gate activity script's
+netlist form passes on it. That run took 6 h 6 min from placement, 3 h 39 min of it in
+four routed repair rounds, too long for a release run with its checks in one session; the
+flow after it balances the ports inside the routed round and has not yet run. Neither its
+views nor its digest are committed, so 1.2 is not signed off. The project's power report on it reads 54.1 mW
 at SS with the macro allowance, against 66.4 mW for 1.1 (runs/gating_1_2.rst); sign-off
 measured no power on it (runs/signoff_1_2.rst). Release 1.1 stays at fc62b34 with the
 figures below.
