@@ -360,22 +360,13 @@ proc stitch_scan_chains {} {
     incr start $count
 
     # Keep a synchronizer's first stage off the chain end
-    set last [expr {[llength $order] - 1}]
-    for {set i $last} {$i >= 0} {incr i -1} {
-      if {![sync_first_stage [lindex $order $i]]} {
-        break
-      }
-    }
-    if {$i != $last} {
-      set keep [lindex $order $i]
-      lset order $i [lindex $order $last]
-      lset order $last $keep
-      incr ends_avoided
-    }
+    set order [first_stage_off_end $order ends_avoided]
 
     set links {}
     if {$k == $mixed} {
-      set head [branch_order $pclk_flops]
+      # Keep a synchronizer's first stage off the pclk segment's end
+      # The segment's last flop feeds the lockup latch, and a first stage must feed its second stage alone.
+      set head [first_stage_off_end [branch_order $pclk_flops] ends_avoided]
       set latch [odb::dbInst_create $block [[ord::get_db] findMaster $::lockup_master] scan_lockup_$k]
       set tail [lindex $head end]
       [$latch findITerm CLK] connect [[$tail findITerm CLK] getNet]
@@ -441,6 +432,25 @@ proc stitch_scan_chains {} {
   close $record
   global_connect
   puts "Stitched $total scan flops into $chains chains ($ends_avoided chain ends moved off synchronizer first stages)"
+}
+
+# Move a synchronizer's first stage off the end of an order
+# The last flop that is no first stage trades places with the last one, and the counter counts the moves.
+proc first_stage_off_end {order counter} {
+  upvar $counter moved
+  set last [expr {[llength $order] - 1}]
+  for {set i $last} {$i >= 0} {incr i -1} {
+    if {![sync_first_stage [lindex $order $i]]} {
+      break
+    }
+  }
+  if {$i != $last && $i >= 0} {
+    set keep [lindex $order $i]
+    lset order $i [lindex $order $last]
+    lset order $last $keep
+    incr moved
+  }
+  return $order
 }
 
 # Recognise a synchronizer's first stage
