@@ -32,6 +32,10 @@ did not count, nearly covers that.
 The gate activity script's netlist form on this layout (runs/gating_1_2_layout.txt)
 counts one rising edge more than requests at every macro pin (8,193 against 8,192 at
 each row bank macro, 12,734 against 12,733 and 14,560 against 14,559 at the coefficient
-macros), so its macro check fails, where its RTL form counts them equal. Whether the
-extra edge is the power-up edge of an unknown ``macro_enable`` or the rounding of the
-request gate's time high in the activity file was not settled.
+macros), so its macro check fails, where its RTL form counts them equal. A VCD of the netlist's workload run
+later showed the extra edge at the first clock edge, inside the reset, from a
+``macro_enable`` that the netlist's flop model powers up at 1, and the RTL form failed
+the same way with its flops started at 1. Both forms now judge the run from the first
+rise of ``rst_n``; on the second 1.2 layout the netlist form passes
+(runs/gating_1_2_second_layout.txt), and sign-off's power check reads 53.94 mW there
+(runs/signoff_1_2_second.rst).
