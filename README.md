@@ -300,15 +300,16 @@ FF. The rehearsal is not released: 1.1 is the base layout with revision 0x10.
   row (4.31 to 4.50), and five cannot sustain two (2.13 to 2.72). The specification's
   section on sizing gives the figures.
 - The gate activity script passes on the gated RTL and fails on it with a sticky
-  request flag (fault `sticky_macro_enable`). Its netlist form on the first 1.2 layout
-  counts one rising edge more than requests at every macro pin, so it fails there
-  (runs/gating_1_2.rst); the cause, a power-up edge or the rounding of the enable's
-  time high, is not settled. It gives the load shares of ungated flops per bit,
+  request flag (fault `sticky_macro_enable`). Both forms judge the run from the first rise of
+  `rst_n`: `macro_enable` has no reset, and a flag that powers up at 1 gives its macro
+  one edge inside the reset, which the script prints and does not judge. The netlist
+  form fails on the first 1.2 layout's activity as then judged and passes on the
+  second layout (runs/gating_1_2.rst). It gives the load shares of ungated flops per bit,
   because the netlist does not show a load condition.
 - The saving of 13.7 mW in the gating plan, and so the 52.7 mW it expects against the
   target of 58.0 mW, is an estimate: the macro part rests on the macros' Liberty and
-  the rest on a per-bit figure taken from the 1.1 power report. No power has been
-  measured on a gated layout.
+  the rest on a per-bit figure taken from the 1.1 power report. Sign-off measured
+  53.94 mW on the second 1.2 layout (runs/signoff_1_2_second.rst).
 - Mutants on the gated RTL pass at 28 of 30 and 15 of 20, as in 1.1, but sign-off's
   prover can no longer model the design (the gated arrays of u_tree read as `$mem_v2`),
   so no survivor could be replaced by a proof. Two new survivors, stuck-at-1 terms of
