@@ -43,6 +43,11 @@ rel_eco  final           44.6      0.0       9.2        -         0       9,296.
 1_2      detailed route  -         -         -          0         0       -           flow_1_2
 1_2      routed repair   101.9     0.0       9.2        0         0       -           flow_1_2
 1_2      final           101.9     0.0       9.2        -         0       -           flow_1_2
+1_2b     clock tree      95.0      0.0       -          -         -       -           flow_1_2_second
+1_2b     global route    70.0      0.0       10.0       0         -       -           flow_1_2_second
+1_2b     detailed route  -         -         -          0         0       -           flow_1_2_second
+1_2b     routed repair   95.8      0.0       9.4        0         0       -           flow_1_2_second
+1_2b     final           95.8      0.0       8.8        -         0       8,925.1     signoff_1_2_second
 =======  ==============  ========  ========  =========  ========  ======  ==========  =================
 
 From the final stage on, the figures are sign-off's, on extracted parasitics with
@@ -79,3 +84,8 @@ to run eco.
 Run 1_2 is the first layout of the gated RTL of release 1.2 in the working checkout
 (runs/flow_1_2.rst); its routed repair row is that of the third round, which accepted
 hold. Its final layout fails the clock report's port margins (G4).
+
+Run 1_2b is the second layout of the gated RTL, from global placement in the working
+checkout (runs/flow_1_2_second.rst). Its clock tree row gives no hold, because that
+stage's log was overwritten by the next run before it was read. Its final row is
+sign-off's (runs/signoff_1_2_second.rst), where hold is the worst of both modes at FF.
