@@ -601,4 +601,6 @@ runs named below are planned and have not been run on a gated design.
        result outputs' setup 285.0 ps (runs/clock_1_1_reread.txt). On the second 1.2
        layout the mean keeps +4.6 and +0.6 ps and every port margin is at or above its
        floor, row_ready at 103.1 ps hold and 241.6 ps setup after the port balance
-       (runs/flow_1_2_second.rst). Open until the release layout.
+       (runs/flow_1_2_second.rst). On the third 1.2 layout every port margin holds, but
+       the mean is +5.1 ps at SS and the clock report fails it, because the trunk delay
+       is matched only at the clock tree stage (runs/flow_1_2_third.rst). Open.
