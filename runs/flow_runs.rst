@@ -48,6 +48,10 @@ rel_eco  final           44.6      0.0       9.2        -         0       9,296.
 1_2b     detailed route  -         -         -          0         0       -           flow_1_2_second
 1_2b     routed repair   95.8      0.0       9.4        0         0       -           flow_1_2_second
 1_2b     final           95.8      0.0       8.8        -         0       8,925.1     signoff_1_2_second
+1_2c     clock tree      95.0      0.0       0.7        -         -       -           flow_1_2_third
+1_2c     global route    70.0      0.0       10.0       0         -       -           flow_1_2_third
+1_2c     detailed route  -         -         -          0         0       -           flow_1_2_third
+1_2c     routed repair   99.2      0.0       9.3        0         0       -           flow_1_2_third
 =======  ==============  ========  ========  =========  ========  ======  ==========  =================
 
 From the final stage on, the figures are sign-off's, on extracted parasitics with
@@ -89,3 +93,7 @@ Run 1_2b is the second layout of the gated RTL, from global placement in the wor
 checkout (runs/flow_1_2_second.rst). Its clock tree row gives no hold, because that
 stage's log was overwritten by the next run before it was read. Its final row is
 sign-off's (runs/signoff_1_2_second.rst), where hold is the worst of both modes at FF.
+
+Run 1_2c is the third layout of the gated RTL, from global placement in the working
+checkout (runs/flow_1_2_third.rst), with one routed repair round. Its clock report fails
+the register mean at SS by 0.1 ps.

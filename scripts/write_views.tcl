@@ -24,7 +24,7 @@ set file [open $library]
 set lines [split [read -nonewline $file] "\n"]
 close $file
 set arcs {}
-set loads {}
+set pin_loads {}
 set pin ""
 set related ""
 foreach line $lines {
@@ -43,35 +43,49 @@ foreach line $lines {
     }
     dict set arcs $pin $related
   }
-  if {$loads eq "" && [regexp {^\s*index_1\("([^"]+)"\)} $line -> values]} {
-    set loads [lmap value [split $values ,] {string trim $value}]
+  if {[dict exists $arcs $pin] && ![dict exists $pin_loads $pin] && [regexp {^\s*index_1\("([^"]+)"\)} $line -> values]} {
+    dict set pin_loads $pin [lmap value [split $values ,] {string trim $value}]
   }
 }
-if {![dict size $arcs] || ![llength $loads]} {
-  fail "[file tail $library] has no clocked output or no load index"
+if {![dict size $arcs]} {
+  fail "[file tail $library] has no clocked output"
+}
+dict for {pin clock} $arcs {
+  if {![dict exists $pin_loads $pin]} {
+    fail "$pin has no load index in [file tail $library]"
+  }
 }
 
 # Measure the early clock-to-output at each load
 # write_timing_model takes every output arc from the late path. The kit's Liberty gives each input pin a
 # lower capacitance on early paths, so the early arrival at an output is about 5% less, and a hold check on
 # the late arc would be optimistic. The early model holds the early arrival and slew at each table load.
+# Each output's tables take the load index of the cell that drives it, so pins are measured in groups that
+# share an index.
+set groups {}
+dict for {pin clock} $arcs {
+  dict lappend groups [dict get $pin_loads $pin] $pin
+}
 set early {}
-foreach load $loads {
-  set_load $load [all_outputs]
-  dict for {pin clock} $arcs {
-    foreach edge {rise fall} {
-      set ends [find_timing_paths -from [get_clocks $clock] -${edge}_to [get_ports $pin] -path_delay min]
-      if {![llength $ends]} {
-        fail "no early path from $clock to a $edge at $pin"
+dict for {loads pins} $groups {
+  foreach load $loads {
+    set_load $load [get_ports $pins]
+    foreach pin $pins {
+      set clock [dict get $arcs $pin]
+      foreach edge {rise fall} {
+        set ends [find_timing_paths -from [get_clocks $clock] -${edge}_to [get_ports $pin] -path_delay min]
+        if {![llength $ends]} {
+          fail "no early path from $clock to a $edge at $pin"
+        }
+        set arrival [sta::time_sta_ui [[lindex $ends 0] data_arrival_time]]
+        set slew [get_property [get_ports $pin] slew_min_$edge]
+        dict lappend early $pin,cell_$edge [format %.5f $arrival]
+        dict lappend early $pin,${edge}_transition [format %.5f $slew]
       }
-      set arrival [sta::time_sta_ui [[lindex $ends 0] data_arrival_time]]
-      set slew [get_property [get_ports $pin] slew_min_$edge]
-      dict lappend early $pin,cell_$edge [format %.5f $arrival]
-      dict lappend early $pin,${edge}_transition [format %.5f $slew]
     }
   }
 }
-puts "Measured the early arrival of [dict size $arcs] outputs at [llength $loads] loads"
+puts "Measured the early arrival of [dict size $arcs] outputs at the loads of [dict size $groups] load indexes"
 
 # Write the early model
 # Only the output arcs change. Hold and setup constraints already come from the early and late paths.
@@ -85,8 +99,8 @@ foreach line $lines {
     set key $pin,$table
   }
   if {[regexp {^\s*index_1\("([^"]+)"\)} $line -> values] && $table ne "" && [dict exists $early $key]
-      && [lmap value [split $values ,] {string trim $value}] ne $loads} {
-    fail "the $table table of $pin has loads $values, not those of the template"
+      && [lmap value [split $values ,] {string trim $value}] ne [dict get $pin_loads $pin]} {
+    fail "the $table table of $pin has loads $values, not those of its first table"
   }
   if {[regexp {^(\s*)values\(} $line -> indent] && $table ne "" && [dict exists $early $key]} {
     set line "${indent}values(\"[join [dict get $early $key] ,]\");"
