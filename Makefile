@@ -82,28 +82,42 @@ early: $(FLOW_RUN_DIR)/3_1_global_place.odb
 # also checks the clock insertion delay on the final database, and the spare report checks every spare
 # cluster. SIGNOFF_RECORD=--record renews runs/signoff.csv. The metal-only rehearsal is then made on the final
 # database and signed off with its own configuration.
+# The sign-off run of the block and the rehearsal's layout run beside the project scripts. The rehearsal
+# skips the flow-final prerequisite, which is already made, because two makes that both check the stage
+# stamps of one build can race on them. Its sign-off waits for the block's, since both write
+# runs/signoff.csv with --record.
 SIGNOFF_RECORD ?=
 SIGNOFF_ECO ?= rehearsal
 SIGNOFF_ECO_CONFIG := signoff/bosham_ppu_eco.toml
 SIGNOFF_SCAN_BUILD := build/dft/signoff_scan
+SIGNOFF_STATUS := $(FLOW_LOGS)/signoff_status
 signoff: check-resets flow-final handoff
-	failed=""; \
+	rm -rf $(SIGNOFF_STATUS); mkdir -p $(SIGNOFF_STATUS); \
+	( signoff run $(SIGNOFF_CONFIG) -D run=$(FLOW_RUN) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > $(FLOW_LOGS)/signoff.log 2>&1 \
+	    || touch $(SIGNOFF_STATUS)/signoff ) & \
+	block=$$!; \
+	( $(MAKE) --no-print-directory eco ECO=$(SIGNOFF_ECO) ECO_BASE_BUILD= > $(FLOW_LOGS)/signoff_eco_layout.log 2>&1 \
+	    || touch $(SIGNOFF_STATUS)/eco ) & \
+	layout=$$!; \
 	FLOW_STAGE=3_1_global_place $(FLOW_OPENROAD) scripts/check_floorplan.tcl 2>&1 \
-	  | tee $(FLOW_LOGS)/check_floorplan_placed.log || failed="$$failed check_floorplan(placed)"; \
+	  | tee $(FLOW_LOGS)/check_floorplan_placed.log || touch "$(SIGNOFF_STATUS)/check_floorplan(placed)"; \
 	FLOW_STAGE=6_final $(FLOW_OPENROAD) scripts/check_floorplan.tcl 2>&1 \
-	  | tee $(FLOW_LOGS)/check_floorplan_final.log || failed="$$failed check_floorplan(final)"; \
-	SCAN_BUILD=$(SIGNOFF_SCAN_BUILD) scripts/scan_shift.sh $(FLOW_RUN_DIR)/6_final.odb || failed="$$failed scan_shift"; \
-	scripts/four_state.sh $(FLOW_RUN_DIR)/1_synth.v $(SIGNOFF_SCAN_BUILD)/netlist.v || failed="$$failed four_state"; \
-	$(MAKE) --no-print-directory worst-paths || failed="$$failed worst_paths"; \
-	$(MAKE) --no-print-directory compare-model || failed="$$failed compare_model"; \
-	$(MAKE) --no-print-directory spare-report FLOW_SPARE_STAGE=6_final || failed="$$failed spare_report"; \
-	$(MAKE) --no-print-directory power-report || failed="$$failed power_report"; \
-	$(MAKE) --no-print-directory gate-activity GATE_ACTIVITY_FINAL=1 || failed="$$failed gate_activity"; \
-	signoff run $(SIGNOFF_CONFIG) -D run=$(FLOW_RUN) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || failed="$$failed signoff"; \
-	$(MAKE) --no-print-directory eco ECO=$(SIGNOFF_ECO) || failed="$$failed eco"; \
+	  | tee $(FLOW_LOGS)/check_floorplan_final.log || touch "$(SIGNOFF_STATUS)/check_floorplan(final)"; \
+	SCAN_BUILD=$(SIGNOFF_SCAN_BUILD) scripts/scan_shift.sh $(FLOW_RUN_DIR)/6_final.odb || touch $(SIGNOFF_STATUS)/scan_shift; \
+	scripts/four_state.sh $(FLOW_RUN_DIR)/1_synth.v $(SIGNOFF_SCAN_BUILD)/netlist.v || touch $(SIGNOFF_STATUS)/four_state; \
+	$(MAKE) --no-print-directory worst-paths || touch $(SIGNOFF_STATUS)/worst_paths; \
+	$(MAKE) --no-print-directory compare-model || touch $(SIGNOFF_STATUS)/compare_model; \
+	$(MAKE) --no-print-directory spare-report FLOW_SPARE_STAGE=6_final || touch $(SIGNOFF_STATUS)/spare_report; \
+	$(MAKE) --no-print-directory power-report || touch $(SIGNOFF_STATUS)/power_report; \
+	$(MAKE) --no-print-directory gate-activity GATE_ACTIVITY_FINAL=1 || touch $(SIGNOFF_STATUS)/gate_activity; \
+	wait $$block; \
+	echo "make signoff: sign-off of the block"; cat $(FLOW_LOGS)/signoff.log; \
+	wait $$layout; \
+	echo "make signoff: metal-fix rehearsal"; cat $(FLOW_LOGS)/signoff_eco_layout.log; \
 	signoff run $(SIGNOFF_ECO_CONFIG) -D eco=$(SIGNOFF_ECO) -D base=$(FLOW_RUN) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) \
-	  || failed="$$failed signoff(eco)"; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	  || touch "$(SIGNOFF_STATUS)/signoff(eco)"; \
+	failed=$$(ls $(SIGNOFF_STATUS)); \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:" $$failed; exit 1; fi; \
 	echo "make signoff: every script passed and sign-off passed"
 
 # Lane stage slack on the final layout

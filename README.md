@@ -33,35 +33,21 @@ activity script and the baseline of 1.1 (runs/gating_1_1.rst), the gating plan, 
 the gated RTL: 143 clock gates (60 in 1.1), each macro clocked once per access, 848
 register bits left on the free clocks with their reasons in the plan. On that RTL the
 held testbench passes 7 of 7, the unit benches, the four-state run and the gate
-activity script pass, and mutants and coverage pass (runs/mutants_1_2.rst). Its first
-layout (runs/flow_1_2.rst, a development run) reached the final layout with setup
-+101.9 ps at SS, hold +9.2 ps at FF, 0 router violations, insertion 313.1 ps, the
-register mean within 3.4 ps of 1.1 after two trunk delay buffers, and the macro gates
-at 44.5 to 47.2 ps with transitions of 70.8 to 72.5 ps. Its clock report fails two
-port margins of design review G4 (row_ready hold 89.2 ps against 104.8, the result
-outputs' setup 279.4 ps against 286.2). Those margins were timed against a reference
-register that the SDC picked before the parasitics were read, 14 ps off the mean; read
-after them, as sign-off reads it, the 1.1 release build gives row_ready hold 103.1 ps and
-the result outputs' setup 285.0 ps (runs/clock_1_1_reread.txt), and the first 1.2 layout
-84.1 ps and 283.8 ps: row_ready's hold misses its floor by 14 ps, the result outputs pass.
-A second layout (runs/flow_1_2_second.rst, a development run at commit 285cea0) passes
-the clock report: register mean +4.6 and +0.6 ps from 1.1, every port margin at or above
-its floor after a port balance stage resized row_ready's inverter and output buffer,
-insertion 308.2 ps, setup +95.8 ps. Sign-off on it (runs/signoff_1_2_second.rst) reads
-**53.94 mW** at SS against 66.45 mW for 1.1 and passes the 58.0 mW goal, hold +8.8 ps,
-DRC, LVS, IR, gatesim and equiv; it fails crossings (the scan stitch left a synchronizer
-first stage feeding the mixed chain's lockup latch, fixed in the flow after that run), and
-rebuilt and record, which only a release build renews. The gate activity script's
-netlist form passes on it. That run took 6 h 6 min from placement, 3 h 39 min of it in
-four routed repair rounds, too long for a release run with its checks in one session; the
-flow after it balances the ports inside the routed round and has not yet run. Neither its
-views nor its digest are committed, so 1.2 is not signed off. The project's power report on it reads 54.1 mW
-at SS with the macro allowance, against 66.4 mW for 1.1 (runs/gating_1_2.rst); sign-off
-measured no power on it (runs/signoff_1_2.rst). Release 1.1 stays at fc62b34 with the
-figures below.
-`make signoff` of main is not a release run until 1.2: the revision bit changes the
-base layers, so the rebuilt layout no longer matches the committed digest of 1.1
-(`views/base_layers.digest`), and the metal-fix rehearsal stops at its base check.
+activity script pass, and mutants and coverage pass (runs/mutants_1_2.rst).
+
+The best routed layout is the third layout of the gated RTL (runs/flow_1_2_third.rst, a
+development run of the flow at commit d659c72 in the working checkout), and the views and
+the base-layer digest in `views/` are its own (commit 0d7b161). It took 3 h 44 min from
+placement to the final layout with one routed repair round. Sign-off on it reads setup
++99.2 ps at SS (+88.5 ps in 1.1), hold +8.9 ps at FF (goal 6 ps) and **53.94 mW** at SS
+on the workload run against 66.45 mW for 1.1 and the goal of 58.0 mW, with crossings,
+DRC, LVS, IR, gatesim, equiv and mutants passing (runs/signoff_1_2_third.rst). Its clock
+report fails the register mean at SS: 258.9 ps, +5.1 ps from 1.1's 253.8 ps against a
+window of 5 ps, while every port margin of design review G4 holds. That miss and the
+record of sign-off figures, which only a release run renews, stand in `signoff/pending`.
+**1.2 is not signed off**: no release run has been made, and the layout that it would
+rebuild misses the register mean. The earlier 1.2 layouts are in runs/flow_1_2.rst and
+runs/flow_1_2_second.rst. Release 1.1 stays at fc62b34 with the figures below.
 
 **Version 1.1.** The release commit is fc62b34, tagged `v1.1`. Its base layers add
 58 clusters of spare cells (928 cells) and the revision tie pairs (ID reads
@@ -144,9 +130,14 @@ of 1.1 on twelve threads, in up to 30 GB of memory, of which 67 minutes in the d
 route and 40 in the routed repair; release 1.0 took 3 h 58 min), writes the hand-off views and runs the
 project's scripts (floorplan and scan targets, scan shift, four-state reset, worst
 paths, the timing models against the flat layout, the spare report) and the whole
-`signoff run`, and then makes the metal-fix rehearsal on the final database and signs it
-off with `signoff/bosham_ppu_eco.toml` (22 and 16 minutes of that time in the release run). It runs every
-script even when one fails and fails at the end. `make handoff` alone writes the
+`signoff run`, and makes the metal-fix rehearsal on the final database and signs it
+off with `signoff/bosham_ppu_eco.toml` (22 and 16 minutes of that time in the release run
+of 1.1, where these steps ran one after another). From release 1.2 the block's sign-off
+run and the rehearsal's layout run beside the project scripts, whose output goes to the
+terminal while the other two write `build/flow/main/logs/signoff.log` and
+`signoff_eco_layout.log`, printed when they end; the rehearsal's sign-off follows
+the block's. It runs every script even when one fails and fails at the end, naming
+each one that failed. `make handoff` alone writes the
 GDS, LEF, Liberty and SDC by mode at SS and FF, netlist, SPEF and the lane slack table
 to `build/flow/main/handoff/`, and `make views` copies the LEF, Liberty and SDC into
 `views/`, where sign-off holds them equal to the ones it rebuilds.
