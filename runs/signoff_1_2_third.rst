@@ -76,6 +76,12 @@ four-state                                 PASS    no output unknown after reset
 worst paths                                PASS    run alone (below)
 timing models against the flat layout      PASS    16 port groups within 5.0 ps
 spare report                               PASS
+project power report                       PASS    33.92 mW of cells, 53.92 mW with the 2.0 mW
+                                                   macro allowance (runs/power_1_2_third.txt)
+gate activity, netlist form                PASS    no macro pin sees more edges than accesses
+                                                   after the first rise of rst_n; 12 edges in
+                                                   the reset window
+                                                   (runs/gating_1_2_third_layout.txt)
 =========================================  ======  ===========================================
 
 ``make worst-paths`` inside ``make signoff`` depends on the final layout's clock
