@@ -87,3 +87,26 @@ gate activity, netlist form                PASS    no macro pin sees more edges 
 ``make worst-paths`` inside ``make signoff`` depends on the final layout's clock
 report, which a second make runs again and fails, so the script was run alone on the
 same build (``openroad ... scripts/worst_paths.tcl``) and passed.
+
+Metal-fix rehearsal
+-------------------
+
+The rehearsal inside ``make signoff`` stopped at its base check, because the digest had
+been written from the second layout's final database: a script that waited for the
+final stage matched the echoed command line of the stage and read the database before
+the stage rewrote it. The digest was written again from this layout (committed at
+0d7b161) and ``make eco ECO=rehearsal`` was run alone on the same build. Its base check
+passed, and the functional patch and the edit were made (synthesis 106 s, patch 88 s,
+edit 40 s), but the route of the 18 changed nets left six corner-spacing misses on M2
+and M3 in its first round:
+
+.. code-block:: text
+
+   Round 1: Corner Spacing on M2 at 115.0790 77.6520 between _00016_ and net2269
+   Round 1: Corner Spacing on M3 at 115.1460 77.6980 between clknet_4_12_0_u_regs.register_clock and net2269
+   Round 1: 6 rule misses on changed nets (202 others in the box, on held nets alone)
+
+Its second round still held six violations after 40 minutes, when the session's time
+ended, so the rehearsal on this layout and its sign-off (``signoff run
+signoff/bosham_ppu_eco.toml``) have no result. The sign-off of the rehearsal that
+``make signoff`` started ran on the unfinished rehearsal build and is not counted.

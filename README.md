@@ -43,8 +43,11 @@ placement to the final layout with one routed repair round. Sign-off on it reads
 on the workload run against 66.45 mW for 1.1 and the goal of 58.0 mW, with crossings,
 DRC, LVS, IR, gatesim, equiv and mutants passing (runs/signoff_1_2_third.rst). Its clock
 report fails the register mean at SS: 258.9 ps, +5.1 ps from 1.1's 253.8 ps against a
-window of 5 ps, while every port margin of design review G4 holds. That miss and the
-record of sign-off figures, which only a release run renews, stand in `signoff/pending`.
+window of 5 ps, while every port margin of design review G4 holds. The metal-fix
+rehearsal on this layout did not finish: the route of its 18 changed nets still held six
+corner-spacing misses in its second round when the run was stopped. Those misses and
+the record of sign-off figures, which only a release run renews, stand in
+`signoff/pending`.
 **1.2 is not signed off**: no release run has been made, and the layout that it would
 rebuild misses the register mean. The earlier 1.2 layouts are in runs/flow_1_2.rst and
 runs/flow_1_2_second.rst. Release 1.1 stays at fc62b34 with the figures below.
