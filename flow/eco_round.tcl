@@ -34,6 +34,69 @@ proc finish {status lines} {
   exit 0
 }
 
+# Balance the register mean
+# The neighbours are built to the final register mean of 1.1. The trunk delay buffers are chosen at the clock
+# tree stage, and the gated tree then lost 13.4 to 13.9 ps to the routed layout against 18.1 ps in 1.1, which
+# left the mean 4.6 and 5.1 ps late. Each trunk delay buffer is therefore sized again on the routed
+# extraction, one after the other, to the SLVT buffer that brings the SS and FF means nearest 1.1's. A trunk
+# change moves every sink alike, so the port margins against the 1.1 mean keep their values.
+set mean_tolerance 2.0
+proc balance_register_mean {stage} {
+  set target_ss [dict get $::clock_release_1_1 $stage mean ss]
+  set target_ff [dict get $::clock_release_1_1 $stage mean ff]
+  set deviation {expr {max(abs([mean_clock_arrival clk ss] - $target_ss), abs([mean_clock_arrival clk ff] - $target_ff))}}
+  set before_ss [mean_clock_arrival clk ss]
+  set before_ff [mean_clock_arrival clk ff]
+  if {[eval $deviation] <= $::mean_tolerance} {
+    return [list [format "Register mean %.1f and %.1f ps at SS and FF, within %.1f ps of 1.1" $before_ss $before_ff \
+      $::mean_tolerance]]
+  }
+  set buffers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clock_mean_delay_* [$inst getName]]} {
+      lappend buffers $inst
+    }
+  }
+  if {![llength $buffers]} {
+    return [list [format "Register mean %.1f and %.1f ps at SS and FF, with no trunk delay buffer to size" \
+      $before_ss $before_ff]]
+  }
+  set masters {}
+  foreach cell [get_lib_cells */BUFx*_ASAP7_75t_SL] {
+    set name [get_property $cell name]
+    set barred 0
+    foreach pattern $::dont_use_cells {
+      if {[string match $pattern $name]} {
+        set barred 1
+      }
+    }
+    if {!$barred} {
+      lappend masters $name
+    }
+  }
+  set lines {}
+  foreach inst [lsort $buffers] {
+    set original [[$inst getMaster] getName]
+    set best $original
+    set best_deviation [eval $deviation]
+    foreach master $masters {
+      replace_cell [get_cells [$inst getName]] $master
+      set trial [eval $deviation]
+      if {$trial < $best_deviation - 0.05} {
+        set best $master
+        set best_deviation $trial
+      }
+    }
+    replace_cell [get_cells [$inst getName]] $best
+    if {$best ne $original} {
+      lappend lines "Register mean: [$inst getName] from $original to $best"
+    }
+  }
+  lappend lines [format "Register mean from %.1f and %.1f ps to %.1f and %.1f ps at SS and FF, against %.1f and %.1f" \
+    $before_ss $before_ff [mean_clock_arrival clk ss] [mean_clock_arrival clk ff] $target_ss $target_ff]
+  return $lines
+}
+
 # Judge the extracted route in function
 set summary [report_stage_timing routed_function]
 set function_setup [worst_slack max]
@@ -127,6 +190,10 @@ if {$function_hold < $hold_accept} {
   repair_function_hold $hold_margin 6_final
 }
 set added_function [expr {[count_added] - $added_ports - $added_design}]
+
+# Balance the register mean
+# An earlier trunk takes hold margin from the row and result ports, so the ports are balanced after it.
+lappend summary {*}[balance_register_mean 6_final]
 
 # Balance the row and result ports
 # A group under its floor has the cells of its path resized here. Setup and hold repair traded row_ready's
