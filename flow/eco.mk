@@ -126,31 +126,45 @@ endif
 
 # Metal-only change of the layout
 # Only the changed nets are routed. Every other net is held as special wiring in a session of the router
-# alone, and the new wires are encoded into the edited database. That layout is checked around the changed
-# nets, and a miss is blocked and routed again, five rounds at most. The result is compared wire by wire with
-# the base.
+# alone, and the new wires are encoded into the edited database. That layout is checked around the nets of
+# the round. Round 1 routes every changed net; only the nets of its misses are routed in the next round, with
+# the held signal nets beside a miss (eco_route_nets.txt grows by them) or a blockage where the held side is a
+# clock net, eight rounds at most, and the others keep their wires, each compared with the router's wires of
+# its round. The result is compared wire by wire with the base.
 HELD_WIRES = python3 flow/metal_eco/held_wires.py
 ECO_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+ECO_ROUTE_NETS = $(ECO_DIR)/eco_route_nets.txt
+ECO_ROUND_NETS = $(ECO_DIR)/eco_round_nets.txt
+ECO_ROUTE_OPENROAD = ECO_CHANGED=$(abspath $(ECO_ROUTE_NETS)) $(subst /eco_nets.txt,/eco_round_nets.txt,$(ECO_OPENROAD))
+ECO_ROUNDS = 8
 eco-layout: eco-name
 	$(call eco_step,apply_edit,$(ECO_OPENROAD) flow/metal_eco/apply_edit.tcl)
-	$(call eco_step,hold_wires,$(HELD_WIRES) hold --lef $(ECO_TECH_LEF) --changed $(ECO_DIR)/eco_nets.txt \
-	  $(ECO_DIR)/eco_edit.def $(ECO_DIR)/eco_held.def)
-	rm -f $(ECO_DIR)/eco_blockages.txt
+	rm -f $(ECO_DIR)/eco_blockages.txt $(ECO_DIR)/eco_round.odb $(ECO_DIR)/eco_round.def $(ECO_DIR)/eco_kept_nets.txt
+	rm -f $(ECO_LOGS)/hold_wires_*.log $(ECO_LOGS)/route_*.log $(ECO_LOGS)/place_wires_*.log $(ECO_LOGS)/transfer_*.log
+	cp $(ECO_DIR)/eco_nets.txt $(ECO_ROUTE_NETS)
+	cp $(ECO_DIR)/eco_nets.txt $(ECO_ROUND_NETS)
 	start=$$(date +%s); \
-	for round in 1 2 3 4 5; do \
+	for round in $$(seq $(ECO_ROUNDS)); do \
 	  echo "make eco: route round $$round"; \
-	  $(ECO_OPENROAD) flow/metal_eco/route_nets.tcl 2>&1 | tee $(ECO_LOGS)/route_$$round.log || exit 1; \
-	  $(HELD_WIRES) wires --lef $(ECO_TECH_LEF) --changed $(ECO_DIR)/eco_nets.txt $(ECO_DIR)/eco_routed.def \
+	  layout=$(ECO_DIR)/eco_edit.def; [ $$round -gt 1 ] && layout=$(ECO_DIR)/eco_round.def; \
+	  $(HELD_WIRES) hold --lef $(ECO_TECH_LEF) --changed $(ECO_ROUND_NETS) $$layout $(ECO_DIR)/eco_held.def 2>&1 \
+	    | tee $(ECO_LOGS)/hold_wires_$$round.log || exit 1; \
+	  $(ECO_ROUTE_OPENROAD) flow/metal_eco/route_nets.tcl 2>&1 | tee $(ECO_LOGS)/route_$$round.log || exit 1; \
+	  $(HELD_WIRES) wires --lef $(ECO_TECH_LEF) --changed $(ECO_ROUND_NETS) $(ECO_DIR)/eco_routed.def \
 	    $(ECO_DIR)/eco_wires.txt || exit 1; \
-	  ECO_ROUND=$$round $(ECO_OPENROAD) flow/metal_eco/place_wires.tcl 2>&1 | tee $(ECO_LOGS)/place_wires_$$round.log; \
+	  ECO_ROUND=$$round $(ECO_ROUTE_OPENROAD) flow/metal_eco/place_wires.tcl 2>&1 | tee $(ECO_LOGS)/place_wires_$$round.log; \
 	  status=$${PIPESTATUS[0]}; \
 	  [ $$status -eq 0 ] && break; \
-	  if [ $$status -ne 3 ] || [ $$round -eq 5 ]; then echo "make eco: the changed nets were not routed clean"; exit 1; fi; \
+	  if [ $$status -ne 3 ] || [ $$round -eq $(ECO_ROUNDS) ]; then echo "make eco: the changed nets were not routed clean"; exit 1; fi; \
+	  if grep -qv '^#' $(ECO_DIR)/eco_kept_nets.txt; then \
+	    $(HELD_WIRES) transfer --lef $(ECO_TECH_LEF) --changed $(ECO_DIR)/eco_kept_nets.txt $(ECO_DIR)/eco_routed.def \
+	      $(ECO_DIR)/eco_round.def 2>&1 | tee $(ECO_LOGS)/transfer_$$round.log || exit 1; \
+	  fi; \
 	done; \
 	echo "make eco: route took $$(( $$(date +%s) - start )) s in $$round rounds" | tee -a $(ECO_LOGS)/steps.log
-	$(call eco_step,compare_wires,$(HELD_WIRES) transfer --lef $(ECO_TECH_LEF) --changed $(ECO_DIR)/eco_nets.txt \
+	$(call eco_step,compare_wires,$(HELD_WIRES) transfer --lef $(ECO_TECH_LEF) --changed $(ECO_ROUND_NETS) \
 	  $(ECO_DIR)/eco_routed.def $(ECO_DIR)/6_final.def && $(HELD_WIRES) compare --lef $(ECO_TECH_LEF) \
-	  --changed $(ECO_DIR)/eco_nets.txt --layers $(ECO_DIR)/eco_layers.txt $(ECO_DIR)/base.def $(ECO_DIR)/6_final.def)
+	  --changed $(ECO_ROUTE_NETS) --layers $(ECO_DIR)/eco_layers.txt $(ECO_DIR)/base.def $(ECO_DIR)/6_final.def)
 	$(call eco_step,final,$(ECO_OPENROAD) flow/metal_eco/final_views.tcl)
 	@echo "make eco: held layers for [frozen] = [$$(sed 's/.*/"&"/' $(ECO_DIR)/eco_layers.txt | paste -sd, | sed 's/,/, /g')]"
 
