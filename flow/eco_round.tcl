@@ -38,18 +38,43 @@ proc finish {status lines} {
 # The neighbours are built to the final register mean of 1.1. The trunk delay buffers are chosen at the clock
 # tree stage, and the gated tree then lost 13.4 to 13.9 ps to the routed layout against 18.1 ps in 1.1, which
 # left the mean 4.6 and 5.1 ps late. Each trunk delay buffer is therefore sized again on the routed
-# extraction, one after the other, to the SLVT buffer that brings the SS and FF means nearest 1.1's. A trunk
-# change moves every sink alike, so the port margins against the 1.1 mean keep their values.
+# extraction, one after the other, among the SLVT buffers. A trunk change moves every register alike, so it
+# also moves each port margin against the 1.1 mean by the change of the mean: on the fourth 1.2 layout, sizing
+# for the nearest mean alone left the FF mean 1.2 ps early and the row output's hold 0.7 ps under its floor.
+# A choice that keeps both means within the tolerance is therefore preferred, and among those the one whose
+# worst port group stands highest above its floor, up to the port cushion; outside the tolerance, the nearest
+# mean. The search runs when the mean is out of tolerance or a port group is within the route allowance of
+# its floor, the change that a route of the round made to that margin on the fourth 1.2 layout (+0.8 ps).
 set mean_tolerance 2.0
+set port_route_allowance 1.0
+proc worst_port_headroom {stage} {
+  set worst 1e9
+  foreach {key direction ports budget} $::port_groups {
+    foreach side {max min} {
+      set worst [expr {min($worst, [port_headroom $stage $key $side [port_shift $stage $direction $side]])}]
+    }
+  }
+  return $worst
+}
+proc mean_choice_score {stage} {
+  set target_ss [dict get $::clock_release_1_1 $stage mean ss]
+  set target_ff [dict get $::clock_release_1_1 $stage mean ff]
+  set deviation [expr {max(abs([mean_clock_arrival clk ss] - $target_ss), abs([mean_clock_arrival clk ff] - $target_ff))}]
+  if {$deviation > $::mean_tolerance} {
+    return [list [expr {-$deviation}] $deviation ""]
+  }
+  set headroom [worst_port_headroom $stage]
+  return [list [expr {100.0 + min($headroom, $::port_cushion) - 0.01 * $deviation}] $deviation $headroom]
+}
 proc balance_register_mean {stage} {
   set target_ss [dict get $::clock_release_1_1 $stage mean ss]
   set target_ff [dict get $::clock_release_1_1 $stage mean ff]
-  set deviation {expr {max(abs([mean_clock_arrival clk ss] - $target_ss), abs([mean_clock_arrival clk ff] - $target_ff))}}
   set before_ss [mean_clock_arrival clk ss]
   set before_ff [mean_clock_arrival clk ff]
-  if {[eval $deviation] <= $::mean_tolerance} {
-    return [list [format "Register mean %.1f and %.1f ps at SS and FF, within %.1f ps of 1.1" $before_ss $before_ff \
-      $::mean_tolerance]]
+  lassign [mean_choice_score $stage] best_score deviation headroom
+  if {$deviation <= $::mean_tolerance && $headroom >= $::port_route_allowance} {
+    return [list [format "Register mean %.1f and %.1f ps at SS and FF, within %.1f ps of 1.1; worst port group\
+      %+.1f ps above its floor" $before_ss $before_ff $::mean_tolerance $headroom]]
   }
   set buffers {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -78,13 +103,15 @@ proc balance_register_mean {stage} {
   foreach inst [lsort $buffers] {
     set original [[$inst getMaster] getName]
     set best $original
-    set best_deviation [eval $deviation]
     foreach master $masters {
+      if {$master eq $original} {
+        continue
+      }
       replace_cell [get_cells [$inst getName]] $master
-      set trial [eval $deviation]
-      if {$trial < $best_deviation - 0.05} {
+      set trial [lindex [mean_choice_score $stage] 0]
+      if {$trial > $best_score + 0.05} {
         set best $master
-        set best_deviation $trial
+        set best_score $trial
       }
     }
     replace_cell [get_cells [$inst getName]] $best
@@ -92,8 +119,10 @@ proc balance_register_mean {stage} {
       lappend lines "Register mean: [$inst getName] from $original to $best"
     }
   }
-  lappend lines [format "Register mean from %.1f and %.1f ps to %.1f and %.1f ps at SS and FF, against %.1f and %.1f" \
-    $before_ss $before_ff [mean_clock_arrival clk ss] [mean_clock_arrival clk ff] $target_ss $target_ff]
+  lassign [mean_choice_score $stage] score deviation headroom
+  lappend lines [format "Register mean from %.1f and %.1f ps to %.1f and %.1f ps at SS and FF, against %.1f and %.1f;\
+    worst port group %s ps above its floor" $before_ss $before_ff [mean_clock_arrival clk ss] \
+    [mean_clock_arrival clk ff] $target_ss $target_ff [expr {$headroom eq "" ? "not judged" : [format %+.1f $headroom]}]]
   return $lines
 }
 
@@ -112,6 +141,8 @@ set port_hold_short [short_port_groups 6_final min 1.0]
 foreach line [concat $port_setup_short $port_hold_short] {
   lappend summary "Port margin short: $line"
 }
+# A group under its floor keeps the round from ending clean: the clock report fails it on the final layout.
+set port_under [concat [short_port_groups 6_final max 0.0] [short_port_groups 6_final min 0.0]]
 
 # Find scan outputs without a port buffer
 # Each scan_out gate is constant under the functional case analysis, so buffer_ports passed its port by and
@@ -133,7 +164,8 @@ if {$last} {
   read_shift_timing
   lappend summary {*}[report_stage_timing routed_shift]
   set shift_hold [worst_slack min]
-  set met [expr {$function_setup >= $setup_margin && $drv_count == 0 && [llength $unbuffered] == 0}]
+  set met [expr {$function_setup >= $setup_margin && $drv_count == 0 && [llength $unbuffered] == 0 && \
+    [llength $port_under] == 0}]
   if {$met && min($function_hold, $shift_hold) >= $hold_accept} {
     finish clean $summary
   } elseif {$met && min($function_hold, $shift_hold) >= 0} {
@@ -222,7 +254,7 @@ foreach inst [$block getInsts] {
 }
 if {[llength $touched] == 0} {
   global_route -end_incremental
-  set met [expr {$function_setup >= $setup_margin && $drv_count == 0}]
+  set met [expr {$function_setup >= $setup_margin && $drv_count == 0 && [llength $port_under] == 0}]
   if {$met && min($function_hold, $shift_hold) >= $hold_accept} {
     finish clean $summary
   } elseif {$met && min($function_hold, $shift_hold) >= 0} {

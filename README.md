@@ -170,7 +170,9 @@ and of the testbench with its reason in `eco/NAME/`, and run `make eco ECO=NAME`
 stage checks the rebuilt base against `views/base_layers.digest`, synthesizes the
 patched RTL, builds the smallest correction at the changed registers' inputs on the
 nearest spares, proving each new term on Z3, routes only the nets whose pins changed
-with every other wire held, and writes the layout, netlist, SPEF and a design
+with every other wire held (in rounds: where the merged layout breaks a rule beside a
+held signal net, the two nets are routed again together and every other new wire stays),
+and writes the layout, netlist, SPEF and a design
 description of the patched RTL and bench into `build/flow/eco_NAME/`. Sign it off with
 `signoff run signoff/bosham_ppu_eco.toml -D eco=NAME`, whose frozen check holds the base
 layers, placement, pins, outline, clock tree and every layer above M5.
