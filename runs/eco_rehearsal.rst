@@ -172,3 +172,41 @@ router, DRC violations   0, 0            0, 0 (66 of 330 windows)
 
 The DRC deck checked 66 of the die's 330 windows, as for every run, and whether they
 covered the rerouted nets was not recorded.
+
+On the 1.2 layouts
+------------------
+
+On the third 1.2 layout (runs/flow_1_2_third.rst) the rehearsal, rebased onto the gated
+RTL, was made with the stage of commit 82e8415, which routed every changed net again in
+each round behind a blockage at each earlier miss. Round 1 left six corner-spacing
+misses on M2 and M3 between changed and held nets. In round 2 two of the blockages lay
+over the only access of a changed net's pin (shorts between the blockage and
+``_39669_`` and ``net2269``), and the router had not closed them after 60 passes and
+50 minutes, when the run was stopped.
+
+The stage of commit ea945e2 keeps what a round routed clean. Only the nets of a round's
+misses are routed again in the next round, together with the held signal net on the
+other side of each miss, so that the router sees both as regular wires; a held net that
+the route may not rebuild (a clock net, a net with a non-default rule or with wires
+above the route layers) gives a blockage as before. Each kept net is compared with the
+router's wires of its round, and the result with the base, as before. Its
+``eco-layout`` step, run on the same edited layout with three threads (the stage pins
+four; the other twelve cores were busy), routed clean in six rounds:
+
+=====  ======  ==========================================================
+Round  Misses  Routed again in the next round
+=====  ======  ==========================================================
+1      6       10 nets, 5 of them held until then; one blockage beside
+                the clock net ``clknet_4_12_0_u_regs.register_clock``
+2      4       6 nets, 3 held until then; one blockage beside ``net2176``
+3      3       6 nets, 3 held until then
+4      2       3 nets, 2 held until then
+5      1       2 nets, 1 held until then
+6      0       -
+=====  ======  ==========================================================
+
+The route took 1,839 s. The change then counted 32 rerouted nets (19 of the patch and
+13 held neighbours), on M1 to M5 and V1 to V4, and every other net had exactly its base
+wires. The layout's own timing read setup +78.6 ps at SS and hold +9.3 ps at FF in
+func, +8.1 ps in shift. No sign-off ran on it: the rehearsal is signed off on the layout
+that the 1.2 release builds.

@@ -52,6 +52,7 @@ rel_eco  final           44.6      0.0       9.2        -         0       9,296.
 1_2c     global route    70.0      0.0       10.0       0         -       -           flow_1_2_third
 1_2c     detailed route  -         -         -          0         0       -           flow_1_2_third
 1_2c     routed repair   99.2      0.0       9.3        0         0       -           flow_1_2_third
+1_2d     routed repair   99.3      0.0       9.3        0         0       -           flow_1_2_fourth
 =======  ==============  ========  ========  =========  ========  ======  ==========  =================
 
 From the final stage on, the figures are sign-off's, on extracted parasitics with
@@ -97,3 +98,8 @@ sign-off's (runs/signoff_1_2_second.rst), where hold is the worst of both modes 
 Run 1_2c is the third layout of the gated RTL, from global placement in the working
 checkout (runs/flow_1_2_third.rst), with one routed repair round. Its clock report fails
 the register mean at SS by 0.1 ps.
+
+Run 1_2d is the fourth layout of the gated RTL, the third layout's routed database
+repaired again with the trunk sized for the register mean (runs/flow_1_2_fourth.rst).
+Its clock report passes the mean and fails the row output's hold against the 1.1 mean
+by 0.7 ps; no sign-off ran on it.
