@@ -39,13 +39,15 @@ proc finish {status lines} {
 # tree stage, and the gated tree then lost 13.4 to 13.9 ps to the routed layout against 18.1 ps in 1.1, which
 # left the mean 4.6 and 5.1 ps late. Each trunk delay buffer is therefore sized again on the routed
 # extraction, one after the other, among the SLVT buffers. A trunk change moves every register alike, so it
-# also moves each port margin against the 1.1 mean by the change of the mean: on the fourth 1.2 layout, sizing
-# for the nearest mean alone left the FF mean 1.2 ps early and the row output's hold 0.7 ps under its floor.
-# A choice that keeps both means within the tolerance is therefore preferred, and among those the one whose
-# worst port group stands highest above its floor, up to the port cushion; outside the tolerance, the nearest
-# mean. The search runs when the mean is out of tolerance or a port group is within the route allowance of
-# its floor, the change that a route of the round made to that margin on the fourth 1.2 layout (+0.8 ps).
+# also moves each port margin against the 1.1 mean by the change of the mean; and this tree runs later at SS
+# against FF than 1.1's, so the nearest mean leaves FF early: on the fourth 1.2 layout it left the means +1.5
+# and -1.2 ps from 1.1's and the row output's hold 0.7 ps under its floor, and no trunk within 2 ps of both
+# means did better. The choice therefore maximizes the lesser of two headrooms: the worst port group's above its
+# floor, and the mean's inside the clock report's window of 5 ps. The search runs when the mean is more than
+# 2 ps from 1.1's or a port group is within the route allowance of its floor, the change that a route of the
+# round made to that margin on the fourth 1.2 layout (+0.8 ps).
 set mean_tolerance 2.0
+set mean_window 5.0
 set port_route_allowance 1.0
 proc worst_port_headroom {stage} {
   set worst 1e9
@@ -60,11 +62,8 @@ proc mean_choice_score {stage} {
   set target_ss [dict get $::clock_release_1_1 $stage mean ss]
   set target_ff [dict get $::clock_release_1_1 $stage mean ff]
   set deviation [expr {max(abs([mean_clock_arrival clk ss] - $target_ss), abs([mean_clock_arrival clk ff] - $target_ff))}]
-  if {$deviation > $::mean_tolerance} {
-    return [list [expr {-$deviation}] $deviation ""]
-  }
   set headroom [worst_port_headroom $stage]
-  return [list [expr {100.0 + min($headroom, $::port_cushion) - 0.01 * $deviation}] $deviation $headroom]
+  return [list [expr {min($headroom, $::mean_window - $deviation)}] $deviation $headroom]
 }
 proc balance_register_mean {stage} {
   set target_ss [dict get $::clock_release_1_1 $stage mean ss]
@@ -122,7 +121,7 @@ proc balance_register_mean {stage} {
   lassign [mean_choice_score $stage] score deviation headroom
   lappend lines [format "Register mean from %.1f and %.1f ps to %.1f and %.1f ps at SS and FF, against %.1f and %.1f;\
     worst port group %s ps above its floor" $before_ss $before_ff [mean_clock_arrival clk ss] \
-    [mean_clock_arrival clk ff] $target_ss $target_ff [expr {$headroom eq "" ? "not judged" : [format %+.1f $headroom]}]]
+    [mean_clock_arrival clk ff] $target_ss $target_ff [format %+.1f $headroom]]
   return $lines
 }
 
