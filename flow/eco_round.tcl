@@ -44,8 +44,9 @@ proc finish {status lines} {
 # and -1.2 ps from 1.1's and the row output's hold 0.7 ps under its floor, and no trunk within 2 ps of both
 # means did better. The choice therefore maximizes the lesser of two headrooms: the worst port group's above its
 # floor, and the mean's inside the clock report's window of 5 ps. The search runs when the mean is more than
-# 2 ps from 1.1's or a port group is within the route allowance of its floor, the change that a route of the
-# round made to that margin on the fourth 1.2 layout (+0.8 ps).
+# 2 ps from 1.1's or either headroom is under the route allowance, the change that a route of the round made to
+# the row output's margin on the fourth 1.2 layout (+0.8 ps). It changes the trunk only for a gain of 0.05 ps,
+# so a later round at the same choice keeps it.
 set mean_tolerance 2.0
 set mean_window 5.0
 set port_route_allowance 1.0
@@ -71,7 +72,7 @@ proc balance_register_mean {stage} {
   set before_ss [mean_clock_arrival clk ss]
   set before_ff [mean_clock_arrival clk ff]
   lassign [mean_choice_score $stage] best_score deviation headroom
-  if {$deviation <= $::mean_tolerance && $headroom >= $::port_route_allowance} {
+  if {$best_score >= $::port_route_allowance && $deviation <= $::mean_tolerance} {
     return [list [format "Register mean %.1f and %.1f ps at SS and FF, within %.1f ps of 1.1; worst port group\
       %+.1f ps above its floor" $before_ss $before_ff $::mean_tolerance $headroom]]
   }
@@ -222,13 +223,12 @@ if {$function_hold < $hold_accept} {
 }
 set added_function [expr {[count_added] - $added_ports - $added_design}]
 
-# Balance the register mean
-# An earlier trunk takes hold margin from the row and result ports, so the ports are balanced after it.
-lappend summary {*}[balance_register_mean 6_final]
-
-# Balance the row and result ports
+# Balance the row and result ports and the register mean
 # A group under its floor has the cells of its path resized here. Setup and hold repair traded row_ready's
-# setup and hold across three rounds of the second gated layout, each with a route of its own.
+# setup and hold across three rounds of the second gated layout, each with a route of its own. The ports are
+# balanced before the trunk is sized, since the trunk's choice weighs the worst port group, and again after it.
+lappend summary {*}[balance_port_groups 6_final]
+lappend summary {*}[balance_register_mean 6_final]
 lappend summary {*}[balance_port_groups 6_final]
 
 # Repair shift hold with the gated registers timed
