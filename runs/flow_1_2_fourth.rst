@@ -74,4 +74,13 @@ Sizing the trunk for the nearest mean alone does not see that. The flow of commi
 bd6afad therefore sizes the trunk for the worst port margin within the mean window, and
 a round with a port group under its floor no longer ends clean.
 
+A probe of the flow of commit 7908d3c on this final layout (the trunk search alone, on
+its extraction, not routed) chose BUFx4 and BUFx16f again, the third layout's trunk, for
+an estimated mean of 258.7 and 176.3 ps and the worst port group 1.3 ps above its floor:
+only 0.1 ps inside the mean window. The search sizes one buffer after the other, and
+the trunk's steps are coarse against this window. In the same flow, round 1 of a
+repair weighed row_ready before its chain was balanced (8.9 ps under its floor there),
+so the flow of commit 197249e balances the port chains before and after the trunk.
+Neither flow has completed a routed repair.
+
 The layout picture is runs/flow_1_2_fourth_final.png. No sign-off ran on this layout.

@@ -43,13 +43,19 @@ placement to the final layout with one routed repair round. Sign-off on it reads
 on the workload run against 66.45 mW for 1.1 and the goal of 58.0 mW, with crossings,
 DRC, LVS, IR, gatesim, equiv and mutants passing (runs/signoff_1_2_third.rst). Its clock
 report fails the register mean at SS: 258.9 ps, +5.1 ps from 1.1's 253.8 ps against a
-window of 5 ps, while every port margin of design review G4 holds. The metal-fix
-rehearsal on this layout did not finish: the route of its 18 changed nets still held six
-corner-spacing misses in its second round when the run was stopped. Those misses and
-the record of sign-off figures, which only a release run renews, stand in
-`signoff/pending`.
-**1.2 is not signed off**: no release run has been made, and the layout that it would
-rebuild misses the register mean. The earlier 1.2 layouts are in runs/flow_1_2.rst and
+window of 5 ps, while every port margin of design review G4 holds.
+The fourth layout (runs/flow_1_2_fourth.rst, flow of commit e057d17) repaired the third
+one's route again with the trunk delay buffers sized for the nearest mean: the mean
+passes (255.3 and 174.3 ps) and the row output's hold against the 1.1 mean fails, 97.4
+ps against its floor of 98.1 ps. This tree runs later at SS against FF than 1.1's, so
+the trunk alone trades the mean window against that margin; the flow of commit 197249e
+weighs both, with the port chains balanced before and after, and has not yet completed a
+run. The metal-fix route now works in rounds that keep what routed clean; on the third
+layout the rehearsal's changed nets routed clean in six rounds (runs/eco_rehearsal.rst),
+but no rehearsal has been signed off on a 1.2 layout. These misses and the record of
+sign-off figures, which only a release run renews, stand in `signoff/pending`.
+**1.2 is not signed off**: no release run has been made, and no layout of the gated
+RTL yet passes the clock report (design review G4). The earlier 1.2 layouts are in runs/flow_1_2.rst and
 runs/flow_1_2_second.rst. Release 1.1 stays at fc62b34 with the figures below.
 
 **Version 1.1.** The release commit is fc62b34, tagged `v1.1`. Its base layers add
