@@ -43,11 +43,11 @@ proc finish {status lines} {
 # against FF than 1.1's, so the nearest mean leaves FF early: on the fourth 1.2 layout it left the means +1.5
 # and -1.2 ps from 1.1's and the row output's hold 0.7 ps under its floor, and no trunk within 2 ps of both
 # means did better. The choice therefore maximizes the lesser of two headrooms: the worst port group's above its
-# floor, and the mean's inside the clock report's window of 5 ps. The search runs when the mean is more than
-# 2 ps from 1.1's or either headroom is under the route allowance, the change that a route of the round made to
-# the row output's margin on the fourth 1.2 layout (+0.8 ps). It changes the trunk only for a gain of 0.05 ps,
-# so a later round at the same choice keeps it.
-set mean_tolerance 2.0
+# floor, and the mean's inside the clock report's window of 5 ps. The search runs when either headroom is under
+# the route allowance, the change that a route of the round made to the row output's margin on the fourth 1.2
+# layout (+0.8 ps); the best balance lies away from the nearest mean (3.2 ps late at SS in a probe of the
+# fourth's final database), so a mean inside the window by more than the allowance is kept as it stands. It
+# changes the trunk only for a gain of 0.05 ps, so a later round at the same choice keeps it.
 set mean_window 5.0
 set port_route_allowance 1.0
 proc worst_port_headroom {stage} {
@@ -72,9 +72,9 @@ proc balance_register_mean {stage} {
   set before_ss [mean_clock_arrival clk ss]
   set before_ff [mean_clock_arrival clk ff]
   lassign [mean_choice_score $stage] best_score deviation headroom
-  if {$best_score >= $::port_route_allowance && $deviation <= $::mean_tolerance} {
-    return [list [format "Register mean %.1f and %.1f ps at SS and FF, within %.1f ps of 1.1; worst port group\
-      %+.1f ps above its floor" $before_ss $before_ff $::mean_tolerance $headroom]]
+  if {$best_score >= $::port_route_allowance} {
+    return [list [format "Register mean %.1f and %.1f ps at SS and FF, %.1f ps at most from 1.1; worst port group\
+      %+.1f ps above its floor" $before_ss $before_ff $deviation $headroom]]
   }
   set buffers {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -124,6 +124,46 @@ proc balance_register_mean {stage} {
     worst port group %s ps above its floor" $before_ss $before_ff [mean_clock_arrival clk ss] \
     [mean_clock_arrival clk ff] $target_ss $target_ff [format %+.1f $headroom]]
   return $lines
+}
+
+# Widen the port chain choice
+# The chain search of the placement stage takes each buffer and inverter at sizes 1 to 4. On the fourth 1.2
+# layout its slowest choice, INVx1 and BUFx4 LVT, stood there and left row_ready 0.7 ps under its hold floor
+# with 6.5 ps of setup above its own. A probe of that final database timed every size the flow allows: a BUFx24
+# SLVT after the INVx1 LVT stood +8.3 and +0.8 ps above the setup and hold floors, since its input loads the
+# inverter and slows both corners alike while it drives the port faster at SS. The routed repair therefore takes
+# every size of the function in either threshold flavour, none that the flow bars.
+proc chain_masters {inst} {
+  regexp {^(BUF|INV)x} [[$inst getMaster] getName] -> function
+  set masters {}
+  foreach cell [get_lib_cells */${function}x*_ASAP7_75t_*] {
+    set name [get_property $cell name]
+    if {![regexp {_ASAP7_75t_(L|SL)$} $name]} {
+      continue
+    }
+    set barred 0
+    foreach pattern $::dont_use_cells {
+      if {[string match $pattern $name]} {
+        set barred 1
+      }
+    }
+    if {!$barred} {
+      lappend masters $name
+    }
+  }
+  return [lsort -unique $masters]
+}
+
+# Balance the port groups above the route allowance
+# A route of the round moved the row output's margin by 0.8 ps on the fourth 1.2 layout, so a group is balanced
+# here when it stands less than the route allowance above either floor, against floors raised by it for the
+# search alone. The lines report the headroom above the raised floors.
+proc balance_port_groups_routed {stage} {
+  set saved $::port_allowance
+  set ::port_allowance [expr {$saved - $::port_route_allowance}]
+  set lines [balance_port_groups $stage]
+  set ::port_allowance $saved
+  return [lmap line $lines {string map [list "floors," [format "floors raised by %.1f ps," $::port_route_allowance]] $line}]
 }
 
 # Judge the extracted route in function
@@ -227,9 +267,9 @@ set added_function [expr {[count_added] - $added_ports - $added_design}]
 # A group under its floor has the cells of its path resized here. Setup and hold repair traded row_ready's
 # setup and hold across three rounds of the second gated layout, each with a route of its own. The ports are
 # balanced before the trunk is sized, since the trunk's choice weighs the worst port group, and again after it.
-lappend summary {*}[balance_port_groups 6_final]
+lappend summary {*}[balance_port_groups_routed 6_final]
 lappend summary {*}[balance_register_mean 6_final]
-lappend summary {*}[balance_port_groups 6_final]
+lappend summary {*}[balance_port_groups_routed 6_final]
 
 # Repair shift hold with the gated registers timed
 read_shift_timing
