@@ -15,8 +15,8 @@ set_clock_uncertainty -hold 10 [get_clocks pclk]
 # The port delays count from each clock's arrival at the register nearest the registers' mean arrival,
 # as the sign-off constraints take them, on this layout at FF. That arrival is added to an input's
 # outside delay and taken from an output's, late for -max and early for -min:
-#   clk at u_scheduler.gate.leaf_odd[19]$_DFF_P_/CLK: mean 176.4 ps, late 189.6 ps, early 163.2 ps
-#   pclk at u_apb_bridge.read_data[1]$_SDFF_PN0_/CLK: mean 72.9 ps, late 78.8 ps, early 67.1 ps
+#   clk at u_scheduler.gate.leaf_odd[19]$_DFF_P_/CLK: mean 176.0 ps, late 189.2 ps, early 162.9 ps
+#   pclk at u_apb_bridge.read_data[1]$_SDFF_PN0_/CLK: mean 73.0 ps, late 78.8 ps, early 67.1 ps
 set_propagated_clock [all_clocks]
 
 # Crossings between clk and pclk
@@ -57,22 +57,22 @@ set_max_delay 943 -ignore_clock_latency -from [get_ports prst_n]
 set_false_path -hold -from [get_ports {rst_n prst_n}]
 
 # Row stream, west
-set_input_delay -clock clk -max 614.6 [get_ports {row_valid row_data[*]}]
-set_input_delay -clock clk -min 163.2 [get_ports {row_valid row_data[*]}]
-set_output_delay -clock clk -max 235.4 [get_ports row_ready]
-set_output_delay -clock clk -min -163.2 [get_ports row_ready]
+set_input_delay -clock clk -max 614.2 [get_ports {row_valid row_data[*]}]
+set_input_delay -clock clk -min 162.9 [get_ports {row_valid row_data[*]}]
+set_output_delay -clock clk -max 235.8 [get_ports row_ready]
+set_output_delay -clock clk -min -162.9 [get_ports row_ready]
 
 # Result stream, east
-set_input_delay -clock clk -max 659.6 [get_ports res_ready]
-set_input_delay -clock clk -min 163.2 [get_ports res_ready]
-set_output_delay -clock clk -max 280.4 [get_ports {res_valid res_data[*] res_last}]
-set_output_delay -clock clk -min -163.2 [get_ports {res_valid res_data[*] res_last}]
+set_input_delay -clock clk -max 659.2 [get_ports res_ready]
+set_input_delay -clock clk -min 162.9 [get_ports res_ready]
+set_output_delay -clock clk -max 280.8 [get_ports {res_valid res_data[*] res_last}]
+set_output_delay -clock clk -min -162.9 [get_ports {res_valid res_data[*] res_last}]
 
 # Scan ports, south
-set_input_delay -clock clk -max 472.6 [get_ports {scan_in[*] scan_en test_mode}]
-set_input_delay -clock clk -min 163.2 [get_ports {scan_in[*] scan_en test_mode}]
-set_output_delay -clock clk -max 93.4 [get_ports {scan_out[*]}]
-set_output_delay -clock clk -min -163.2 [get_ports {scan_out[*]}]
+set_input_delay -clock clk -max 472.2 [get_ports {scan_in[*] scan_en test_mode}]
+set_input_delay -clock clk -min 162.9 [get_ports {scan_in[*] scan_en test_mode}]
+set_output_delay -clock clk -max 93.8 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -min -162.9 [get_ports {scan_out[*]}]
 
 # APB and interrupt, north
 set_input_delay -clock pclk -max 2078.8 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]

@@ -15,8 +15,8 @@ set_clock_uncertainty -hold 10 [get_clocks pclk]
 # The port delays count from each clock's arrival at the register nearest the registers' mean arrival,
 # as the sign-off constraints take them, on this layout at SS. That arrival is added to an input's
 # outside delay and taken from an output's, late for -max and early for -min:
-#   clk at u_tree.buffer_left[0][8]$_DFF_P_/CLK: mean 258.9 ps, late 279.0 ps, early 238.8 ps
-#   pclk at u_apb_bridge.read_data[1]$_SDFF_PN0_/CLK: mean 112.5 ps, late 121.6 ps, early 103.3 ps
+#   clk at u_scheduler.lane1.s3_high_sum[9]$_DFF_P_/CLK: mean 257.7 ps, late 278.1 ps, early 237.3 ps
+#   pclk at u_apb_bridge.read_data[1]$_SDFF_PN0_/CLK: mean 112.5 ps, late 121.6 ps, early 103.4 ps
 set_propagated_clock [all_clocks]
 
 # Crossings between clk and pclk
@@ -57,25 +57,25 @@ set_max_delay 943 -ignore_clock_latency -from [get_ports prst_n]
 set_false_path -hold -from [get_ports {rst_n prst_n}]
 
 # Row stream, west
-set_input_delay -clock clk -max 704.0 [get_ports {row_valid row_data[*]}]
-set_input_delay -clock clk -min 238.8 [get_ports {row_valid row_data[*]}]
-set_output_delay -clock clk -max 146.0 [get_ports row_ready]
-set_output_delay -clock clk -min -238.8 [get_ports row_ready]
+set_input_delay -clock clk -max 703.1 [get_ports {row_valid row_data[*]}]
+set_input_delay -clock clk -min 237.3 [get_ports {row_valid row_data[*]}]
+set_output_delay -clock clk -max 146.9 [get_ports row_ready]
+set_output_delay -clock clk -min -237.3 [get_ports row_ready]
 
 # Result stream, east
-set_input_delay -clock clk -max 749.0 [get_ports res_ready]
-set_input_delay -clock clk -min 238.8 [get_ports res_ready]
-set_output_delay -clock clk -max 191.0 [get_ports {res_valid res_data[*] res_last}]
-set_output_delay -clock clk -min -238.8 [get_ports {res_valid res_data[*] res_last}]
+set_input_delay -clock clk -max 748.1 [get_ports res_ready]
+set_input_delay -clock clk -min 237.3 [get_ports res_ready]
+set_output_delay -clock clk -max 191.9 [get_ports {res_valid res_data[*] res_last}]
+set_output_delay -clock clk -min -237.3 [get_ports {res_valid res_data[*] res_last}]
 
 # Scan ports, south
-set_input_delay -clock clk -max 562.0 [get_ports {scan_in[*] scan_en test_mode}]
-set_input_delay -clock clk -min 238.8 [get_ports {scan_in[*] scan_en test_mode}]
-set_output_delay -clock clk -max 4.0 [get_ports {scan_out[*]}]
-set_output_delay -clock clk -min -238.8 [get_ports {scan_out[*]}]
+set_input_delay -clock clk -max 561.1 [get_ports {scan_in[*] scan_en test_mode}]
+set_input_delay -clock clk -min 237.3 [get_ports {scan_in[*] scan_en test_mode}]
+set_output_delay -clock clk -max 4.9 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -min -237.3 [get_ports {scan_out[*]}]
 
 # APB and interrupt, north
 set_input_delay -clock pclk -max 2121.6 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_input_delay -clock pclk -min 103.3 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_input_delay -clock pclk -min 103.4 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set_output_delay -clock pclk -max 1878.4 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
-set_output_delay -clock pclk -min -103.3 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
+set_output_delay -clock pclk -min -103.4 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]

@@ -13,8 +13,8 @@ set_clock_uncertainty -hold 10 [get_clocks {clk pclk}]
 # The port delays count from each clock's arrival at the register nearest the registers' mean arrival,
 # as the sign-off constraints take them, on this layout at FF. That arrival is added to an input's
 # outside delay and taken from an output's, late for -max and early for -min:
-#   clk at u_tree.sel_parent_base[6]$_DFFE_PP_/CLK: mean 183.5 ps, late 196.8 ps, early 170.2 ps
-#   pclk at u_apb_bridge.read_data[1]$_SDFF_PN0_/CLK: mean 72.9 ps, late 78.8 ps, early 67.1 ps
+#   clk at u_tree.sel_parent_base[6]$_DFFE_PP_/CLK: mean 183.1 ps, late 196.4 ps, early 169.8 ps
+#   pclk at u_apb_bridge.read_data[1]$_SDFF_PN0_/CLK: mean 73.0 ps, late 78.8 ps, early 67.1 ps
 set_propagated_clock [all_clocks]
 
 # Test controls
@@ -39,10 +39,10 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
 # Core-side ports
-set_input_delay -clock clk -max 3196.8 [get_ports {rst_n row_valid row_data[*] res_ready scan_in[*] scan_en test_mode}]
-set_input_delay -clock clk -min 170.2 [get_ports {rst_n row_valid row_data[*] res_ready scan_in[*] scan_en test_mode}]
-set_output_delay -clock clk -max 2803.2 [get_ports {row_ready res_valid res_data[*] res_last scan_out[*]}]
-set_output_delay -clock clk -min -170.2 [get_ports {row_ready res_valid res_data[*] res_last scan_out[*]}]
+set_input_delay -clock clk -max 3196.4 [get_ports {rst_n row_valid row_data[*] res_ready scan_in[*] scan_en test_mode}]
+set_input_delay -clock clk -min 169.8 [get_ports {rst_n row_valid row_data[*] res_ready scan_in[*] scan_en test_mode}]
+set_output_delay -clock clk -max 2803.6 [get_ports {row_ready res_valid res_data[*] res_last scan_out[*]}]
+set_output_delay -clock clk -min -169.8 [get_ports {row_ready res_valid res_data[*] res_last scan_out[*]}]
 
 # APB-side ports
 set_input_delay -clock pclk -max 3078.8 [get_ports {prst_n apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]

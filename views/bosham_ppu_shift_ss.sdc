@@ -13,8 +13,8 @@ set_clock_uncertainty -hold 10 [get_clocks {clk pclk}]
 # The port delays count from each clock's arrival at the register nearest the registers' mean arrival,
 # as the sign-off constraints take them, on this layout at SS. That arrival is added to an input's
 # outside delay and taken from an output's, late for -max and early for -min:
-#   clk at u_tree.tag_level[1][1]$_DFF_P_/CLK: mean 266.5 ps, late 286.1 ps, early 246.8 ps
-#   pclk at u_apb_bridge.read_data[1]$_SDFF_PN0_/CLK: mean 112.5 ps, late 121.6 ps, early 103.3 ps
+#   clk at u_tree.tag_level[1][1]$_DFF_P_/CLK: mean 265.3 ps, late 284.9 ps, early 245.7 ps
+#   pclk at u_apb_bridge.read_data[1]$_SDFF_PN0_/CLK: mean 112.5 ps, late 121.6 ps, early 103.4 ps
 set_propagated_clock [all_clocks]
 
 # Test controls
@@ -39,13 +39,13 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
 # Core-side ports
-set_input_delay -clock clk -max 3286.1 [get_ports {rst_n row_valid row_data[*] res_ready scan_in[*] scan_en test_mode}]
-set_input_delay -clock clk -min 246.8 [get_ports {rst_n row_valid row_data[*] res_ready scan_in[*] scan_en test_mode}]
-set_output_delay -clock clk -max 2713.9 [get_ports {row_ready res_valid res_data[*] res_last scan_out[*]}]
-set_output_delay -clock clk -min -246.8 [get_ports {row_ready res_valid res_data[*] res_last scan_out[*]}]
+set_input_delay -clock clk -max 3284.9 [get_ports {rst_n row_valid row_data[*] res_ready scan_in[*] scan_en test_mode}]
+set_input_delay -clock clk -min 245.7 [get_ports {rst_n row_valid row_data[*] res_ready scan_in[*] scan_en test_mode}]
+set_output_delay -clock clk -max 2715.1 [get_ports {row_ready res_valid res_data[*] res_last scan_out[*]}]
+set_output_delay -clock clk -min -245.7 [get_ports {row_ready res_valid res_data[*] res_last scan_out[*]}]
 
 # APB-side ports
 set_input_delay -clock pclk -max 3121.6 [get_ports {prst_n apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_input_delay -clock pclk -min 103.3 [get_ports {prst_n apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_input_delay -clock pclk -min 103.4 [get_ports {prst_n apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set_output_delay -clock pclk -max 2878.4 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
-set_output_delay -clock pclk -min -103.3 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
+set_output_delay -clock pclk -min -103.4 [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
