@@ -210,3 +210,10 @@ The route took 1,839 s. The change then counted 32 rerouted nets (19 of the patc
 wires. The layout's own timing read setup +78.6 ps at SS and hold +9.3 ps at FF in
 func, +8.1 ps in shift. No sign-off ran on it: the rehearsal is signed off on the layout
 that the 1.2 release builds.
+
+On the fifth 1.2 layout (runs/flow_1_2_fifth.rst), inside ``make signoff`` at commit
+3a8191c and with the stage's four threads, the rehearsal routed its changed nets clean
+in six rounds (6, 4, 3, 2, 1, 0 misses; 1,722 s), 32 rerouted nets in all, every other
+net with exactly its base wires. Sign-off of it passed 30 checks, frozen 18 of 18, and
+failed only its record, the 1.1 rehearsal's figures, which a release run renews
+(runs/signoff_1_2_fifth.rst).

@@ -53,6 +53,7 @@ rel_eco  final           44.6      0.0       9.2        -         0       9,296.
 1_2c     detailed route  -         -         -          0         0       -           flow_1_2_third
 1_2c     routed repair   99.2      0.0       9.3        0         0       -           flow_1_2_third
 1_2d     routed repair   99.3      0.0       9.3        0         0       -           flow_1_2_fourth
+1_2e     routed repair   99.2      0.0       9.3        0         0       -           flow_1_2_fifth
 =======  ==============  ========  ========  =========  ========  ======  ==========  =================
 
 From the final stage on, the figures are sign-off's, on extracted parasitics with
@@ -103,3 +104,8 @@ Run 1_2d is the fourth layout of the gated RTL, the third layout's routed databa
 repaired again with the trunk sized for the register mean (runs/flow_1_2_fourth.rst).
 Its clock report passes the mean and fails the row output's hold against the 1.1 mean
 by 0.7 ps; no sign-off ran on it.
+
+Run 1_2e is the fifth layout of the gated RTL, the third layout's routed database
+repaired again with the port chains timed at every size and balanced before and after the
+trunk search (runs/flow_1_2_fifth.rst). Its clock report passes: register mean 257.7 and
+176.0 ps, every port margin of design review G4 above its floor.

@@ -35,28 +35,26 @@ register bits left on the free clocks with their reasons in the plan. On that RT
 held testbench passes 7 of 7, the unit benches, the four-state run and the gate
 activity script pass, and mutants and coverage pass (runs/mutants_1_2.rst).
 
-The best routed layout is the third layout of the gated RTL (runs/flow_1_2_third.rst, a
-development run of the flow at commit d659c72 in the working checkout), and the views and
-the base-layer digest in `views/` are its own (commit 0d7b161). It took 3 h 44 min from
-placement to the final layout with one routed repair round. Sign-off on it reads setup
-+99.2 ps at SS (+88.5 ps in 1.1), hold +8.9 ps at FF (goal 6 ps) and **53.94 mW** at SS
-on the workload run against 66.45 mW for 1.1 and the goal of 58.0 mW, with crossings,
-DRC, LVS, IR, gatesim, equiv and mutants passing (runs/signoff_1_2_third.rst). Its clock
-report fails the register mean at SS: 258.9 ps, +5.1 ps from 1.1's 253.8 ps against a
-window of 5 ps, while every port margin of design review G4 holds.
-The fourth layout (runs/flow_1_2_fourth.rst, flow of commit e057d17) repaired the third
-one's route again with the trunk delay buffers sized for the nearest mean: the mean
-passes (255.3 and 174.3 ps) and the row output's hold against the 1.1 mean fails, 97.4
-ps against its floor of 98.1 ps. This tree runs later at SS against FF than 1.1's, so
-the trunk alone trades the mean window against that margin; the flow of commit 197249e
-weighs both, with the port chains balanced before and after, and has not yet completed a
-run. The metal-fix route now works in rounds that keep what routed clean; on the third
-layout the rehearsal's changed nets routed clean in six rounds (runs/eco_rehearsal.rst),
-but no rehearsal has been signed off on a 1.2 layout. These misses and the record of
-sign-off figures, which only a release run renews, stand in `signoff/pending`.
-**1.2 is not signed off**: no release run has been made, and no layout of the gated
-RTL yet passes the clock report (design review G4). The earlier 1.2 layouts are in runs/flow_1_2.rst and
-runs/flow_1_2_second.rst. Release 1.1 stays at fc62b34 with the figures below.
+The best routed layout is the fifth layout of the gated RTL (runs/flow_1_2_fifth.rst,
+flow run 1_2e in the working checkout with the flow of commit d3d58ae), and the views and
+the base-layer digest in `views/` are its own (commit 3a8191c). It repaired the routed
+database of the third layout (runs/flow_1_2_third.rst) again, with the port chains timed
+at every buffer size and balanced before and after the trunk delay buffers are sized
+for the register mean. Its clock report passes (runs/clock_1_2_fifth.txt): insertion
+delay 308.9 ps at SS (limit 350), register mean 257.7 and 176.0 ps against 253.8 and
+175.5 ps (window 5 ps), every port margin of design review G4 above its floor.
+`make signoff NUM_CORES=12` on it, at commit 3a8191c (runs/signoff_1_2_fifth.rst), passed
+every project script; sign-off of the block passed 30 checks with setup +99.2 ps at SS
+(+88.5 ps in 1.1), hold +9.3 ps at FF (goal 6 ps) and **53.95 mW** at SS on the workload
+run against 66.45 mW for 1.1 and the goal of 58.0 mW; the rehearsal of a metal fix on it
+routed clean in six rounds and passed 30 checks, frozen 18 of 18. The block's verdict
+was SIGNOFF OPEN and the rehearsal's SIGNOFF FAIL, each on the record check alone, whose
+figures (power, cells, area, wire length, and the rehearsal's setup) only a release run
+renews; the rehearsal's record had no pending row then, and both rows now stand in
+`signoff/pending`.
+**1.2 is not signed off**: no release run has been made from a clean clone. The earlier
+1.2 layouts are in runs/flow_1_2.rst, runs/flow_1_2_second.rst, runs/flow_1_2_third.rst and
+runs/flow_1_2_fourth.rst. Release 1.1 stays at fc62b34 with the figures below.
 
 **Version 1.1.** The release commit is fc62b34, tagged `v1.1`. Its base layers add
 58 clusters of spare cells (928 cells) and the revision tie pairs (ID reads
@@ -246,7 +244,13 @@ FF. The rehearsal is not released: 1.1 is the base layout with revision 0x10.
   round of 522 cells (2,267 s) left nothing to repair. The router did not stop with
   DRT-1231 in either run. In an earlier build it stopped on pins of cells that had no
   new neighbour, and the cause of those stops was not found; the stage now clears the
-  nets there and tries again, and routes every wire as a printed fallback.
+  nets there and tries again, and routes every wire as a printed fallback. Every
+  routed repair of the third 1.2 layout's route (the third, fourth and fifth layouts)
+  stopped once on the same pin, `u_scheduler.lane1.s8_result[18]` SI, 25 to 35
+  minutes into the route, and routed clean after the restart; the cause was not found.
+- On the fifth 1.2 layout the register mean at SS stands 3.9 ps late, 1.1 ps inside
+  the clock report's window, and the row output's setup 1.7 ps above its floor. A later
+  routed repair or metal fix has little room on either.
 - Sign-off's DRC deck checks a sample of the die: 66 of its 330 windows in each run,
   by its rule for ASAP7 of 36 windows of 10 um or a fifth of a larger die. The other
   windows were drawn and not checked. Twelve more draws with `--seed` on the 1.1 layout
