@@ -9,15 +9,16 @@ eight scan chains, and it takes its supplies from M9. What the ports do is given
 the Bosham-PPU interface guide, and how the block is built in the Bosham-PPU
 specification.
 
-The figures below come from the final layout of release 1.1: ``make signoff`` and
-``signoff run --release`` at commit fc62b34, the release run (runs/release_1_1.rst),
-unless they name another run. That run built the block from an empty build with the
-flow described here. Its layout, netlist, views and reports are byte for byte those
-of the 1.1 flow run at commit 63a73ad (runs/flow_1_1.rst), so the report excerpts
-named ``runs/*_1_1.txt`` below hold the release run's reports as well, and the files
-in ``views/``, written by that flow run, equal those that the release run wrote.
-Release 1.0 (commit 28df1ce, runs/release_1_0.rst) has the same outline, pins, pin
-plan and clocks, and no spare cells.
+The figures below come from the fifth layout of release 1.2, the clock-gated block:
+flow run 1_2e (runs/flow_1_2_fifth.rst) and ``make signoff`` on it at commit 3a8191c
+(runs/signoff_1_2_fifth.rst), unless they name another run. Release 1.2 has not been
+made: its release run is to build the block again from an empty build with the flow
+described here, and the report excerpts named ``runs/*_1_2_fifth.txt`` are that flow
+run's. The files in ``views/`` were written by that flow run. Release 1.1 (commit
+fc62b34, tag ``v1.1``, runs/release_1_1.rst) keeps its own figures in this guide at
+its tag; where a 1.1 figure is given below, it is named so. Releases 1.0 (commit
+28df1ce) and 1.1 have the same outline, pins, pin plan and clocks as 1.2; 1.0 has no
+spare cells.
 
 
 Outline and pins
@@ -129,7 +130,12 @@ block) assume that the clock reaches the streamer's and the hash engine's port
 registers at the same time as the block's own. The block's constraints count every
 port budget from one figure, the mean clock arrival at its core registers, each
 register taken midway between its early and late arrival. Build the neighbours' port
-registers to that arrival, measured from the ``clk`` pin of the block.
+registers to the arrival of release 1.1, measured from the ``clk`` pin of the block:
+the streamer and the hash engine are built to it, and the 1.2 layout keeps each row and
+result port margin within 5 ps of its 1.1 figure against that same arrival. The 1.2
+layout's own mean is 257.7 ps at SS and 176.0 ps at FF, 3.9 and 0.5 ps later than 1.1's
+(runs/clock_1_2_fifth.txt); its constraints count the budgets from it, and its clock
+report gives the port margins against the 1.1 mean.
 
 .. list-table:: Core clock arrival to match, from the clk pin (ps)
    :header-rows: 1
@@ -143,28 +149,31 @@ registers to that arrival, measured from the ``clk`` pin of the block.
    * - SS
      - 253.8
      - +/- 20
-     - 223.3
-     - 297.7
+     - 250.2
+     - 308.9
    * - FF
      - 175.5
      - +/- 20
-     - 153.0
-     - 210.5
+     - 170.4
+     - 218.8
 
 The tolerance is what the tightest port keeps on the final layout. A neighbour's
 clock that arrives later than the mean takes setup from the block's inputs, where the
-worst input path keeps +101.3 ps at SS (``res_ready`` to ``u_res_egress.count[2]``;
-the row inputs are not among the ten worst endpoints, runs/worst_paths_1_1.txt). One
-that arrives earlier takes hold, where the row inputs keep 35.3 ps at FF on the flat
-layout before the clock uncertainty, or 25.3 ps after its 10 ps
-(runs/compare_model_1_1.txt). Hold to 20 ps, so that both keep a margin.
+worst input path keeps +117.0 ps at SS as timed, +120.9 ps against the 1.1 mean
+(``res_ready``, the result input; runs/clock_1_2_fifth.txt). One that arrives earlier
+takes hold, where the row inputs keep 38.4 ps at FF on the flat layout before the clock
+uncertainty, or 28.4 ps after its 10 ps (runs/compare_model_1_2_fifth.txt), and 16.0 ps
+against the 1.1 mean with the derates of sign-off (1.1: 11.3 ps). Hold to 20 ps against
+the flat figure, so that both keep a margin.
 
 The earliest and latest figures are the late arrival at every register and SRAM clock
-pin on the final layout (``scripts/clock_report.tcl``, runs/clock_1_1.txt). The
-earliest are SRAM clock pins. The specification's limit is 350 ps at SS to every clock
-pin. Lane 1 is clocked about 8 to 22 ps later than the other lanes at SS (mean late
-arrival of its stage registers), and every lane stage still keeps the slack given in
-runs/lane_slack_1_1.txt.
+pin on the final layout (``scripts/clock_report.tcl``, runs/clock_1_2_fifth.txt). The
+earliest are the registers behind the queue gate of coefficient store 0, the latest a
+register on the free clock; the SRAM clock pins, each behind its own gate, arrive at
+276.6 to 308.2 ps at SS. The specification's limit is 350 ps at SS to every clock pin.
+Lanes 1 and 3 are clocked about 16 to 18 ps later than lanes 0 and 2 at SS (mean late
+arrival of their stage registers), and every lane stage still keeps the slack given in
+runs/lane_slack_1_2_fifth.txt.
 
 The two clocks meet only in a request/acknowledge crossing through two-flop
 synchronizers, so no timing between them is needed at chip level.
@@ -177,8 +186,8 @@ Sign-off holds at least 6 ps of hold slack inside the block at every corner in b
 modes, on top of the 10 ps clock uncertainty (a goal in ``signoff/bosham_ppu.toml``).
 The flow repairs hold to a 10 ps margin, and it accepts a routed repair round once hold
 reads at least 8 ps.
-In the release run the flow's own timing and sign-off both read +9.2 ps at FF in
-function mode and +8.4 ps in shift.
+On the fifth 1.2 layout the flow's own timing and sign-off both read +9.3 ps at FF in
+function mode and in shift (release 1.1: +9.2 and +8.4 ps).
 
 The margin is left for the chip. Flat timing of a chip with sixteen copies reads hold
 inside a block 4 to 6 ps worse than the block alone, because the chip's own clock tree
@@ -241,16 +250,16 @@ block in both modes.
 The chains are cut by x, chain 0 in the west, and each runs from its ``scan_in`` pin
 on the south edge up through its strip of the core and back, so ``scan_in[k]`` and
 ``scan_out[k]`` stand in order either side of ``clk`` (section Outline and pins). In
-the final layout of the release run the 10,802 flops (10,744 registers and 58 spare
-flops) form two chains of 1,351 flops (chains 0 and 1) and six of 1,350, checked by
-``scripts/check_floorplan.tcl``. Each link leaves through QN, so chains 0 and 1, of odd
-length, invert and the other six do not; release 1.0, with eight chains of 1,343,
-inverted on every chain. Chain 3 carries the only lockup latch, after its 91 pclk
-flops (one of them the spare flop of cluster c65).
+the final layout of the fifth 1.2 layout the 10,863 flops (10,805 registers and 58
+spare flops) form seven chains of 1,358 flops (chains 0 to 6) and one of 1,357 (chain
+7), checked by ``scripts/check_floorplan.tcl``. Each link leaves through QN, so chain 7, of odd length, inverts
+and the other seven do not; release 1.1 had two chains of 1,351 and six of 1,350, and
+release 1.0 eight of 1,343. Chain 3 carries the only lockup latch, after its pclk flops,
+the last of them the spare flop of cluster c65.
 
 The scan shift simulation (``scripts/scan_shift.sh``) shifted 160 bits through every
 chain of that final layout without a mismatch. It also checks that the gated clock of
-each of the 60 clock gates follows every shift edge, and all 60 did. An unknown gated
+each of the 155 clock gates follows every shift edge, and all 155 did (60 in 1.1). An unknown gated
 clock fails that check as well. The functional inputs and resets are driven in three
 phases during the shift: unknown, then idle with the resets released, then random
 under reset.
@@ -278,31 +287,35 @@ since their drops add.
      - Current
      - Supply points
    * - Sign-off
-     - 0.45%
-     - 66.4 mW at SS, from the workload run's activity, with 2.0 mW for each
+     - 0.30% (VDD)
+     - 53.95 mW at SS, from the workload run's activity, with 2.0 mW for each
        macro
      - Ideal, along every M9 strap of the rail (19 pin shapes)
    * - The flow's own (``flow/final.tcl``)
-     - 2.33% (VDD)
-     - 204 mW at SS, OpenSTA's default activity (0.1 toggles a cycle at the
+     - 2.30% (VSS)
+     - 176 mW at SS, OpenSTA's default activity (0.1 toggles a cycle at the
        inputs, propagated), no macro allowance
      - OpenROAD's own supply points on the top layer, since the flow gives no
        source file
 
 The two differ in both current and supply points. Sign-off's figure is the drop inside
 the block from its pins, at the power of real work. The flow's figure takes about
-three times the workload's current (204 mW against 66.4 mW from ``make power-report``),
-and most of the difference is in combinational logic (127 mW against 9.4 mW), because
+three times the workload's current (176 mW against 53.9 mW from ``make power-report``),
+and most of the difference is in combinational logic (113 mW against 8.2 mW in sign-off's
+power check), because
 the default activity toggles it far more than the workload does. The flow also takes
 its supply from its own points on the top layer, so it counts drop along the M9
 straps, which your grid feeds. The block's own share is therefore the sign-off
 figure. Keep your grid's drop up to the M9 pins below 3% of 0.63 V per rail less
-that share, which leaves your grid about 2.5% at the workload's power.
+that share, which leaves your grid about 2.7% at the workload's power.
 
-The block draws 66.4 mW at SS on the workload run, 105 mA on each rail, of which 39.4
-mW is in the ten macros, 7.0 mW in the clock network and 0.09 mW in the spare
-clusters, whose 58 flops are clocked (``make power-report`` on the final layout of the
-release run, runs/power_1_1.txt). Sign-off's own power check reads 66.4 mW. The specification, section Power, gives the power of each unit
+The block draws 53.9 mW at SS on the workload run, 86 mA on each rail, of which 30.1
+mW is in the ten macros, 7.6 mW in the clock network and 0.08 mW in the spare
+clusters, whose 58 flops are clocked (``make power-report`` on the fifth 1.2 layout,
+runs/power_1_2_fifth.txt, which sets each part beside release 1.1). Sign-off's own power
+check reads 53.95 mW. Release 1.1 drew 66.4 mW (105 mA), of which 39.4 mW in the
+macros; the clock gating of 1.2 clocks each macro once per access and stops most
+register groups when they hold. The specification, section Power, gives the power of each unit
 and the registers behind no clock gate.
 
 
@@ -353,10 +366,11 @@ and SDC again and requires the committed copies to be equal, with Liberty figure
 within 1%. ``make signoff`` also times each model pair in a wrapper and the flat layout
 under the same budgets (``scripts/compare_model.tcl``), and fails where a model reads
 more than 5 ps more slack than the flat layout at any port group. On the final layout
-of the release run no model read more than 0.5 ps more slack than the flat layout at
-any of the 16 port groups (runs/compare_model_1_1.txt). The files in ``views/`` are
-those that the 1.1 flow run wrote, and the ``[[rebuilt]]`` entries of
-``signoff/bosham_ppu.toml`` name them.
+of the fifth 1.2 layout no model read more than 1.6 ps more slack than the flat layout
+at any of the 16 port groups (runs/compare_model_1_2_fifth.txt; 0.5 ps in 1.1). The
+files in ``views/`` are those that flow run 1_2e wrote, and the ``[[rebuilt]]`` entries
+of ``signoff/bosham_ppu.toml`` name them; sign-off of that layout found them equal
+(rebuilt, 13 of 13).
 
 
 Revision and metal fixes
@@ -372,12 +386,12 @@ pins, and a fix flips a bit by moving its wire from one cell of the pair to the 
 From release 1.1 the base layers also hold 58 clusters of spare cells on a grid of
 about 20 um (specification, section Spare cells and the revision group). The spare
 flops are scan flops in the chains, so the chain lengths and the flop count of the
-scan figures include them, 58 flops in all, one of them on pclk. In the flow run of
-1.1 at commit 63a73ad (runs/flow_1_1.rst) and in the release run, whose layout is the
-same, the chains held 10,802 flops, two chains of 1,351 and six of 1,350, and the 928
-spare cells were counted in the 60,442 cells of the final layout. Their gates have open outputs and tied inputs, so they draw only
-leakage. The map of the clusters is ``runs/spare_map_1_1.png`` and their list
-``runs/spare_report_1_1.txt``.
+scan figures include them, 58 flops in all. In the fifth 1.2 layout the chains held
+10,863 flops, and the 928 spare cells were counted in the 54,572 cells of the final
+layout (release 1.1: 10,802 flops, 60,442 cells). Their gates have open outputs and tied inputs, so they draw only
+leakage. The map of the clusters, drawn on the 1.1 layout, is
+``runs/spare_map_1_1.png`` and their list ``runs/spare_report_1_1.txt``; the spare
+report of the fifth 1.2 layout passed with the same 58 clusters of 928 cells.
 
 A metal fix is made with ``make eco ECO=NAME`` on the final database of the release
 build. The change is a patch of the RTL and of the testbench in ``eco/NAME/``. The stage
@@ -389,7 +403,8 @@ holds the base layers, placement, pins, outline and clock tree equal to the rele
 and lists the metal and via layers that the fix may change.
 
 A rehearsal of such a fix on the 1.1 layout (runs/eco_rehearsal.rst), made again in
-the release run with the same result (runs/release_1_1.rst), changed metal
+the release run of 1.1 with the same result (runs/release_1_1.rst) and on the fifth
+1.2 layout (runs/signoff_1_2_fifth.rst), changed metal
 and via layers M1 to M5 and held V0 and V5 to M9, so its masks were those of M1 to M5
 and V1 to V4. When you take a metal fix into the chip, only the masks of the layers named in that
 list change. The block's outline, pins, pin order and clock tree stay as released, so

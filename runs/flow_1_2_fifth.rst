@@ -47,9 +47,10 @@ Round  Judged                                       Repaired                    
        endpoint; row_ready hold 91.2 ps against     hold buffers, 8 scan port
        its floor of 98.1                            buffers; row_ready's output
                                                     buffer BUFx2 LVT to BUFx24
-                                                    SLVT, its inverter INVx1 SLVT
-                                                    to LVT; clock_mean_delay_0
-                                                    BUFx4 to BUFx12 (SLVT)
+                                                    SLVT, its inverter INVx1
+                                                    SLVT to LVT;
+                                                    clock_mean_delay_0 BUFx4 to
+                                                    BUFx12 (SLVT)
 2      setup +99.2 ps, hold +9.3 ps FF in func and  judged only: both headrooms   183
        shift; register mean 257.7 and 176.0 ps;     above the route allowance
        worst port group +1.7 ps above its floor
@@ -69,31 +70,31 @@ Clock report on the final layout
 
 From runs/clock_1_2_fifth.txt (``scripts/clock_report.tcl``, extracted parasitics):
 
-========================================  ==========  ===========  ======
-Figure                                    This run    Limit        Result
-========================================  ==========  ===========  ======
-insertion delay at SS                     308.9 ps    350.0 ps     PASS
-skew at SS                                58.7 ps     -            -
-register mean at SS                       257.7 ps    253.8 +/-5   PASS
-register mean at FF                       176.0 ps    175.5 +/-5   PASS
-row inputs setup / hold at the 1.1 mean   156.1/16.0  118.8/11.3   PASS
-row output setup / hold at the 1.1 mean   242.2/103.3 240.5/98.1   PASS
-result input setup / hold                 120.9/23.6  97.4/15.0    PASS
-result outputs setup / hold               283.7/52.2  280.0/44.7   PASS
-macro gate stage delay at SS              44.7-47.2   -            -
-macro gate output transition at SS        70.9-72.5   227 ps       -
-hold at the macro inputs at FF            9.6 ps min  6.0 ps       PASS
-========================================  ==========  ===========  ======
+========================================  ============  ===========  ======
+Figure                                    This run      Limit        Result
+========================================  ============  ===========  ======
+insertion delay at SS                     308.9 ps      350.0 ps     PASS
+skew at SS                                58.7 ps       -            -
+register mean at SS                       257.7 ps      253.8 +/-5   PASS
+register mean at FF                       176.0 ps      175.5 +/-5   PASS
+row inputs setup / hold at the 1.1 mean   156.1/16.0    118.8/11.3   PASS
+row output setup / hold at the 1.1 mean   242.2/103.3   240.5/98.1   PASS
+result input setup / hold                 120.9/23.6    97.4/15.0    PASS
+result outputs setup / hold               283.7/52.2    280.0/44.7   PASS
+macro gate stage delay at SS              44.7-47.2     -            -
+macro gate output transition at SS        70.9-72.5     227 ps       -
+hold at the macro inputs at FF            9.6 ps min    6.0 ps       PASS
+========================================  ============  ===========  ======
 
 The floors are the 1.1 figures less 5 ps, the row inputs' hold its 1.1 figure (the
 clock report's rule). The row output's setup keeps 1.7 ps above its floor and is the
-group nearest to it; the mean at SS is 3.9 ps late, 1.1 ps inside the window. Both are
-closer than the route allowance would like for a later repair of this layout.
+group nearest to it; the mean at SS is 3.9 ps late, 1.1 ps inside the window. A later
+repair of this layout has little room on either.
 
 The macro gates' output transition is printed by the clock report and not judged there;
 every one is under the macro's 227 ps limit of the specification.
 
-Setup against 1.1: +99.2 ps at SS against +88.5 ps, a gain of 10.7 ps, so no path list
-is owed for a loss over 20 ps.
+Setup against 1.1: +99.2 ps at SS against +88.5 ps, a gain of 10.7 ps; no loss over
+20 ps calls for a list of paths.
 
 The layout picture is runs/flow_1_2_fifth_final.png.
