@@ -545,7 +545,8 @@ runs named below are planned and have not been run on a gated design.
        clock edge, inside the reset, from a ``macro_enable`` that powers up at 1. Both
        forms now judge the run from the first rise of ``rst_n`` and print the reset
        window's edges; on the second 1.2 layout the netlist form passes, with 12 edges
-       in the reset window (runs/gating_1_2_second_layout.txt). Open until the release
+       in the reset window (runs/gating_1_2_second_layout.txt), and so it does on the
+       fifth 1.2 layout (runs/gating_1_2_fifth_layout.txt). Open until the release
        layout.
    * - G2
      - An ``ICGx1_ASAP7_75t_SL`` driving a macro clock pin (25 fF) takes about 125 ps
@@ -565,7 +566,11 @@ runs named below are planned and have not been run on a gated design.
        (runs/clock_1_2.txt, runs/signoff_1_2.rst). On the second 1.2 layout the gates
        take 44.7 to 47.3 ps with 70.9 to 73.1 ps transitions, the macro pins arrive at
        277.8 to 308.2 ps and macro input hold keeps +10.0 ps at FF in both modes
-       (runs/clock_1_2_second.txt). Open until the release layout.
+       (runs/clock_1_2_second.txt). On the fifth 1.2 layout the gates take 44.7 to
+       47.2 ps with 70.9 to 72.5 ps transitions, the macro pins arrive at 276.6 to
+       308.2 ps, macro input hold keeps +9.6 ps at FF in both modes, and sign-off's
+       clocks and hold pass (runs/clock_1_2_fifth.txt, runs/signoff_1_2_fifth.rst).
+       Open until the release layout.
    * - G3
      - A stuck-open mutant of a superset enable, or of a valid enable on a register that
        loaded in every cycle in 1.1, changes only power. The control draw of 1.1
@@ -603,4 +608,10 @@ runs named below are planned and have not been run on a gated design.
        floor, row_ready at 103.1 ps hold and 241.6 ps setup after the port balance
        (runs/flow_1_2_second.rst). On the third 1.2 layout every port margin holds, but
        the mean is +5.1 ps at SS and the clock report fails it, because the trunk delay
-       is matched only at the clock tree stage (runs/flow_1_2_third.rst). Open.
+       is matched only at the clock tree stage (runs/flow_1_2_third.rst). The fourth
+       sized the trunk on the route for the nearest mean: the mean passes and row_ready's
+       hold misses by 0.7 ps, since this tree runs later at SS against FF than 1.1's
+       (runs/flow_1_2_fourth.rst). The fifth sizes the trunk and row_ready's chain for
+       both: the mean keeps +3.9 and +0.5 ps, every port margin is above its floor, the
+       nearest row_ready's setup at +1.7 ps, and the clock report passes
+       (runs/flow_1_2_fifth.rst). Open until the release layout.

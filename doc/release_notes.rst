@@ -2,6 +2,34 @@
 Bosham-PPU release notes
 =========================
 
+Release 1.2 (not yet released)
+==============================
+
+Release 1.2 gates the clocks of the block to recover power, with no change of function,
+row rate, lane latency, outline, clock, pins or pin plan (specification, section Clock
+gating). Against release 1.1 it has:
+
+- base revision 2: ID reads 0x00200A04;
+- 143 clock gates in the RTL against 60: each of the ten macro clocks behind a gate of
+  its own, opened by the registered ``macro_enable`` once per access, and every
+  register group with a load condition behind an exact, superset or valid gate, with
+  848 register bits left on the free clocks for the reasons given in the plan;
+- the gate activity script (``make gate-activity``), in ``make ci`` on the RTL and in
+  ``make signoff`` on the final netlist, with the fault ``sticky_macro_enable``;
+- a clock report that holds the register mean within 5 ps of 1.1's and the row and
+  result port margins within 5 ps of their 1.1 figures, since the streamer and the hash
+  engine are built to 1.1;
+- a routed repair that sizes the trunk delay buffers and the single-port chains on the
+  routed extraction for those margins, and a metal-fix route that works in rounds.
+
+The fifth 1.2 layout (flow run 1_2e, runs/flow_1_2_fifth.rst) passes the clock report,
+and ``make signoff`` on it at commit 3a8191c passed every project script: sign-off of
+the block 30 checks, setup +99.2 ps at SS, hold +9.3 ps at FF, **53.95 mW** at SS on the
+workload run against 66.45 mW for 1.1 (goal 58.0 mW), and the metal-fix rehearsal 30
+checks with frozen 18 of 18 (runs/signoff_1_2_fifth.rst). The record checks of both
+stay open until a release run, and no release run has been made: 1.2 is not signed
+off and has no tag.
+
 Release 1.1
 ===========
 
