@@ -162,7 +162,7 @@ redone when the content of its inputs changes.
 | 4_1_cts | cts.tcl | trunk and SLVT tree, SRAM clocks on the register tree, setup and hold repair |
 | 5_1_grt | global_route.tcl | M2 to M7, repair with a 20% slew margin, hold in both modes with scan_en free |
 | 5_2_route | detail_route.tcl | detailed route to no violation |
-| 5_3_eco | eco.tcl, eco_round.tcl, eco_route.tcl, extract.tcl | routed repair in rounds: extraction in a session of its own, scan_out port buffers, slew, hold in both modes, route of the changed nets and their neighbours in a session of its own, then extraction and judgement again |
+| 5_3_eco | eco.tcl, eco_round.tcl, eco_route.tcl, extract.tcl | routed repair in rounds: extraction in a session of its own, scan_out port buffers, slew, hold in both modes, the row and result port chains (every buffer size) and the trunk delay buffers sized for the port margins and the register mean against 1.1, route of the changed nets and their neighbours in a session of its own, then extraction and judgement again |
 | 6_final | final.tcl | fill, netlist, SPEF, parasitics read before the SDC, timing and drop report, GDS, picture |
 | eco | eco.mk, metal_eco/ | a metal-only change on the final database (section Metal fixes) |
 
@@ -190,7 +190,10 @@ layout byte for byte (runs/release_1_1.rst). Its sign-off there gave **SIGNOFF P
 (30 checks) with the frozen check passing (base layers, placement, pins, outline, clock
 tree and the held layers unchanged, 20 nets rerouted), equivalence and the RTL and
 gate-level checks against the patched design, setup +44.6 ps at SS and hold +8.4 ps at
-FF. The rehearsal is not released: 1.1 is the base layout with revision 0x10.
+FF. The rehearsal is not released: 1.1 is the base layout with revision 0x10. On the
+fifth 1.2 layout it routed its changed nets clean in six rounds (32 nets) and its
+sign-off passed every check but the record, which a release run renews
+(runs/signoff_1_2_fifth.rst).
 
 ## Layout of the repository
 
