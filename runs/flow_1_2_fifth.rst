@@ -98,3 +98,13 @@ Setup against 1.1: +99.2 ps at SS against +88.5 ps, a gain of 10.7 ps; no loss o
 20 ps calls for a list of paths.
 
 The layout picture is runs/flow_1_2_fifth_final.png.
+
+Rebuild from a clean clone
+--------------------------
+
+A clean clone of commit bd4fa34 with an empty build ran ``make
+build/flow/main/5_1_grt.odb NUM_CORES=12``, synthesis to global route. Its netlist
+equals this run's but for the source paths in the attributes, and the DEFs written from
+its register-clone, clock-tree and global-route databases equal those of this run's
+byte for byte (the databases themselves hold the checkout's paths). The detailed route,
+the routed repair and the final stage were not rebuilt there; the release run does that.
