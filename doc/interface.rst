@@ -38,7 +38,7 @@ Ports
      -
      - south
      -
-     - APB clock, 5.0 ns, asynchronous to clk
+     - APB clock, 5.0 ns, asynchronous to clk, at least twice the clk period
    * - ``rst_n``
      - in
      - 1
@@ -231,12 +231,14 @@ register.
 Column j is in bits 32j+30 to 32j. Bit 32j+31 of each column is ignored.
 
 The unit takes rows only during an instance, from the START write until row N =
-2^LOG_ROWS is transferred. row_ready rises no earlier than the cycle after the core
-performs the START write. Its next state includes row_valid, so it is low in the cycle after row N
+2^LOG_ROWS is transferred. row_ready rises at the clk edge after the START perform
+edge at the earliest, so the first row is transferred at the 2nd edge after it or
+later. Its next state includes row_valid, so it is low in the cycle after row N
 is transferred, and it stays low through the drain and until the next START. Rows
 offered before START wait until row_ready rises. ROW_COUNT counts the rows
-transferred since the last START. A row is counted at the second clk edge after its
-transfer, so an access performed at the next edge still reads the count before it.
+transferred since the last START. The count loads at the clk edge after a row's
+transfer, so an access performed at that edge still reads the count before it, and
+one performed at the next edge includes the row.
 
 Within an instance row_ready also falls while both row banks are full. With rows
 offered every cycle, the first 512 rows are taken at one a cycle. After that the unit
@@ -257,8 +259,8 @@ registers, and res_valid does not wait for res_ready.
 res_ready drives the load enable of the output register (res_ready or not res_valid)
 through one gate. A word taken at one edge can therefore be followed by the next word
 in the next cycle. While res_ready is low the word is held, and nothing is lost or
-repeated. The unit may leave idle cycles between words. BUSY clears and DONE sets in
-the cycle in which the res_last word is transferred. res_valid falls without a
+repeated. The unit may leave idle cycles between words. BUSY clears and DONE sets at
+the clk edge after the one that transfers the res_last word. res_valid falls without a
 transfer only when a core reset takes effect.
 
 
@@ -272,7 +274,9 @@ high and PRDATA zero.
 
 All registers are in the clk domain, so each access crosses to the core and back.
 The counts below are in pclk cycles of the access phase, numbered from 1 for the first
-cycle with PSEL and PENABLE high, at the function clocks (943 ps and 5.0 ns).
+cycle with PSEL and PENABLE high, at the function clocks (943 ps and 5.0 ns). Function
+mode needs a pclk period of at least twice the clk period (Bosham-PPU specification,
+section Clocks), and the counts and the reset rules of this guide hold only then.
 
 .. list-table::
    :header-rows: 1
@@ -452,20 +456,23 @@ a fix raises the metal revision and leaves the base revision as it is.
    * - 0
      - BUSY
      - RO
-     - Set by START. Cleared when the res_last word is transferred.
+     - Set by START. Cleared at the clk edge at which DONE sets.
    * - 1
      - TEST_BUSY
      - RO
-     - Set by TEST_GO. Cleared when the diagnostic result arrives.
+     - Set by TEST_GO. Cleared as TEST_RESULT loads (section Lane diagnostic).
    * - 2
      - DONE
      - W1C
-     - Set when the res_last word is transferred.
+     - Set at the clk edge after the one that transfers the res_last word.
    * - 3
      - RANGE_ERROR
      - W1C
      - Set by a transferred row with a column at or above p, and by a BETA or DELTA
-       write at or above p.
+       write at or above p. A row sets it at the 2nd clk edge after its transfer, or,
+       if it is taken while both row banks are full, when it is written to a bank,
+       before DONE sets. A BETA or DELTA write sets it at the 2nd clk edge after the
+       perform edge.
    * - 4
      - COMMAND_ERROR
      - W1C
@@ -474,7 +481,7 @@ a fix raises the metal revision and leaves the base revision as it is.
    * - 5
      - TEST_DONE
      - W1C
-     - Set when TEST_RESULT and TEST_LATENCY load.
+     - Set at the clk edge after the one at which TEST_RESULT and TEST_LATENCY load.
 
 Writing 1 to a W1C bit clears it, and writing 0 leaves it. A STATUS write is never
 refused, and its bits 0 and 1 are ignored. A read clears nothing. START leaves the
@@ -492,23 +499,23 @@ To run an instance:
 3. Write 1 to CONTROL. BUSY sets and ROW_COUNT clears.
 4. Send N = 2^n rows on the row stream. Rows offered earlier are taken once row_ready
    rises.
-5. Take the n+1 result words. When the res_last word is taken, BUSY clears and DONE
-   sets.
+5. Take the n+1 result words. BUSY clears and DONE sets at the clk edge after the one
+   that transfers the res_last word.
 6. Clear DONE, and any error bit you have handled, by writing 1 to it in STATUS.
 
 While BUSY is high the unit refuses START, LOG_ROWS writes, all BETA and DELTA
-accesses and the diagnostic registers (section Outcomes). STATUS, IRQ_ENABLE, ROW_COUNT
-and the other read-only registers stay open.
+accesses and diagnostic writes (section Outcomes). STATUS, IRQ_ENABLE, ROW_COUNT, reads
+of the diagnostic registers and the other read-only registers stay open.
 
 
 Lane diagnostic
 ===============
 
 While BUSY and TEST_BUSY are low you can run one lane operation from the APB. Write
-TEST_A, TEST_B, TEST_C and TEST_LANE, then write 1 to TEST_GO. TEST_BUSY sets, and a
-few cycles after the write is performed the scheduler issues (TEST_A * TEST_B +
-TEST_C) mod p on lane TEST_LANE. When the result reaches the lane's result register,
-TEST_RESULT and TEST_LATENCY load, TEST_BUSY clears and TEST_DONE sets. TEST_LATENCY
+TEST_A, TEST_B, TEST_C and TEST_LANE, then write 1 to TEST_GO. With the TEST_GO write
+performed at clk edge X, TEST_BUSY sets at X+1, and the scheduler issues (TEST_A *
+TEST_B + TEST_C) mod p on lane TEST_LANE in the cycle after. TEST_RESULT and
+TEST_LATENCY load and TEST_BUSY clears at X+12, and TEST_DONE sets at X+13. TEST_LATENCY
 counts the cycles from issue to result and reads 10 on each lane. The operands are
 used as written, bit 31 aside. A value at or above p is reduced like any lane operand
 and does not set RANGE_ERROR.
@@ -655,7 +662,8 @@ the 5th. They keep them up to the 4th edge after the pin rises, which is the fir
 normal edge of the port registers, and the rest of the logic resumes at the 5th. The
 port registers are row_ready, the result output register and the whole APB bridge. A
 first synchronizer flop that resolves late moves each edge one later. Both clocks
-must run during any reset.
+must run during any reset. pclk may stop between APB transfers outside any reset; irq
+then follows STATUS within 5 pclk cycles of the restart.
 
 Core reset alone
 ----------------

@@ -665,7 +665,7 @@ Clocks
      - 10 ns
      - Everything but the APB slave
    * - ``pclk``
-     - 5.0 ns, asynchronous to clk
+     - 5.0 ns, asynchronous to clk, at least twice the clk period
      - 10 ns
      - Slave side of ``ppu_apb_bridge`` only
 
@@ -681,6 +681,16 @@ The bridge registers PADDR, PWRITE and PWDATA in the same pclk edge as PSEL and
 PENABLE, and holds them from there until the request falls. A request therefore
 carries the values of the access phase that raised it, even when an APB master in
 reset leaves the bus while the bridge is still running.
+
+Function mode needs a pclk period of at least twice the clk period. An APB reset can
+drop a request one pclk cycle after it rises, and the bridge reloads its held
+direction, address and write data from the bus one pclk cycle after that, two pclk
+periods after the rise. With a late first synchronizer flop the core captures the
+request at the 4th clk edge after it rises, up to four clk periods after the rise,
+which must come before the reload. The function clocks give 3.8 ns against 10 ns.
+With clk slower than this, the core can perform the bus contents in place of an
+abandoned access, and a refusal in reset can wait for the acknowledge of the previous
+access. The cycle counts of the interface guide are those of the function clocks.
 
 Resets
 ------
@@ -743,8 +753,11 @@ The minimum lengths are derived from what each reset must clear.
        clk edge after it rises (7th if late). The bridge samples the acknowledge for
        its next request at the 3rd pclk edge after the release. A sample taken
        before the acknowledge rises would let it complete the next access with the
-       old response, so the pin must stay low for 7 clk + 1 pclk. That is 11.6 ns
-       at the function clocks and 80 ns in scan shift.
+       old response, so the pin must stay low for 7 clk + 1 pclk, 11.6 ns at the
+       function clocks, which 5 pclk cycles cover at any clock ratio that function
+       mode allows. At the scan-shift clocks no APB access is made, since the
+       handshake needs that ratio, and the 8 clk cycles stand as a floor above the
+       4 pclk edges in which the bridge's synchronizer takes the reset.
      - 5 pclk cycles and 8 clk cycles
 
 Both figures on a line apply. In function mode 32 clk cycles (30.2 ns) govern rst_n
@@ -3064,9 +3077,11 @@ Instance time
 
 With rows offered every cycle, the first row issues once bank A holds 256 rows, and
 the rows then issue every 3 cycles. After the last row each level waits for its last
-node, and the root is then streamed. The schedule model gives 1,348, 13,042 and
-50,333,020 cycles from the start of an instance, with rows offered every cycle, to c_n
-leaving the tree at n = 8, 12 and 24. At n = 24 that is 47.5 ms.
+node, and the root is then streamed. Counted at the ports, from the START perform edge
+to the clk edge that transfers the res_last word, with rows offered and res_ready high
+in every cycle, the schedule model gives 1,348, 13,042 and 50,333,020 cycles at n = 8,
+12 and 24. The phase of the free-running row issue counter at START adds up to 2
+cycles to these figures. At n = 24 that is 47.5 ms.
 
 
 Verification figures
